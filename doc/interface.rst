@@ -1,0 +1,125 @@
+.. ===========================================================================
+.. interface.rst : ports and registers of trf_top and trf_tile
+.. ===========================================================================
+
+=====================================
+Baalbek-TRF ports and registers
+=====================================
+
+1 Conventions
+=============
+
+Every port of ``trf_top`` is sampled or driven at the rising edge of its
+clock. A *cycle* is one period of ``clk`` unless ``axil_clk`` is named. A
+cycle number *n* names the rising edge at which a value is sampled at the
+port. Buses are little-endian (bit 0 is the least significant bit). Every
+output comes from a register, and no path runs from an input port to an
+output port without a register.
+
+An object is 25 bits wide:
+
+.. table:: Object format
+
+   ========  =========  ==================================================
+   Bits      Field      Meaning
+   ========  =========  ==================================================
+   [24:15]   ``pt``     transverse momentum, 0.5 GeV a step, 0 is empty
+   [14:8]    ``eta``    pseudorapidity index 0 to 127, 0.04 a step
+   [7:2]     ``phi``    azimuth index 0 to 63, 2*pi/64 a step, wraps
+   [1:0]     ``qual``   quality, 3 is best
+   ========  =========  ==================================================
+
+2 Ports of trf_top
+==================
+
+The ports of ``trf_top`` are listed below by interface. ``N`` is 49, the
+number of scan chains.
+
+.. table:: trf_top ports
+
+   ===============================  =====  =====  ========  ==============================================
+   Port                             Dir    Width  Clock     Function
+   ===============================  =====  =====  ========  ==============================================
+   ``clk``                          in     1      --        core clock, 709 ps
+   ``rst_n``                        in     1      clk       core reset, active low, synchronous
+   ``cand_jet_valid``               in     1      clk       jet beat present
+   ``cand_jet_last``                in     1      clk       last jet beat of the crossing
+   ``cand_jet_bcid``                in     12     clk       crossing ID of the beat
+   ``cand_jet_obj0``                in     25     clk       first candidate of the beat
+   ``cand_jet_obj1``                in     25     clk       second candidate of the beat
+   ``cand_egm_*``                   in     --     clk       e/gamma stream, same five ports
+   ``cand_tau_*``                   in     --     clk       tau stream, same five ports
+   ``cand_muo_*``                   in     --     clk       muon stream, same five ports
+   ``l1a_valid``                    in     1      clk       Level-1 accept
+   ``l1a_bcid``                     in     12     clk       crossing ID of the accept
+   ``fire_valid``                   out    1      clk       fired bits of one crossing, one cycle
+   ``fire_bcid``                    out    12     clk       crossing ID of the fired bits
+   ``fire_bits``                    out    8      clk       one bit per algorithm window
+   ``rdo_valid``                    out    1      clk       readout beat present
+   ``rdo_ready``                    in     1      clk       readout beat taken when both are 1
+   ``rdo_data``                     out    128    clk       readout beat
+   ``rdo_last``                     out    1      clk       last beat of a packet
+   ``axil_clk``                     in     1      --        register clock, clk / 2, rising edges aligned
+   ``axil_rst_n``                   in     1      axil_clk  register interface reset, active low, synchronous
+   ``axil_awvalid``                 in     1      axil_clk  write address valid
+   ``axil_awready``                 out    1      axil_clk  write address ready
+   ``axil_awaddr``                  in     12     axil_clk  write byte address
+   ``axil_wvalid``                  in     1      axil_clk  write data valid
+   ``axil_wready``                  out    1      axil_clk  write data ready
+   ``axil_wdata``                   in     32     axil_clk  write data
+   ``axil_wstrb``                   in     4      axil_clk  write byte strobes
+   ``axil_bvalid``                  out    1      axil_clk  write response valid
+   ``axil_bready``                  in     1      axil_clk  write response ready
+   ``axil_bresp``                   out    2      axil_clk  write response, OKAY (0) or SLVERR (2)
+   ``axil_arvalid``                 in     1      axil_clk  read address valid
+   ``axil_arready``                 out    1      axil_clk  read address ready
+   ``axil_araddr``                  in     12     axil_clk  read byte address
+   ``axil_rvalid``                  out    1      axil_clk  read data valid
+   ``axil_rready``                  in     1      axil_clk  read data ready
+   ``axil_rdata``                   out    32     axil_clk  read data
+   ``axil_rresp``                   out    2      axil_clk  read response, OKAY (0) or SLVERR (2)
+   ``scan_en``                      in     1      --        scan shift enable, 0 in functional mode
+   ``scan_in``                      in     N      --        scan chain inputs
+   ``scan_out``                     out    N      --        scan chain outputs, 0 before scan insertion
+   ===============================  =====  =====  ========  ==============================================
+
+Scan chains 0 to 47 are in the ``clk`` domain. Chain ``3t + c`` runs
+through chain ``c`` of tile ``t`` (``u_tile_w0`` to ``u_tile_w7`` are tiles
+0 to 7, ``u_tile_e0`` to ``u_tile_e7`` are tiles 8 to 15). Chain 48 holds
+the ``axil_clk`` flops.
+
+3 Ports of trf_tile
+===================
+
+The tile's ports all face the spine. The tile registers every input and
+every output, scan ports aside.
+
+.. table:: trf_tile ports
+
+   ================  =====  =====  ===============================================================
+   Port              Dir    Width  Function
+   ================  =====  =====  ===============================================================
+   ``clk``           in     1      core clock
+   ``rst_n``         in     1      core reset from the spine, active low, synchronous
+   ``tile_id``       in     4      tile number, tied at the top
+   ``bc_valid``      in     1      broadcast beat present
+   ``bc_beat``       in     3      beat number 0 to 7
+   ``bc_obj0``       in     25     object ``4 * beat``
+   ``bc_obj1``       in     25     object ``4 * beat + 1``
+   ``bc_obj2``       in     25     object ``4 * beat + 2``
+   ``bc_obj3``       in     25     object ``4 * beat + 3``
+   ``cfg_we``        in     1      window write or commit
+   ``cfg_addr``      in     6      ``{window[2:0], word[2:0]}``; 63 is the commit
+   ``cfg_wdata``     in     32     window word
+   ``ret_valid``     out    1      the beat carries a box
+   ``ret_eta_lo``    out    4      lowest eta cell of the box
+   ``ret_eta_hi``    out    4      highest eta cell of the box
+   ``ret_phi_lo``    out    5      first phi cell of the box
+   ``ret_phi_len``   out    5      phi cells of the box minus one, counted upwards with wrap
+   ``ret_overflow``  out    1      some lane of the tile overflowed; on the ``ret_last`` beat
+   ``ret_fired``     out    8      OR of the tile's window passes; on the ``ret_last`` beat
+   ``ret_last``      out    1      last beat of the drain
+   ``scan_en``       in     1      scan shift enable
+   ``scan_in``       in     3      scan chain inputs
+   ``scan_out``      out    3      scan chain outputs
+   ================  =====  =====  ===============================================================

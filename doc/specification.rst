@@ -1,0 +1,411 @@
+.. ===========================================================================
+.. specification.rst : Baalbek-TRF region former specification
+.. ===========================================================================
+
+======================================
+Baalbek-TRF region former specification
+======================================
+
+1 Design
+========
+
+Baalbek-TRF is the topological region former of the Level-1 trigger ASIC.
+In every bunch crossing it takes up to 32 candidates per stream from four
+streams (jets, e/gamma, taus and muons), keeps the leading 10 jets, 8
+e/gamma, 8 taus and 6 muons, tests all 496 pairs of those 32 objects
+against eight programmable algorithm windows, and turns every passing pair
+into a box on a 16 x 32 eta-phi grid. The boxes of a crossing are merged
+into a 512-bit bitmap, which is kept for 512 crossings and sent on a 128-bit
+valid/ready link when a Level-1 accept asks for it. The OR of the window
+results of each crossing, eight fired bits, goes to the global decision.
+
+The block is closed at 709 ps (1.41 GHz) at the SS corner in ASAP7. It is
+built as one top level, ``trf_top``, and sixteen instances of one hardened
+partition, ``trf_tile``. The top holds the input sorting, the broadcast to
+the tiles, the union of their boxes, the readout buffer in eight SRAM
+macros, the readout link and the register interface. Each tile holds a
+double buffer of the 32 objects and ``LANES`` pair-test lanes, each with a
+four-entry region accumulator.
+
+Results are bit-exact against the reference model in ``model/``. Ports and
+registers are listed in the interface document; this document gives the
+function and the timing that can be seen at the ports.
+
+2 Objects and streams
+=====================
+
+2.1 Object format
+-----------------
+
+An object is 25 bits: ``pt`` [24:15], ``eta`` [14:8], ``phi`` [7:2] and
+``qual`` [1:0]. An object with ``pt`` equal to 0 is empty. The grid cell of
+an object is ``eta[6:3]`` in eta (0 to 15) and ``phi[5:1]`` in phi (0 to
+31).
+
+2.2 Beats and crossings
+-----------------------
+
+Each stream has the ports ``valid``, ``last``, ``bcid``, ``obj0`` and
+``obj1``. A beat is a cycle with ``valid`` at 1 and carries two candidates,
+``obj0`` ahead of ``obj1`` in arrival order. A stream sends 1 to 16 beats
+per crossing, all with the crossing's ``bcid``, and flags its last beat.
+
+The input is either idle, open or held off. A crossing opens in cycle ``O``,
+the first cycle in the idle state in which some stream has a beat. Its
+``bcid`` is that of the lowest-numbered stream with a beat in cycle ``O``,
+in the order jets (0), e/gamma (1), taus (2), muons (3). The crossing is
+open in cycles ``O`` to ``O + 15`` and closes at ``C = O + 16``. The input
+is then held off through cycle ``O + 34`` and is idle again from cycle
+``O + 35``. So closes, like openings, are at least 35 cycles apart.
+
+A beat is accepted when the crossing is open, its ``bcid`` equals the
+crossing's, and its stream has not yet had an accepted beat with ``last``
+at 1 in this crossing. Every other beat is dropped and counted in
+``DROPPED_BEATS``: beats with another ``bcid``, beats after the stream's
+last beat, and every beat in cycles ``O + 16`` to ``O + 34``, whatever its
+``bcid``. A stream that never flags ``last`` simply stops at the close.
+
+2.3 Start after reset
+---------------------
+
+After the core reset (section 8) the input is unsynchronized. It ignores
+every beat, without counting it, until it has seen 16 consecutive cycles
+with no beat on any stream, all of them after the reset has ended. The next
+beat then opens a crossing. Because a crossing keeps its streams busy at
+most 16 cycles within 35, 16 idle cycles cannot fall inside a crossing, so
+the first crossing that opens is whole. ``STATUS.INPUT_SYNCED`` shows the
+state.
+
+3 Sorting and broadcast
+=======================
+
+3.1 Sorting
+-----------
+
+Each stream keeps a list of ``K`` objects (``K`` is 10, 8, 8 and 6 for jets,
+e/gamma, taus and muons), sorted by ``pt``, highest first. The list starts
+each crossing with ``K`` empty objects. Every accepted candidate is inserted
+behind every list entry whose ``pt`` is equal or higher, and the last entry
+falls off. Ties are kept in arrival order, ``obj0`` of a beat ahead of its
+``obj1``. An empty candidate is never kept. The lists are frozen at the
+close.
+
+3.2 Object index
+----------------
+
+The 32 objects of a crossing are numbered from the lists, highest ``pt``
+first: jets 0 to 9, e/gamma 10 to 17, taus 18 to 25 and muons 26 to 31. The
+type of an object follows from its index: 0 for jets, 1 for e/gamma, 2 for
+taus and 3 for muons.
+
+3.3 Broadcast
+-------------
+
+The top sends the 32 objects to every tile in eight beats on consecutive
+cycles. Beat ``b`` carries objects ``4b`` to ``4b + 3`` on ``bc_obj0`` to
+``bc_obj3``. Every tile receives each beat in the same cycle. After beat 7
+each tile swaps its two object banks; the objects of one crossing stay in
+the bank that the pair lanes read until the next swap.
+
+4 Pair test
+===========
+
+4.1 Pair schedule
+-----------------
+
+Tile ``t`` (its ``tile_id``) tests the 31 pairs of rows ``t`` and
+``31 - t`` of the pair triangle, in this order:
+
+* pairs ``(t, j)`` for ``j`` from ``t + 1`` to 31, then
+* pairs ``(31 - t, j)`` for ``j`` from ``32 - t`` to 31.
+
+Pair ``p`` (0 to 30) in that order goes to lane ``p mod LANES``, and each
+lane takes its pairs in increasing ``p``. In every pair ``(i, j)``, ``i`` is
+less than ``j``.
+
+4.2 Differences
+---------------
+
+For a pair of objects ``a`` (index ``i``) and ``b`` (index ``j``):
+
+* ``deta = |eta_a - eta_b|``, 0 to 127;
+* ``dphi = min(|phi_a - phi_b|, 64 - |phi_a - phi_b|)``, 0 to 32.
+
+4.3 Mass squared
+----------------
+
+Mass squared is ``2 pT_a pT_b (cosh deta - cos dphi)`` in fixed point, from
+two tables of integers:
+
+* ``COSH[d] = floor(256 cosh(d / 25) + 0.5)`` for ``d`` from 0 to 127
+  (eta is 0.04 a step), 15 bits, 256 to 20,580;
+* ``COS[d] = floor(256 cos(2 pi d / 64) + 0.5)`` for ``d`` from 0 to 32,
+  signed, -256 to 256.
+
+Then ``D = COSH[deta] - COS[dphi]`` (0 to 20,836, 15 bits) and
+``mass2 = (pt_a * pt_b * D) >> 9``, 26 bits, in GeV squared. The product is
+exact before the shift, and the shift truncates. The tables are written out
+by ``model/tables.py``, which also writes the RTL's package of constants.
+
+4.4 Distance
+------------
+
+``dr2 = deta * deta + 6 * dphi * dphi``, 15 bits, is Delta-R squared in
+units of 0.0016. The factor 6 is the square of the ratio of the phi step
+(0.098) to the eta step (0.04), rounded.
+
+4.5 Algorithm windows
+---------------------
+
+There are eight windows, each of five 32-bit words.
+
+.. table:: Window words
+
+   ====  ===========  =========================================================
+   Word  Bits         Field
+   ====  ===========  =========================================================
+   0     [0]          ``enable``
+   0     [2:1]        ``type_a``
+   0     [4:3]        ``type_b``
+   0     [6:5]        ``qual_min_a``
+   0     [8:7]        ``qual_min_b``
+   1     [9:0]        ``pt_min_a``
+   1     [25:16]      ``pt_min_b``
+   2     [25:0]       ``mass2_min``
+   3     [25:0]       ``mass2_max``
+   4     [14:0]       ``dr2_min``
+   4     [30:16]      ``dr2_max``
+   ====  ===========  =========================================================
+
+Other bits read as 0. A pair ``(a, b)`` passes window ``w`` when ``enable``
+is 1, neither object is empty, ``mass2_min <= mass2 <= mass2_max``,
+``dr2_min <= dr2 <= dr2_max``, and one of the two legs holds:
+
+* ``type(a) = type_a``, ``type(b) = type_b``, ``pt_a >= pt_min_a``,
+  ``pt_b >= pt_min_b``, ``qual_a >= qual_min_a`` and
+  ``qual_b >= qual_min_b``;
+* the same with ``a`` and ``b`` exchanged.
+
+A pair that passes at least one window makes a box. The fired bits of a
+crossing are the OR, over all 496 pairs, of the eight pass results (bit
+``w`` for window ``w``).
+
+4.6 Box of a pair
+-----------------
+
+The box of a pair spans the grid cells of both objects. In eta it runs from
+the lower to the higher eta cell. In phi it is the shorter arc between the
+two phi cells: with ``d = (phic_b - phic_a) mod 32``, it starts at
+``phic_a`` with ``phi_len = d`` if ``d <= 16``, else it starts at
+``phic_b`` with ``phi_len = 32 - d``. A box is held as ``eta_lo``,
+``eta_hi``, ``phi_lo`` and ``phi_len``; it covers phi cells ``phi_lo`` to
+``phi_lo + phi_len``, modulo 32.
+
+5 Region accumulator
+====================
+
+5.1 Merge rule
+--------------
+
+Each lane holds four entries, each a box with a valid bit, and an overflow
+flag. All are cleared at the start of each crossing. A new box ``B`` is
+handled in one cycle:
+
+1. ``B`` overlaps a valid entry ``E`` when their eta ranges share a cell and
+   their phi arcs share a cell. With ``ob = (B.phi_lo - E.phi_lo) mod 32``
+   and ``oe = (E.phi_lo - B.phi_lo) mod 32``, the arcs share a cell when
+   ``ob <= E.phi_len`` or ``oe <= B.phi_len``.
+2. If ``B`` overlaps one or more entries, it is merged into the
+   lowest-numbered of them. The eta range becomes the union of both. In
+   phi, if ``ob <= E.phi_len`` the arc starts at ``E.phi_lo`` with length
+   ``max(E.phi_len, ob + B.phi_len)``, else it starts at ``B.phi_lo`` with
+   length ``max(B.phi_len, oe + E.phi_len)``. A length over 31 becomes 31
+   (the whole ring).
+3. Otherwise ``B`` is written into the lowest-numbered free entry.
+4. If all four entries are valid and none overlaps, the lane's overflow
+   flag is set and ``B`` is dropped.
+
+Entries are never merged with each other. A lane can take a box every
+cycle, so boxes of consecutive pairs merge back to back.
+
+5.2 Drain
+---------
+
+After its last pair, each lane's entries and flag are copied aside and
+cleared for the next crossing. The tile then sends ``4 * LANES`` beats on
+consecutive cycles: beat ``4l + e`` carries entry ``e`` of lane ``l``, with
+``ret_valid`` at 1 when that entry is valid. ``ret_last`` marks the final
+beat, which also carries ``ret_overflow`` (OR of the lanes' flags) and
+``ret_fired`` (OR of the tile's pass results).
+
+6 Union and fired bits
+======================
+
+The top rasterizes every valid box of every tile onto the grid and ORs
+them. Bit ``32 * eta + phi`` of the bitmap is cell (``eta``, ``phi``). If
+any lane of any tile overflowed in the crossing, the bitmap is all ones
+(the whole detector) and ``OVERFLOWS`` counts the crossing. The fired bits
+leave on ``fire_valid``, ``fire_bcid`` and ``fire_bits`` for one cycle, in
+cycle ``C + L_FIRE``.
+
+7 Readout buffer and readout link
+=================================
+
+7.1 Ring
+--------
+
+The bitmaps are held in a ring of 512 slots in eight 256 x 128 SRAMs, two
+rows of four. Slot ``s`` is address ``s[7:0]`` in row ``s[8]``, and column
+``c`` holds bits ``128c`` to ``128c + 127``. The ring has a head, made of
+a 9-bit crossing count ``H`` and a 12-bit head ``bcid`` ``HB``, and one
+written bit per slot. After reset ``H`` and ``HB`` are 0 and every slot is
+unwritten.
+
+A crossing's bitmap is written in cycle ``W = C + L_WRITE``. With
+``L = ORBIT_LENGTH``, the step is ``k = (bcid - HB) mod L``, computed on
+12-bit values as ``bcid - HB``, plus ``L`` if negative, minus ``L`` if ``L``
+or more. The bitmap goes to slot ``s = (H + k) mod 512``. The slots
+strictly between ``H`` and ``s`` (all slots but ``s`` when ``k >= 512``)
+become unwritten, slot ``s`` becomes written, ``H`` becomes ``s`` and
+``HB`` becomes the crossing's ``bcid``. A step of 0 writes the head slot
+again.
+
+When 17,920 cycles (512 crossings of 35 cycles) pass after a crossing opens
+without another opening, every slot becomes unwritten in cycle
+``O + 17,920``. The head stays.
+
+7.2 Accepts
+-----------
+
+An accept is a cycle with ``l1a_valid`` at 1 outside reset. Accepts wait in
+a queue of 16, counted from the cycle they are sampled until the last beat
+of their packet is taken. An accept that finds 16 in the queue is lost: it
+is counted in ``ACCEPTS_LOST``, and the next packet's header reports it.
+
+Each queued accept is answered with one packet in arrival order. In the
+packet's read cycle ``r`` its status and bitmap are taken together, against
+the ring as written in cycles before ``r``:
+
+* ``age = (HB - bcid) mod L``, computed as for the step;
+* if ``age >= 512`` or ``bcid >= L``, the status is STALE;
+* else with slot ``s = (H - age) mod 512``, the status is GOOD if ``s`` is
+  written and UNWRITTEN if not.
+
+The read cycle is the first cycle that is at least two cycles after the
+accept was sampled and after the previous packet's last beat was taken, and
+in which the ring does not write the row of ``s``. A write to the other row
+in the same cycle does not delay the read, and its effect is not seen. An
+accept for a crossing whose bitmap is not yet written has an age near
+``L`` and is answered STALE. So status and bitmap always belong to one
+state of the ring, however long the accept waited.
+
+7.3 Packet
+----------
+
+A packet is five beats on ``rdo_data``, the last with ``rdo_last``. A beat
+is taken in a cycle with ``rdo_valid`` and ``rdo_ready`` both at 1. The
+header beat is presented in cycle ``r + 1``.
+
+.. table:: Readout packet
+
+   ====  ==========  ============================================================
+   Beat  Bits        Content
+   ====  ==========  ============================================================
+   0     [11:0]      ``bcid`` of the accept
+   0     [13:12]     status: 0 GOOD, 1 UNWRITTEN, 2 STALE
+   0     [23:16]     accepts lost since the previous accepted one, at most 255
+   0     others      0
+   1-4   [127:0]     bitmap bits ``128(n-1)`` to ``128(n-1) + 127`` for beat ``n``;
+                     0 unless the status is GOOD
+   ====  ==========  ============================================================
+
+8 Resets
+========
+
+``rst_n`` and ``axil_rst_n`` are active low and synchronous to ``clk`` and
+``axil_clk``. Each is registered at its port and pipelined to its loads. A
+core reset sampled low in cycle ``n`` acts on the port logic in cycle
+``n + RST_DELAY``, and the first cycle sampled high ends it ``RST_DELAY``
+cycles later in the same way. ``rst_n`` must be held low for at least 8
+cycles, and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles.
+
+``rst_n`` alone returns the whole core domain to its reset state: every
+register, the windows in the tiles (shadow and active, all disabled),
+``ORBIT_LENGTH``, the counters, the ring's head and written bits, the accept
+queue and every crossing in flight, whose fired bits and bitmap are lost. A
+packet in progress is cut off. ``fire_valid`` and ``rdo_valid`` are 0 while
+the port logic is in reset, accepts are ignored, and the input starts
+unsynchronized when the reset ends. The register interface accepts no
+transaction while the core is in reset; one that is outstanding when the
+core reset acts is answered SLVERR.
+
+``axil_rst_n`` alone returns the AXI4-Lite slave to idle: no ready is given
+while it is in reset, and outstanding responses are dropped. A write that
+the core has already performed keeps its effect. The core, its registers
+and the windows are not touched, and traffic goes on.
+
+9 Registers
+===========
+
+9.1 Access
+----------
+
+The AXI4-Lite slave takes one transaction at a time. A write needs both its
+address and data, and both are taken in the same ``axil_clk`` cycle. When a
+write and a read are both waiting, the write goes first, so the read
+returns the written value. Bits ``[1:0]`` of the address are ignored. Byte
+strobes apply to read-write registers; a cleared strobe keeps that byte.
+Reads of unmapped addresses and writes to read-only or unmapped addresses
+are answered SLVERR (read data 0) and change nothing. A counter returns the
+value it held before any count in the cycle of the read.
+
+9.2 Register map
+----------------
+
+.. table:: Registers
+
+   ===============  ==============  ======  =========  ================================================
+   Address          Name            Access  Reset      Content
+   ===============  ==============  ======  =========  ================================================
+   0x000            ``ID``          RO      0x54524601 block identifier
+   0x004            ``STATUS``      RO      0          [0] ``COMMIT_PENDING``, [1] ``INPUT_SYNCED``
+   0x008            ``COMMIT``      WO      --         any write commits the shadow windows
+   0x00C            ``ORBIT_LENGTH``RW      3564       [11:0] crossings per orbit, 512 to 4095
+   0x010            ``LANES``       RO      LANES      lanes per tile
+   0x020            ``DROPPED_BEATS`` RO    0          beats dropped, 32 bits, wraps
+   0x024            ``CROSSINGS``   RO      0          crossings closed, 32 bits, wraps
+   0x028            ``ACCEPTS_LOST``RO      0          accepts lost to a full queue, 32 bits, wraps
+   0x02C            ``OVERFLOWS``   RO      0          crossings sent as the whole detector, 32 bits
+   0x100 + 32w + 4k ``WINDOW``      RW      0          word ``k`` (0 to 4) of window ``w`` (0 to 7), shadow
+   ===============  ==============  ======  =========  ================================================
+
+A write of ``ORBIT_LENGTH`` below 512 is answered SLVERR and discarded.
+
+9.3 Window commit
+-----------------
+
+Window writes change the shadow copies in every tile and in the register
+file, which is what a read returns. A write of ``COMMIT`` sets
+``COMMIT_PENDING`` and sends a commit to the tiles behind all earlier
+window writes. The tiles copy shadow to active for the first crossing whose
+close ``C`` satisfies ``C >= T + K_COMMIT``, where ``T`` is the first cycle
+in which ``axil_bvalid`` of the commit write is sampled high. Every pair of
+that crossing, in every tile and lane, sees the new windows, and no pair of
+an earlier crossing does. ``COMMIT_PENDING`` clears in the cycle of that
+crossing's ``fire_valid``. While it is set, window writes and further
+commits are answered SLVERR and discarded, so the committed set becomes
+active unchanged.
+
+10 Timing at the ports
+======================
+
+.. table:: Latency constants at LANES = 2
+
+   =============  =====  ===========================================================
+   Constant       Value  Meaning
+   =============  =====  ===========================================================
+   ``L_FIRE``     TBD    cycles from the close to ``fire_valid``
+   ``L_WRITE``    TBD    cycles from the close to the bitmap write
+   ``K_COMMIT``   TBD    commit lead, section 9.3
+   ``RST_DELAY``  3      cycles from ``rst_n`` at the port to its action
+   =============  =====  ===========================================================

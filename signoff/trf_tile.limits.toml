@@ -1,0 +1,28 @@
+# trf_tile: the pair-test partition, hardened once and placed sixteen times
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size: twice the 19,000-cell estimate at two lanes
+cells = 38000
+
+[limits]
+# The 3% static drop per rail is shared: 1% in the tile, 2% in the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# Core clock, functional and scan shift
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.021]
