@@ -1,0 +1,25 @@
+// ===========================================================================
+// ICGx1_ASAP7_75t_L.v : simulation model of the kit clock gate
+// ===========================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  // Latch transparent while CLK is low, as in the cell
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
