@@ -1,0 +1,151 @@
+# ===========================================================================
+# test_pairs.py : hand-worked cases of pair test, boxes and merge
+# ===========================================================================
+
+from model.trf_pairs import (Accumulator, box_cells, box_of_pair, crossing_result,
+                             dr2, encode_window, insert_sorted, lane_of_pair,
+                             lane_pairs, make_object, mass2, merge, overlap, pt,
+                             tile_pairs)
+
+
+# ---------------------------------------------------------------------------
+# Sorting
+# ---------------------------------------------------------------------------
+
+def test_ties_keep_arrival_order():
+    entries = [0] * 3
+    first = make_object(50, 1, 1)
+    second = make_object(50, 2, 2)
+    higher = make_object(60, 3, 3)
+    for obj in (first, second, higher, make_object(0, 9, 9)):
+        insert_sorted(entries, obj)
+    assert entries == [higher, first, second]
+    insert_sorted(entries, make_object(50, 4, 4))
+    assert entries == [higher, first, second]
+
+
+# ---------------------------------------------------------------------------
+# Mass squared and distance
+# ---------------------------------------------------------------------------
+
+def test_mass2_truncates():
+    a = make_object(100, 40, 0)
+    b = make_object(50, 65, 32)
+    # deta 25: COSH 395; dphi 32: COS -256; D = 651
+    assert mass2(a, b) == (100 * 50 * 651) >> 9 == 6357
+
+
+def test_mass2_zero_for_same_cell():
+    assert mass2(make_object(1023, 7, 7), make_object(1023, 7, 7)) == 0
+
+
+def test_dr2_phi_wrap():
+    a = make_object(10, 20, 63)
+    b = make_object(10, 23, 1)
+    assert dr2(a, b) == 9 + 6 * 4
+
+
+# ---------------------------------------------------------------------------
+# Box of a pair
+# ---------------------------------------------------------------------------
+
+def test_box_shorter_arc_wraps():
+    a = make_object(10, 8 * 5, 2 * 30)
+    b = make_object(10, 8 * 2, 2 * 1)
+    assert box_of_pair(a, b) == (2, 5, 30, 3)
+
+
+def test_box_half_ring_starts_at_a():
+    a = make_object(10, 0, 2 * 20)
+    b = make_object(10, 0, 2 * 4)
+    assert box_of_pair(a, b) == (0, 0, 20, 16)
+    assert box_of_pair(b, a) == (0, 0, 4, 16)
+
+
+def test_box_cells_wrap():
+    assert box_cells((1, 1, 31, 1)) == {(1, 31), (1, 0)}
+
+
+# ---------------------------------------------------------------------------
+# Merge rule
+# ---------------------------------------------------------------------------
+
+def test_merge_box_starts_inside_entry():
+    entry = (2, 4, 30, 3)
+    box = (3, 6, 1, 2)
+    assert overlap(box, entry)
+    assert merge(box, entry) == (2, 6, 30, 5)
+
+
+def test_merge_entry_starts_inside_box():
+    entry = (2, 4, 30, 3)
+    box = (4, 4, 28, 2)
+    assert overlap(box, entry)
+    assert merge(box, entry) == (2, 4, 28, 5)
+
+
+def test_no_overlap_in_eta():
+    assert not overlap((0, 1, 30, 3), (2, 4, 30, 3))
+
+
+def test_merge_saturates_at_whole_ring():
+    assert merge((0, 0, 18, 20), (0, 0, 0, 20)) == (0, 0, 0, 31)
+
+
+def test_merged_box_exceeds_union():
+    accumulator = Accumulator()
+    accumulator.add((4, 6, 10, 2))
+    accumulator.add((6, 9, 12, 3))
+    assert accumulator.entries[0] == (4, 9, 10, 5)
+    union = box_cells((4, 6, 10, 2)) | box_cells((6, 9, 12, 3))
+    assert box_cells(accumulator.entries[0]) > union
+
+
+def test_lowest_entry_takes_merge_and_entries_never_merge():
+    accumulator = Accumulator()
+    accumulator.add((0, 0, 0, 0))
+    accumulator.add((0, 0, 2, 0))
+    accumulator.add((0, 0, 0, 2))
+    assert accumulator.entries == [(0, 0, 0, 2), (0, 0, 2, 0), None, None]
+
+
+def test_fifth_disjoint_box_overflows():
+    accumulator = Accumulator()
+    for k in range(5):
+        accumulator.add((k, k, 0, 0))
+    assert accumulator.overflow
+    assert accumulator.entries[3] == (3, 3, 0, 0)
+
+
+# ---------------------------------------------------------------------------
+# Schedule and crossing
+# ---------------------------------------------------------------------------
+
+def test_schedule_covers_every_pair_once():
+    seen = [pair for tile in range(16) for pair in tile_pairs(tile)]
+    assert len(seen) == 496 == len(set(seen))
+    assert all(len(tile_pairs(tile)) == 31 for tile in range(16))
+
+
+def test_lane_order():
+    assert lane_pairs(15, 1, 2)[:3] == [(15, 17), (15, 19), (15, 21)]
+    assert lane_pairs(0, 0, 1)[-1] == (0, 31)
+    assert lane_pairs(1, 0, 1)[-1] == (30, 31)
+    assert lane_of_pair(15, 17, 2) == (15, 1, 0)
+    assert lane_of_pair(17, 18, 2) == (14, 1, 8)
+
+
+def test_lane_never_holds_more_than_two_entries():
+    # Every box of a row contains the cell of the row's own object, so a lane
+    # keeps at most one entry per row and cannot overflow.
+    random = __import__("random").Random(7)
+    windows = [encode_window()] * 8
+    for _ in range(5):
+        objects = [make_object(random.randrange(1, 1024), random.randrange(128),
+                               random.randrange(64)) for _ in range(32)]
+        for lanes in (1, 2, 3):
+            result = crossing_result(objects, windows, lanes)
+            assert result["fired"] == 0xFF
+            assert not result["overflow"]
+            for entries in result["lanes"].values():
+                assert entries[2] is None and entries[3] is None
