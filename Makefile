@@ -1,0 +1,65 @@
+# ===========================================================================
+# Makefile : Baalbek-TRF build, synthesis to placed layout
+# ===========================================================================
+
+SHELL   := /bin/bash
+BUILD   ?= build
+THREADS ?= 4
+
+.PHONY: all FORCE
+all: place-tile
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# LVT first: it gives the flops, clock buffers and time unit.
+VT_FLAVORS   := LVT SLVT
+kit_libs      = $(foreach vt,$(VT_FLAVORS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SS_LIBS      := $(call kit_libs,SS)
+FF_LIBS      := $(call kit_libs,FF)
+
+# Cells kept out of the design. Flops without a scan twin (DFFHQx4, the
+# low-phase and set/reset flops), latches and every SLVT sequential cell are
+# barred, so that each flop is a DFFHQN that the scan swap turns into SDFH.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* \
+            DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
+            DFFHQN*_SL SDFH*_SL ICG*_SL
+
+# ---------------------------------------------------------------------------
+# Synthesis settings
+# ---------------------------------------------------------------------------
+SYNTH_EFFORT     ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+
+# ---------------------------------------------------------------------------
+# Stage stamps
+# ---------------------------------------------------------------------------
+# A stamp holds the hash of a stage's input files and settings. It is
+# rewritten only when that hash changes, so a stage reruns on a change of
+# content and never on a touched date.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -c1-64; printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $@"; fi
+endef
+
+# Environment of every layout script
+export PLATFORM_DIR TECH_LEF
+export FLOW_CELL_LEFS := $(CELL_LEFS)
+export FLOW_SS_LIBS   := $(SS_LIBS)
+export FLOW_DONT_USE  := $(DONT_USE)
+
+include tools/tools.mk
+-include flow/*.mk

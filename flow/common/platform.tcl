@@ -1,0 +1,22 @@
+# ===========================================================================
+# platform.tcl : kit views, wire values and stage saving
+# ===========================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(FLOW_CELL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(FLOW_SS_LIBS) {
+    read_liberty $lib
+}
+
+proc set_flow_wires {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Database for the next stage, DEF for sign-off and pictures
+proc save_stage {out name} {
+    file mkdir $out
+    write_db  $out/$name.odb
+    write_def $out/$name.def
+}

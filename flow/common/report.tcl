@@ -1,0 +1,73 @@
+# ===========================================================================
+# report.tcl : stage timing, area and cell figures
+# ===========================================================================
+
+# Worst and total negative setup slack (ps) of the paths that end in a group
+proc group_slack {group} {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_delay max -path_group $group -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} { set total [expr {$total + $slack}] }
+    }
+    return [list $worst $total]
+}
+
+proc report_stage {out} {
+    file mkdir $out
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # Cells and area, without taps and fill
+    set cells 0
+    set flops 0
+    set slvt  0
+    set buffers 0
+    set area  0.0
+    set tap_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            set tap_area [expr {$tap_area + $size}]
+            continue
+        }
+        incr cells
+        set area [expr {$area + $size}]
+        set name [$master getName]
+        if {[string match SDF* $name] || [string match DFF* $name]} { incr flops }
+        if {[string match *_SL $name]} { incr slvt }
+        if {[string match BUF* $name] || [string match HB* $name]} { incr buffers }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+    set metrics [open $out/metrics.txt w]
+    puts $metrics [format "%-24s %d" cells $cells]
+    puts $metrics [format "%-24s %d" flops $flops]
+    puts $metrics [format "%-24s %d" buffers $buffers]
+    puts $metrics [format "%-24s %.1f" slvt_pct [expr {100.0 * $slvt / max($cells, 1)}]]
+    puts $metrics [format "%-24s %.1f" cell_area_um2 $area]
+    puts $metrics [format "%-24s %.1f" core_area_um2 $core_area]
+    puts $metrics [format "%-24s %.1f" core_width_um [expr {double([$core dx]) / $dbu}]]
+    puts $metrics [format "%-24s %.1f" core_height_um [expr {double([$core dy]) / $dbu}]]
+    puts $metrics [format "%-24s %.1f" utilization_pct [expr {100.0 * ($area + $tap_area) / $core_area}]]
+    puts $metrics [format "%-24s %.1f" wns_ps [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]]
+    puts $metrics [format "%-24s %.1f" tns_ps [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+    puts $metrics [format "%-24s %.1f" worst_setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    puts $metrics [format "%-24s %.1f" worst_hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    foreach group [sta::path_group_names] {
+        if {[string match "* *" $group] || $group in {asynchronous unconstrained}} continue
+        lassign [group_slack $group] worst total
+        if {$worst eq ""} continue
+        puts $metrics [format "%-24s %.1f" ${group}_worst_ps $worst]
+        puts $metrics [format "%-24s %.1f" ${group}_tns_ps $total]
+    }
+    close $metrics
+
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/setup.rpt
+    report_checks -path_delay min -group_path_count 3 -digits 1 > $out/hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+    report_design_area
+}
