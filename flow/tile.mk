@@ -57,3 +57,20 @@ $(TILE)/place/trf_tile.def: $(TILE)/place/inputs.sha
 	$(call layout,flow/tile/place.tcl,$(@D)/place.log, \
 	  FLOW_IN=$(TILE)/stitch/trf_tile.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(@D))
 	@cat $(@D)/metrics.txt
+
+# ---------------------------------------------------------------------------
+# Checks and pictures
+# ---------------------------------------------------------------------------
+.PHONY: check-tile check-tile-faults early-tile picture-tile
+check-tile: $(TILE)/place/trf_tile.def
+	python3 flow/checks/layout_check.py trf_tile
+
+check-tile-faults: $(TILE)/place/trf_tile.def
+	python3 flow/checks/layout_check_faults.py trf_tile
+
+early-tile: $(TILE)/place/trf_tile.def
+	signoff run signoff/trf_tile.toml --early $<
+
+picture-tile: $(TILE)/place/trf_tile.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TILE)/place/trf_tile.png \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(TILE)/place/picture.log 2>&1
