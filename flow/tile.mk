@@ -61,7 +61,9 @@ $(TILE)/place/trf_tile.def: $(TILE)/place/inputs.sha
 # ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
-.PHONY: check-tile check-tile-faults early-tile picture-tile
+.PHONY: ci-tile check-tile check-tile-faults early-tile picture-tile
+ci-tile: check-tile check-tile-faults early-tile
+
 check-tile: $(TILE)/place/trf_tile.def
 	python3 flow/checks/layout_check.py trf_tile
 
