@@ -41,7 +41,11 @@ if {$mode eq "shift"} {
 # ---------------------------------------------------------------------------
 # Drivers and loads (fF)
 # ---------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views of the tile leave the driver out, because a view would count
+# its delay into every arc and the top times its own drivers.
+if {![info exists timing_view] || !$timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ---------------------------------------------------------------------------

@@ -13,11 +13,12 @@ TILE_MODULES   := trf_clock_gate trf_accumulator trf_lane trf_windows \
 TILE_RTL_FILES := $(wildcard rtl/*_pkg.sv) $(addprefix rtl/,$(addsuffix .sv,$(TILE_MODULES)))
 TILE_RTL       := $(if $(wildcard rtl/trf_tile.sv),$(TILE_RTL_FILES),$(TILE_STUB))
 
-.PHONY: synth-tile floorplan-tile stitch-tile place-tile
+.PHONY: synth-tile floorplan-tile stitch-tile place-tile abstract-tile
 synth-tile:     $(TILE)/synth/trf_tile.v
 floorplan-tile: $(TILE)/floorplan/trf_tile.def
 stitch-tile:    $(TILE)/stitch/trf_tile.def
 place-tile:     $(TILE)/place/trf_tile.def
+abstract-tile:  $(TILE)/abstract/trf_tile_ss.lib $(TILE)/abstract/trf_tile_ff.lib
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -57,6 +58,25 @@ $(TILE)/place/trf_tile.def: $(TILE)/place/inputs.sha
 	$(call layout,flow/tile/place.tcl,$(@D)/place.log, \
 	  FLOW_IN=$(TILE)/stitch/trf_tile.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(@D))
 	@cat $(@D)/metrics.txt
+
+# ---------------------------------------------------------------------------
+# Views for the top, one session a corner
+# ---------------------------------------------------------------------------
+# These come from the placed tile with an ideal clock, so the top can start
+# before the tile is routed.
+$(TILE)/abstract/inputs.sha: $(TILE)/place/trf_tile.def FORCE
+	$(call stamp,$< flow/tile/abstract.tcl $(TILE_LAYOUT_COMMON),$(FF_LIBS))
+
+$(TILE)/abstract/trf_tile_ss.lib: $(TILE)/abstract/inputs.sha
+	$(call layout,flow/tile/abstract.tcl,$(@D)/abstract_ss.log, \
+	  FLOW_IN=$(TILE)/place/trf_tile.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(@D) FLOW_CORNER=ss)
+
+$(TILE)/abstract/trf_tile.lef: $(TILE)/abstract/trf_tile_ss.lib
+
+$(TILE)/abstract/trf_tile_ff.lib: $(TILE)/abstract/inputs.sha
+	$(call layout,flow/tile/abstract.tcl,$(@D)/abstract_ff.log, \
+	  FLOW_IN=$(TILE)/place/trf_tile.odb FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(@D) FLOW_CORNER=ff \
+	  FLOW_CORNER_LIBS="$(FF_LIBS)")
 
 # ---------------------------------------------------------------------------
 # Checks and pictures

@@ -6,7 +6,12 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(FLOW_CELL_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(FLOW_SS_LIBS) {
+# SS unless a stage names the libraries of another corner
+set corner_libs $::env(FLOW_SS_LIBS)
+if {[info exists ::env(FLOW_CORNER_LIBS)]} {
+    set corner_libs $::env(FLOW_CORNER_LIBS)
+}
+foreach lib $corner_libs {
     read_liberty $lib
 }
 
