@@ -1,0 +1,301 @@
+// ===========================================================================
+// trf_readout.sv : accept queue, status and readout link
+// ===========================================================================
+
+module trf_readout (
+  input  logic         clk,
+  input  logic         port_rst_n,
+  input  logic         rst_n,
+  input  logic         output_rst_n,
+  input  logic         scan_en,
+  input  logic         l1a_valid,
+  input  logic [11:0]  l1a_bcid,
+  input  logic         rdo_ready,
+  output logic         rdo_valid,
+  output logic [127:0] rdo_data,
+  output logic         rdo_last,
+  input  logic [11:0]  orbit_length,
+  input  logic [11:0]  read_head_bcid,
+  input  logic [8:0]   read_head,
+  input  logic         read_written,
+  input  logic         write_row_busy,
+  input  logic         write_row,
+  input  logic [511:0] packet,
+  output logic         read_go,
+  output logic [8:0]   read_slot,
+  output logic         accept_lost
+);
+
+  localparam int QUEUE = 16;
+
+  // The head register holds one accept, so the store never fills; it keeps a
+  // power-of-two size for plain wrapping pointers.
+  localparam int STORE = 16;
+  localparam logic [1:0] GOOD      = 2'd0;
+  localparam logic [1:0] UNWRITTEN = 2'd1;
+  localparam logic [1:0] STALE     = 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Port registers
+  // ---------------------------------------------------------------------------
+
+  logic        accept_valid;
+  logic [11:0] accept_bcid;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      accept_valid <= 1'b0;
+    end else begin
+      accept_valid <= l1a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_bcid <= l1a_bcid;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue occupancy and lost accepts
+  // ---------------------------------------------------------------------------
+
+  // An accept counts from its sampling until its last beat is taken. The take
+  // is registered first, so an accept in the cycle of a take still finds the
+  // finished packet in the queue.
+  logic [4:0] occupancy;
+  logic       packet_done;
+  logic       incoming;
+  logic [7:0] lost_since;
+
+  assign accept_lost = accept_valid && occupancy == 5'(QUEUE);
+  assign incoming    = accept_valid && !accept_lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy  <= '0;
+      lost_since <= '0;
+    end else begin
+      occupancy <= occupancy + 5'(incoming) - 5'(packet_done);
+      if (incoming) begin
+        lost_since <= '0;
+      end else if (accept_lost && lost_since != 8'hFF) begin
+        lost_since <= lost_since + 8'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Waiting accepts: a store behind the head register
+  // ---------------------------------------------------------------------------
+
+  logic [STORE-1:0][11:0] store_bcid;
+  logic [STORE-1:0][7:0]  store_lost;
+  logic [3:0]             store_write;
+  logic [3:0]             store_read;
+  logic [4:0]             store_level;
+  logic                   store_ready;
+  logic                   head_valid;
+  logic [11:0]            head_bcid;
+  logic [7:0]             head_lost;
+  logic                   head_free;
+  logic                   head_load;
+  logic                   store_push;
+  logic                   store_pop;
+
+  assign store_ready = store_level != 5'd0;
+  assign head_free   = !head_valid || read_go;
+  assign store_pop   = head_free && store_ready;
+  assign head_load   = head_free && (store_ready || incoming);
+  assign store_push  = incoming && !(head_free && !store_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_write <= '0;
+      store_read  <= '0;
+      store_level <= '0;
+      head_valid  <= 1'b0;
+    end else begin
+      if (store_push) begin
+        store_write <= store_write + 4'd1;
+      end
+      if (store_pop) begin
+        store_read <= store_read + 4'd1;
+      end
+      store_level <= store_level + 5'(store_push) - 5'(store_pop);
+      if (head_free) begin
+        head_valid <= store_ready || incoming;
+      end
+    end
+  end
+
+  for (genvar q = 0; q < STORE; q++) begin : g_store
+    logic        entry_clk;
+    logic [11:0] entry_bcid;
+    logic [7:0]  entry_lost;
+
+    trf_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (store_push && store_write == 4'(q)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_bcid <= accept_bcid;
+      entry_lost <= lost_since;
+    end
+
+    assign store_bcid[q] = entry_bcid;
+    assign store_lost[q] = entry_lost;
+  end
+
+  logic head_clk;
+
+  trf_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (store_ready) begin
+      head_bcid <= store_bcid[store_read];
+      head_lost <= store_lost[store_read];
+    end else begin
+      head_bcid <= accept_bcid;
+      head_lost <= lost_since;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status pipeline of the head accept
+  // ---------------------------------------------------------------------------
+
+  // Stage 1 computes the age for a read two cycles later, stage 2 the slot for
+  // a read in the next cycle; the ring hands over the head that the read will
+  // see. Both restart when the head changes.
+  logic signed [12:0] age_difference;
+  logic signed [12:0] age_up;
+  logic signed [12:0] age_down;
+  logic signed [12:0] age;
+
+  assign age_difference = $signed({1'b0, read_head_bcid}) - $signed({1'b0, head_bcid});
+  assign age_up         = age_difference + $signed({1'b0, orbit_length});
+  assign age_down       = age_difference - $signed({1'b0, orbit_length});
+
+  always_comb begin
+    if (age_difference < 0) begin
+      age = age_up;
+    end else if (age_down >= 0) begin
+      age = age_down;
+    end else begin
+      age = age_difference;
+    end
+  end
+
+  logic       age_valid;
+  logic [8:0] age_slots;
+  logic       age_stale;
+  logic       slot_valid;
+  logic       slot_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_valid  <= 1'b0;
+      slot_valid <= 1'b0;
+    end else begin
+      age_valid  <= head_valid && !read_go;
+      slot_valid <= age_valid && !read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    age_slots  <= age[8:0];
+    age_stale  <= age >= 512 || head_bcid >= orbit_length;
+    read_slot  <= read_head - age_slots;
+    slot_stale <= age_stale;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read cycle
+  // ---------------------------------------------------------------------------
+
+  logic       busy;
+  logic [1:0] status;
+
+  assign status  = slot_stale ? STALE : (read_written ? GOOD : UNWRITTEN);
+  assign read_go = slot_valid && !busy && !(write_row_busy && write_row == read_slot[8]);
+
+  // ---------------------------------------------------------------------------
+  // Output register, loaded by rdo_ready within the cycle
+  // ---------------------------------------------------------------------------
+
+  logic         taken;
+  logic         beat_free;
+  logic         packet_ready;
+  logic         packet_good;
+  logic [2:0]   next_beat;
+  logic         beat_load;
+  logic         output_load;
+  logic [127:0] header;
+  logic [127:0] beat_data;
+  logic [1:0]   column;
+
+  assign taken     = rdo_valid && rdo_ready;
+  assign beat_free = !rdo_valid || taken;
+  assign beat_load = busy && beat_free && packet_ready && next_beat != 3'd5 && !(taken && rdo_last);
+  assign output_load = read_go || beat_load;
+
+  assign header    = {104'd0, head_lost, 2'd0, status, head_bcid};
+  assign column    = 2'(next_beat - 3'd1);
+  assign beat_data = packet_good ? packet[128 * column +: 128] : 128'd0;
+
+  always_ff @(posedge clk) begin
+    if (!output_rst_n) begin
+      rdo_valid    <= 1'b0;
+      rdo_last     <= 1'b0;
+      busy         <= 1'b0;
+      packet_ready <= 1'b0;
+      packet_done  <= 1'b0;
+      next_beat    <= '0;
+      packet_good  <= 1'b0;
+    end else begin
+      packet_done <= taken && rdo_last;
+      if (taken && rdo_last) begin
+        rdo_valid    <= 1'b0;
+        rdo_last     <= 1'b0;
+        busy         <= 1'b0;
+        packet_ready <= 1'b0;
+      end else if (read_go) begin
+        rdo_valid   <= 1'b1;
+        rdo_last    <= 1'b0;
+        busy        <= 1'b1;
+        next_beat   <= 3'd1;
+        packet_good <= status == GOOD;
+      end else begin
+        packet_ready <= packet_ready || busy;
+        if (beat_load) begin
+          rdo_valid <= 1'b1;
+          rdo_last  <= next_beat == 3'd4;
+          next_beat <= next_beat + 3'd1;
+        end else if (taken) begin
+          rdo_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic data_clk;
+
+  trf_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rdo_data <= read_go ? header : beat_data;
+  end
+
+endmodule

@@ -1,0 +1,328 @@
+// ===========================================================================
+// trf_regs.sv : register file and window configuration in the core domain
+// ===========================================================================
+
+module trf_regs #(
+  parameter int LANES = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        axil_phase,
+  input  logic        request_valid,
+  input  logic        request_write,
+  input  logic [11:2] request_address,
+  input  logic [31:0] request_data,
+  input  logic [3:0]  request_strobe,
+  output logic        response_error,
+  output logic [31:0] response_data,
+  input  logic        bc_start,
+  output logic        commit_send,
+  input  logic        commit_done,
+  output logic        cfg_we,
+  output logic [5:0]  cfg_addr,
+  output logic [31:0] cfg_wdata,
+  input  logic        synced,
+  input  logic [2:0]  dropped_beats,
+  input  logic        crossing_close,
+  input  logic        accept_lost,
+  input  logic        overflow_seen,
+  output logic [11:0] orbit_length
+);
+
+  localparam logic [31:0] ID_VALUE    = 32'h54524601;
+  localparam logic [11:0] ORBIT_RESET = 12'd3564;
+  localparam logic [11:0] ORBIT_MIN   = 12'd512;
+  localparam logic [5:0]  CFG_COMMIT  = 6'd63;
+
+  // Words 5 to 7 of a window are unmapped and read as 0
+  localparam logic [7:0][31:0] WORD_MASK = {
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h7FFF_7FFF,
+    32'h03FF_FFFF,
+    32'h03FF_FFFF,
+    32'h03FF_03FF,
+    32'h0000_01FF
+  };
+
+  // ---------------------------------------------------------------------------
+  // Request from the register clock domain
+  // ---------------------------------------------------------------------------
+
+  // axil_clk is clk / 2 with aligned rising edges. The slave's phase bit
+  // toggles on every axil_clk edge, so it differs from its copy here only in
+  // the first clk cycle of each axil_clk cycle: a request is performed then,
+  // exactly once.
+  logic axil_phase_seen;
+  logic perform;
+
+  always_ff @(posedge clk) begin
+    axil_phase_seen <= axil_phase;
+  end
+
+  assign perform = request_valid && axil_phase != axil_phase_seen;
+
+  // ---------------------------------------------------------------------------
+  // Address decode
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] address;
+  logic        at_id;
+  logic        at_status;
+  logic        at_commit;
+  logic        at_orbit;
+  logic        at_lanes;
+  logic        at_dropped;
+  logic        at_crossings;
+  logic        at_lost;
+  logic        at_overflows;
+  logic        at_window;
+  logic [2:0]  window;
+  logic [2:0]  word;
+
+  assign address      = {request_address, 2'b00};
+  assign at_id        = address == 12'h000;
+  assign at_status    = address == 12'h004;
+  assign at_commit    = address == 12'h008;
+  assign at_orbit     = address == 12'h00C;
+  assign at_lanes     = address == 12'h010;
+  assign at_dropped   = address == 12'h020;
+  assign at_crossings = address == 12'h024;
+  assign at_lost      = address == 12'h028;
+  assign at_overflows = address == 12'h02C;
+  assign window       = address[7:5];
+  assign word         = address[4:2];
+  assign at_window    = address[11:8] == 4'h1 && word <= 3'd4;
+
+  // ---------------------------------------------------------------------------
+  // Writes
+  // ---------------------------------------------------------------------------
+
+  logic        pending;
+  logic        armed;
+  logic [31:0] byte_mask;
+  logic [11:0] orbit_merged;
+  logic [31:0] window_old;
+  logic [31:0] window_merged;
+  logic        write_commit;
+  logic        write_orbit;
+  logic        write_window;
+  logic        write_error;
+  logic        read_error;
+
+  assign byte_mask = {{8{request_strobe[3]}}, {8{request_strobe[2]}}, {8{request_strobe[1]}}, {8{request_strobe[0]}}};
+
+  assign orbit_merged  = (orbit_length & ~byte_mask[11:0]) | (request_data[11:0] & byte_mask[11:0]);
+  assign window_merged = ((window_old & ~byte_mask) | (request_data & byte_mask)) & WORD_MASK[word];
+
+  assign write_commit = perform && request_write && at_commit && !pending;
+  assign write_orbit  = perform && request_write && at_orbit && orbit_merged >= ORBIT_MIN;
+  assign write_window = perform && request_write && at_window && !pending;
+  assign write_error  = !(write_commit || write_orbit || write_window);
+
+  assign read_error = !(at_id || at_status || at_orbit || at_lanes || at_dropped
+                        || at_crossings || at_lost || at_overflows || at_window);
+
+  // ---------------------------------------------------------------------------
+  // Window readback copy
+  // ---------------------------------------------------------------------------
+
+  logic [7:0][7:0][31:0] windows;
+
+  assign window_old = windows[window][word];
+
+  for (genvar w = 0; w < 8; w++) begin : g_window
+    assign windows[w][7:5] = '0;
+
+    for (genvar k = 0; k < 5; k++) begin : g_word
+      logic word_clk;
+
+      trf_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      ((write_window && window == 3'(w) && word == 3'(k)) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      // Bits outside the word's fields are constant 0
+      for (genvar b = 0; b < 32; b++) begin : g_bit
+        if (WORD_MASK[k][b]) begin : g_field
+          logic field;
+
+          always_ff @(posedge word_clk) begin
+            if (!rst_n) begin
+              field <= 1'b0;
+            end else begin
+              field <= window_merged[b];
+            end
+          end
+
+          assign windows[w][k][b] = field;
+        end else begin : g_zero
+          assign windows[w][k][b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commit
+  // ---------------------------------------------------------------------------
+
+  // The commit leaves with the first broadcast beat after it, so it reaches
+  // every tile seven beats ahead of that crossing's swap.
+  assign commit_send = armed && bc_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      armed   <= 1'b0;
+    end else begin
+      if (write_commit) begin
+        pending <= 1'b1;
+      end else if (commit_done) begin
+        pending <= 1'b0;
+      end
+      if (write_commit) begin
+        armed <= 1'b1;
+      end else if (commit_send) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  // Root register of the configuration bus
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_we <= 1'b0;
+    end else begin
+      cfg_we <= write_window || commit_send;
+    end
+  end
+
+  logic cfg_clk;
+
+  trf_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (write_window || commit_send),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (commit_send) begin
+      cfg_addr  <= CFG_COMMIT;
+      cfg_wdata <= '0;
+    end else begin
+      cfg_addr  <= {window, word};
+      cfg_wdata <= window_merged;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Orbit length
+  // ---------------------------------------------------------------------------
+
+  logic orbit_clk;
+
+  trf_clock_gate u_orbit_gate (
+    .clk         (clk),
+    .enable      (write_orbit || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (orbit_clk)
+  );
+
+  always_ff @(posedge orbit_clk) begin
+    if (!rst_n) begin
+      orbit_length <= ORBIT_RESET;
+    end else begin
+      orbit_length <= orbit_merged;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][31:0] counters;
+  logic [3:0][2:0]  increments;
+
+  assign increments[0] = dropped_beats;
+  assign increments[1] = 3'(crossing_close);
+  assign increments[2] = 3'(accept_lost);
+  assign increments[3] = 3'(overflow_seen);
+
+  for (genvar c = 0; c < 4; c++) begin : g_counter
+    logic count_clk;
+
+    trf_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (increments[c] != 3'd0 || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        counters[c] <= '0;
+      end else begin
+        counters[c] <= counters[c] + 32'(increments[c]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data and response
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    if (at_id) begin
+      read_data = ID_VALUE;
+    end
+    if (at_status) begin
+      read_data = {30'd0, synced, pending};
+    end
+    if (at_orbit) begin
+      read_data = {20'd0, orbit_length};
+    end
+    if (at_lanes) begin
+      read_data = 32'(LANES);
+    end
+    if (at_dropped) begin
+      read_data = counters[0];
+    end
+    if (at_crossings) begin
+      read_data = counters[1];
+    end
+    if (at_lost) begin
+      read_data = counters[2];
+    end
+    if (at_overflows) begin
+      read_data = counters[3];
+    end
+    if (at_window) begin
+      read_data = window_old;
+    end
+  end
+
+  // A request met by the core reset is answered SLVERR
+  logic response_clk;
+
+  trf_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (perform),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_error <= !rst_n || (request_write ? write_error : read_error);
+    response_data  <= (!rst_n || request_write || read_error) ? 32'd0 : read_data;
+  end
+
+endmodule
