@@ -1,0 +1,71 @@
+# ===========================================================================
+# top.mk : trf_top stages, synthesis to placement
+# ===========================================================================
+
+TOP      := $(BUILD)/trf_top
+TOP_SDC  := constraints/trf_top.sdc
+TOP_STUB := $(TOP)/stub/trf_top_stub.sv
+
+# The top's own RTL is every module that the tile does not use alone. The
+# tile's views replace the body of rtl/trf_tile.sv, whose LANES then has no
+# effect: the tile is hardened at its own LANES.
+TOP_TILE_ONLY  := $(addprefix rtl/,$(addsuffix .sv,$(filter-out trf_clock_gate trf_tile,$(TILE_MODULES))))
+TOP_RTL_FILES  := $(filter-out $(TOP_TILE_ONLY),$(wildcard rtl/*.sv))
+TOP_RTL        := $(if $(wildcard rtl/trf_top.sv),$(TOP_RTL_FILES),$(TOP_STUB))
+
+# Macro views
+SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB ?= $(LIB_DIR)/fakeram_256x128.lib
+TILE_LEF ?= $(BUILD)/trf_tile/abstract/trf_tile.lef
+TILE_LIB ?= $(BUILD)/trf_tile/abstract/trf_tile_ss.lib
+TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
+export SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB
+
+.PHONY: synth-top floorplan-top pdn-top place-top
+synth-top:     $(TOP)/synth/trf_top.v
+floorplan-top: $(TOP)/floorplan/trf_top.def
+pdn-top:       $(TOP)/pdn/trf_top.def
+place-top:     $(TOP)/place/trf_top.def
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+TOP_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(DONT_USE) $(SS_LIBS)
+
+$(TOP)/synth/inputs.sha: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(SRAM_LIB) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_SETTINGS))
+
+# Macro views come last, since the first library sets the units.
+$(TOP)/synth/trf_top.v: SS_LIBS += $(TILE_LIB) $(SRAM_LIB)
+$(TOP)/synth/trf_top.v: $(TOP)/synth/inputs.sha
+	$(call synthesize,trf_top,$(TOP_RTL),$(TOP_SDC),,$(TOP)/synth)
+	@cat $(TOP)/synth/counts.txt
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+TOP_LAYOUT_COMMON := flow/common/platform.tcl flow/top/settings.tcl flow/top/views.tcl \
+                     $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk
+
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/trf_top.v FORCE
+	$(call stamp,$< flow/top/floorplan.tcl $(TOP_LAYOUT_COMMON),$(DONT_USE))
+
+$(TOP)/floorplan/trf_top.def: $(TOP)/floorplan/inputs.sha
+	$(call layout,flow/top/floorplan.tcl,$(@D)/floorplan.log, \
+	  FLOW_NETLIST=$(TOP)/synth/trf_top.v FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
+
+$(TOP)/pdn/inputs.sha: $(TOP)/floorplan/trf_top.def FORCE
+	$(call stamp,$< flow/top/pdn.tcl $(TOP_LAYOUT_COMMON),)
+
+$(TOP)/pdn/trf_top.def: $(TOP)/pdn/inputs.sha
+	$(call layout,flow/top/pdn.tcl,$(@D)/pdn.log, \
+	  FLOW_IN=$(TOP)/floorplan/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
+
+$(TOP)/place/inputs.sha: $(TOP)/pdn/trf_top.def FORCE
+	$(call stamp,$< flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/scan_swap.tcl \
+	  flow/common/scan_stitch.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON),$(DONT_USE))
+
+$(TOP)/place/trf_top.def: $(TOP)/place/inputs.sha
+	$(call layout,flow/top/place.tcl,$(@D)/place.log, \
+	  FLOW_IN=$(TOP)/pdn/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
+	@cat $(@D)/metrics.txt

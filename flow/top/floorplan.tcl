@@ -1,0 +1,173 @@
+# ===========================================================================
+# floorplan.tcl : trf_top die, tiles, SRAMs, pins and taps
+# ===========================================================================
+
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+source flow/top/views.tcl
+
+read_verilog $::env(FLOW_NETLIST)
+link_design trf_top
+read_sdc $::env(FLOW_SDC)
+set_flow_wires
+
+set block [ord::get_db_block]
+set site ""
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found }
+}
+
+# ---------------------------------------------------------------------------
+# Macros by master
+# ---------------------------------------------------------------------------
+
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "trf_tile"} { lappend tiles $inst }
+    if {$master eq $sram_master} { lappend srams $inst }
+}
+if {[llength $tiles] != 2 * $tile_rows || [llength $srams] != 2 * $sram_per_column} {
+    error "floorplan: [llength $tiles] tiles and [llength $srams] SRAMs found"
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# ---------------------------------------------------------------------------
+# Die
+# ---------------------------------------------------------------------------
+
+# Tile pitch: the tile, its halo on both sides, rounded up to the tile grid
+set tile_pitch [snap_up [expr {$tile_height + 2 * $tile_halo}] $tile_grid]
+set channel [expr {$tile_pitch - $tile_height}]
+if {$channel > $channel_max} {
+    error "floorplan: channel of $channel um is over $channel_max um"
+}
+
+# Spine: both SRAM columns, each behind a tile halo, and the strip between
+set spine_width [expr {2 * ($tile_halo + $sram_width) + $sram_strip}]
+set die_width [snap_up [expr {2 * $tile_width + $spine_width}] $site_width]
+set die_height [snap_up [expr {($tile_rows - 1) * $tile_pitch + $tile_height}] $row_height]
+puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f, pitch %.3f, channel %.3f, spine %.3f" \
+    $die_width $die_height $tile_width $tile_height $tile_pitch $channel $spine_width]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site [$site getName]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------------
+# Tiles
+# ---------------------------------------------------------------------------
+
+# Row 0 is at the north edge. West tiles are R0 and east tiles MY, so that
+# both columns face the spine with their pin edge.
+set east_x [expr {$die_width - $tile_width}]
+foreach inst $tiles {
+    if {![regexp {^u_tile_([we])([0-7])$} [$inst getName] -> side row]} {
+        error "floorplan: tile [$inst getName] has no column and row in its name"
+    }
+    set y [expr {$die_height - $tile_height - $row * $tile_pitch}]
+    if {$side eq "w"} {
+        place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation MY -exact
+    }
+}
+
+# ---------------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------------
+
+# Two columns of four from the south band up, each flush with its tile
+# column's halo. The west column is MY and the east column R0, so that both
+# pin edges face the strip.
+set sram_bottom [snap_up $south_band $block_grid]
+set sram_west_x [expr {$tile_width + $tile_halo}]
+set sram_east_x [expr {$die_width - $tile_width - $tile_halo - $sram_width}]
+foreach inst $srams {
+    if {![regexp {(?:^|[./])u_sram_r([01])_c([0-3])[./]} [$inst getName] -> ring_row ring_column]} {
+        error "floorplan: SRAM [$inst getName] is not inside a u_sram_rR_cC wrapper"
+    }
+
+    # Ring row 0 on the west, ring columns 0 to 3 from north to south, so
+    # that the two SRAMs of a column share their write data across the strip
+    set slot [expr {$sram_per_column - 1 - $ring_column}]
+    set y [expr {$sram_bottom + $slot * $sram_height}]
+    if {$ring_row == 0} {
+        place_macro -macro_name [$inst getName] -location [list $sram_west_x $y] -orientation MY -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $sram_east_x $y] -orientation R0 -exact
+    }
+}
+set sram_top [expr {$sram_bottom + $sram_per_column * $sram_height}]
+puts [format "floorplan: SRAM block %.3f to %.3f um below the north edge" \
+    [expr {$die_height - $sram_top}] [expr {$die_height - $sram_bottom}]]
+
+foreach inst [concat $tiles $srams] {
+    $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
+# Rows and taps
+# ---------------------------------------------------------------------------
+
+# Rows stop a halo short of every macro. A channel is narrower than two
+# halos, so it keeps no row and stays free of cells.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $tile_halo -halo_width_y $tile_halo
+
+set tap [[ord::get_db] findMaster $tap_master]
+
+# ---------------------------------------------------------------------------
+# Placement blockages
+# ---------------------------------------------------------------------------
+
+# The strip carries every SRAM pin wire, so its cells are held to a density
+# that leaves room for them. The row ends with their endcaps stay outside.
+set endcap_width [microns [$tap getWidth]]
+set strip_left $sram_east_x
+set strip_right [expr {$sram_west_x + $sram_width}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [microns [$box yMin]]
+    if {$y < $sram_bottom || $y >= $sram_top} continue
+    set strip_left [expr {min($strip_left, [microns [$box xMin]] + $endcap_width)}]
+    set strip_right [expr {max($strip_right, [microns [$box xMax]] - $endcap_width)}]
+}
+create_blockage -region [list $strip_left $sram_bottom $strip_right $sram_top] -max_density $strip_density
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Pins go only on the spine's stretch of the north and south edges.
+set spine_left [expr {$tile_width + $tile_halo}]
+set spine_right [expr {$die_width - $tile_width - $tile_halo}]
+set north {}
+foreach pattern $north_pins { lappend north {*}[get_ports $pattern] }
+set south {}
+foreach pattern $south_pins { lappend south {*}[get_ports $pattern] }
+set_io_pin_constraint -pin_names $north -region top:$spine_left-$spine_right
+set_io_pin_constraint -pin_names $south -region bottom:$spine_left-$spine_right
+place_pins -hor_layers M4 -ver_layers $pin_layers \
+    -exclude left:* -exclude right:* \
+    -exclude top:0-$spine_left -exclude top:$spine_right-$die_width \
+    -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width
+
+set_routing_layers -signal $routing_layers
+
+save_stage $::env(FLOW_OUT) trf_top

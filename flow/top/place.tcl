@@ -1,0 +1,69 @@
+# ===========================================================================
+# place.tcl : trf_top scan insertion and timing-driven placement
+# ===========================================================================
+
+source flow/common/platform.tcl
+source flow/common/report.tcl
+source flow/common/scan_swap.tcl
+source flow/common/scan_stitch.tcl
+source flow/top/scan_stitch.tcl
+source flow/top/settings.tcl
+source flow/top/views.tcl
+
+read_db $::env(FLOW_IN)
+read_sdc $::env(FLOW_SDC)
+set_flow_wires
+set_dont_use $::env(FLOW_DONT_USE)
+set reports $::env(FLOW_OUT)
+
+# scan_en is left free in layout, so that repair builds its tree and times
+# the shift paths. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+
+swap_scan_flops $scan_flop_pattern $scan_flop_master
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density \
+    -random_seed $place_seed
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Chains are stitched by location once the flops have a place.
+stitch_top_chains $tile_rows 3
+global_connect
+
+# ---------------------------------------------------------------------------
+# Repair and legalization
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+save_stage $::env(FLOW_OUT) trf_top
+report_stage $::env(FLOW_OUT)
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/worst_paths.rpt
+
+# Congestion from a first global route, kept apart from the saved stage
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt

@@ -1,0 +1,73 @@
+# ===========================================================================
+# settings.tcl : trf_top layout settings by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Rows
+set site_name      asap7sc7p5t
+
+# Tile columns (um)
+set tile_halo        1.28
+set channel_max      8.0
+set tile_rows        8
+
+# Tile origins sit on a grid of the row height and the M4 and M6 track
+# pitches, so that the tiles' pins land on the top's tracks in every row.
+set tile_grid        8.64
+
+# Spine: two SRAM columns and the strip between their pin edges
+set sram_master      fakeram_256x128
+set sram_strip       10.0
+set sram_per_column  4
+set south_band       39.0
+set block_grid       2.16
+
+# Pins
+set north_pins       {cand_* l1a_*}
+set south_pins       {fire_* rdo_* axil_* clk rst_n scan_*}
+set pin_layers       {M5 M7}
+set routing_layers   M1-M7
+
+# Taps
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+
+# Most cells in the SRAM strip, which also carries the SRAMs' pin wires
+set strip_density    50
+
+# ---------------------------------------------------------------------------
+# Power grid (um)
+# ---------------------------------------------------------------------------
+
+set rail_width       0.018
+
+# M8 straps over the tiles and SRAMs
+set m8_width         0.64
+set m8_pitch         10.8
+set m8_offset        2.7
+
+# M9 straps come in close pairs, one pair centred on the SRAM strip.
+set m9_width         0.64
+set m9_pitch         10.8
+set m9_pair_gap      2.0
+set sram_m5_width    0.12
+set sram_m5_pitch    4.32
+set sram_m5_offset   1.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$}
+set scan_flop_master  SDFHx%s_ASAP7_75t_L
+set scan_domains      {clk 48 axil_clk 1}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density    0.60
+set place_seed       1
