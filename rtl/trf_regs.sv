@@ -115,7 +115,7 @@ module trf_regs #(
   assign byte_mask = {{8{request_strobe[3]}}, {8{request_strobe[2]}}, {8{request_strobe[1]}}, {8{request_strobe[0]}}};
 
   assign orbit_merged  = (orbit_length & ~byte_mask[11:0]) | (request_data[11:0] & byte_mask[11:0]);
-  assign window_merged = ((window_old & ~byte_mask) | (request_data & byte_mask)) & WORD_MASK[word];
+  assign window_merged = ((window_read & ~byte_mask) | (request_data & byte_mask)) & WORD_MASK[word];
 
   assign write_commit = perform && request_write && at_commit && !pending;
   assign write_orbit  = perform && request_write && at_orbit && orbit_merged >= ORBIT_MIN;
@@ -146,7 +146,8 @@ module trf_regs #(
         .gated_clk   (word_clk)
       );
 
-      // Bits outside the word's fields are constant 0
+      // Bits outside the word's fields are constant 0. A cleared strobe keeps
+      // the bit's own value, so the write does not pass the readback mux.
       for (genvar b = 0; b < 32; b++) begin : g_bit
         if (WORD_MASK[k][b]) begin : g_field
           logic field;
@@ -154,8 +155,8 @@ module trf_regs #(
           always_ff @(posedge word_clk) begin
             if (!rst_n) begin
               field <= 1'b0;
-            end else begin
-              field <= window_merged[b];
+            end else if (request_strobe[b / 8]) begin
+              field <= request_data[b];
             end
           end
 
@@ -193,12 +194,18 @@ module trf_regs #(
     end
   end
 
-  // Root register of the configuration bus
+  // Root register of the configuration bus. A window write leaves in the
+  // cycle after it is performed, merged with the readback word of that cycle;
+  // the request registers hold for the whole register clock cycle.
+  logic window_written;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_we <= 1'b0;
+      window_written <= 1'b0;
+      cfg_we         <= 1'b0;
     end else begin
-      cfg_we <= write_window || commit_send;
+      window_written <= write_window;
+      cfg_we         <= window_written || commit_send;
     end
   end
 
@@ -206,7 +213,7 @@ module trf_regs #(
 
   trf_clock_gate u_cfg_gate (
     .clk         (clk),
-    .enable      (write_window || commit_send),
+    .enable      (window_written || commit_send),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
   );
@@ -277,41 +284,14 @@ module trf_regs #(
   // Read data and response
   // ---------------------------------------------------------------------------
 
-  logic [31:0] read_data;
+  // The perform registers the error, the source of the read data and the
+  // readback word. The slave takes the data one clk cycle later, at its next
+  // edge, from the registers that the source names.
+  localparam int SOURCES = 9;
 
-  always_comb begin
-    read_data = '0;
-    if (at_id) begin
-      read_data = ID_VALUE;
-    end
-    if (at_status) begin
-      read_data = {30'd0, synced, pending};
-    end
-    if (at_orbit) begin
-      read_data = {20'd0, orbit_length};
-    end
-    if (at_lanes) begin
-      read_data = 32'(LANES);
-    end
-    if (at_dropped) begin
-      read_data = counters[0];
-    end
-    if (at_crossings) begin
-      read_data = counters[1];
-    end
-    if (at_lost) begin
-      read_data = counters[2];
-    end
-    if (at_overflows) begin
-      read_data = counters[3];
-    end
-    if (at_window) begin
-      read_data = window_old;
-    end
-  end
-
-  // A request met by the core reset is answered SLVERR
-  logic response_clk;
+  logic [SOURCES-1:0] read_source;
+  logic [31:0]        window_read;
+  logic               response_clk;
 
   trf_clock_gate u_response_gate (
     .clk         (clk),
@@ -320,9 +300,47 @@ module trf_regs #(
     .gated_clk   (response_clk)
   );
 
+  // A request met by the core reset is answered SLVERR
   always_ff @(posedge response_clk) begin
     response_error <= !rst_n || (request_write ? write_error : read_error);
-    response_data  <= (!rst_n || request_write || read_error) ? 32'd0 : read_data;
+    if (!rst_n || request_write) begin
+      read_source <= '0;
+    end else begin
+      read_source <= {at_window, at_overflows, at_lost, at_crossings, at_dropped,
+                      at_lanes, at_orbit, at_status, at_id};
+    end
+    window_read <= window_old;
+  end
+
+  always_comb begin
+    response_data = '0;
+    if (read_source[0]) begin
+      response_data = response_data | ID_VALUE;
+    end
+    if (read_source[1]) begin
+      response_data = response_data | {30'd0, synced, pending};
+    end
+    if (read_source[2]) begin
+      response_data = response_data | {20'd0, orbit_length};
+    end
+    if (read_source[3]) begin
+      response_data = response_data | 32'(LANES);
+    end
+    if (read_source[4]) begin
+      response_data = response_data | counters[0];
+    end
+    if (read_source[5]) begin
+      response_data = response_data | counters[1];
+    end
+    if (read_source[6]) begin
+      response_data = response_data | counters[2];
+    end
+    if (read_source[7]) begin
+      response_data = response_data | counters[3];
+    end
+    if (read_source[8]) begin
+      response_data = response_data | window_read;
+    end
   end
 
 endmodule

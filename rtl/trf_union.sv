@@ -49,8 +49,12 @@ module trf_union #(
   logic                   head_commit;
 
   assign expected    = queue_count != 3'd0;
-  assign head_bcid   = queue_bcid[read_pointer];
   assign head_commit = queue_commit[read_pointer];
+
+  // The oldest bcid is registered for the ring's step, which runs every cycle
+  always_ff @(posedge clk) begin
+    head_bcid <= queue_bcid[read_pointer];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,8 +122,16 @@ module trf_union #(
       end
     end
 
-    // The arc starts at phi_lo and wraps
-    assign phi_cells = (phi_span << ret_phi_lo[t]) | (phi_span >> (6'd32 - {1'b0, ret_phi_lo[t]}));
+    // The arc starts at phi_lo and wraps: rotate the span left by phi_lo
+    logic [5:0][31:0] rotated;
+
+    assign rotated[0] = phi_span;
+
+    for (genvar r = 0; r < 5; r++) begin : g_rotate
+      assign rotated[r+1] = ret_phi_lo[t][r] ? {rotated[r][31-(1<<r):0], rotated[r][31:32-(1<<r)]} : rotated[r];
+    end
+
+    assign phi_cells = rotated[5];
 
     trf_clock_gate u_mask_gate (
       .clk         (clk),
