@@ -9,20 +9,33 @@ from model.trf_pairs import (ALL_ONES, STREAM_BASE, STREAM_K, WINDOW_MASKS,
 # Timing constants
 # ---------------------------------------------------------------------------
 
-# Latencies that the specification leaves open, as measured at the RTL's ports
-L_FIRE = 43
-L_WRITE = 58
-K_COMMIT = 2
+# Latencies that the specification leaves open, measured at the RTL's ports
+# (first fire_valid after a close, first GOOD accept, commit offset sweep)
+L_FIRE = 54
+L_WRITE = 54
+K_COMMIT = -5
 
 RST_DELAY = 3
+# A reset sampled low in cycle n resets the port registers at edge n + 2, so
+# the ports show it in cycle n + RST_DELAY
+RST_EDGE = RST_DELAY - 1
+
 IDLE_TIMEOUT = 17920
 QUEUE_DEPTH = 16
-READ_GAP = 2
 OPEN_CYCLES = 16
 HOLD_CYCLES = 35
 SYNC_IDLE = 16
 
-# AXI4-Lite slave, in axil_clk cycles unless named
+# Read cycle: at least READ_GAP_ACCEPT after the accept and READ_GAP_PACKET
+# after the previous packet's last beat
+READ_GAP_ACCEPT = 2
+READ_GAP_PACKET = 1
+# The specification leaves the bitmap beats' timing open: the first comes
+# RDO_DATA_DELAY cycles after the read cycle at the earliest, the others
+# one cycle after the beat before is taken
+RDO_DATA_DELAY = 3
+
+# AXI4-Lite slave as measured, in axil_clk cycles unless named
 AXI_READY_DELAY = 1
 AXI_RESP_DELAY = 2
 AXI_FREE_DELAY = 1
@@ -30,10 +43,10 @@ AXIL_RST_DELAY = 3
 # clk cycles from the handshake to the write or the read sample in the core
 AXI_CORE_DELAY = 2
 
-# clk cycles from the port event to the counter's increment
-DROP_COUNT_DELAY = 1
+# clk cycles from the port event to the counter's increment, as measured
+DROP_COUNT_DELAY = 3
 CROSS_COUNT_DELAY = 0
-LOST_COUNT_DELAY = 0
+LOST_COUNT_DELAY = 2
 OVERFLOW_COUNT_DELAY = L_FIRE - 1
 
 # ---------------------------------------------------------------------------
@@ -202,7 +215,7 @@ class TrfModel:
         return sum(amount for at, amount in self.counts[name] if at < cycle) & 0xFFFFFFFF
 
     def in_reset(self, stimulus, n):
-        return n < RST_DELAY or not stimulus.rst_n[n - RST_DELAY]
+        return n < RST_EDGE or not stimulus.rst_n[n - RST_EDGE]
 
     # -- AXI4-Lite slave -----------------------------------------------------
 
@@ -403,25 +416,31 @@ class TrfModel:
 
     def close(self, crossing, n):
         crossing.closed = n
+        self.count("crossings", n + CROSS_COUNT_DELAY)
+        self.in_flight.append(crossing)
+        self.crossings.append(crossing)
+
+    def settle(self, crossing):
+        """Windows and result of a crossing, once the commit rule can be decided."""
+        if crossing.result is not None:
+            return
         pending = self.pending
         if (pending is not None and pending["crossing"] is None
                 and pending["job"].get("bvalid_at") is not None
-                and n >= pending["job"]["bvalid_at"] + K_COMMIT):
+                and crossing.closed >= pending["job"]["bvalid_at"] + K_COMMIT):
             self.active = [list(w) for w in pending["windows"]]
             pending["crossing"] = crossing
             crossing.carries_commit = True
         crossing.windows = [list(w) for w in self.active]
         crossing.result = crossing_result(crossing.objects(), crossing.windows, self.lanes)
-        self.count("crossings", n + CROSS_COUNT_DELAY)
         if crossing.result["overflow"]:
-            self.count("overflows", n + OVERFLOW_COUNT_DELAY)
-        self.in_flight.append(crossing)
-        self.crossings.append(crossing)
+            self.count("overflows", crossing.closed + OVERFLOW_COUNT_DELAY)
 
     def fire_edge(self, n):
         self.fire_out = None
         for crossing in self.in_flight:
             if crossing.closed + L_FIRE == n + 1:
+                self.settle(crossing)
                 self.fire_out = (crossing.bcid, crossing.result["fired"])
                 crossing.fire_cycle = n + 1
                 if crossing.carries_commit:
@@ -438,6 +457,7 @@ class TrfModel:
     def ring_edge(self, n):
         crossing = self.ring_write_at(n)
         if crossing is not None:
+            self.settle(crossing)
             step = orbit_mod(crossing.bcid - self.head_bcid, self.orbit)
             slot = (self.head + step) % 512
             if step >= 512:
@@ -483,14 +503,15 @@ class TrfModel:
         self.rdo_out = None
         if self.queue and self.queue[0].beats is not None:
             packet = self.queue[0]
-            self.rdo_out = packet.beats[packet.index]
+            if packet.index != 1 or n + 1 >= packet.read_cycle + RDO_DATA_DELAY:
+                self.rdo_out = packet.beats[packet.index]
             return
         if not self.queue:
             return
         packet = self.queue[0]
-        if n < packet.sampled + READ_GAP:
+        if n < packet.sampled + READ_GAP_ACCEPT:
             return
-        if self.last_taken is not None and n < self.last_taken + READ_GAP:
+        if self.last_taken is not None and n < self.last_taken + READ_GAP_PACKET:
             return
         status, slot = self.status_of(packet.bcid)
         write = self.ring_write_at(n)

@@ -130,6 +130,7 @@ module trf_tb;
 
   string test;
   string folder;
+  bit    trace;
   real   period_ns;
 
   int total_cycles;
@@ -200,6 +201,7 @@ module trf_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    trace     = $test$plusargs("trace");
     period_ns = 0.709;
     void'($value$plusargs("period_ns=%f", period_ns));
     folder = {"tests/cases/", test};
@@ -299,6 +301,9 @@ module trf_tb;
       fail("fire_valid is unknown");
       return;
     end
+    if (trace) begin
+      $display("TRACE %0d fire %0d %02h", cycle, fire_bcid, fire_bits);
+    end
     fires_seen++;
     if (fires_seen == 1) begin
       first_fire = cycle;
@@ -346,6 +351,9 @@ module trf_tb;
       return;
     end
 
+    if (trace) begin
+      $display("TRACE %0d rdo %0b %032h", cycle, rdo_last, rdo_data);
+    end
     rdo_position = rdo_last ? 0 : rdo_position + 1;
     if (rdo_index >= rdo_count) begin
       fail($sformatf("rdo_ beat not expected: last %0b data %032h", rdo_last, rdo_data));
@@ -408,6 +416,15 @@ module trf_tb;
       read_index++;
     end
 
+    if (trace && (aw_taken || ar_taken)) begin
+      $display("TRACE %0d %s %03h", cycle, aw_taken ? "aw" : "ar", aw_taken ? axil_awaddr : axil_araddr);
+    end
+    if (trace && axil_bvalid === 1'b1 && axil_bready) begin
+      $display("TRACE %0d b %0d", cycle, axil_bresp);
+    end
+    if (trace && axil_rvalid === 1'b1 && axil_rready) begin
+      $display("TRACE %0d r %0d %08h", cycle, axil_rresp, axil_rdata);
+    end
     if (axil_bvalid === 1'b1 && axil_bready) begin
       if (b_index >= b_count) begin
         fail($sformatf("write response %0d not expected", axil_bresp));
@@ -525,6 +542,9 @@ module trf_tb;
     report();
     if (flags[2]) begin
       $display("LANES shown: %0d", lanes_shown);
+    end
+    if (errors > MAX_ERRORS) begin
+      $display("%0d mismatches in all, the first %0d shown", errors, MAX_ERRORS);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -380,7 +380,7 @@ def run_commit():
             run.st.write(start + 26, m.ADDR_COMMIT, 1)
             run.st.read(start + 26, m.ADDR_STATUS)
             run.st.read(start + 26, m.window_address(0, 2))
-        opened = start + 10 + k
+        opened = start - 25 + k
         run.crossing(opened, bcid, commit_objects(k % 3))
         run.crossing(opened + 35, bcid + 1, commit_objects(k % 3))
         bcid += 2
