@@ -50,8 +50,9 @@ target was relaxed. Runs of the testbench are named by their plusarg
 2 Second review
 ===============
 
-A second reading of the plan found the cases below. Each held for the plan
-and is answered in the specification.
+A second reading of the plan found the cases S1 to S6 below. Each held for
+the plan and is answered in the specification. S7 was found while the
+model's tests were written, and changed the pair schedule of the plan.
 
 .. table:: Second review findings
 
@@ -72,4 +73,8 @@ and is answered in the specification.
           and old bitmaps look recent.                                          opening (7.1).
    S6     A late beat 20 cycles after an opening opens a false        function  No beat opens a crossing within 35 cycles of an opening;   ``test=beats``
           crossing and cuts the next good one short.                            beats in cycles 16 to 34 are dropped and counted (2.2).
+   S7     With each tile taking two whole rows of the pair triangle,  function  Tile ``t`` takes the pairs ``16p + t`` in row order, so   ``test=lanes``, ``test=overflow``
+          every box of a lane contains the cell of one of two                   that a lane sees pairs of many objects (4.1); the pair
+          objects, so at most two accumulator entries are used and              issue computes row and column from the pair number.
+          the overflow of the specification can never occur.
    =====  ==========================================================  ========  ==========================================================  ==========================================

@@ -113,15 +113,19 @@ the bank that the pair lanes read until the next swap.
 4.1 Pair schedule
 -----------------
 
-Tile ``t`` (its ``tile_id``) tests the 31 pairs of rows ``t`` and
-``31 - t`` of the pair triangle, in this order:
+The 496 pairs ``(i, j)`` with ``i < j`` are numbered in row order, ``i``
+first and then ``j``, from 0 to 495. Pair ``g`` has row ``i``, the largest
+row with ``S(i) <= g``, where ``S(i) = 31i - i(i - 1)/2`` is the number of
+the row's first pair, and ``j = g - S(i) + i + 1``.
 
-* pairs ``(t, j)`` for ``j`` from ``t + 1`` to 31, then
-* pairs ``(31 - t, j)`` for ``j`` from ``32 - t`` to 31.
+Tile ``t`` (its ``tile_id``) tests the 31 pairs ``g = 16p + t`` for ``p``
+from 0 to 30. Pair ``p`` goes to lane ``p mod LANES``, and each lane takes
+its pairs in increasing ``p``.
 
-Pair ``p`` (0 to 30) in that order goes to lane ``p mod LANES``, and each
-lane takes its pairs in increasing ``p``. In every pair ``(i, j)``, ``i`` is
-less than ``j``.
+The pairs are spread over the tiles in this way, and not by whole rows of
+the triangle, because every box of one row contains the grid cell of that
+row's object. A lane fed from two rows would never hold more than two
+entries, and its overflow could not occur.
 
 4.2 Differences
 ---------------
