@@ -44,9 +44,9 @@ AXIL_RST_DELAY = 3
 AXI_CORE_DELAY = 2
 
 # clk cycles from the port event to the counter's increment, as measured
-DROP_COUNT_DELAY = 3
+DROP_COUNT_DELAY = 2
 CROSS_COUNT_DELAY = 0
-LOST_COUNT_DELAY = 2
+LOST_COUNT_DELAY = 1
 OVERFLOW_COUNT_DELAY = L_FIRE - 1
 
 # ---------------------------------------------------------------------------

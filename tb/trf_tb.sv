@@ -524,7 +524,8 @@ module trf_tb;
         check_fire();
         check_readout();
       end
-      if (cycle % 2 == 0 && cycle >= check_from) begin
+      // The slave's outputs are judged once its own reset has acted
+      if (cycle % 2 == 0 && cycle >= check_from && cycle >= 2 * axil_reset_delay + 4) begin
         check_axil();
       end
       core_reset_age = rst_n ? core_reset_age + 1 : 0;

@@ -244,7 +244,7 @@ def run_workload():
 
 def run_beats():
     count = 40
-    run = Run("beats", START + 35 * count + 200, seed=12)
+    run = Run("beats", START + 35 * count + 400, seed=12)
     run.flags = FLAG_LATENCY
     rng = run.random
     run.windows(20, workload_windows())
@@ -259,6 +259,20 @@ def run_beats():
         run.crossing(opened, 1000 + k, streams, pattern)
     model = run.model()
     probe_latency(run, model, model.crossings)
+
+    # One late beat 20 cycles after an opening, then the next crossing at 35
+    late = START + 35 * count + 60
+    run.crossing(late, 1100, [[random_object(rng, 150.0) for _ in range(6)], [], [], []])
+    run.st.beat(late + 20, 1, 1100, make_object(900, 64, 32, 3), make_object(800, 70, 36, 3), 1)
+    run.crossing(late + 35, 1101, random_crossing_streams(rng, 150.0))
+    # A beat of another bcid, a beat after the last and a beat in the hold-off
+    run.st.beat(late + 36, 2, 1099, make_object(700, 60, 30, 3), 0, 1)
+    run.st.beat(late + 37, 0, 1101, make_object(1000, 20, 20, 3), 0, 0)
+    run.st.beat(late + 35 + 34, 3, 1101, make_object(600, 30, 30, 3), 0, 1)
+    for bcid, cycle in ((1100, late + 16 + m.L_WRITE + 4), (1101, late + 51 + m.L_WRITE + 4)):
+        run.accept(cycle, bcid)
+    run.st.read(late + 150, m.ADDR_DROPPED)
+    run.st.read(late + 150, m.ADDR_CROSSINGS)
     return run
 
 
@@ -316,8 +330,8 @@ def run_reset_core():
 
 
 def run_reset_axil():
-    count = 70
-    run = Run("reset_axil", START + 35 * count + 200, seed=14)
+    count = 72
+    run = Run("reset_axil", START + 35 * count + 300, seed=14)
     rng = run.random
     run.windows(20, workload_windows())
     for k in range(count):
@@ -325,19 +339,24 @@ def run_reset_axil():
     run.ready_random(START, run.st.cycles - 100, 0.8)
     model = run.model()
     probe_latency(run, model, model.crossings)
-    # After the windows are set, one reset of the slave per offset from a write
-    cycle = 560
-    for k in range(20):
-        run.st.write(cycle, m.window_address(7, 1), 0x00010001 * (k + 1))
-        low = cycle + 2 * (k % 10)
+    # After the windows are set, slave resets released at every cycle 0 to 16
+    # of a crossing, each with a write outstanding and a read right after
+    for k in range(17):
+        index = 16 + 3 * k
+        release = START + 35 * index + k
+        if release % 2:
+            release += 35
+        low = release - 8
+        issue = low - 2 * (k % 5)
+        run.st.write(issue, m.window_address(7, 1), 0x00010001 * (k + 1))
         run.reset(low, 8, core=False)
-        if k >= 10:
-            for n in range(cycle, low + 8):
+        if k % 3 == 2:
+            for n in range(issue, release):
                 run.st.bready[n] = 0
-        back = low + 8 + 2 * m.AXIL_RST_DELAY
+        back = release + 2 * m.AXIL_RST_DELAY
         run.st.read(back, m.window_address(7, 1))
         run.st.read(back, m.ADDR_ID)
-        cycle = back + 40
+    cycle = START + 35 * 68
     run.axil_ready_random(cycle, run.st.cycles)
     for k in range(10):
         run.st.read(cycle + 4 * k, m.ADDR_CROSSINGS)
