@@ -2,7 +2,7 @@
 # trf_model.py : cycle model of trf_top at its ports
 # ===========================================================================
 
-from model.trf_pairs import (ALL_ONES, STREAM_BASE, STREAM_K, WINDOW_MASKS,
+from model.trf_pairs import (STREAM_BASE, STREAM_K, WINDOW_MASKS,
                              crossing_result, insert_sorted)
 
 # ---------------------------------------------------------------------------

@@ -36,6 +36,7 @@ def qual(obj):
 
 
 def make_object(pt_value, eta_value, phi_value, qual_value=3):
+    assert 0 <= pt_value < 1024 and 0 <= eta_value < 128 and 0 <= phi_value < 64 and 0 <= qual_value < 4
     return (pt_value << 15) | (eta_value << 8) | (phi_value << 2) | qual_value
 
 
@@ -212,11 +213,11 @@ class Accumulator:
 # Pair schedule and crossing result
 # ---------------------------------------------------------------------------
 
+ALL_PAIRS = [(i, j) for i in range(OBJECTS) for j in range(i + 1, OBJECTS)]
+
+
 def tile_pairs(tile):
-    pairs = [(tile, j) for j in range(tile + 1, OBJECTS)]
-    row = OBJECTS - 1 - tile
-    pairs += [(row, j) for j in range(row + 1, OBJECTS)]
-    return pairs
+    return [ALL_PAIRS[16 * p + tile] for p in range(31)]
 
 
 def lane_pairs(tile, lane, lanes):

@@ -282,10 +282,8 @@ def full_objects(rng):
              for _ in range(2 * k)] for k in STREAM_K]
 
 
-RESET_WINDOWS = [
-    encode_window(type_a=0, type_b=0, dr2_max=3000),
-    encode_window(type_a=1, type_b=2, dr2_max=3000),
-]
+RESET_WINDOWS = [encode_window(type_a=a, type_b=b, dr2_max=3000)
+                 for a, b in ((0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (2, 2), (3, 3))]
 
 
 def reset_window_writes(run, cycle):
@@ -297,7 +295,7 @@ def reset_window_writes(run, cycle):
 
 def run_reset_core():
     offsets = list(range(-3, 17))
-    block = 5 * 35
+    block = 8 * 35
     run = Run("reset_core", START + 100 + block * (len(offsets) + 1) + 150, seed=13)
     rng = run.random
     reset_window_writes(run, 20)
@@ -317,15 +315,15 @@ def run_reset_core():
         ends = release + m.RST_DELAY
         run.st.read(ends + ends % 2, reads[k % len(reads)])
         reset_window_writes(run, ends + ends % 2 + 2)
-        for d in range(1, 4):
+        for d in range(1, 7):
             run.crossing(opened + 35 * d, bcid + 1 + d, random_crossing_streams(rng, 150.0))
-        bcid += 5
+        bcid += 8
     run.crossing(first + block * len(offsets), bcid, full_objects(rng))
     model = run.model()
     for crossing in model.crossings:
         run.accept(crossing.closed + m.L_WRITE - 1, crossing.bcid)
     for k in range(len(offsets)):
-        run.accept(first + block * k + 35 + 60, 201 + 5 * k)
+        run.accept(first + block * k + 35 + 60, 201 + 8 * k)
     return run
 
 
@@ -409,67 +407,118 @@ def run_commit():
 
 
 LANE_WINDOW_TYPES = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (2, 2), (3, 3)]
+LANE_MASS = (29700, 30300)
+WIDE_PT, NARROW_PT = 312, 104
+
+
+def lane_geometry(wrap, shift):
+    """Two crossing boxes: one along phi of the wide pair, one along eta of the narrow pair."""
+    eta_value, phi_value = 64 + 8 * shift, (58 if wrap else 20)
+    wide = [(eta_value, phi_value), (eta_value, (phi_value + 12) % 64)]
+    narrow = [(eta_value - 32, (phi_value + 6) % 64), (eta_value + 32, (phi_value + 6) % 64)]
+    return wide, narrow
+
+
+def stream_objects(targets):
+    """Objects by index: targets keep their pt, earlier places get fillers that never pass."""
+    objects = [0] * 32
+    for stream in range(4):
+        base, count = STREAM_BASE[stream], STREAM_K[stream]
+        following = 0
+        for index in range(base + count - 1, base - 1, -1):
+            if index in targets:
+                value, eta_value, phi_value = targets[index]
+                if value < following:
+                    return None
+                objects[index] = make_object(value, eta_value, phi_value, 3)
+                following = value
+            elif following:
+                objects[index] = make_object(following, 5 * (index - base), 7, 0)
+    return objects
 
 
 def lane_objects(tile, lane, lanes, wrap):
     """Objects whose only passing pairs are two consecutive pairs of one lane."""
-    pairs = lane_pairs(tile, lane, lanes)
     covered = set(LANE_WINDOW_TYPES) | {(b, a) for a, b in LANE_WINDOW_TYPES}
+    pairs = lane_pairs(tile, lane, lanes)
+    shift = (tile * lanes + lane) % 3 - 1
+    wide, narrow = lane_geometry(wrap, shift)
     for k in range(len(pairs) - 1):
-        (r1, j1), (r2, j2) = pairs[k], pairs[k + 1]
-        if r1 != r2:
+        first, second = pairs[k], pairs[k + 1]
+        if len(set(first) | set(second)) < 4:
             continue
-        if {(object_type(r1), object_type(j1)), (object_type(r1), object_type(j2))} <= covered:
+        if any((object_type(i), object_type(j)) not in covered for i, j in (first, second)):
+            continue
+        for wide_pair, narrow_pair in ((first, second), (second, first)):
+            targets = {}
+            for index, place in zip(wide_pair, wide):
+                targets[index] = (WIDE_PT,) + place
+            for index, place in zip(narrow_pair, narrow):
+                targets[index] = (NARROW_PT,) + place
+            objects = stream_objects(targets)
+            if objects is not None:
+                return objects, (first, second)
+    raise ValueError((tile, lane))
+
+
+def lane_windows():
+    return [encode_window(type_a=a, type_b=b, qual_min_a=1, qual_min_b=1,
+                          mass2_min=LANE_MASS[0], mass2_max=LANE_MASS[1])
+            for a, b in LANE_WINDOW_TYPES]
+
+
+def overflow_objects(tile, lane, lanes):
+    """Five pairs of one lane with separate boxes, all in the mass window."""
+    covered = set(LANE_WINDOW_TYPES) | {(b, a) for a, b in LANE_WINDOW_TYPES}
+    chosen, used = [], set()
+    for i, j in lane_pairs(tile, lane, lanes):
+        if i in used or j in used or (object_type(i), object_type(j)) not in covered:
+            continue
+        chosen.append((i, j))
+        used |= {i, j}
+        if len(chosen) == 5:
             break
-    else:
-        raise ValueError((tile, lane))
-    row = r1
-    shift = (tile * 2 + lane) % 3
-    centre_eta, centre_phi = 68 - 8 * shift, (1 if wrap else 33)
-    targets = {
-        row: (centre_eta, centre_phi),
-        j1: (centre_eta - 16, centre_phi + 4),
-        j2: (centre_eta + 16, (centre_phi - 4) % 64),
-    }
-    objects = []
-    for stream in range(4):
-        base, count = STREAM_BASE[stream], STREAM_K[stream]
-        highest = max([i for i in targets if base <= i < base + count], default=base - 1)
-        for position in range(count):
-            index = base + position
-            if index in targets:
-                eta_value, phi_value = targets[index]
-                objects.append(make_object(900 - 20 * position, eta_value, phi_value, 3))
-            elif index < highest:
-                objects.append(make_object(900 - 20 * position, 5 * position, 7, 0))
-            else:
-                objects.append(0)
-    return objects, (row, j1, j2)
+    targets = {}
+    for k, (i, j) in enumerate(chosen):
+        targets[i] = (WIDE_PT, 8 + 24 * k, 4 + 12 * (k % 2))
+        targets[j] = (WIDE_PT, 8 + 24 * k, 16 + 12 * (k % 2))
+    return stream_objects(targets)
 
 
 def run_lanes():
     lanes = 2
     count = 16 * lanes
-    run = Run("lanes", START + 500 + 35 * count + 200, lanes=lanes, seed=16)
+    run = Run("lanes", START + 500 + 35 * (count + 4) + 400, lanes=lanes, seed=16)
     run.flags = 4
-    windows = [encode_window(type_a=a, type_b=b, qual_min_a=1, qual_min_b=1, dr2_max=400)
-               for a, b in LANE_WINDOW_TYPES]
-    run.windows(20, windows)
+    run.windows(20, lane_windows())
     first = START + 500
     for tile in range(16):
         for lane in range(lanes):
             k = tile * lanes + lane
             objects, _ = lane_objects(tile, lane, lanes, wrap=k % 2 == 1)
             run.crossing(first + 35 * k, 300 + k, stream_lists(objects))
+    # Accumulator overflow: the whole detector, and the count
+    overflow_at = first + 35 * count
+    for k, (tile, lane) in enumerate(((5, 0), (12, 1))):
+        objects = overflow_objects(tile, lane, lanes)
+        run.crossing(overflow_at + 35 * k, 400 + k, stream_lists(objects))
     model = run.model()
     for k, crossing in enumerate(model.crossings):
-        objects = crossing.objects()
-        _, (row, j1, j2) = lane_objects(k // lanes, k % lanes, lanes, wrap=k % 2 == 1)
-        union = box_cells(box_of_pair(objects[row], objects[j1])) | \
-            box_cells(box_of_pair(objects[row], objects[j2]))
-        held = [entry for entry in crossing.result["lanes"][(k // lanes, k % lanes)] if entry]
-        assert len(held) == 1 and box_cells(held[0]) > union, k
-        run.accept(crossing.closed + m.L_WRITE - 1, crossing.bcid, tag=k + 1)
+        if k < count:
+            objects = crossing.objects()
+            _, (pair_one, pair_two) = lane_objects(k // lanes, k % lanes, lanes, wrap=k % 2 == 1)
+            union = box_cells(box_of_pair(objects[pair_one[0]], objects[pair_one[1]])) | \
+                box_cells(box_of_pair(objects[pair_two[0]], objects[pair_two[1]]))
+            held = {key: [e for e in entries if e] for key, entries in crossing.result["lanes"].items()}
+            held = {key: entries for key, entries in held.items() if entries}
+            assert list(held) == [(k // lanes, k % lanes)] and len(held[(k // lanes, k % lanes)]) == 1, k
+            assert box_cells(held[(k // lanes, k % lanes)][0]) > union, k
+            run.accept(crossing.closed + m.L_WRITE - 1, crossing.bcid, tag=k + 1)
+        else:
+            assert crossing.result["overflow"], k
+            run.accept(crossing.closed + m.L_WRITE - 1, crossing.bcid)
+    run.st.read(model.crossings[-1].closed + 100, m.ADDR_OVERFLOWS)
+    run.st.read(model.crossings[-1].closed + 100, m.ADDR_CROSSINGS)
     return run
 
 

@@ -4,8 +4,8 @@
 
 from model.trf_pairs import (Accumulator, box_cells, box_of_pair, crossing_result,
                              dr2, encode_window, insert_sorted, lane_of_pair,
-                             lane_pairs, make_object, mass2, merge, overlap, pt,
-                             tile_pairs)
+                             lane_pairs, make_object, mass2, merge, object_type,
+                             overlap, tile_pairs)
 
 
 # ---------------------------------------------------------------------------
@@ -128,24 +128,39 @@ def test_schedule_covers_every_pair_once():
 
 
 def test_lane_order():
-    assert lane_pairs(15, 1, 2)[:3] == [(15, 17), (15, 19), (15, 21)]
-    assert lane_pairs(0, 0, 1)[-1] == (0, 31)
-    assert lane_pairs(1, 0, 1)[-1] == (30, 31)
-    assert lane_of_pair(15, 17, 2) == (15, 1, 0)
-    assert lane_of_pair(17, 18, 2) == (14, 1, 8)
+    # Pair g = 16p + t in row order; row i starts at S(i) = 31i - i(i - 1)/2
+    assert tile_pairs(0)[:5] == [(0, 1), (0, 17), (1, 3), (1, 19), (2, 6)]
+    assert lane_pairs(0, 0, 2)[:3] == [(0, 1), (1, 3), (2, 6)]
+    assert lane_pairs(15, 1, 2)[:2] == [(1, 2), (2, 5)]
+    assert tile_pairs(15)[-1] == (30, 31)
+    assert lane_of_pair(2, 6, 2) == (0, 0, 2)
+    assert lane_of_pair(1, 19, 1) == (0, 0, 3)
 
 
-def test_lane_never_holds_more_than_two_entries():
-    # Every box of a row contains the cell of the row's own object, so a lane
-    # keeps at most one entry per row and cannot overflow.
-    random = __import__("random").Random(7)
-    windows = [encode_window()] * 8
-    for _ in range(5):
-        objects = [make_object(random.randrange(1, 1024), random.randrange(128),
-                               random.randrange(64)) for _ in range(32)]
-        for lanes in (1, 2, 3):
-            result = crossing_result(objects, windows, lanes)
-            assert result["fired"] == 0xFF
-            assert not result["overflow"]
-            for entries in result["lanes"].values():
-                assert entries[2] is None and entries[3] is None
+def disjoint_pairs(tile, lane, lanes, count):
+    chosen, used = [], set()
+    for i, j in lane_pairs(tile, lane, lanes):
+        if i not in used and j not in used:
+            chosen.append((i, j))
+            used |= {i, j}
+        if len(chosen) == count:
+            return chosen
+    raise ValueError(count)
+
+
+def test_fifth_disjoint_box_of_a_lane_overflows():
+    for count, expected in ((4, False), (5, True)):
+        objects = [0] * 32
+        pairs = disjoint_pairs(3, 1, 2, count)
+        for k, (i, j) in enumerate(pairs):
+            objects[i] = objects[j] = make_object(300, 24 * k, 12 * k, 3)
+        windows = [encode_window(type_a=object_type(i), type_b=object_type(j), dr2_max=10)
+                   for i, j in pairs]
+        windows += [encode_window(enable=0)] * (8 - count)
+        result = crossing_result(objects, windows, 2)
+        assert result["fired"] == (1 << count) - 1
+        assert result["overflow"] == expected
+        held = [entry for entry in result["lanes"][(3, 1)] if entry]
+        assert len(held) == 4
+        if expected:
+            assert result["bitmap"] == (1 << 512) - 1
