@@ -39,6 +39,27 @@ LEVELS = {
             ("scan_enable", {"port": "scan_en"}),
         ],
     },
+    "trf_top": {
+        "settings": "flow/top/settings.tcl",
+        "floorplan": "build/trf_top/floorplan/trf_top.def",
+        "placed": "build/trf_top/place/trf_top.def",
+        "macro_lefs": ["build/trf_tile/abstract/trf_tile.lef",
+                       os.path.join(PLATFORM_DIR, "lef/fakeram_256x128.lef")],
+        "rules": [
+            ("top_die", {"tolerance": 0.06}),
+            ("top_channels", {}),
+            ("top_macros", {}),
+            ("top_sram_block", {"tolerance": 0.06}),
+            ("top_keep_outs", {}),
+            ("top_pin_sides", {"north": ["cand_", "l1a_"],
+                               "south": ["fire_", "rdo_", "axil_", "clk$", "rst_n$", "scan_"]}),
+            ("pin_layers", {}),
+            ("top_layers", {}),
+            ("top_scan_chains", {"tile_def": "build/trf_tile/place/trf_tile.def", "tile_chains": 3,
+                                 "domains": {"clk": 48, "axil_clk": 1}, "most_flops": 2000}),
+            ("scan_enable", {"port": "scan_en"}),
+        ],
+    },
 }
 
 
@@ -107,10 +128,11 @@ def read_def(path):
         words = entry.split()
         if len(words) < 3 or words[0] != "-":
             continue
-        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
         layout["components"][unescape(words[1])] = {
             "master": words[2],
             "location": (int(place.group(2)), int(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
         }
 
     for entry in section("PINS").split(";"):
@@ -420,6 +442,315 @@ def rule_scan_enable(context, port):
 
 
 # ---------------------------------------------------------------------------
+# Rules of the top
+# ---------------------------------------------------------------------------
+def microns(layout, value):
+    return value / layout["units"]
+
+
+def macros_of(layout, cells, master):
+    found = {}
+    for name, component in layout["components"].items():
+        if component["master"] == master and component["location"]:
+            x, y = component["location"]
+            width, height = cells[master]["size"]
+            if component["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            found[name] = (x, y, x + round(width * layout["units"]), y + round(height * layout["units"]))
+    return found
+
+
+def top_geometry(context):
+    """Sizes that the floorplan derives from the tile and SRAM views."""
+    settings = context["settings"]
+    tile_width, tile_height = context["cells"]["trf_tile"]["size"]
+    sram_width, sram_height = context["cells"][settings["sram_master"]]["size"]
+    halo = float(settings["tile_halo"])
+    grid = float(settings["tile_grid"])
+    pitch = -(-(tile_height + 2 * halo) // grid) * grid
+    spine = 2 * (halo + sram_width) + float(settings["sram_strip"])
+    rows = int(settings["tile_rows"])
+    return {"tile": (tile_width, tile_height), "sram": (sram_width, sram_height), "halo": halo,
+            "pitch": pitch, "spine": spine, "width": 2 * tile_width + spine,
+            "height": (rows - 1) * pitch + tile_height}
+
+
+def rule_top_die(context, tolerance):
+    layout = context["placed"]
+    geometry = top_geometry(context)
+    x1, y1, x2, y2 = layout["die"]
+    width, height = microns(layout, x2 - x1), microns(layout, y2 - y1)
+    ok = abs(width - geometry["width"]) <= tolerance and abs(height - geometry["height"]) <= tolerance
+    return ok, "die %.3f x %.3f um, derived %.3f x %.3f (tile %.3f x %.3f, spine %.2f, pitch %.2f)" % (
+        width, height, geometry["width"], geometry["height"], geometry["tile"][0], geometry["tile"][1],
+        geometry["spine"], geometry["pitch"])
+
+
+def rule_top_channels(context):
+    layout = context["placed"]
+    settings = context["settings"]
+    tiles = macros_of(layout, context["cells"], "trf_tile")
+    most = float(settings["channel_max"])
+    least = 2 * float(settings["tile_halo"])
+    problems = []
+    channels = []
+    for side in "we":
+        column = [tiles.get("u_tile_%s%d" % (side, row)) for row in range(int(settings["tile_rows"]))]
+        if None in column:
+            problems.append("column %s lacks tiles" % side)
+            continue
+        for upper, lower in zip(column, column[1:]):
+            gap = microns(layout, upper[1] - lower[3])
+            channels.append(gap)
+            if not least <= gap <= most:
+                problems.append("channel of %.2f um in column %s" % (gap, side))
+    span = "%.2f to %.2f um" % (min(channels), max(channels)) if channels else "none"
+    return not problems and len(channels) == 14, "%d channels of %s, allowed %.2f to %.2f%s" % (
+        len(channels), span, least, most, ("; " + "; ".join(problems)) if problems else "")
+
+
+def rule_top_macros(context):
+    """Tiles in rows from the north, west R0 and east MY; SRAMs in
+    wrappers, west MY and east R0; all inside the die and apart."""
+    layout = context["placed"]
+    cells = context["cells"]
+    master = context["settings"]["sram_master"]
+    tiles = macros_of(layout, cells, "trf_tile")
+    srams = macros_of(layout, cells, master)
+    x1, y1, x2, y2 = layout["die"]
+    middle = (x1 + x2) / 2
+    problems = []
+    if len(tiles) != 16 or len(srams) != 8:
+        problems.append("%d tiles and %d SRAMs placed" % (len(tiles), len(srams)))
+    for name, box in tiles.items():
+        match = re.match(r"u_tile_([we])([0-7])$", name)
+        orient = layout["components"][name]["orient"]
+        if not match:
+            problems.append("tile %s is not named by column and row" % name)
+            continue
+        side, row = match.group(1), int(match.group(2))
+        if orient != {"w": "N", "e": "FN"}[side]:
+            problems.append("%s is %s" % (name, orient))
+        if (side == "w") != (box[2] <= middle):
+            problems.append("%s is in the wrong column" % name)
+        if row and box[3] > tiles.get("u_tile_%s%d" % (side, row - 1), box)[1]:
+            problems.append("%s is not south of row %d" % (name, row - 1))
+    for name, box in srams.items():
+        if not re.search(r"(^|[./])u_sram_r[01]_c[0-3][./]", name):
+            problems.append("SRAM %s is in no u_sram_rR_cC wrapper" % name)
+        orient = layout["components"][name]["orient"]
+        if orient != ("FN" if box[2] <= middle else "N"):
+            problems.append("%s is %s" % (name, orient))
+    boxes = sorted(list(tiles.items()) + list(srams.items()), key=lambda item: item[1])
+    for name, box in boxes:
+        if box[0] < x1 or box[1] < y1 or box[2] > x2 or box[3] > y2:
+            problems.append("%s leaves the die" % name)
+    for index, (name, box) in enumerate(boxes):
+        for other, second in boxes[index + 1:]:
+            if second[0] >= box[2]:
+                break
+            if second[1] < box[3] and box[1] < second[3]:
+                problems.append("%s overlaps %s" % (name, other))
+    return not problems, "%d tiles and %d SRAMs%s" % (len(tiles), len(srams),
+                                                   ("; " + "; ".join(problems[:6])) if problems else ", legal and turned to the spine")
+
+
+def rule_top_sram_block(context, tolerance):
+    layout = context["placed"]
+    settings = context["settings"]
+    cells = context["cells"]
+    geometry = top_geometry(context)
+    tiles = macros_of(layout, cells, "trf_tile")
+    srams = macros_of(layout, cells, settings["sram_master"])
+    x1, y1, x2, y2 = layout["die"]
+    west = [box for box in srams.values() if box[2] <= (x1 + x2) / 2]
+    east = [box for box in srams.values() if box[0] >= (x1 + x2) / 2]
+    problems = []
+    if len(west) != 4 or len(east) != 4:
+        return False, "%d SRAMs west and %d east" % (len(west), len(east))
+    west_edge = max(box[2] for name, box in tiles.items() if name.startswith("u_tile_w"))
+    east_edge = min(box[0] for name, box in tiles.items() if name.startswith("u_tile_e"))
+    if abs(microns(layout, min(box[0] for box in west) - west_edge) - geometry["halo"]) > tolerance:
+        problems.append("west column is not flush with the tile halo")
+    if abs(microns(layout, east_edge - max(box[2] for box in east)) - geometry["halo"]) > tolerance:
+        problems.append("east column is not flush with the tile halo")
+    strip = microns(layout, min(box[0] for box in east) - max(box[2] for box in west))
+    if abs(strip - float(settings["sram_strip"])) > tolerance:
+        problems.append("strip of %.2f um" % strip)
+    top = max(box[3] for box in srams.values())
+    bottom = min(box[1] for box in srams.values())
+    row3 = tiles.get("u_tile_w3")
+    row7 = tiles.get("u_tile_w7")
+    if not row3 or not row7 or top > row3[3] or top < row3[1] or bottom < row7[1]:
+        problems.append("block is not beside tile rows 3 to 7")
+    if microns(layout, bottom - y1) < float(settings["south_band"]) - tolerance:
+        problems.append("south band of %.2f um" % microns(layout, bottom - y1))
+    return not problems, "block %.1f to %.1f um below the north edge, strip %.2f um%s" % (
+        microns(layout, y2 - top), microns(layout, y2 - bottom), strip,
+        ("; " + "; ".join(problems)) if problems else "")
+
+
+def rule_top_keep_outs(context):
+    """No standard cell within a halo of a macro or in a channel."""
+    layout = context["placed"]
+    cells = context["cells"]
+    halo = round(float(context["settings"]["tile_halo"]) * layout["units"])
+    macros = list(macros_of(layout, cells, "trf_tile").values())
+    macros += list(macros_of(layout, cells, context["settings"]["sram_master"]).values())
+    near = []
+    for name, component in layout["components"].items():
+        master = component["master"]
+        if component["location"] is None or cells.get(master, {}).get("class", "").startswith("BLOCK"):
+            continue
+        if master not in cells:
+            continue
+        x, y = component["location"]
+        width, height = cells[master]["size"]
+        box = (x, y, x + round(width * layout["units"]), y + round(height * layout["units"]))
+        for macro in macros:
+            if box[0] < macro[2] + halo and macro[0] - halo < box[2] and box[1] < macro[3] + halo and macro[1] - halo < box[3]:
+                near.append(name)
+                break
+    return not near, "%d cells within %.2f um of a macro%s" % (
+        len(near), halo / layout["units"], (": " + ", ".join(sorted(near)[:6])) if near else "")
+
+
+def rule_top_pin_sides(context, north, south):
+    layout = context["placed"]
+    x1, y1, x2, y2 = layout["die"]
+    tiles = macros_of(layout, context["cells"], "trf_tile")
+    spine_left = max(box[2] for name, box in tiles.items() if name.startswith("u_tile_w"))
+    spine_right = min(box[0] for name, box in tiles.items() if name.startswith("u_tile_e"))
+    wrong = []
+    count = 0
+    for name, pin in signal_pins(layout).items():
+        count += 1
+        if pin["location"] is None:
+            wrong.append(name + " unplaced")
+            continue
+        boxes = pin_box(pin)
+        side = "north" if any(box[4] == y2 for box in boxes) else "south" if any(box[2] == y1 for box in boxes) else "other"
+        wanted = "north" if any(re.match(prefix, name) for prefix in north) else \
+                 "south" if any(re.match(prefix, name) for prefix in south) else "none"
+        inside = all(spine_left <= box[1] and box[3] <= spine_right for box in boxes)
+        if side != wanted or not inside:
+            wrong.append("%s on %s" % (name, side if inside else side + " beside the spine"))
+    return not wrong and count > 0, "%d of %d signal pins on the wrong edge%s" % (
+        len(wrong), count, (": " + ", ".join(sorted(wrong)[:6])) if wrong else "")
+
+
+def rule_top_layers(context):
+    """Signal wires and pins up to the limit's top layer, supply up to its
+    supply layer, as the settings route them."""
+    low, high = context["settings"]["routing_layers"].split("-")
+    signal_top = layer_number(context["limit_top_layer"])
+    supply_top = layer_number(context["limit_top_supply_layer"])
+    placed = context["placed"]
+    signal = placed["wire_layers"] | {shape[0] for pin in signal_pins(placed).values() for shape in pin["shapes"]}
+    problems = []
+    if layer_number(high) > signal_top:
+        problems.append("settings route up to %s" % high)
+    above = sorted(layer for layer in signal if layer_number(layer) > signal_top)
+    if above:
+        problems.append("signals on %s" % " ".join(above))
+    supply = sorted(layer for layer in placed["special_layers"] if layer_number(layer) > supply_top)
+    if supply:
+        problems.append("supply on %s" % " ".join(supply))
+    return not problems, "signals %s-%s (limit %s), supply layers %s (limit %s)%s" % (
+        low, high, context["limit_top_layer"], " ".join(sorted(placed["special_layers"], key=layer_number)),
+        context["limit_top_supply_layer"], ("; " + "; ".join(problems)) if problems else "")
+
+
+def chain_walk(netlist, start_net, end_port, clock, seen, through_tiles=None):
+    """Flops from a scan input net to end_port; a tile's scan_in[c] is
+    crossed to its scan_out[c] and counts that tile chain's length."""
+    length = 0
+    tiles = []
+    net = start_net
+    for _ in range(100000):
+        if net is None:
+            return length, tiles, "ends in an open net"
+        readers, ends = netlist.forward(net, BUFFERS)
+        if end_port in ends:
+            return length, tiles, None
+        blocks = []
+        if through_tiles:
+            nets, visited = [net], set()
+            while nets:
+                current = nets.pop()
+                visited.add(current)
+                for inst, pin in netlist.loads.get(current, []):
+                    master = netlist.master(inst)
+                    if master == "trf_tile" and pin.startswith("scan_in["):
+                        blocks.append((inst, pin))
+                    elif any(re.match(pattern, master) and pin == input_pin for pattern, input_pin in BUFFERS):
+                        nets.extend(n for other, n in netlist.inst_pins[inst].items() if other != pin and n not in visited)
+        if blocks and not readers:
+            inst, pin = blocks[0]
+            index = int(pin[8:-1])
+            tiles.append((inst, index))
+            length += through_tiles[index]
+            net = netlist.pin_net.get((inst, "scan_out[%d]" % index))
+            continue
+        if len(readers) != 1:
+            return length, tiles, "breaks after %d flops" % length
+        inst = readers[0]
+        if inst in seen:
+            return length, tiles, "loops at %s" % inst
+        seen.add(inst)
+        root, blocked = netlist.trace_back(inst, "CLK", CLOCK_CELLS)
+        if root != clock:
+            return length, tiles, "crosses from %s to %s at %s" % (clock, root or blocked, inst)
+        length += 1
+        net = netlist.pin_net.get((inst, "QN"))
+    return length, tiles, "too long"
+
+
+def rule_top_scan_chains(context, tile_def, tile_chains, domains, most_flops):
+    if not os.path.exists(tile_def):
+        return False, "no tile layout %s" % tile_def
+    tile_layout = read_def(tile_def)
+    tile_netlist = Netlist(tile_layout, context["cells"])
+    tile_lengths = []
+    for chain in range(tile_chains):
+        length, _, problem = chain_walk(tile_netlist, tile_netlist.pin_net.get(("PIN", "scan_in[%d]" % chain)),
+                                        "scan_out[%d]" % chain, "clk", set())
+        if problem:
+            return False, "tile chain %d %s" % (chain, problem)
+        tile_lengths.append(length)
+
+    layout = context["placed"]
+    netlist = context["netlist"]
+    flops = {name for name, component in layout["components"].items() if component["master"].startswith("SDF")}
+    plain = [name for name, component in layout["components"].items() if re.match(r"^DFF", component["master"])]
+    problems = ["%d flops are not scan flops" % len(plain)] if plain else []
+    seen = set()
+    lengths = []
+    chain = 0
+    for clock, count in domains.items():
+        for _ in range(count):
+            length, tiles, problem = chain_walk(netlist, netlist.pin_net.get(("PIN", "scan_in[%d]" % chain)),
+                                                "scan_out[%d]" % chain, clock, seen,
+                                                tile_lengths if clock == "clk" else None)
+            if problem:
+                problems.append("chain %d %s" % (chain, problem))
+            if clock == "clk":
+                tile = "u_tile_%s%d" % ("w" if chain // tile_chains < 8 else "e", (chain // tile_chains) % 8)
+                if tiles != [(tile, chain % tile_chains)]:
+                    problems.append("chain %d runs through %s, not %s chain %d" % (chain, tiles, tile, chain % tile_chains))
+            if length > most_flops:
+                problems.append("chain %d holds %d flops, over %d" % (chain, length, most_flops))
+            lengths.append(length)
+            chain += 1
+    missing = len(flops - seen)
+    if missing:
+        problems.append("%d scan flops are in no chain" % missing)
+    return not problems, "%d chains of %d to %d flops, tile chains %s%s" % (
+        len(lengths), min(lengths) if lengths else 0, max(lengths) if lengths else 0,
+        "/".join(str(length) for length in tile_lengths), ("; " + "; ".join(problems[:6])) if problems else "")
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 def main():
@@ -432,12 +763,12 @@ def main():
 
     placed_path = arguments.placed or level["placed"]
     floorplan_path = arguments.floorplan or level["floorplan"]
-    for path in (level["settings"], placed_path, floorplan_path):
+    for path in [level["settings"], placed_path, floorplan_path] + level.get("macro_lefs", []):
         if not os.path.exists(path):
             print("FAIL  inputs: no file %s" % path)
             return 1
 
-    cells = read_lef_cells(CELL_LEFS)
+    cells = read_lef_cells(CELL_LEFS + level.get("macro_lefs", []))
     context = {"settings": read_settings(level["settings"]), "cells": cells}
     for key, path in (("placed", placed_path), ("floorplan", floorplan_path)):
         layout = read_def(path)
@@ -450,6 +781,8 @@ def main():
         print("FAIL  inputs: no routing top_layer in %s" % limits)
         return 1
     context["limit_top_layer"] = match.group(1)
+    match = re.search(r'^top_supply_layer\s*=\s*"(\S+)"', open(limits).read(), re.M)
+    context["limit_top_supply_layer"] = match.group(1) if match else context["limit_top_layer"]
 
     failed = 0
     for name, arguments_of_rule in level["rules"]:

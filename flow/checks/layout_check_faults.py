@@ -35,11 +35,37 @@ def break_chain(text):
     return text[:si.start()] + text[si.end():]
 
 
-FAULTS = [
-    ("pin_north", move_pin_north, "pin_edge"),
-    ("registered_scan_en", register_scan_enable, "scan_enable"),
-    ("broken_chain", break_chain, "scan_chains"),
-]
+def turn_east_tile(text):
+    """u_tile_e3 is placed R0, with its pins away from the spine."""
+    return re.sub(r"(- u_tile_e3 trf_tile \+ \w+ \( -?\d+ -?\d+ \) )FN", r"\1N", text)
+
+
+def widen_channel(text):
+    """u_tile_w7 moves 10 um south of its place, off the die's edge."""
+    def move(match):
+        return "%s%d %d%s" % (match.group(1), int(match.group(2)), int(match.group(3)) - 10000, match.group(4))
+    return re.sub(r"(- u_tile_w7 trf_tile \+ \w+ \( )(-?\d+) (-?\d+)( \) )", move, text)
+
+
+def move_pin_south(text):
+    """cand_jet_valid leaves the north edge for the south edge."""
+    pin = re.search(r"(    - cand_jet_valid \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\S+)( ;)", text, re.S)
+    return text[:pin.start()] + pin.group(1) + "%s 0%s" % (pin.group(2), pin.group(4)) + "FS" + pin.group(6) + text[pin.end():]
+
+
+FAULTS = {
+    "trf_tile": [
+        ("pin_north", move_pin_north, "pin_edge"),
+        ("registered_scan_en", register_scan_enable, "scan_enable"),
+        ("broken_chain", break_chain, "scan_chains"),
+    ],
+    "trf_top": [
+        ("turned_tile", turn_east_tile, "top_macros"),
+        ("wide_channel", widen_channel, "top_channels"),
+        ("pin_south", move_pin_south, "top_pin_sides"),
+        ("broken_chain", break_chain, "top_scan_chains"),
+    ],
+}
 
 
 def main():
@@ -51,10 +77,15 @@ def main():
         clean = handle.read()
 
     missed = 0
-    for name, fault, rule in FAULTS:
+    for name, fault, rule in FAULTS[level]:
         path = os.path.join(out, name + ".def")
+        broken = fault(clean)
+        if broken == clean:
+            print("MISSED  %-20s the fault changed nothing" % name)
+            missed += 1
+            continue
         with open(path, "w") as handle:
-            handle.write(fault(clean))
+            handle.write(broken)
         result = subprocess.run([sys.executable, CHECK, level, "--placed", path],
                                 capture_output=True, text=True)
         caught = result.returncode == 1 and re.search(r"^FAIL\s+%s\s" % rule, result.stdout, re.M)
