@@ -132,3 +132,132 @@ than the tile's mean clock edge, and leaves the hold margin of the port
 registers to the tile. In ``shift`` every port has 40% of the 5 ns period
 (2,000 ps). Each input is driven by ``BUFx4_ASAP7_75t_L`` and each output
 drives 10 fF, as at the top's ports.
+
+3 Top
+=====
+
+3.1 Die
+-------
+
+``trf_top`` holds two columns of eight tiles, with the spine between them.
+Every size of the die is derived by ``flow/top/floorplan.tcl`` from the
+tile's LEF and the SRAM's LEF at each run, so it follows the tile.
+
+The spine holds the SRAM block, two SRAM columns with a strip between
+their pin edges, and a halo on each side:
+2 x (1.28 um halo + 16.72 um SRAM) + 10 um strip = 46.0 um. The die is two
+tiles and the spine wide. Tile origins sit on a grid of 8.64 um, the least
+common multiple of the row height (0.27 um) and the M4 and M6 track pitches
+(0.048 and 0.064 um), so that the tile's pins meet the top's tracks in
+every row. The tile pitch is the tile's height and two halos rounded up to
+that grid, and the channel is what remains of the pitch. The die is seven
+pitches and one tile tall.
+
+The figures for the tile of run ``tile_rtl_place`` are below.
+
+.. table:: Top die derivation
+
+   ==========================  ====================================  ================
+   Figure                      Derivation                            Value (um)
+   ==========================  ====================================  ================
+   Tile                        tile LEF                              56.268 x 83.700
+   Tile halo                   settings                              1.28
+   Tile pitch                  83.700 + 2 x 1.28, up to 8.64         86.40
+   Channel                     86.40 - 83.70                         2.70
+   Spine                       2 x (1.28 + 16.72) + 10               46.00
+   Die width                   2 x 56.268 + 46.00, whole sites       158.544
+   Die height                  7 x 86.40 + 83.70                     688.50
+   ==========================  ====================================  ================
+
+The plan's die of about 150 x 625 um assumed a tile of 50 x 75 um. With a
+channel of 3.6 um and no grid the same tile would give 158.5 x 694.8 um, so
+the grid costs nothing here. A channel may reach 8 um before the flow
+stops. The core is the whole die. Rows stop one halo short of every macro,
+so a channel, being narrower than two halos, holds no row.
+
+3.2 Tiles
+---------
+
+Row 0 is at the north edge. The west column (``u_tile_w0`` north to
+``u_tile_w7`` south) is placed R0 and the east column (``u_tile_e0`` to
+``u_tile_e7``) MY, so that the pin edge of every tile faces the spine.
+Tiles are found by master and placed by their names, flush with the west
+and east die edges.
+
+3.3 SRAM block
+--------------
+
+The eight ``fakeram_256x128`` macros, each inside its ``u_sram_rR_cC``
+wrapper, are found by master and stacked in two columns of four, abutting
+(4 x 84 = 336 um). Ring row 0 is the west column, placed MY, and ring row 1
+the east column, placed R0, so that both pin edges face the strip. Ring
+column *c* is the *c*-th macro from the north in both columns, so that the
+two macros that share write data across the strip stand at one height.
+Each column is flush with its tile column's halo. The block's south edge
+lies on the first 2.16 um step above the 39 um south band, which holds the
+readout, fired-bit output, AXI4-Lite slave and clock entry.
+
+.. table:: SRAM block
+
+   ==============================  ==================
+   Figure                          Value
+   ==============================  ==================
+   Block, below the north edge     311.5 to 647.5 um
+   Beside tile rows                3 to 7
+   South band                      41.0 um
+   Strip between pin edges         10.0 um
+   ==============================  ==================
+
+3.4 Keep-outs and blockages
+---------------------------
+
+Rows are cut 1.28 um around every macro, which keeps cells out of the
+halos and channels, where the spine narrows beside the SRAM block. The
+strip carries every SRAM pin wire and the spine stages of rows 3 to 7, so
+a partial blockage holds its cells to 50% density; the row ends with their
+endcaps lie outside it. Taps stand 25 um apart and at every row end, also
+in the strip's short rows.
+
+3.5 Pins
+--------
+
+Signal pins lie only on the spine's stretch of the north and south edges,
+on M5 and M7. The candidates (``cand_*``) and the Level-1 accept
+(``l1a_*``) are on the north edge, where the input registers and sorters
+are. The fired bits, the readout link, AXI4-Lite, ``clk``, ``rst_n`` and
+the scan ports are on the south edge.
+
+3.6 Routing and power grid
+--------------------------
+
+Signals are routed on M1 to M7. The supply is a mesh of M9 straps over the
+whole die and M8 straps over the tiles and SRAMs. The M9 straps come in
+pairs 2 um apart, one pair on the centre line of the strip, and reach the
+cell rails (M1 and M2) and the tiles' M6 supply pins through via stacks.
+The SRAMs' M4 supply pins are crossed by M5 straps of a macro grid, which
+meet the M8 straps above them. M8 straps are left out over the cell rows
+because there they block the via stacks of the rails of the other supply
+beside them, which pdngen then cannot connect.
+
+.. table:: Top power grid
+
+   =====  ==========  ==========  ==========  =================================
+   Layer  Direction   Width (um)  Pitch (um)  Where
+   =====  ==========  ==========  ==========  =================================
+   M1     horizontal  0.018       row         rails
+   M2     horizontal  0.018       row         rails
+   M5     vertical    0.120       4.32        over the SRAMs
+   M8     horizontal  0.640       10.8        over the tiles and SRAMs
+   M9     vertical    0.640       10.8        whole die, pairs 2 um apart
+   =====  ==========  ==========  ==========  =================================
+
+3.7 Scan
+--------
+
+Every flop of the top is swapped to its ``SDFH`` after the floorplan. After
+global placement the ``clk`` flops of each half of the die are sorted north
+to south and cut into 24 equal shares, one for each chain of the tiles in
+that column, so that a share lies near its tile. Chain ``3t + c`` runs from
+``scan_in[3t + c]`` through its share into ``scan_in[c]`` of tile *t*, and
+leaves that tile's ``scan_out[c]`` on ``scan_out[3t + c]``. The
+``axil_clk`` flops form chain 48 alone.
