@@ -500,6 +500,35 @@ module trf_tb;
   // -------------------------------------------------------------------------
 
   initial begin
+    // Every bench variable is set here, because gate-level runs fill uninitialised ones at random
+    errors           = 0;
+    stim_index       = 0;
+    stim_left        = 0;
+    vector           = '0;
+    fire_index       = 0;
+    rdo_index        = 0;
+    aw_index         = 0;
+    ar_index         = 0;
+    b_index          = 0;
+    r_index          = 0;
+    write_index      = 0;
+    read_index       = 0;
+    rdo_waiting      = 1'b0;
+    rdo_held_data    = '0;
+    rdo_held_last    = 1'b0;
+    rdo_position     = 0;
+    packet_tag       = 0;
+    packet_errors    = 0;
+    packet_bcid      = '0;
+    lanes_shown      = 0;
+    first_fire       = 0;
+    final_fire       = 0;
+    fires_seen       = 0;
+    crossings_driven = 0;
+    cycle            = 0;
+    for (int k = 0; k < 32; k++) begin
+      meta[k] = '0;
+    end
     load();
     for (int b = 0; b < 4096; b++) begin
       last_beat[b]  = -1;
