@@ -11,16 +11,20 @@ module trf_accumulator (
   input  logic [3:0]      box_eta_lo,
   input  logic [3:0]      box_eta_hi,
   input  logic [4:0]      box_phi_lo,
-  input  logic [4:0]      box_phi_len,
+  input  logic [5:0]      box_phi_end,
   input  logic [7:0]      box_pass,
   output logic [3:0]      entry_valid,
   output logic [3:0][3:0] entry_eta_lo,
   output logic [3:0][3:0] entry_eta_hi,
   output logic [3:0][4:0] entry_phi_lo,
-  output logic [3:0][4:0] entry_phi_len,
+  output logic [3:0][5:0] entry_phi_end,
   output logic            overflow,
   output logic [7:0]      fired
 );
+
+  // A phi arc is held as its first cell and its end, phi_lo + phi_len, not
+  // reduced modulo 32 (0 to 62). Every test of the merge then compares held
+  // values, and no sum lies inside the loop.
 
   // -------------------------------------------------------------------------
   // Clock gate
@@ -40,27 +44,33 @@ module trf_accumulator (
   // -------------------------------------------------------------------------
   // Overlap tests and merged candidates
   // -------------------------------------------------------------------------
+  logic [5:0] box_ring_end;
+
+  // End of the whole ring from the box's first cell
+  assign box_ring_end = {1'b0, box_phi_lo} + 6'd31;
+
   logic [3:0]      hit;
   logic [3:0][3:0] merged_eta_lo;
   logic [3:0][3:0] merged_eta_hi;
   logic [3:0][4:0] merged_phi_lo;
-  logic [3:0][4:0] merged_phi_len;
+  logic [3:0][5:0] merged_phi_end;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      logic [4:0] offset_box;
-      logic [4:0] offset_entry;
       logic       box_in_entry;
       logic       entry_in_box;
       logic       eta_overlap;
-      logic [5:0] reach_from_entry;
-      logic [5:0] reach_from_box;
-      logic [5:0] length;
+      logic [6:0] box_reach;
+      logic [6:0] entry_reach;
+      logic [5:0] entry_ring_end;
+      logic [5:0] end_from_entry;
+      logic [5:0] end_from_box;
 
-      offset_box   = box_phi_lo - entry_phi_lo[e];
-      offset_entry = entry_phi_lo[e] - box_phi_lo;
-      box_in_entry = offset_box <= entry_phi_len[e];
-      entry_in_box = offset_entry <= box_phi_len;
+      // Box start inside the entry's arc, or entry start inside the box's
+      box_in_entry = ({1'b0, box_phi_lo} >= {1'b0, entry_phi_lo[e]} && {1'b0, box_phi_lo} <= entry_phi_end[e])
+                  || {1'b1, box_phi_lo} <= entry_phi_end[e];
+      entry_in_box = ({1'b0, entry_phi_lo[e]} >= {1'b0, box_phi_lo} && {1'b0, entry_phi_lo[e]} <= box_phi_end)
+                  || {1'b1, entry_phi_lo[e]} <= box_phi_end;
       eta_overlap  = (box_eta_lo <= entry_eta_hi[e]) && (entry_eta_lo[e] <= box_eta_hi);
 
       hit[e] = box_valid && entry_valid[e] && eta_overlap && (box_in_entry || entry_in_box);
@@ -68,19 +78,36 @@ module trf_accumulator (
       merged_eta_lo[e] = (box_eta_lo < entry_eta_lo[e]) ? box_eta_lo : entry_eta_lo[e];
       merged_eta_hi[e] = (box_eta_hi > entry_eta_hi[e]) ? box_eta_hi : entry_eta_hi[e];
 
-      reach_from_entry = {1'b0, offset_box} + {1'b0, box_phi_len};
-      reach_from_box   = {1'b0, offset_entry} + {1'b0, entry_phi_len[e]};
+      // Each end seen from the other arc's start, one turn on where it wraps
+      box_reach      = {1'b0, box_phi_end} + ((box_phi_lo < entry_phi_lo[e]) ? 7'd32 : 7'd0);
+      entry_reach    = {1'b0, entry_phi_end[e]} + ((entry_phi_lo[e] < box_phi_lo) ? 7'd32 : 7'd0);
+      entry_ring_end = {1'b0, entry_phi_lo[e]} + 6'd31;
 
-      if (box_in_entry) begin
-        merged_phi_lo[e] = entry_phi_lo[e];
-        length           = (reach_from_entry > {1'b0, entry_phi_len[e]}) ? reach_from_entry : {1'b0, entry_phi_len[e]};
+      // Arc from the entry's start: the farther end, else the whole ring
+      if (box_reach > {1'b0, entry_ring_end}) begin
+        end_from_entry = entry_ring_end;
+      end else if (box_reach > {1'b0, entry_phi_end[e]}) begin
+        end_from_entry = box_reach[5:0];
       end else begin
-        merged_phi_lo[e] = box_phi_lo;
-        length           = (reach_from_box > {1'b0, box_phi_len}) ? reach_from_box : {1'b0, box_phi_len};
+        end_from_entry = entry_phi_end[e];
       end
 
-      // Full ring
-      merged_phi_len[e] = length[5] ? 5'd31 : length[4:0];
+      // Arc from the box's start
+      if (entry_reach > {1'b0, box_ring_end}) begin
+        end_from_box = box_ring_end;
+      end else if (entry_reach > {1'b0, box_phi_end}) begin
+        end_from_box = entry_reach[5:0];
+      end else begin
+        end_from_box = box_phi_end;
+      end
+
+      if (box_in_entry) begin
+        merged_phi_lo[e]  = entry_phi_lo[e];
+        merged_phi_end[e] = end_from_entry;
+      end else begin
+        merged_phi_lo[e]  = box_phi_lo;
+        merged_phi_end[e] = end_from_box;
+      end
     end
   end
 
@@ -116,12 +143,12 @@ module trf_accumulator (
         entry_eta_lo[e]  <= merged_eta_lo[e];
         entry_eta_hi[e]  <= merged_eta_hi[e];
         entry_phi_lo[e]  <= merged_phi_lo[e];
-        entry_phi_len[e] <= merged_phi_len[e];
+        entry_phi_end[e] <= merged_phi_end[e];
       end else if (!entry_valid[e]) begin
         entry_eta_lo[e]  <= box_eta_lo;
         entry_eta_hi[e]  <= box_eta_hi;
         entry_phi_lo[e]  <= box_phi_lo;
-        entry_phi_len[e] <= box_phi_len;
+        entry_phi_end[e] <= box_phi_end;
       end
     end
   end

@@ -34,7 +34,7 @@ module trf_lane #(
   output logic [3:0][3:0]  entry_eta_lo,
   output logic [3:0][3:0]  entry_eta_hi,
   output logic [3:0][4:0]  entry_phi_lo,
-  output logic [3:0][4:0]  entry_phi_len,
+  output logic [3:0][5:0]  entry_phi_end,
   output logic             overflow,
   output logic [7:0]       fired
 );
@@ -167,8 +167,9 @@ module trf_lane #(
   logic [4:0]  phi_cell_b2;
   logic [6:0]  deta2;
   logic [5:0]  dphi2;
-  logic [14:0] pt_low2;
-  logic [14:0] pt_high2;
+  logic [13:0] pt_digit_low2;
+  logic [12:0] pt_digit_mid2;
+  logic [12:0] pt_digit_high2;
   logic [6:0]  eta_a;
   logic [6:0]  eta_b;
   logic [5:0]  phi_a;
@@ -202,8 +203,9 @@ module trf_lane #(
     phi_cell_b2 <= phi_b[5:1];
     deta2       <= (eta_a > eta_b) ? eta_a - eta_b : eta_b - eta_a;
     dphi2       <= (phi_distance > 6'd32) ? 6'd0 - phi_distance : phi_distance;
-    pt_low2     <= 15'(object_a[19:15] * object_b[24:15]);
-    pt_high2    <= 15'(object_a[24:20] * object_b[24:15]);
+    pt_digit_low2  <= 14'(object_a[18:15] * object_b[24:15]);
+    pt_digit_mid2  <= 13'(object_a[21:19] * object_b[24:15]);
+    pt_digit_high2 <= 13'(object_a[24:22] * object_b[24:15]);
   end
 
   // -------------------------------------------------------------------------
@@ -221,8 +223,8 @@ module trf_lane #(
   logic [4:0]  phi_cell_b3;
   logic [19:0] pt_product3;
   logic [14:0] cosh_minus_cos3;
-  logic [13:0] eta_square3;
-  logic [12:0] phi_square3;
+  logic [6:0]  deta3;
+  logic [5:0]  dphi3;
   logic [9:0]  one_minus_cos;
   logic        clk_table;
 
@@ -247,16 +249,16 @@ module trf_lane #(
     eta_cell_b3     <= eta_cell_b2;
     phi_cell_a3     <= phi_cell_a2;
     phi_cell_b3     <= phi_cell_b2;
-    pt_product3     <= {5'd0, pt_low2} + {pt_high2, 5'd0};
+    pt_product3     <= {6'd0, pt_digit_low2} + {3'd0, pt_digit_mid2, 4'd0} + {pt_digit_high2, 7'd0};
     cosh_minus_cos3 <= COSH_MINUS_ONE[deta2] + {5'd0, one_minus_cos};
-    eta_square3     <= 14'(deta2 * deta2);
-    phi_square3     <= 13'(dphi2 * dphi2 * 6'd6);
+    deta3           <= deta2;
+    dphi3           <= dphi2;
   end
 
   // -------------------------------------------------------------------------
   // Stage 4: partial products
   // -------------------------------------------------------------------------
-  // The 20 x 15 product is split on four-bit digits of D and summed over
+  // The 20 x 15 product is split on five 3-bit digits of D and summed over
   // the next two stages.
   logic [9:0]  pt_a4;
   logic [9:0]  pt_b4;
@@ -269,7 +271,7 @@ module trf_lane #(
   logic [4:0]  phi_cell_a4;
   logic [4:0]  phi_cell_b4;
   logic [14:0] dr2_4;
-  logic [3:0][23:0] partial4;
+  logic [4:0][22:0] partial4;
   logic        clk_partial;
 
   trf_clock_gate u_gate_partial (
@@ -290,11 +292,10 @@ module trf_lane #(
     eta_cell_b4 <= eta_cell_b3;
     phi_cell_a4 <= phi_cell_a3;
     phi_cell_b4 <= phi_cell_b3;
-    dr2_4       <= {1'b0, eta_square3} + {2'd0, phi_square3};
-    partial4[0] <= 24'(pt_product3 * cosh_minus_cos3[3:0]);
-    partial4[1] <= 24'(pt_product3 * cosh_minus_cos3[7:4]);
-    partial4[2] <= 24'(pt_product3 * cosh_minus_cos3[11:8]);
-    partial4[3] <= 24'(pt_product3 * cosh_minus_cos3[14:12]);
+    dr2_4       <= 15'(deta3 * deta3) + 15'(dphi3 * dphi3 * 6'd6);
+    for (int k = 0; k < 5; k++) begin
+      partial4[k] <= 23'(pt_product3 * cosh_minus_cos3[3 * k +: 3]);
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -312,7 +313,7 @@ module trf_lane #(
   logic [4:0]  phi_cell_b5;
   logic [14:0] dr2_5;
   logic [19:0] sum_low5;
-  logic [26:0] sum_high5;
+  logic [25:0] sum_high5;
   logic        clk_sum;
 
   trf_clock_gate u_gate_sum (
@@ -334,15 +335,15 @@ module trf_lane #(
     phi_cell_a5 <= phi_cell_a4;
     phi_cell_b5 <= phi_cell_b4;
     dr2_5       <= dr2_4;
-    sum_low5    <= 20'(({4'd0, partial4[0]} + {partial4[1], 4'd0}) >> 8);
-    sum_high5   <= {3'd0, partial4[2]} + {partial4[3][22:0], 4'd0};
+    sum_low5    <= 20'(({6'd0, partial4[0]} + {3'd0, partial4[1], 3'd0} + {partial4[2], 6'd0}) >> 9);
+    sum_high5   <= {3'd0, partial4[3]} + {partial4[4], 3'd0};
   end
 
   // -------------------------------------------------------------------------
   // Stage 6: mass squared
   // -------------------------------------------------------------------------
-  // The product is {sum_high + sum_low[27:8], sum_low[7:0]}, so the shift by
-  // 9 leaves the upper sum without its lowest bit.
+  // The product is sum_low + (sum_high << 9), so its upper part after the
+  // shift by 9 is sum_high plus the upper bits of sum_low.
   logic [9:0]  pt_a6;
   logic [9:0]  pt_b6;
   logic [1:0]  qual_a6;
@@ -376,7 +377,7 @@ module trf_lane #(
     phi_cell_a6 <= phi_cell_a5;
     phi_cell_b6 <= phi_cell_b5;
     dr2_6       <= dr2_5;
-    mass2_6     <= 26'((sum_high5 + {7'd0, sum_low5}) >> 1);
+    mass2_6     <= sum_high5 + {6'd0, sum_low5};
   end
 
   // -------------------------------------------------------------------------
@@ -432,7 +433,7 @@ module trf_lane #(
   logic [3:0] box_eta_lo8;
   logic [3:0] box_eta_hi8;
   logic [4:0] box_phi_lo8;
-  logic [4:0] box_phi_len8;
+  logic [5:0] box_phi_end8;
   logic [4:0] phi_span;
   logic       clk_box;
 
@@ -456,10 +457,10 @@ module trf_lane #(
     end
     if (phi_span <= 5'd16) begin
       box_phi_lo8  <= phi_cell_a7;
-      box_phi_len8 <= phi_span;
+      box_phi_end8 <= {1'b0, phi_cell_a7} + {1'b0, phi_span};
     end else begin
       box_phi_lo8  <= phi_cell_b7;
-      box_phi_len8 <= 5'd0 - phi_span;
+      box_phi_end8 <= {1'b0, phi_cell_b7} + {1'b0, 5'd0 - phi_span};
     end
   end
 
@@ -483,13 +484,13 @@ module trf_lane #(
     .box_eta_lo    (box_eta_lo8),
     .box_eta_hi    (box_eta_hi8),
     .box_phi_lo    (box_phi_lo8),
-    .box_phi_len   (box_phi_len8),
+    .box_phi_end   (box_phi_end8),
     .box_pass      (pass8),
     .entry_valid   (entry_valid),
     .entry_eta_lo  (entry_eta_lo),
     .entry_eta_hi  (entry_eta_hi),
     .entry_phi_lo  (entry_phi_lo),
-    .entry_phi_len (entry_phi_len),
+    .entry_phi_end (entry_phi_end),
     .overflow      (overflow),
     .fired         (fired)
   );

@@ -163,7 +163,7 @@ module trf_tile #(
   logic [LANES-1:0][3:0][3:0] entry_eta_lo;
   logic [LANES-1:0][3:0][3:0] entry_eta_hi;
   logic [LANES-1:0][3:0][4:0] entry_phi_lo;
-  logic [LANES-1:0][3:0][4:0] entry_phi_len;
+  logic [LANES-1:0][3:0][5:0] entry_phi_end;
   logic [LANES-1:0]           overflow;
   logic [LANES-1:0][7:0]      fired;
 
@@ -198,7 +198,7 @@ module trf_tile #(
       .entry_eta_lo   (entry_eta_lo[l]),
       .entry_eta_hi   (entry_eta_hi[l]),
       .entry_phi_lo   (entry_phi_lo[l]),
-      .entry_phi_len  (entry_phi_len[l]),
+      .entry_phi_end  (entry_phi_end[l]),
       .overflow       (overflow[l]),
       .fired          (fired[l])
     );
@@ -219,7 +219,7 @@ module trf_tile #(
     .entry_eta_lo  (entry_eta_lo),
     .entry_eta_hi  (entry_eta_hi),
     .entry_phi_lo  (entry_phi_lo),
-    .entry_phi_len (entry_phi_len),
+    .entry_phi_end (entry_phi_end),
     .overflow      (overflow),
     .fired         (fired),
     .ret_valid     (ret_valid),

@@ -15,7 +15,10 @@ module trf_tile_drain #(
   input  logic [LANES-1:0][3:0][3:0]  entry_eta_lo,
   input  logic [LANES-1:0][3:0][3:0]  entry_eta_hi,
   input  logic [LANES-1:0][3:0][4:0]  entry_phi_lo,
-  input  logic [LANES-1:0][3:0][4:0]  entry_phi_len,
+  // The arc end is read modulo 32 for the length.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LANES-1:0][3:0][5:0]  entry_phi_end,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LANES-1:0]            overflow,
   input  logic [LANES-1:0][7:0]       fired,
 
@@ -43,7 +46,7 @@ module trf_tile_drain #(
   logic [BEATS-1:0][3:0]  held_eta_lo;
   logic [BEATS-1:0][3:0]  held_eta_hi;
   logic [BEATS-1:0][4:0]  held_phi_lo;
-  logic [BEATS-1:0][4:0]  held_phi_len;
+  logic [BEATS-1:0][4:0]  held_phi_end;
   logic                   held_overflow;
   logic [7:0]             held_fired;
   logic [7:0]             fired_any;
@@ -75,7 +78,9 @@ module trf_tile_drain #(
     held_eta_lo   <= entry_eta_lo;
     held_eta_hi   <= entry_eta_hi;
     held_phi_lo   <= entry_phi_lo;
-    held_phi_len  <= entry_phi_len;
+    for (int b = 0; b < BEATS; b++) begin
+      held_phi_end[b] <= entry_phi_end[b / 4][b % 4][4:0];
+    end
     held_overflow <= |overflow;
     held_fired    <= fired_any;
   end
@@ -106,9 +111,13 @@ module trf_tile_drain #(
   // Return port registers
   // -------------------------------------------------------------------------
   // Fields are zero outside a valid beat, so the port never shows stale boxes.
-  logic beat_valid;
+  logic       beat_valid;
+  logic [4:0] beat_phi_lo;
+  logic [4:0] beat_phi_len;
 
-  assign beat_valid = draining && held_valid[beat];
+  assign beat_valid   = draining && held_valid[beat];
+  assign beat_phi_lo  = held_phi_lo[beat];
+  assign beat_phi_len = held_phi_end[beat] - beat_phi_lo;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,8 +133,8 @@ module trf_tile_drain #(
       ret_valid    <= beat_valid;
       ret_eta_lo   <= beat_valid ? held_eta_lo[beat] : 4'd0;
       ret_eta_hi   <= beat_valid ? held_eta_hi[beat] : 4'd0;
-      ret_phi_lo   <= beat_valid ? held_phi_lo[beat] : 5'd0;
-      ret_phi_len  <= beat_valid ? held_phi_len[beat] : 5'd0;
+      ret_phi_lo   <= beat_valid ? beat_phi_lo : 5'd0;
+      ret_phi_len  <= beat_valid ? beat_phi_len : 5'd0;
       ret_overflow <= draining && final_beat && held_overflow;
       ret_fired    <= (draining && final_beat) ? held_fired : 8'd0;
       ret_last     <= draining && final_beat;
