@@ -21,7 +21,7 @@ module trf_readout (
   input  logic         write_row_busy,
   input  logic         write_row,
   input  logic [511:0] packet,
-  output logic         read_go,
+  output logic         read_memory,
   output logic [8:0]   read_slot,
   output logic         accept_lost
 );
@@ -100,6 +100,7 @@ module trf_readout (
   logic                   head_load;
   logic                   store_push;
   logic                   store_pop;
+  logic                   read_go;
 
   assign store_ready = store_level != 5'd0;
   assign head_free   = !head_valid || read_go;
@@ -223,8 +224,11 @@ module trf_readout (
   logic       busy;
   logic [1:0] status;
 
-  assign status  = slot_stale ? STALE : (read_written ? GOOD : UNWRITTEN);
-  assign read_go = slot_valid && !busy && !(write_row_busy && write_row == read_slot[8]);
+  // A stale accept has no slot, so a write never delays it and the SRAM is
+  // not read for it
+  assign status      = slot_stale ? STALE : (read_written ? GOOD : UNWRITTEN);
+  assign read_go     = slot_valid && !busy && (slot_stale || !(write_row_busy && write_row == read_slot[8]));
+  assign read_memory = read_go && !slot_stale;
 
   // ---------------------------------------------------------------------------
   // Output register, loaded by rdo_ready within the cycle

@@ -106,6 +106,7 @@ module trf_regs #(
   logic [11:0] orbit_merged;
   logic [31:0] window_old;
   logic [31:0] window_merged;
+  logic [31:0] window_read;
   logic        write_commit;
   logic        write_orbit;
   logic        write_window;
@@ -290,7 +291,6 @@ module trf_regs #(
   localparam int SOURCES = 9;
 
   logic [SOURCES-1:0] read_source;
-  logic [31:0]        window_read;
   logic               response_clk;
 
   trf_clock_gate u_response_gate (

@@ -12,7 +12,7 @@ module trf_ring (
   input  logic                write_soon,
   input  logic                write_next,
   input  logic [511:0]        bitmap,
-  input  logic                read_go,
+  input  logic                read_memory,
   input  logic [8:0]          read_slot,
   output logic [11:0]         read_head_bcid,
   output logic [8:0]          read_head,
@@ -232,7 +232,7 @@ module trf_ring (
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       sram_we[r]   = write_next && slot[8] == 1'(r);
-      sram_ce[r]   = sram_we[r] || (read_go && read_slot[8] == 1'(r));
+      sram_ce[r]   = sram_we[r] || (read_memory && read_slot[8] == 1'(r));
       sram_addr[r] = sram_we[r] ? slot[7:0] : read_slot[7:0];
     end
   end
@@ -250,7 +250,7 @@ module trf_ring (
     if (!rst_n) begin
       read_done <= 1'b0;
     end else begin
-      read_done <= read_go;
+      read_done <= read_memory;
     end
   end
 

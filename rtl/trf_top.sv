@@ -861,7 +861,7 @@ module trf_top #(
   // ===========================================================================
 
   logic [11:0]        orbit_length;
-  logic               read_go;
+  logic               read_memory;
   logic [8:0]         read_slot;
   logic [11:0]        read_head_bcid;
   logic [8:0]         read_head;
@@ -885,7 +885,7 @@ module trf_top #(
     .write_soon     (write_soon),
     .write_next     (write_next),
     .bitmap         (bitmap),
-    .read_go        (read_go),
+    .read_memory    (read_memory),
     .read_slot      (read_slot),
     .read_head_bcid (read_head_bcid),
     .read_head      (read_head),
@@ -997,7 +997,7 @@ module trf_top #(
     .write_row_busy (write_row_busy),
     .write_row      (write_row),
     .packet         (packet),
-    .read_go        (read_go),
+    .read_memory    (read_memory),
     .read_slot      (read_slot),
     .accept_lost    (accept_lost)
   );
