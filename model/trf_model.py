@@ -46,7 +46,7 @@ AXI_CORE_DELAY = 2
 # clk cycles from the port event to the counter's increment, as measured
 DROP_COUNT_DELAY = 2
 CROSS_COUNT_DELAY = 0
-LOST_COUNT_DELAY = 1
+LOST_COUNT_DELAY = 2
 OVERFLOW_COUNT_DELAY = L_FIRE - 1
 
 # ---------------------------------------------------------------------------

@@ -530,6 +530,9 @@ module trf_tb;
       meta[k] = '0;
     end
     load();
+    if (total_cycles <= 0 || stim_count <= 0) begin
+      fail($sformatf("no vectors in %s", folder));
+    end
     for (int b = 0; b < 4096; b++) begin
       last_beat[b]  = -1;
       fire_at[b]    = -1;
