@@ -270,7 +270,8 @@ module trf_lane #(
   logic [3:0]  eta_cell_b4;
   logic [4:0]  phi_cell_a4;
   logic [4:0]  phi_cell_b4;
-  logic [14:0] dr2_4;
+  logic [13:0] eta_square4;
+  logic [12:0] phi_square4;
   logic [4:0][22:0] partial4;
   logic        clk_partial;
 
@@ -292,7 +293,8 @@ module trf_lane #(
     eta_cell_b4 <= eta_cell_b3;
     phi_cell_a4 <= phi_cell_a3;
     phi_cell_b4 <= phi_cell_b3;
-    dr2_4       <= 15'(deta3 * deta3) + 15'(dphi3 * dphi3 * 6'd6);
+    eta_square4 <= 14'(deta3 * deta3);
+    phi_square4 <= 13'(dphi3 * dphi3 * 6'd6);
     for (int k = 0; k < 5; k++) begin
       partial4[k] <= 23'(pt_product3 * cosh_minus_cos3[3 * k +: 3]);
     end
@@ -334,7 +336,7 @@ module trf_lane #(
     eta_cell_b5 <= eta_cell_b4;
     phi_cell_a5 <= phi_cell_a4;
     phi_cell_b5 <= phi_cell_b4;
-    dr2_5       <= dr2_4;
+    dr2_5       <= {1'b0, eta_square4} + {2'd0, phi_square4};
     sum_low5    <= 20'(({6'd0, partial4[0]} + {3'd0, partial4[1], 3'd0} + {partial4[2], 6'd0}) >> 9);
     sum_high5   <= {3'd0, partial4[3]} + {partial4[4], 3'd0};
   end
