@@ -69,3 +69,22 @@ $(TOP)/place/trf_top.def: $(TOP)/place/inputs.sha
 	$(call layout,flow/top/place.tcl,$(@D)/place.log, \
 	  FLOW_IN=$(TOP)/pdn/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
 	@cat $(@D)/metrics.txt
+
+# ---------------------------------------------------------------------------
+# Checks and pictures
+# ---------------------------------------------------------------------------
+.PHONY: ci-top check-top check-top-faults early-top picture-top
+ci-top: check-top check-top-faults early-top
+
+check-top: $(TOP)/place/trf_top.def
+	python3 flow/checks/layout_check.py trf_top
+
+check-top-faults: $(TOP)/place/trf_top.def
+	python3 flow/checks/layout_check_faults.py trf_top
+
+early-top: $(TOP)/place/trf_top.def
+	signoff run signoff/trf_top.toml --early $<
+
+picture-top: $(TOP)/place/trf_top.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $(TOP)/place/trf_top.png) \
+	  openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP)/place/picture.log 2>&1

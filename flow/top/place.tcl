@@ -17,8 +17,10 @@ set_dont_use $::env(FLOW_DONT_USE)
 set reports $::env(FLOW_OUT)
 
 # scan_en is left free in layout, so that repair builds its tree and times
-# the shift paths. Sign-off holds it in each mode.
+# the shift paths. Sign-off holds it in each mode. It switches only in
+# shift, at 5 ns, so its setup at the functional clock is not repaired here.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Scan flops
@@ -47,7 +49,7 @@ global_connect
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

@@ -69,5 +69,8 @@ set scan_domains      {clk 48 axil_clk 1}
 # Placement
 # ---------------------------------------------------------------------------
 
-set place_density    0.60
+set place_density    0.85
 set place_seed       1
+
+# Spine wires run up to 600 um: repeaters at least every 100 um
+set max_wire_length  100
