@@ -83,7 +83,6 @@ module trf_input (
   logic        open_now;
   logic        in_window;
   logic [11:0] first_bcid;
-  logic [11:0] match_bcid;
   logic [3:0]  done;
   logic [3:0]  accept;
   logic [3:0]  dropped;
@@ -91,20 +90,42 @@ module trf_input (
   assign open_now  = synced && phase == 6'd0 && any_beat;
   assign in_window = phase != 6'd0 && phase <= 6'(OPEN_LAST);
 
+  // At an opening every stream is compared with every other, in parallel with
+  // the choice of the first stream, to keep the choice out of the compare.
+  logic [3:0]      first;
+  logic [3:0][3:0] same_bcid;
+  logic [3:0]      open_match;
+  logic [3:0]      window_match;
+
   always_comb begin
-    first_bcid = in_bcid[3];
-    for (int s = 2; s >= 0; s--) begin
-      if (in_valid[s]) begin
-        first_bcid = in_bcid[s];
+    for (int s = 0; s < 4; s++) begin
+      first[s] = in_valid[s];
+      for (int t = 0; t < s; t++) begin
+        first[s] = first[s] && !in_valid[t];
       end
     end
   end
 
-  assign match_bcid = open_now ? first_bcid : crossing_bcid;
+  always_comb begin
+    first_bcid = '0;
+    for (int s = 0; s < 4; s++) begin
+      first_bcid = first_bcid | ({12{first[s]}} & in_bcid[s]);
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      accept[s]  = in_valid[s] && (open_now || (in_window && !done[s])) && in_bcid[s] == match_bcid;
+      for (int t = 0; t < 4; t++) begin
+        same_bcid[s][t] = in_bcid[s] == in_bcid[t];
+      end
+      open_match[s]   = |(first & same_bcid[s]);
+      window_match[s] = in_bcid[s] == crossing_bcid;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      accept[s]  = in_valid[s] && ((open_now && open_match[s]) || (in_window && !done[s] && window_match[s]));
       dropped[s] = in_valid[s] && synced && !accept[s];
     end
   end

@@ -65,19 +65,22 @@ module trf_readout (
   logic       packet_done;
   logic       incoming;
   logic [7:0] lost_since;
+  logic       lost;
 
-  assign accept_lost = accept_valid && occupancy == 5'(QUEUE);
-  assign incoming    = accept_valid && !accept_lost;
+  assign lost     = accept_valid && occupancy == 5'(QUEUE);
+  assign incoming = accept_valid && !lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupancy  <= '0;
-      lost_since <= '0;
+      occupancy   <= '0;
+      lost_since  <= '0;
+      accept_lost <= 1'b0;
     end else begin
-      occupancy <= occupancy + 5'(incoming) - 5'(packet_done);
+      accept_lost <= lost;
+      occupancy   <= occupancy + 5'(incoming) - 5'(packet_done);
       if (incoming) begin
         lost_since <= '0;
-      end else if (accept_lost && lost_since != 8'hFF) begin
+      end else if (lost && lost_since != 8'hFF) begin
         lost_since <= lost_since + 8'd1;
       end
     end
@@ -172,33 +175,17 @@ module trf_readout (
   // Status pipeline of the head accept
   // ---------------------------------------------------------------------------
 
-  // Stage 1 computes the age for a read two cycles later, stage 2 the slot for
-  // a read in the next cycle; the ring hands over the head that the read will
-  // see. Both restart when the head changes.
+  // Stage 1 takes the difference to the ring head for a read two cycles later,
+  // stage 2 the age and slot for a read in the next cycle; the ring hands over
+  // the head that the read will see. Both restart when the head changes.
   logic signed [12:0] age_difference;
   logic signed [12:0] age_up;
   logic signed [12:0] age_down;
+  logic               bcid_outside;
+  logic               age_valid;
   logic signed [12:0] age;
-
-  assign age_difference = $signed({1'b0, read_head_bcid}) - $signed({1'b0, head_bcid});
-  assign age_up         = age_difference + $signed({1'b0, orbit_length});
-  assign age_down       = age_difference - $signed({1'b0, orbit_length});
-
-  always_comb begin
-    if (age_difference < 0) begin
-      age = age_up;
-    end else if (age_down >= 0) begin
-      age = age_down;
-    end else begin
-      age = age_difference;
-    end
-  end
-
-  logic       age_valid;
-  logic [8:0] age_slots;
-  logic       age_stale;
-  logic       slot_valid;
-  logic       slot_stale;
+  logic               slot_valid;
+  logic               slot_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,10 +198,25 @@ module trf_readout (
   end
 
   always_ff @(posedge clk) begin
-    age_slots  <= age[8:0];
-    age_stale  <= age >= 512 || head_bcid >= orbit_length;
-    read_slot  <= read_head - age_slots;
-    slot_stale <= age_stale;
+    age_difference <= $signed({1'b0, read_head_bcid}) - $signed({1'b0, head_bcid});
+    age_up         <= $signed({1'b0, read_head_bcid}) - $signed({1'b0, head_bcid}) + $signed({1'b0, orbit_length});
+    age_down       <= $signed({1'b0, read_head_bcid}) - $signed({1'b0, head_bcid}) - $signed({1'b0, orbit_length});
+    bcid_outside   <= head_bcid >= orbit_length;
+  end
+
+  always_comb begin
+    if (age_difference < 0) begin
+      age = age_up;
+    end else if (age_down >= 0) begin
+      age = age_down;
+    end else begin
+      age = age_difference;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot  <= read_head - age[8:0];
+    slot_stale <= age >= 512 || bcid_outside;
   end
 
   // ---------------------------------------------------------------------------

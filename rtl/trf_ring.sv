@@ -9,8 +9,7 @@ module trf_ring (
   input  logic [11:0]         orbit_length,
   input  logic                crossing_open,
   input  logic [11:0]         write_bcid,
-  input  logic                write_soon,
-  input  logic                write_next,
+  input  logic                write_coming,
   input  logic [511:0]        bitmap,
   input  logic                read_memory,
   input  logic [8:0]          read_slot,
@@ -38,19 +37,54 @@ module trf_ring (
   logic [511:0] written;
 
   // ---------------------------------------------------------------------------
+  // Next write
+  // ---------------------------------------------------------------------------
+
+  // The union signals the last return beat three cycles ahead of the write;
+  // the ring keeps its own copies of the timing and the bcid, so that none
+  // of its paths starts in the union.
+  logic        write_soon;
+  logic        write_next;
+  logic [11:0] next_bcid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_soon <= 1'b0;
+      write_next <= 1'b0;
+    end else begin
+      write_soon <= write_coming;
+      write_next <= write_soon;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_bcid <= write_bcid;
+  end
+
+  // ---------------------------------------------------------------------------
   // Step of the next write
   // ---------------------------------------------------------------------------
 
   // The step runs every cycle from the oldest crossing in flight. Writes are
-  // 35 cycles apart, so its three stages have settled long before each write.
+  // 35 cycles apart, so its stages have settled long before each write.
+
+  // Stage 1: the difference and both corrections
   logic signed [12:0] difference;
   logic signed [12:0] difference_up;
   logic signed [12:0] difference_down;
-  logic signed [12:0] step;
 
-  assign difference      = $signed({1'b0, write_bcid}) - $signed({1'b0, head_bcid});
-  assign difference_up   = difference + $signed({1'b0, orbit_length});
-  assign difference_down = difference - $signed({1'b0, orbit_length});
+  always_ff @(posedge clk) begin
+    difference      <= $signed({1'b0, next_bcid}) - $signed({1'b0, head_bcid});
+    difference_up   <= $signed({1'b0, next_bcid}) - $signed({1'b0, head_bcid}) + $signed({1'b0, orbit_length});
+    difference_down <= $signed({1'b0, next_bcid}) - $signed({1'b0, head_bcid}) - $signed({1'b0, orbit_length});
+  end
+
+  // Stage 2: step, target slot and how far the clear reaches
+  logic signed [12:0] step;
+  logic [8:0]         slot;
+  logic               slot_wraps;
+  logic               clear_range;
+  logic               clear_all;
 
   always_comb begin
     if (difference < 0) begin
@@ -62,27 +96,10 @@ module trf_ring (
     end
   end
 
-  // Stage 1: step
-  logic [8:0] step_slots;
-  logic       step_forward;
-  logic       step_whole;
-
   always_ff @(posedge clk) begin
-    step_slots   <= step[8:0];
-    step_forward <= step > 0 && step < 512;
-    step_whole   <= step >= 512;
-  end
-
-  // Stage 2: target slot
-  logic [8:0] slot;
-  logic       slot_wraps;
-  logic       clear_range;
-  logic       clear_all;
-
-  always_ff @(posedge clk) begin
-    {slot_wraps, slot} <= {1'b0, head} + {1'b0, step_slots};
-    clear_range        <= step_forward;
-    clear_all          <= step_whole;
+    {slot_wraps, slot} <= {1'b0, head} + {1'b0, step[8:0]};
+    clear_range        <= step > 0 && step < 512;
+    clear_all          <= step >= 512;
   end
 
   // Stage 3: digit decodes of the head and the target slot
@@ -175,7 +192,7 @@ module trf_ring (
       head_bcid <= '0;
     end else begin
       head      <= slot;
-      head_bcid <= write_bcid;
+      head_bcid <= next_bcid;
     end
   end
 
@@ -219,7 +236,7 @@ module trf_ring (
   // A read in cycle r sees every write before r. The readout computes its age
   // two cycles ahead and its slot one cycle ahead, so they take the head that
   // a write pending in between will leave.
-  assign read_head_bcid = (write_soon || write_next) ? write_bcid : head_bcid;
+  assign read_head_bcid = (write_soon || write_next) ? next_bcid : head_bcid;
   assign read_head      = write_next ? slot : head;
   assign read_written   = written[read_slot];
   assign write_row_busy = write_next;

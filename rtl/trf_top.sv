@@ -823,8 +823,7 @@ module trf_top #(
   logic         commit_done;
   logic         overflow_seen;
   logic [11:0]  write_bcid;
-  logic         write_soon;
-  logic         write_next;
+  logic         write_coming;
   logic [511:0] bitmap;
 
   trf_union #(
@@ -851,8 +850,7 @@ module trf_top #(
     .commit_done     (commit_done),
     .overflow_seen   (overflow_seen),
     .head_bcid       (write_bcid),
-    .bitmap_soon     (write_soon),
-    .bitmap_ready    (write_next),
+    .bitmap_coming   (write_coming),
     .bitmap          (bitmap)
   );
 
@@ -882,8 +880,7 @@ module trf_top #(
     .orbit_length   (orbit_length),
     .crossing_open  (crossing_open),
     .write_bcid     (write_bcid),
-    .write_soon     (write_soon),
-    .write_next     (write_next),
+    .write_coming   (write_coming),
     .bitmap         (bitmap),
     .read_memory    (read_memory),
     .read_slot      (read_slot),

@@ -26,8 +26,7 @@ module trf_union #(
   output logic                  commit_done,
   output logic                  overflow_seen,
   output logic [11:0]           head_bcid,
-  output logic                  bitmap_soon,
-  output logic                  bitmap_ready,
+  output logic                  bitmap_coming,
   output logic [511:0]          bitmap
 );
 
@@ -47,6 +46,7 @@ module trf_union #(
   logic [2:0]             queue_count;
   logic                   expected;
   logic                   head_commit;
+  logic                   bitmap_ready;
 
   assign expected    = queue_count != 3'd0;
   assign head_commit = queue_commit[read_pointer];
@@ -182,13 +182,14 @@ module trf_union #(
       last_overflow <= 1'b0;
       last_fired    <= '0;
     end else begin
-      last_beat     <= ret_last[0] && expected;
+      last_beat     <= bitmap_coming;
       last_overflow <= overflow_any;
       last_fired    <= fired_any;
     end
   end
 
-  assign bitmap_soon = last_beat;
+  // The last beat is at the union's inputs three cycles before the write
+  assign bitmap_coming = ret_last[0] && expected;
 
   // ---------------------------------------------------------------------------
   // Bitmap
