@@ -300,8 +300,10 @@ module trf_readout (
     .gated_clk   (data_clk)
   );
 
+  // The header is loaded only when no packet is in progress, so the choice
+  // follows busy and read_go stays off the 128 data bits
   always_ff @(posedge data_clk) begin
-    rdo_data <= read_go ? header : beat_data;
+    rdo_data <= busy ? beat_data : header;
   end
 
 endmodule
