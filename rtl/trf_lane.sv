@@ -51,20 +51,64 @@ module trf_lane #(
   // -------------------------------------------------------------------------
   // Pair issue
   // -------------------------------------------------------------------------
-  // Pair p of the tile is (t, t + 1 + p) for p < 31 - t, else (31 - t, p + 1).
-  logic [5:0] pair_q;
-  logic [5:0] pair_next;
-  logic [4:0] row_low;
-  logic [4:0] row_high;
-  logic       first_row;
-  logic [4:0] index_a;
-  logic [4:0] index_b;
-  logic       clk_issue;
+  // Pair p of the tile is pair g = 16p + t of the triangle in row order. Row i
+  // starts at pair S(i) = 31i - i(i - 1)/2, and pair g has column
+  // g - S(i) + i + 1. The row search compares the last issued pair against
+  // row starts less one step, so that no adder stands before it.
+  localparam int ROWS = 31;
 
-  assign row_low    = {1'b0, tile_id};
-  assign row_high   = 5'd31 - row_low;
-  assign pair_next  = start ? 6'(LANE) : pair_q + STEP;
-  assign first_row  = pair_next < {1'b0, row_high};
+  function automatic int row_start(input int row);
+    return 31 * row - row * (row - 1) / 2;
+  endfunction
+
+  function automatic logic [4:0] column_step(input int row);
+    return 5'(16 * LANES - row_start(row) + row + 1);
+  endfunction
+
+  logic [5:0]      pair_q;
+  logic [5:0]      pair_next;
+  logic [8:0]      issued;
+  logic [ROWS-1:0] past_start;
+  logic [ROWS-1:0] in_row;
+  logic [4:0]      row_next;
+  logic [4:0]      step_next;
+  logic [8:0]      first_pair;
+  logic [4:0]      first_row;
+  logic [4:0]      first_column;
+  logic [4:0]      index_a;
+  logic [4:0]      index_b;
+  logic            clk_issue;
+
+  assign pair_next = start ? 6'(LANE) : pair_q + STEP;
+  assign issued    = {pair_q[4:0], tile_id};
+
+  // Next pair, one step after the last one
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      past_start[row] = int'(issued) >= row_start(row) - 16 * LANES;
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < ROWS - 1; row++) begin
+      in_row[row] = past_start[row] & ~past_start[row + 1];
+    end
+    in_row[ROWS - 1] = past_start[ROWS - 1];
+  end
+
+  always_comb begin
+    row_next  = '0;
+    step_next = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      row_next  = row_next | ({5{in_row[row]}} & 5'(row));
+      step_next = step_next | ({5{in_row[row]}} & column_step(row));
+    end
+  end
+
+  // First pair of the lane, rows 0 and 1 only
+  assign first_pair   = {5'(LANE), tile_id};
+  assign first_row    = first_pair >= 9'd31 ? 5'd1 : 5'd0;
+  assign first_column = first_pair >= 9'd31 ? first_pair[4:0] + 5'd3 : first_pair[4:0] + 5'd1;
 
   trf_clock_gate u_gate_issue (
     .clk         (clk),
@@ -75,12 +119,12 @@ module trf_lane #(
 
   always_ff @(posedge clk_issue) begin
     pair_q <= pair_next;
-    if (first_row) begin
-      index_a <= row_low;
-      index_b <= row_low + 5'd1 + pair_next[4:0];
+    if (start) begin
+      index_a <= first_row;
+      index_b <= first_column;
     end else begin
-      index_a <= row_high;
-      index_b <= pair_next[4:0] + 5'd1;
+      index_a <= row_next;
+      index_b <= issued[4:0] + step_next;
     end
   end
 
