@@ -38,3 +38,10 @@ define layout
 	$(3) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+# $(call simulate_netlist,FILE_LIST,TOP): a gate netlist from X, with the
+# cell models' timing left out, in four states
+simulate_netlist = $(POPPY) sim -f $(1) --top $(2) -nospecify
