@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile : Baalbek-TRF build, synthesis to placed layout
+# Makefile : Baalbek-TRF build, synthesis to GDS and views
 # ===========================================================================
 
 SHELL   := /bin/bash
@@ -7,7 +7,7 @@ BUILD   ?= build
 THREADS ?= 4
 
 .PHONY: all FORCE
-all: place-tile
+all: views-tile
 
 # ---------------------------------------------------------------------------
 # Kit
@@ -27,6 +27,7 @@ kit_libs      = $(foreach vt,$(VT_FLAVORS), \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SS_LIBS      := $(call kit_libs,SS)
+TT_LIBS      := $(call kit_libs,TT)
 FF_LIBS      := $(call kit_libs,FF)
 
 # Cells kept out of the design. Flops without a scan twin (DFFHQx4, the
@@ -59,6 +60,8 @@ endef
 export PLATFORM_DIR TECH_LEF
 export FLOW_CELL_LEFS := $(CELL_LEFS)
 export FLOW_SS_LIBS   := $(SS_LIBS)
+export FLOW_TT_LIBS   := $(TT_LIBS)
+export FLOW_FF_LIBS   := $(FF_LIBS)
 export FLOW_DONT_USE  := $(DONT_USE)
 
 include tools/tools.mk

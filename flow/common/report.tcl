@@ -14,6 +14,25 @@ proc group_slack {group} {
     return [list $worst $total]
 }
 
+# Worst slack and total negative slack (ps) of one corner, setup (max) or
+# hold (min)
+proc corner_slack {corner delay} {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        set total [expr {$total + $slack}]
+    }
+    if {$worst eq ""} {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return [list $worst $total]
+}
+
 proc report_stage {out} {
     file mkdir $out
     set block [ord::get_db_block]
@@ -33,6 +52,7 @@ proc report_stage {out} {
             set tap_area [expr {$tap_area + $size}]
             continue
         }
+        if {[$master getType] eq "CORE_SPACER"} continue
         incr cells
         set area [expr {$area + $size}]
         set name [$master getName]
@@ -57,6 +77,15 @@ proc report_stage {out} {
     puts $metrics [format "%-24s %.1f" tns_ps [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
     puts $metrics [format "%-24s %.1f" worst_setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]]
     puts $metrics [format "%-24s %.1f" worst_hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {[info exists ::env(FLOW_CORNERS)]} {
+        foreach corner $::env(FLOW_CORNERS) {
+            foreach {delay kind} {max setup min hold} {
+                lassign [corner_slack $corner $delay] worst total
+                puts $metrics [format "%-24s %.1f" ${kind}_${corner}_worst_ps $worst]
+                puts $metrics [format "%-24s %.1f" ${kind}_${corner}_tns_ps $total]
+            }
+        }
+    }
     foreach group [sta::path_group_names] {
         if {[string match "* *" $group] || $group in {asynchronous unconstrained}} continue
         lassign [group_slack $group] worst total

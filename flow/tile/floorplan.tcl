@@ -46,7 +46,7 @@ initialize_floorplan \
                      [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
     -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-set_routing_layers -signal $routing_layers -clock $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # ---------------------------------------------------------------------------
 # Taps

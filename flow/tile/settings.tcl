@@ -8,7 +8,8 @@
 set utilization      0.72
 set aspect           1.5
 set core_margin      1.08
-set routing_layers   M1-M6
+set routing_layers   M2-M6
+set clock_layers     M4-M6
 set pin_layers       {M4 M6}
 set pin_edge         right
 set supply_layer     M6
@@ -35,3 +36,30 @@ set scan_domains      {clk 3}
 # ---------------------------------------------------------------------------
 set place_density    0.78
 set place_seed       1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# LVT buffers only. Clock wires are estimated as M5, where the tree is
+# routed, in place of the platform's mean of all layers.
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root       BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew   25
+set clock_max_slew   50
+
+# ---------------------------------------------------------------------------
+# Timing repair (ps)
+# ---------------------------------------------------------------------------
+# Hold is padded 12 ps past the SDC. Routing takes about 3 ps of it, and
+# flat timing of the top reads hold inside a tile 4 to 6 ps worse than the
+# tile alone.
+set setup_margin     10
+set hold_margin      12
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set layer_adjustment 0.25
+set fill_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
