@@ -8,9 +8,12 @@ design  = "$design"
 [vars]
 design = "designs/trf_tile.json"
 
+# The routed DEF stands for the database, which only the flow's own tool
+# reads. The DEF and GDS come from make views-tile.
 [files]
 synth = "build/trf_tile/synth/trf_tile.v"
-def   = "build/trf_tile/place/trf_tile.def"
+def   = "build/trf_tile/route/trf_tile.def"
+gds   = "build/trf_tile/final/trf_tile.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -61,3 +64,53 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are made in the layout, after synthesis"
+
+# ---------------------------------------------------------------------------
+# Supply
+# ---------------------------------------------------------------------------
+# The tile is fed through its M6 supply pins, from one via stack of the
+# top's M9 pairs at each crossing. Written by
+# python3 flow/tile/power_sources.py build/trf_tile/route/trf_tile.def
+[power]
+sources.VDD = [
+    ["M6", 5.40, 80.730], ["M6", 16.20, 80.730], ["M6", 27.00, 80.730], ["M6", 37.80, 80.730],
+    ["M6", 48.60, 80.730], ["M6", 5.40, 75.330], ["M6", 16.20, 75.330], ["M6", 27.00, 75.330],
+    ["M6", 37.80, 75.330], ["M6", 48.60, 75.330], ["M6", 5.40, 69.930], ["M6", 16.20, 69.930],
+    ["M6", 27.00, 69.930], ["M6", 37.80, 69.930], ["M6", 48.60, 69.930], ["M6", 5.40, 64.530],
+    ["M6", 16.20, 64.530], ["M6", 27.00, 64.530], ["M6", 37.80, 64.530], ["M6", 48.60, 64.530],
+    ["M6", 5.40, 59.130], ["M6", 16.20, 59.130], ["M6", 27.00, 59.130], ["M6", 37.80, 59.130],
+    ["M6", 48.60, 59.130], ["M6", 5.40, 53.730], ["M6", 16.20, 53.730], ["M6", 27.00, 53.730],
+    ["M6", 37.80, 53.730], ["M6", 48.60, 53.730], ["M6", 5.40, 48.330], ["M6", 16.20, 48.330],
+    ["M6", 27.00, 48.330], ["M6", 37.80, 48.330], ["M6", 48.60, 48.330], ["M6", 5.40, 42.930],
+    ["M6", 16.20, 42.930], ["M6", 27.00, 42.930], ["M6", 37.80, 42.930], ["M6", 48.60, 42.930],
+    ["M6", 5.40, 37.530], ["M6", 16.20, 37.530], ["M6", 27.00, 37.530], ["M6", 37.80, 37.530],
+    ["M6", 48.60, 37.530], ["M6", 5.40, 32.130], ["M6", 16.20, 32.130], ["M6", 27.00, 32.130],
+    ["M6", 37.80, 32.130], ["M6", 48.60, 32.130], ["M6", 5.40, 26.730], ["M6", 16.20, 26.730],
+    ["M6", 27.00, 26.730], ["M6", 37.80, 26.730], ["M6", 48.60, 26.730], ["M6", 5.40, 21.330],
+    ["M6", 16.20, 21.330], ["M6", 27.00, 21.330], ["M6", 37.80, 21.330], ["M6", 48.60, 21.330],
+    ["M6", 5.40, 15.930], ["M6", 16.20, 15.930], ["M6", 27.00, 15.930], ["M6", 37.80, 15.930],
+    ["M6", 48.60, 15.930], ["M6", 5.40, 10.530], ["M6", 16.20, 10.530], ["M6", 27.00, 10.530],
+    ["M6", 37.80, 10.530], ["M6", 48.60, 10.530], ["M6", 5.40, 5.130], ["M6", 16.20, 5.130],
+    ["M6", 27.00, 5.130], ["M6", 37.80, 5.130], ["M6", 48.60, 5.130],
+]
+sources.VSS = [
+    ["M6", 7.40, 78.030], ["M6", 18.20, 78.030], ["M6", 29.00, 78.030], ["M6", 39.80, 78.030],
+    ["M6", 50.60, 78.030], ["M6", 7.40, 72.630], ["M6", 18.20, 72.630], ["M6", 29.00, 72.630],
+    ["M6", 39.80, 72.630], ["M6", 50.60, 72.630], ["M6", 7.40, 67.230], ["M6", 18.20, 67.230],
+    ["M6", 29.00, 67.230], ["M6", 39.80, 67.230], ["M6", 50.60, 67.230], ["M6", 7.40, 61.830],
+    ["M6", 18.20, 61.830], ["M6", 29.00, 61.830], ["M6", 39.80, 61.830], ["M6", 50.60, 61.830],
+    ["M6", 7.40, 56.430], ["M6", 18.20, 56.430], ["M6", 29.00, 56.430], ["M6", 39.80, 56.430],
+    ["M6", 50.60, 56.430], ["M6", 7.40, 51.030], ["M6", 18.20, 51.030], ["M6", 29.00, 51.030],
+    ["M6", 39.80, 51.030], ["M6", 50.60, 51.030], ["M6", 7.40, 45.630], ["M6", 18.20, 45.630],
+    ["M6", 29.00, 45.630], ["M6", 39.80, 45.630], ["M6", 50.60, 45.630], ["M6", 7.40, 40.230],
+    ["M6", 18.20, 40.230], ["M6", 29.00, 40.230], ["M6", 39.80, 40.230], ["M6", 50.60, 40.230],
+    ["M6", 7.40, 34.830], ["M6", 18.20, 34.830], ["M6", 29.00, 34.830], ["M6", 39.80, 34.830],
+    ["M6", 50.60, 34.830], ["M6", 7.40, 29.430], ["M6", 18.20, 29.430], ["M6", 29.00, 29.430],
+    ["M6", 39.80, 29.430], ["M6", 50.60, 29.430], ["M6", 7.40, 24.030], ["M6", 18.20, 24.030],
+    ["M6", 29.00, 24.030], ["M6", 39.80, 24.030], ["M6", 50.60, 24.030], ["M6", 7.40, 18.630],
+    ["M6", 18.20, 18.630], ["M6", 29.00, 18.630], ["M6", 39.80, 18.630], ["M6", 50.60, 18.630],
+    ["M6", 7.40, 13.230], ["M6", 18.20, 13.230], ["M6", 29.00, 13.230], ["M6", 39.80, 13.230],
+    ["M6", 50.60, 13.230], ["M6", 7.40, 7.830], ["M6", 18.20, 7.830], ["M6", 29.00, 7.830],
+    ["M6", 39.80, 7.830], ["M6", 50.60, 7.830], ["M6", 7.40, 2.430], ["M6", 18.20, 2.430],
+    ["M6", 29.00, 2.430], ["M6", 39.80, 2.430], ["M6", 50.60, 2.430],
+]
