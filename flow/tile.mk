@@ -190,6 +190,10 @@ check-tile-faults: $(TILE)/place/trf_tile.def
 early-tile: $(TILE)/place/trf_tile.def
 	signoff run signoff/trf_tile.toml --early $<
 
+# The small picture in doc/images is made by this target and committed.
 picture-tile: $(TILE)/route/trf_tile.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TILE)/route/trf_tile.png \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(TILE)/route/picture.log 2>&1
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/trf_tile.png PICTURE_RESOLUTION=0.2 \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl >> $(TILE)/route/picture.log 2>&1
