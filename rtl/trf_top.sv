@@ -2,9 +2,7 @@
 // trf_top.sv : region former top level with sixteen tiles
 // ===========================================================================
 
-module trf_top #(
-  parameter int LANES = 2
-) (
+module trf_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cand_jet_valid,
@@ -62,6 +60,8 @@ module trf_top #(
   output logic [48:0]  scan_out
 );
 
+  // Lanes of every tile: the tile's own default, since the tile is hardened
+  localparam int TILE_LANES = 2;
   localparam int BC_WIDTH  = 3 + 4 * 25;
   localparam int CFG_WIDTH = 6 + 32;
   localparam int RET_WIDTH = 4 + 4 + 5 + 5 + 1 + 8;
@@ -323,9 +323,7 @@ module trf_top #(
   logic [15:0][7:0] tile_fired;
   logic [15:0]      tile_last;
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_w0 (
+  trf_tile u_tile_w0 (
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .tile_id      (4'd0),
@@ -351,9 +349,7 @@ module trf_top #(
     .scan_out     (scan_out[2:0])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_w1 (
+  trf_tile u_tile_w1 (
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .tile_id      (4'd1),
@@ -379,9 +375,7 @@ module trf_top #(
     .scan_out     (scan_out[5:3])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_w2 (
+  trf_tile u_tile_w2 (
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .tile_id      (4'd2),
@@ -407,9 +401,7 @@ module trf_top #(
     .scan_out     (scan_out[8:6])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_w3 (
+  trf_tile u_tile_w3 (
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .tile_id      (4'd3),
@@ -435,9 +427,7 @@ module trf_top #(
     .scan_out     (scan_out[11:9])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_w4 (
+  trf_tile u_tile_w4 (
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .tile_id      (4'd4),
@@ -463,9 +453,7 @@ module trf_top #(
     .scan_out     (scan_out[14:12])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_w5 (
+  trf_tile u_tile_w5 (
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .tile_id      (4'd5),
@@ -491,9 +479,7 @@ module trf_top #(
     .scan_out     (scan_out[17:15])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_w6 (
+  trf_tile u_tile_w6 (
     .clk          (clk),
     .rst_n        (tile_rst_n[3]),
     .tile_id      (4'd6),
@@ -519,9 +505,7 @@ module trf_top #(
     .scan_out     (scan_out[20:18])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_w7 (
+  trf_tile u_tile_w7 (
     .clk          (clk),
     .rst_n        (tile_rst_n[3]),
     .tile_id      (4'd7),
@@ -547,9 +531,7 @@ module trf_top #(
     .scan_out     (scan_out[23:21])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_e0 (
+  trf_tile u_tile_e0 (
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .tile_id      (4'd8),
@@ -575,9 +557,7 @@ module trf_top #(
     .scan_out     (scan_out[26:24])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_e1 (
+  trf_tile u_tile_e1 (
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .tile_id      (4'd9),
@@ -603,9 +583,7 @@ module trf_top #(
     .scan_out     (scan_out[29:27])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_e2 (
+  trf_tile u_tile_e2 (
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .tile_id      (4'd10),
@@ -631,9 +609,7 @@ module trf_top #(
     .scan_out     (scan_out[32:30])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_e3 (
+  trf_tile u_tile_e3 (
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .tile_id      (4'd11),
@@ -659,9 +635,7 @@ module trf_top #(
     .scan_out     (scan_out[35:33])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_e4 (
+  trf_tile u_tile_e4 (
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .tile_id      (4'd12),
@@ -687,9 +661,7 @@ module trf_top #(
     .scan_out     (scan_out[38:36])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_e5 (
+  trf_tile u_tile_e5 (
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .tile_id      (4'd13),
@@ -715,9 +687,7 @@ module trf_top #(
     .scan_out     (scan_out[41:39])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_e6 (
+  trf_tile u_tile_e6 (
     .clk          (clk),
     .rst_n        (tile_rst_n[3]),
     .tile_id      (4'd14),
@@ -743,9 +713,7 @@ module trf_top #(
     .scan_out     (scan_out[44:42])
   );
 
-  trf_tile #(
-    .LANES (LANES)
-  ) u_tile_e7 (
+  trf_tile u_tile_e7 (
     .clk          (clk),
     .rst_n        (tile_rst_n[3]),
     .tile_id      (4'd15),
@@ -1045,8 +1013,10 @@ module trf_top #(
     .response_data    (response_data)
   );
 
+  // The tiles are hardened at their own default LANES, which the register
+  // file reports.
   trf_regs #(
-    .LANES (LANES)
+    .LANES (TILE_LANES)
   ) u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n[6]),
