@@ -28,7 +28,7 @@ SYNC_IDLE = 16
 
 # Read cycle: at least READ_GAP_ACCEPT after the accept and READ_GAP_PACKET
 # after the previous packet's last beat
-READ_GAP_ACCEPT = 2
+READ_GAP_ACCEPT = 4
 READ_GAP_PACKET = 1
 # The specification leaves the bitmap beats' timing open: the first comes
 # RDO_DATA_DELAY cycles after the read cycle at the earliest, the others

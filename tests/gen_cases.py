@@ -212,7 +212,7 @@ def random_crossing_streams(rng, scale=60.0):
 def probe_latency(run, model, crossings):
     """Accepts at the first cycle that sees each bitmap, checked against the model."""
     for crossing in crossings:
-        run.accept(crossing.closed + m.L_WRITE - 1, crossing.bcid)
+        run.accept(crossing.closed + m.L_WRITE + 1 - m.READ_GAP_ACCEPT, crossing.bcid)
 
 
 # ---------------------------------------------------------------------------
@@ -321,7 +321,7 @@ def run_reset_core():
     run.crossing(first + block * len(offsets), bcid, full_objects(rng))
     model = run.model()
     for crossing in model.crossings:
-        run.accept(crossing.closed + m.L_WRITE - 1, crossing.bcid)
+        run.accept(crossing.closed + m.L_WRITE + 1 - m.READ_GAP_ACCEPT, crossing.bcid)
     for k in range(len(offsets)):
         run.accept(first + block * k + 35 + 60, 201 + 8 * k)
     return run
@@ -513,10 +513,10 @@ def run_lanes():
             held = {key: entries for key, entries in held.items() if entries}
             assert list(held) == [(k // lanes, k % lanes)] and len(held[(k // lanes, k % lanes)]) == 1, k
             assert box_cells(held[(k // lanes, k % lanes)][0]) > union, k
-            run.accept(crossing.closed + m.L_WRITE - 1, crossing.bcid, tag=k + 1)
+            run.accept(crossing.closed + m.L_WRITE + 1 - m.READ_GAP_ACCEPT, crossing.bcid, tag=k + 1)
         else:
             assert crossing.result["overflow"], k
-            run.accept(crossing.closed + m.L_WRITE - 1, crossing.bcid)
+            run.accept(crossing.closed + m.L_WRITE + 1 - m.READ_GAP_ACCEPT, crossing.bcid)
     run.st.read(model.crossings[-1].closed + 100, m.ADDR_OVERFLOWS)
     run.st.read(model.crossings[-1].closed + 100, m.ADDR_CROSSINGS)
     return run
@@ -573,7 +573,7 @@ def run_readout():
     for k in range(6):
         opened = late + 40 * k
         run.crossing(opened, 2600 + k, random_crossing_streams(rng))
-        run.accept(opened + 16 + m.L_WRITE - 2 + k % 3, 2600 + k - (k % 2) * 256)
+        run.accept(opened + 16 + m.L_WRITE - m.READ_GAP_ACCEPT + k % 3, 2600 + k - (k % 2) * 256)
     return run
 
 

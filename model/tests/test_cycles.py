@@ -32,7 +32,8 @@ def test_fire_and_write_timing():
     crossing(st, START, 7, beats=3)
     close = START + m.OPEN_CYCLES
     write = close + m.L_WRITE
-    st.accept(write - 1, 7)
+    first = write + 1 - m.READ_GAP_ACCEPT
+    st.accept(first, 7)
     model = m.TrfModel().run(st)
     assert model.fires == [(close + m.L_FIRE, 7, 0)]
     assert model.crossings[0].last_beat == START + 2
@@ -40,8 +41,8 @@ def test_fire_and_write_timing():
     assert model.packets[0].read_cycle == write + 1
     assert model.beats[0][0] == write + 2
 
-    st.l1a[write - 1] = None
-    st.accept(write - 2, 7)
+    st.l1a[first] = None
+    st.accept(first - 1, 7)
     model = m.TrfModel().run(st)
     assert statuses(model) == [(7, m.STALE)]
 
@@ -85,7 +86,7 @@ def test_lost_accepts_reported_in_next_header():
 def test_idle_timeout_clears_ring():
     st = stimulus(START + m.IDLE_TIMEOUT + 100)
     crossing(st, START, 9)
-    st.accept(START + m.IDLE_TIMEOUT - 2, 9)
+    st.accept(START + m.IDLE_TIMEOUT - m.READ_GAP_ACCEPT, 9)
     st.accept(START + m.IDLE_TIMEOUT + 10, 9)
     model = m.TrfModel().run(st)
     assert statuses(model) == [(9, m.GOOD), (9, m.UNWRITTEN)]
