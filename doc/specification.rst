@@ -295,20 +295,27 @@ the ring as written in cycles before ``r``:
 * else with slot ``s = (H - age) mod 512``, the status is GOOD if ``s`` is
   written and UNWRITTEN if not.
 
-The read cycle is the first cycle that is at least two cycles after the
-accept was sampled and after the previous packet's last beat was taken, and
-in which the ring does not write the row of ``s``. A write to the other row
-in the same cycle does not delay the read, and its effect is not seen. An
+The read cycle is the first cycle that is at least four cycles after the
+accept was sampled and at least one cycle after the previous packet's last
+beat was taken, and in which the ring does not write the row of ``s``. A
+STALE accept has no slot and is never delayed. A write to the other row in
+the same cycle does not delay the read, and its effect is not seen. An
 accept for a crossing whose bitmap is not yet written has an age near
 ``L`` and is answered STALE. So status and bitmap always belong to one
-state of the ring, however long the accept waited.
+state of the ring, however long the accept waited. ``ORBIT_LENGTH`` is
+taken as it stood three cycles before the read cycle.
+
+An accept sampled in the cycle in which a packet's last beat is taken
+still finds that packet in the queue.
 
 7.3 Packet
 ----------
 
 A packet is five beats on ``rdo_data``, the last with ``rdo_last``. A beat
 is taken in a cycle with ``rdo_valid`` and ``rdo_ready`` both at 1. The
-header beat is presented in cycle ``r + 1``.
+header beat is presented in cycle ``r + 1``. Beat 1 is presented no earlier
+than cycle ``r + 3`` and no earlier than the cycle after the header is
+taken, and each later beat in the cycle after the one before is taken.
 
 .. table:: Readout packet
 
@@ -337,15 +344,22 @@ cycles, and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles.
 register, the windows in the tiles (shadow and active, all disabled),
 ``ORBIT_LENGTH``, the counters, the ring's head and written bits, the accept
 queue and every crossing in flight, whose fired bits and bitmap are lost. A
-packet in progress is cut off. ``fire_valid`` and ``rdo_valid`` are 0 while
-the port logic is in reset, accepts are ignored, and the input starts
-unsynchronized when the reset ends. The register interface accepts no
-transaction while the core is in reset; one that is outstanding when the
-core reset acts is answered SLVERR.
+packet in progress is cut off. With ``rst_n`` sampled low in cycle ``n`` and
+first sampled high in cycle ``m``, ``fire_valid`` and ``rdo_valid`` are 0
+from cycle ``n + 3``, accepts sampled in cycles ``n + 3`` to ``m + 2`` are
+ignored, and the register interface gives no handshake in those cycles. Its
+first handshake can come at the first ``axil_clk`` edge at or after cycle
+``m + 3``. The input starts unsynchronized in cycle ``m + 3``. Because a
+transaction is performed one cycle after its handshake, none is ever
+outstanding in the core when the reset acts, and a response that is
+waiting in the slave is given unchanged.
 
-``axil_rst_n`` alone returns the AXI4-Lite slave to idle: no ready is given
-while it is in reset, and outstanding responses are dropped. A write that
-the core has already performed keeps its effect. The core, its registers
+``axil_rst_n`` alone returns the AXI4-Lite slave to idle. With
+``axil_rst_n`` sampled low at ``axil_clk`` edge ``n``, a handshake at edge
+``n + 1`` is still performed but its response is dropped, no ready is given
+from edge ``n + 2``, and waiting responses are dropped. After it is first
+sampled high at edge ``m``, the first handshake can come at edge ``m + 3``.
+A write that the core has performed keeps its effect. The core, its registers
 and the windows are not touched, and traffic goes on.
 
 9 Registers
@@ -383,7 +397,22 @@ value it held before any count in the cycle of the read.
    0x100 + 32w + 4k ``WINDOW``      RW      0          word ``k`` (0 to 4) of window ``w`` (0 to 7), shadow
    ===============  ==============  ======  =========  ================================================
 
-A write of ``ORBIT_LENGTH`` below 512 is answered SLVERR and discarded.
+A write of ``ORBIT_LENGTH`` whose value, after the byte strobes are
+applied, is below 512 is answered SLVERR and discarded. Words 5 to 7 of
+each window are unmapped. A read of ``COMMIT`` is answered SLVERR.
+
+9.4 Access timing
+-----------------
+
+The slave gives its ready signals one ``axil_clk`` cycle after it sees the
+valid signals. A write counts as waiting only when ``axil_awvalid`` and
+``axil_wvalid`` are both 1. A transaction is performed in the core in the
+``clk`` cycle after its handshake, and a read returns the registers as they
+stand after that cycle. ``axil_bvalid`` or ``axil_rvalid`` is first sampled
+high four ``clk`` cycles after the handshake. Counters count an event from
+the cycles below on: a dropped beat two cycles after it is sampled, a close
+in the cycle after it, a lost accept two cycles after it is sampled, and an
+overflowed crossing at its bitmap write.
 
 9.3 Window commit
 -----------------
@@ -403,13 +432,46 @@ active unchanged.
 10 Timing at the ports
 ======================
 
-.. table:: Latency constants at LANES = 2
+The constants below are counted in core cycles at the ports. ``L_FIRE`` and
+``L_WRITE`` are 20 cycles of the top (input register 1, sorting 2, broadcast
+8, spine 3, tile input 1, return 3, union 2) plus the tile's own latency of
+``ceil(31 / LANES) + 11 + 4 LANES`` cycles, from the edge that samples beat
+7 to the edge that loads its last return beat, less one for the overlap of
+the return register. The fired bits leave in the cycle of the bitmap write.
 
-   =============  =====  ===========================================================
-   Constant       Value  Meaning
-   =============  =====  ===========================================================
-   ``L_FIRE``     TBD    cycles from the close to ``fire_valid``
-   ``L_WRITE``    TBD    cycles from the close to the bitmap write
-   ``K_COMMIT``   TBD    commit lead, section 9.3
-   ``RST_DELAY``  3      cycles from ``rst_n`` at the port to its action
-   =============  =====  ===========================================================
+.. table:: Port timing constants
+
+   =============  ========  ========  ========  ===========================================
+   Constant       LANES 1   LANES 2   LANES 3   Meaning
+   =============  ========  ========  ========  ===========================================
+   ``L_FIRE``     65        54        53        cycles from the close to ``fire_valid``
+   ``L_WRITE``    65        54        53        cycles from the close to the bitmap write
+   ``K_COMMIT``   -5        -5        -5        commit lead, section 9.3
+   ``RST_DELAY``  3         3         3         cycles from ``rst_n`` at the port to its action
+   =============  ========  ========  ========  ===========================================
+
+A crossing's last beat comes no earlier than its opening, and its close 16
+cycles after the opening, so the longest latency from a last beat to the
+fired bits and the bitmap write is ``16 + L_WRITE``: 70 cycles at two lanes
+and 81 at one, within the limit of 96. The sustained rate is one crossing
+every 35 cycles, the smallest spacing of openings that section 2.2 allows.
+
+11 Size and lane count
+======================
+
+The lane count was set from trial synthesis at the SS corner (commit
+``2c73e49`` for the tile, ``c857be2`` for the top), against the plan of
+about 340,000 placed cells in all.
+
+.. table:: Synthesized cells by lane count
+
+   =======  ==========  ===========  ===================
+   LANES    Tile cells  Tile flops   Design (16 tiles)
+   =======  ==========  ===========  ===================
+   1        11,254      4,354        214,000
+   2        17,019      5,225        306,000
+   3        22,747      6,096        398,000
+   =======  ==========  ===========  ===================
+
+The top's own logic is 34,225 cells with 8,771 flops. Two lanes come
+nearest the plan, so ``LANES`` is 2.
