@@ -433,11 +433,10 @@ active unchanged.
 ======================
 
 The constants below are counted in core cycles at the ports. ``L_FIRE`` and
-``L_WRITE`` are 20 cycles of the top (input register 1, sorting 2, broadcast
-8, spine 3, tile input 1, return 3, union 2) plus the tile's own latency of
-``ceil(31 / LANES) + 11 + 4 LANES`` cycles, from the edge that samples beat
-7 to the edge that loads its last return beat, less one for the overlap of
-the return register. The fired bits leave in the cycle of the bitmap write.
+``L_WRITE`` are 20 cycles of the top (input register, sorting, broadcast of
+eight beats, three spine stages each way and the union) plus the tile's own
+latency of ``ceil(31 / LANES) + 10 + 4 LANES`` cycles, from the edge that
+samples beat 7 to the edge that loads its last return beat. The fired bits leave in the cycle of the bitmap write.
 
 .. table:: Port timing constants
 
