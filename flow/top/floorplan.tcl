@@ -125,10 +125,11 @@ foreach inst [concat $tiles $srams] {
 # Rows and taps
 # ---------------------------------------------------------------------------
 
-# Rows stop a halo short of every macro. A channel is narrower than two
-# halos, so it keeps no row and stays free of cells.
+# Rows stop a halo short of every macro, and above and below it at least
+# half a channel, so that a channel keeps no row and stays free of cells.
+set halo_y [expr {max($tile_halo, $channel / 2)}]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $tile_halo -halo_width_y $tile_halo
+    -halo_width_x $tile_halo -halo_width_y $halo_y
 
 set tap [[ord::get_db] findMaster $tap_master]
 
@@ -144,7 +145,9 @@ set strip_right [expr {$sram_west_x + $sram_width}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y [microns [$box yMin]]
+    set x [microns [$box xCenter]]
     if {$y < $sram_bottom || $y >= $sram_top} continue
+    if {$x < $sram_west_x + $sram_width || $x > $sram_east_x} continue
     set strip_left [expr {min($strip_left, [microns [$box xMin]] + $endcap_width)}]
     set strip_right [expr {max($strip_right, [microns [$box xMax]] - $endcap_width)}]
 }

@@ -14,9 +14,9 @@ set tile_halo        1.28
 set channel_max      8.0
 set tile_rows        8
 
-# Tile origins sit on a grid of the row height and the M4 and M6 track
-# pitches, so that the tiles' pins land on the top's tracks in every row.
-set tile_grid        8.64
+# Tile origins sit on a grid of the row height and the M4 track pitch, so
+# that the tiles' M4 pins land on the top's tracks in every row.
+set tile_grid        2.16
 
 # Spine: two SRAM columns and the strip between their pin edges
 set sram_master      fakeram_256x128
