@@ -591,12 +591,16 @@ def rule_top_sram_block(context, tolerance):
 
 
 def rule_top_keep_outs(context):
-    """No standard cell within a halo of a macro or in a channel."""
+    """No standard cell within a halo of a macro, and none outside the
+    spine, where the channels are."""
     layout = context["placed"]
     cells = context["cells"]
     halo = round(float(context["settings"]["tile_halo"]) * layout["units"])
     macros = list(macros_of(layout, cells, "trf_tile").values())
     macros += list(macros_of(layout, cells, context["settings"]["sram_master"]).values())
+    tiles = macros_of(layout, cells, "trf_tile")
+    spine_left = max(box[2] for name, box in tiles.items() if name.startswith("u_tile_w")) + halo
+    spine_right = min(box[0] for name, box in tiles.items() if name.startswith("u_tile_e")) - halo
     near = []
     for name, component in layout["components"].items():
         master = component["master"]
@@ -607,11 +611,14 @@ def rule_top_keep_outs(context):
         x, y = component["location"]
         width, height = cells[master]["size"]
         box = (x, y, x + round(width * layout["units"]), y + round(height * layout["units"]))
+        if box[0] < spine_left or box[2] > spine_right:
+            near.append(name)
+            continue
         for macro in macros:
             if box[0] < macro[2] + halo and macro[0] - halo < box[2] and box[1] < macro[3] + halo and macro[1] - halo < box[3]:
                 near.append(name)
                 break
-    return not near, "%d cells within %.2f um of a macro%s" % (
+    return not near, "%d cells within %.2f um of a macro or outside the spine%s" % (
         len(near), halo / layout["units"], (": " + ", ".join(sorted(near)[:6])) if near else "")
 
 
