@@ -93,6 +93,42 @@ is walked in rows that turn at the ends. Chain *c* runs from
 ``scan_in[c]`` to ``scan_out[c]``. ``scan_en`` reaches every ``SE`` pin
 and every clock gate's test enable through buffers alone.
 
+1.5 Clock tree and routing
+--------------------------
+
+The tile's clock tree is built from LVT buffers (``BUFx4`` to ``BUFx12f``,
+with a ``BUFx16f`` root) after placement. Its skew is bounded at 25 ps,
+which keeps every port register within 30 ps of the mean arrival that the
+port budgets count from, and its slew at a register pin is aimed at 50 ps
+at SS, so that it stays under 60 ps at TT. The 70 clock gates are kept
+and balanced against the free branches. The SDC is then read again, so
+that the budgets count from the built tree.
+
+Setup and hold are repaired at SS and FF together, after the tree and
+again on the global routes. Hold is padded 12 ps past the SDC's 8 ps of
+uncertainty. About 3 ps of that is lost in routing, and flat timing of
+the top reads hold inside a tile 4 to 6 ps worse than the tile alone. The
+``HB`` delay cells, barred elsewhere, serve the hold repair, which is
+mostly on scan links.
+
+Signals are routed on M2 to M6 and the clock on M4 to M6, with 25% of
+each layer held back at global routing. Fill cells of both threshold
+flavors go in before detailed routing. The figures of the first routed
+run (``tile_rtl_route``) are below.
+
+.. table:: Routed tile
+
+   ================================  ==================
+   Figure                            Value
+   ================================  ==================
+   Clock buffers                     264
+   Clock latency at SS               174 to 184 ps
+   Cells, without taps and fill      21,326
+   Utilization after routing         79.9%
+   Worst setup slack, SS             +19.3 ps
+   Worst hold slack, FF              +9.9 ps
+   ================================  ==================
+
 2 Tile port budgets
 ===================
 
@@ -146,34 +182,36 @@ tile's LEF and the SRAM's LEF at each run, so it follows the tile.
 The spine holds the SRAM block, two SRAM columns with a strip between
 their pin edges, and a halo on each side:
 2 x (1.28 um halo + 16.72 um SRAM) + 10 um strip = 46.0 um. The die is two
-tiles and the spine wide. Tile origins sit on a grid of 8.64 um, the least
-common multiple of the row height (0.27 um) and the M4 and M6 track pitches
-(0.048 and 0.064 um), so that the tile's pins meet the top's tracks in
-every row. The tile pitch is the tile's height and two halos rounded up to
-that grid, and the channel is what remains of the pitch. The die is seven
-pitches and one tile tall.
+tiles and the spine wide. Tile origins sit on a grid of 2.16 um, the least
+common multiple of the row height (0.27 um) and the M4 track pitch
+(0.048 um), so that the tile's M4 pins meet the top's tracks in every row.
+The tile pitch is the tile's height and two halos rounded up to that grid,
+and the channel is what remains of the pitch. The die is seven pitches and
+one tile tall.
 
-The figures for the tile of run ``tile_rtl_place`` are below.
+The figures of run ``top_rtl_place``, with the routed tile's views, are
+below.
 
 .. table:: Top die derivation
 
    ==========================  ====================================  ================
    Figure                      Derivation                            Value (um)
    ==========================  ====================================  ================
-   Tile                        tile LEF                              56.268 x 83.700
+   Tile                        tile LEF                              56.538 x 84.240
    Tile halo                   settings                              1.28
-   Tile pitch                  83.700 + 2 x 1.28, up to 8.64         86.40
-   Channel                     86.40 - 83.70                         2.70
+   Tile pitch                  84.240 + 2 x 1.28, up to 2.16         88.56
+   Channel                     88.56 - 84.24                         4.32
    Spine                       2 x (1.28 + 16.72) + 10               46.00
-   Die width                   2 x 56.268 + 46.00, whole sites       158.544
-   Die height                  7 x 86.40 + 83.70                     688.50
+   Die width                   2 x 56.538 + 46.00, whole sites       159.084
+   Die height                  7 x 88.56 + 84.24                     704.16
    ==========================  ====================================  ================
 
 The plan's die of about 150 x 625 um assumed a tile of 50 x 75 um. With a
-channel of 3.6 um and no grid the same tile would give 158.5 x 694.8 um, so
-the grid costs nothing here. A channel may reach 8 um before the flow
-stops. The core is the whole die. Rows stop one halo short of every macro,
-so a channel, being narrower than two halos, holds no row.
+channel of 3.6 um and no grid the same tile would give 159.1 x 699.1 um,
+so the grid costs 5 um of height. A channel may reach 8 um before the flow
+stops. The core is the whole die. Rows stop one halo short of every macro
+at its sides, and at least half a channel above and below it, so that a
+channel holds no row.
 
 3.2 Tiles
 ---------
@@ -202,7 +240,7 @@ readout, fired-bit output, AXI4-Lite slave and clock entry.
    ==============================  ==================
    Figure                          Value
    ==============================  ==================
-   Block, below the north edge     311.5 to 647.5 um
+   Block, below the north edge     327.1 to 663.1 um
    Beside tile rows                3 to 7
    South band                      41.0 um
    Strip between pin edges         10.0 um
@@ -211,8 +249,9 @@ readout, fired-bit output, AXI4-Lite slave and clock entry.
 3.4 Keep-outs and blockages
 ---------------------------
 
-Rows are cut 1.28 um around every macro, which keeps cells out of the
-halos and channels, where the spine narrows beside the SRAM block. The
+Rows are cut 1.28 um beside every macro and at least half a channel above
+and below it, which keeps cells out of the halos and channels and out of
+the notches where the spine narrows beside the SRAM block. The
 strip carries every SRAM pin wire and the spine stages of rows 3 to 7, so
 a partial blockage holds its cells to 50% density; the row ends with their
 endcaps lie outside it. Taps stand 25 um apart and at every row end, also

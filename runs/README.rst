@@ -18,15 +18,24 @@ not reached.
 
 .. table:: Runs
 
-   ==================  ==========  ==========  =====  =====  ========  =====  =========
-   Run                 Stage       WNS         TNS    Hold   Overflow  DRC    Area um2
-   ==================  ==========  ==========  =====  =====  ========  =====  =========
-   tile_stub_place     placement   0 (+14.9)   0      +6.3   --        --     2,932
-   tile_rtl_place      placement   0 (+20.8)   0      +6.4   --        --     3,240
-   tile_rtl_route_h8   route       0 (+18.4)   0      +5.4   0         0      3,524
-   tile_rtl_route      route       0 (+19.3)   0      +9.9   0         0      3,538
-   ==================  ==========  ==========  =====  =====  ========  =====  =========
+   ==================  ==========  ==========  ==========  =====  ========  =====  =========
+   Run                 Stage       WNS         TNS         Hold   Overflow  DRC    Area um2
+   ==================  ==========  ==========  ==========  =====  ========  =====  =========
+   tile_stub_place     placement   0 (+14.9)   0           +6.3   --        --     2,932
+   tile_rtl_place      placement   0 (+20.8)   0           +6.4   --        --     3,240
+   tile_rtl_route_h8   route       0 (+18.4)   0           +5.4   0         0      3,524
+   tile_rtl_route      route       0 (+19.3)   0           +9.9   0         0      3,538
+   top_standin_place   placement   -1,337.6    -4,435,454  +7.4   --        --     6,964
+   top_rtl_place_d60   placement   -4,949.2    -6,802,246  +8.7   --        --     7,413
+   top_rtl_place_d85   placement   -2,464.3    -6,486,112  +6.8   --        --     7,649
+   top_rtl_place_sefp  placement   -2,170.0    -1,183,366  +7.9   --        --     7,313
+   top_rtl_place_w100  placement   -1,694.2    -906,708    +7.7   --        --     7,300
+   top_rtl_place       placement   -1,188.4    -339,623    +10.1  --        --     7,724
+   ==================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
 ``tile_rtl_route_h8`` is recorded in ``tile_rtl_route.rst``. The scan shift
 simulation of the routed netlist is recorded in ``tile_scan_shift.rst``.
+The area of a top run is the top's own cell area, without the tiles and
+SRAMs. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
+recorded in ``top_rtl_place.rst``.
