@@ -15,6 +15,11 @@ synth = "build/trf_tile/synth/trf_tile.v"
 def   = "build/trf_tile/route/trf_tile.def"
 gds   = "build/trf_tile/final/trf_tile.gds"
 
+# The tile is tested where it stands, in the top's bench, which holds the
+# SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
@@ -64,6 +69,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are made in the layout, after synthesis"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[31]"]
+reason = "bit 31 belongs to no field of any window word, and reads as 0"
 
 # ---------------------------------------------------------------------------
 # Supply
