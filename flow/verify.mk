@@ -1,0 +1,43 @@
+# ===========================================================================
+# verify.mk : model tests, generated cases and sign-off's function checks
+# ===========================================================================
+
+SIGNOFF   ?= signoff
+SO_CORES  ?= 4
+VERIFY    := $(BUILD)/verify
+
+# ---------------------------------------------------------------------------
+# Reference model and bench cases
+# ---------------------------------------------------------------------------
+.PHONY: model-test cases cases-check
+model-test:
+	python3 -m pytest -q model/tests
+
+cases:
+	python3 tests/gen_cases.py
+
+# The committed cases must be what the generator makes from the model.
+cases-check:
+	@mkdir -p $(VERIFY)
+	python3 tests/gen_cases.py > $(VERIFY)/cases.log
+	@git diff --quiet -- tests/cases || { git diff --stat -- tests/cases | tail -5; \
+	  echo "tests/cases differ from the generator's output"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Sign-off function checks on the RTL
+# ---------------------------------------------------------------------------
+# The tile is tested where it stands, by the top's bench.
+.PHONY: function-top function-tile
+function-top:
+	$(SIGNOFF) run signoff/trf_top.toml --only lock,design,bench,mutants -j $(SO_CORES) \
+	  --out $(BUILD)/signoff/function-top
+
+function-tile:
+	$(SIGNOFF) run signoff/trf_tile.toml --only lock,design,bench,mutants -j $(SO_CORES) \
+	  --out $(BUILD)/signoff/function-tile
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+.PHONY: ci
+ci: model-test cases-check function-top function-tile ci-tile ci-top
