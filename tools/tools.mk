@@ -45,3 +45,7 @@ endef
 # $(call simulate_netlist,FILE_LIST,TOP): a gate netlist from X, with the
 # cell models' timing left out, in four states
 simulate_netlist = $(POPPY) sim -f $(1) --top $(2) -nospecify
+
+# $(call simulate_rtl,FILE_LIST,TOP): RTL from X in four states, with no
+# random start
+simulate_rtl = $(POPPY) sim -f $(1) --top $(2)
