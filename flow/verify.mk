@@ -37,7 +37,25 @@ function-tile:
 	  --out $(BUILD)/signoff/function-tile
 
 # ---------------------------------------------------------------------------
+# Control outputs known after reset, on the RTL from X
+# ---------------------------------------------------------------------------
+# XCHECK_SOURCE names a folder that holds a copy of rtl/ to be run instead.
+XCHECK        := $(BUILD)/xcheck
+XCHECK_SOURCE ?= .
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK)
+	python3 -c 'import json; print("\n".join(json.load(open("designs/trf_top.json"))["files"]))' \
+	  | sed 's|^|$(XCHECK_SOURCE)/|' > $(XCHECK)/files.f
+	ls tb/models/*.v >> $(XCHECK)/files.f
+	echo tb/trf_xcheck_tb.sv >> $(XCHECK)/files.f
+	@$(call simulate_rtl,$(XCHECK)/files.f,trf_xcheck_tb) > $(XCHECK)/sim.log 2>&1; status=$$?; \
+	  grep "^XCHECK" $(XCHECK)/sim.log || tail -20 $(XCHECK)/sim.log; \
+	  [ $$status -eq 0 ] && tail -1 $(XCHECK)/sim.log | grep -q "^XCHECK PASS"
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
-ci: model-test cases-check function-top function-tile ci-tile ci-top
+ci: model-test cases-check function-top function-tile xcheck ci-tile ci-top
