@@ -49,3 +49,25 @@ simulate_netlist = $(POPPY) sim -f $(1) --top $(2) -nospecify
 # $(call simulate_rtl,FILE_LIST,TOP): RTL from X in four states, with no
 # random start
 simulate_rtl = $(POPPY) sim -f $(1) --top $(2)
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 600
+
+# $(call equiv_reference,TOP,RTL,LIBS,REMOVED_OUTPUTS,DIR): the RTL written
+# flat to DIR/in/ref.v, without the outputs named
+define equiv_reference
+	@mkdir -p $(5)/in
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
+	  --threads $(EQUIV_THREADS) --findings $(5)/in/ref.findings -o $(5)/in/ref.v $(2) \
+	  > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+endef
+
+# $(call equiv_check,TOP,LIBS,CLOCKS,HELD_LOW,SYNTH_DIR,DIR): DIR/in/net.v
+# against DIR/in/ref.v, with the inputs HELD_LOW at 0. The command exits
+# with the checker's status, EQUIV_DIFFERENT for a proved difference.
+EQUIV_DIFFERENT := 1
+equiv_check = EQCHECK=$(EQCHECK) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	tools/equiv.sh $(6) $(1) "$(2)" "$(3)" "$(4)" $(5)
