@@ -58,4 +58,4 @@ xcheck:
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
-ci: model-test cases-check function-top function-tile xcheck ci-tile ci-top
+ci: model-test cases-check function-top function-tile xcheck ci-tile ci-top equiv-tile equiv-top
