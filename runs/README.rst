@@ -38,4 +38,5 @@ The figure in parentheses is the worst slack where it is positive. Run
 simulation of the routed netlist is recorded in ``tile_scan_shift.rst``.
 The area of a top run is the top's own cell area, without the tiles and
 SRAMs. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
-recorded in ``top_rtl_place.rst``.
+recorded in ``top_rtl_place.rst``. The equivalence checks of both
+levels are recorded in ``equiv_check.rst``.
