@@ -45,9 +45,11 @@ module trf_sorter #(
   logic [K-1:0] take_a;
   logic [K-1:0] take_b;
 
-  // An invalid pair ranks behind every entry
-  assign keep_a = ahead_a | {K{!pair_valid}};
-  assign keep_b = ahead_b | {K{!pair_valid}};
+  // An invalid pair ranks behind every entry: its rank registers are all
+  // ones, loaded so when the pair stage empties and at reset, which keeps
+  // pair_valid out of the loop.
+  assign keep_a = ahead_a;
+  assign keep_b = ahead_b;
 
   always_comb begin
     for (int j = 0; j < K; j++) begin
@@ -147,7 +149,7 @@ module trf_sorter #(
 
   trf_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid || pair_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
@@ -156,8 +158,13 @@ module trf_sorter #(
     pair_a       <= in_obj0;
     pair_b       <= in_obj1;
     pair_a_first <= in_obj0[24:15] >= in_obj1[24:15];
-    ahead_a      <= next_ahead_c;
-    ahead_b      <= next_ahead_d;
+    if (!rst_n || !in_valid) begin
+      ahead_a <= '1;
+      ahead_b <= '1;
+    end else begin
+      ahead_a <= next_ahead_c;
+      ahead_b <= next_ahead_d;
+    end
   end
 
   logic list_clk;
