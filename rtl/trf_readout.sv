@@ -2,7 +2,10 @@
 // trf_readout.sv : accept queue, status and readout link
 // ===========================================================================
 
-module trf_readout (
+module trf_readout #(
+  parameter int ACCEPT_DELAY = 4,
+  parameter int DATA_WAIT    = 7
+) (
   input  logic         clk,
   input  logic         port_rst_n,
   input  logic         rst_n,
@@ -16,10 +19,11 @@ module trf_readout (
   output logic         rdo_last,
   input  logic [11:0]  orbit_length,
   input  logic [11:0]  read_head_bcid,
+  input  logic [12:0]  read_head_up,
+  input  logic [12:0]  read_head_down,
   input  logic [8:0]   read_head,
   input  logic         read_written,
-  input  logic         write_row_busy,
-  input  logic         write_row,
+  input  logic [1:0]   write_row_busy,
   input  logic [511:0] packet,
   output logic         read_memory,
   output logic [8:0]   read_slot,
@@ -36,9 +40,10 @@ module trf_readout (
   localparam logic [1:0] STALE     = 2'd2;
 
   // ---------------------------------------------------------------------------
-  // Port registers
+  // Landing registers of the accept stages
   // ---------------------------------------------------------------------------
 
+  // An accept lands here ACCEPT_DELAY cycles after its port register
   logic        accept_valid;
   logic [11:0] accept_bcid;
 
@@ -60,12 +65,15 @@ module trf_readout (
 
   // An accept counts from its sampling until its last beat is taken. The take
   // is registered first, so an accept in the cycle of a take still finds the
-  // finished packet in the queue.
-  logic [4:0] occupancy;
-  logic       packet_done;
-  logic       incoming;
-  logic [7:0] lost_since;
-  logic       lost;
+  // finished packet in the queue. Accepts land ACCEPT_DELAY cycles after
+  // their sampling, so the take leaves the count as many cycles late and
+  // every accept is judged against the queue as it stood at its sampling.
+  logic [4:0]              occupancy;
+  logic                    packet_done;
+  logic [ACCEPT_DELAY-1:0] done_delay;
+  logic                    incoming;
+  logic [7:0]              lost_since;
+  logic                    lost;
 
   assign lost     = accept_valid && occupancy == 5'(QUEUE);
   assign incoming = accept_valid && !lost;
@@ -73,11 +81,13 @@ module trf_readout (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy   <= '0;
+      done_delay  <= '0;
       lost_since  <= '0;
       accept_lost <= 1'b0;
     end else begin
       accept_lost <= lost;
-      occupancy   <= occupancy + 5'(incoming) - 5'(packet_done);
+      done_delay  <= {done_delay[ACCEPT_DELAY-2:0], packet_done};
+      occupancy   <= occupancy + 5'(incoming) - 5'(done_delay[ACCEPT_DELAY-1]);
       if (incoming) begin
         lost_since <= '0;
       end else if (lost && lost_since != 8'hFF) begin
@@ -95,7 +105,9 @@ module trf_readout (
   logic [3:0]             store_write;
   logic [3:0]             store_read;
   logic [4:0]             store_level;
+  logic [4:0]             level_next;
   logic                   store_ready;
+  logic                   store_select;
   logic                   head_valid;
   logic [11:0]            head_bcid;
   logic [7:0]             head_lost;
@@ -105,18 +117,38 @@ module trf_readout (
   logic                   store_pop;
   logic                   read_go;
 
-  assign store_ready = store_level != 5'd0;
   assign head_free   = !head_valid || read_go;
   assign store_pop   = head_free && store_ready;
   assign head_load   = head_free && (store_ready || incoming);
   assign store_push  = incoming && !(head_free && !store_ready);
 
+  // The level's step is chosen last, after both neighbours are formed
+  logic [4:0] level_up;
+  logic [4:0] level_down;
+
+  assign level_up   = store_level + 5'd1;
+  assign level_down = store_level - 5'd1;
+
+  always_comb begin
+    if (store_push && !store_pop) begin
+      level_next = level_up;
+    end else if (store_pop && !store_push) begin
+      level_next = level_down;
+    end else begin
+      level_next = store_level;
+    end
+  end
+
+  // Whether the store holds an accept is kept twice beside its level: one
+  // copy for the control, one for the choice of the head's 20 data bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_write <= '0;
-      store_read  <= '0;
-      store_level <= '0;
-      head_valid  <= 1'b0;
+      store_write  <= '0;
+      store_read   <= '0;
+      store_level  <= '0;
+      store_ready  <= 1'b0;
+      store_select <= 1'b0;
+      head_valid   <= 1'b0;
     end else begin
       if (store_push) begin
         store_write <= store_write + 4'd1;
@@ -124,7 +156,9 @@ module trf_readout (
       if (store_pop) begin
         store_read <= store_read + 4'd1;
       end
-      store_level <= store_level + 5'(store_push) - 5'(store_pop);
+      store_level  <= level_next;
+      store_ready  <= level_next != 5'd0;
+      store_select <= level_next != 5'd0;
       if (head_free) begin
         head_valid <= store_ready || incoming;
       end
@@ -162,7 +196,7 @@ module trf_readout (
   );
 
   always_ff @(posedge head_clk) begin
-    if (store_ready) begin
+    if (store_select) begin
       head_bcid <= store_bcid[store_read];
       head_lost <= store_lost[store_read];
     end else begin
@@ -186,6 +220,13 @@ module trf_readout (
   logic signed [12:0] age;
   logic               slot_valid;
   logic               slot_stale;
+  logic [11:0]        orbit_seen;
+
+  // The ring's corrected heads take the orbit length one cycle late, and so
+  // does the range check here
+  always_ff @(posedge clk) begin
+    orbit_seen <= orbit_length;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,9 +240,9 @@ module trf_readout (
 
   always_ff @(posedge clk) begin
     age_difference <= $signed({1'b0, read_head_bcid}) - $signed({1'b0, head_bcid});
-    age_up         <= $signed({1'b0, read_head_bcid}) - $signed({1'b0, head_bcid}) + $signed({1'b0, orbit_length});
-    age_down       <= $signed({1'b0, read_head_bcid}) - $signed({1'b0, head_bcid}) - $signed({1'b0, orbit_length});
-    bcid_outside   <= head_bcid >= orbit_length;
+    age_up         <= $signed(read_head_up) - $signed({1'b0, head_bcid});
+    age_down       <= $signed(read_head_down) - $signed({1'b0, head_bcid});
+    bcid_outside   <= head_bcid >= orbit_seen;
   end
 
   always_comb begin
@@ -229,15 +270,19 @@ module trf_readout (
   // A stale accept has no slot, so a write never delays it and the SRAM is
   // not read for it
   assign status      = slot_stale ? STALE : (read_written ? GOOD : UNWRITTEN);
-  assign read_go     = slot_valid && !busy && (slot_stale || !(write_row_busy && write_row == read_slot[8]));
+  assign read_go     = slot_valid && !busy && (slot_stale || !write_row_busy[read_slot[8]]);
   assign read_memory = read_go && !slot_stale;
 
   // ---------------------------------------------------------------------------
   // Output register, loaded by rdo_ready within the cycle
   // ---------------------------------------------------------------------------
 
+  // The bitmap reaches the packet buffer DATA_WAIT + 2 cycles after the read
+  // cycle: over two command stages, the SRAM's own registers, the column
+  // capture and a shift of one column a cycle.
   logic         taken;
   logic         beat_free;
+  logic [2:0]   data_wait;
   logic         packet_ready;
   logic         packet_good;
   logic [2:0]   next_beat;
@@ -265,6 +310,7 @@ module trf_readout (
       packet_done  <= 1'b0;
       next_beat    <= '0;
       packet_good  <= 1'b0;
+      data_wait    <= '0;
     end else begin
       packet_done <= taken && rdo_last;
       if (taken && rdo_last) begin
@@ -278,8 +324,12 @@ module trf_readout (
         busy        <= 1'b1;
         next_beat   <= 3'd1;
         packet_good <= status == GOOD;
+        data_wait   <= 3'(DATA_WAIT);
       end else begin
-        packet_ready <= packet_ready || busy;
+        packet_ready <= packet_ready || (busy && data_wait == 3'd0);
+        if (data_wait != 3'd0) begin
+          data_wait <= data_wait - 3'd1;
+        end
         if (beat_load) begin
           rdo_valid <= 1'b1;
           rdo_last  <= next_beat == 3'd4;

@@ -7,13 +7,15 @@ module trf_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [7:0]  window_rst_n,
+  input  logic        count_rst_n,
   input  logic        scan_en,
-  input  logic        axil_phase,
   input  logic        request_valid,
   input  logic        request_write,
   input  logic [11:2] request_address,
   input  logic [31:0] request_data,
   input  logic [3:0]  request_strobe,
+  output logic        response_valid,
   output logic        response_error,
   output logic [31:0] response_data,
   input  logic        bc_start,
@@ -27,6 +29,7 @@ module trf_regs #(
   input  logic        crossing_close,
   input  logic        accept_lost,
   input  logic        overflow_seen,
+  output logic        orbit_changed,
   output logic [11:0] orbit_length
 );
 
@@ -51,18 +54,11 @@ module trf_regs #(
   // Request from the register clock domain
   // ---------------------------------------------------------------------------
 
-  // axil_clk is clk / 2 with aligned rising edges. The slave's phase bit
-  // toggles on every axil_clk edge, so it differs from its copy here only in
-  // the first clk cycle of each axil_clk cycle: a request is performed then,
-  // exactly once.
-  logic axil_phase_seen;
+  // The request stages deliver a pulse of one clk cycle, and the request is
+  // performed in that cycle
   logic perform;
 
-  always_ff @(posedge clk) begin
-    axil_phase_seen <= axil_phase;
-  end
-
-  assign perform = request_valid && axil_phase != axil_phase_seen;
+  assign perform = request_valid;
 
   // ---------------------------------------------------------------------------
   // Address decode
@@ -104,7 +100,7 @@ module trf_regs #(
   logic        armed;
   logic [31:0] byte_mask;
   logic [11:0] orbit_merged;
-  logic [31:0] window_old;
+  logic [4:0][31:0] window_old;
   logic [31:0] window_merged;
   logic [31:0] window_read;
   logic        write_commit;
@@ -132,7 +128,7 @@ module trf_regs #(
 
   logic [7:0][7:0][31:0] windows;
 
-  assign window_old = windows[window][word];
+  assign window_old = windows[window][4:0];
 
   for (genvar w = 0; w < 8; w++) begin : g_window
     assign windows[w][7:5] = '0;
@@ -142,7 +138,7 @@ module trf_regs #(
 
       trf_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      ((write_window && window == 3'(w) && word == 3'(k)) || !rst_n),
+        .enable      ((write_window && window == 3'(w) && word == 3'(k)) || !window_rst_n[w]),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
@@ -154,7 +150,7 @@ module trf_regs #(
           logic field;
 
           always_ff @(posedge word_clk) begin
-            if (!rst_n) begin
+            if (!window_rst_n[w]) begin
               field <= 1'b0;
             end else if (request_strobe[b / 8]) begin
               field <= request_data[b];
@@ -177,11 +173,17 @@ module trf_regs #(
   // every tile seven beats ahead of that crossing's swap.
   assign commit_send = armed && bc_start;
 
+  // STATUS is read one cycle after the perform, so it shows pending one
+  // cycle late to agree with the writes that the perform refuses.
+  logic status_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= 1'b0;
-      armed   <= 1'b0;
+      pending        <= 1'b0;
+      status_pending <= 1'b0;
+      armed          <= 1'b0;
     end else begin
+      status_pending <= pending;
       if (write_commit) begin
         pending <= 1'b1;
       end else if (commit_done) begin
@@ -250,10 +252,18 @@ module trf_regs #(
     end
   end
 
+  // Loads the orbit stages toward the ring and readout
+  always_ff @(posedge clk) begin
+    orbit_changed <= write_orbit || !rst_n;
+  end
+
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
 
+  // Each counter is two halves of 16 bits. The carry into the high half is
+  // known from the low half's top bits and the increment, so both halves
+  // count in the same cycle and a read sees a whole value.
   logic [3:0][31:0] counters;
   logic [3:0][2:0]  increments;
 
@@ -263,22 +273,35 @@ module trf_regs #(
   assign increments[3] = 3'(overflow_seen);
 
   for (genvar c = 0; c < 4; c++) begin : g_counter
-    logic count_clk;
+    logic        count_clk;
+    logic [15:0] count_low;
+    logic [15:0] count_high;
+    logic [15:0] high_next;
+    logic        carry;
+
+    assign high_next = count_high + 16'd1;
+    assign carry     = &count_low[15:3] && {1'b0, count_low[2:0]} + {1'b0, increments[c]} >= 4'd8;
 
     trf_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (increments[c] != 3'd0 || !rst_n),
+      .enable      (increments[c] != 3'd0 || !count_rst_n),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
 
     always_ff @(posedge count_clk) begin
-      if (!rst_n) begin
-        counters[c] <= '0;
+      if (!count_rst_n) begin
+        count_low  <= '0;
+        count_high <= '0;
       end else begin
-        counters[c] <= counters[c] + 32'(increments[c]);
+        count_low  <= count_low + 16'(increments[c]);
+        if (carry) begin
+          count_high <= high_next;
+        end
       end
     end
+
+    assign counters[c] = {count_high, count_low};
   end
 
   // ---------------------------------------------------------------------------
@@ -291,6 +314,8 @@ module trf_regs #(
   localparam int SOURCES = 9;
 
   logic [SOURCES-1:0] read_source;
+  logic [4:0]         word_select;
+  logic [4:0][31:0]   window_words;
   logic               response_clk;
 
   trf_clock_gate u_response_gate (
@@ -299,6 +324,12 @@ module trf_regs #(
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
+
+  // The response leaves for the slave in the cycle after the perform. It
+  // follows the request pulse, so it needs no reset.
+  always_ff @(posedge clk) begin
+    response_valid <= perform;
+  end
 
   // A request met by the core reset is answered SLVERR
   always_ff @(posedge response_clk) begin
@@ -309,7 +340,19 @@ module trf_regs #(
       read_source <= {at_window, at_overflows, at_lost, at_crossings, at_dropped,
                       at_lanes, at_orbit, at_status, at_id};
     end
-    window_read <= window_old;
+    for (int k = 0; k < 5; k++) begin
+      word_select[k] <= word == 3'(k);
+    end
+    window_words <= window_old;
+  end
+
+  // The perform takes the five words of the addressed window, and the word is
+  // chosen in the cycle after, to keep the window decode short.
+  always_comb begin
+    window_read = '0;
+    for (int k = 0; k < 5; k++) begin
+      window_read = window_read | ({32{word_select[k]}} & window_words[k]);
+    end
   end
 
   always_comb begin
@@ -318,7 +361,7 @@ module trf_regs #(
       response_data = response_data | ID_VALUE;
     end
     if (read_source[1]) begin
-      response_data = response_data | {30'd0, synced, pending};
+      response_data = response_data | {30'd0, synced, status_pending};
     end
     if (read_source[2]) begin
       response_data = response_data | {20'd0, orbit_length};

@@ -3,18 +3,21 @@
 // ===========================================================================
 
 module trf_reset #(
-  parameter int COPIES = 8
+  parameter int NORTH_COPIES = 6,
+  parameter int SOUTH_COPIES = 2
 ) (
-  input  logic              clk,
-  input  logic              axil_clk,
-  input  logic              rst_n,
-  input  logic              axil_rst_n,
-  output logic              core_early_rst_n,
-  output logic              core_output_rst_n,
-  output logic              core_port_rst_n,
-  output logic [COPIES-1:0] core_rst_n,
-  output logic              axil_early_rst_n,
-  output logic              axil_slave_rst_n
+  input  logic                    clk,
+  input  logic                    axil_clk,
+  input  logic                    rst_n,
+  input  logic                    axil_rst_n,
+  output logic                    core_early_rst_n,
+  output logic                    core_output_rst_n,
+  output logic                    south_port_rst_n,
+  output logic [SOUTH_COPIES-1:0] south_rst_n,
+  output logic                    north_port_rst_n,
+  output logic [NORTH_COPIES-1:0] north_rst_n,
+  output logic                    axil_early_rst_n,
+  output logic                    axil_slave_rst_n
 );
 
   // ---------------------------------------------------------------------------
@@ -25,19 +28,27 @@ module trf_reset #(
   // valid registers clear from the third stage, the logic behind them from
   // the fourth. Output registers clear from the second stage, so that they
   // are 0 from cycle n + 3 at the pins.
-  logic core_stage2;
-
   always_ff @(posedge clk) begin
     core_early_rst_n <= rst_n;
-    core_stage2      <= core_early_rst_n;
-    core_port_rst_n  <= core_stage2;
   end
 
-  assign core_output_rst_n = core_stage2;
-
-  // Replicated copies of the last stage, one per unit
+  // South band: the pins, the readout and the ring
   always_ff @(posedge clk) begin
-    core_rst_n <= {COPIES{core_port_rst_n}};
+    core_output_rst_n <= core_early_rst_n;
+    south_port_rst_n  <= core_output_rst_n;
+    south_rst_n       <= {SOUTH_COPIES{south_port_rst_n}};
+  end
+
+  // North half: the same stages, spread along the spine so that no stage
+  // drives farther than about a third of the die. The second stage sits
+  // beside the SRAM block, the port stage beside tile rows 2 to 3, and the
+  // copies beside their units.
+  logic north_stage2;
+
+  always_ff @(posedge clk) begin
+    north_stage2     <= core_early_rst_n;
+    north_port_rst_n <= north_stage2;
+    north_rst_n      <= {NORTH_COPIES{north_port_rst_n}};
   end
 
   // ---------------------------------------------------------------------------

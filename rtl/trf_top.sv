@@ -70,15 +70,21 @@ module trf_top (
   // Resets
   // ===========================================================================
 
-  logic       core_early_rst_n;
-  logic       core_output_rst_n;
-  logic       core_port_rst_n;
-  logic [7:0] core_rst_n;
-  logic       axil_early_rst_n;
-  logic       axil_slave_rst_n;
+  // North copies: input, sorters, broadcast, union, registers, tiles, one
+  // for each window of the register file and one for its counters. South
+  // copies: ring, readout.
+  logic        core_early_rst_n;
+  logic        core_output_rst_n;
+  logic        south_port_rst_n;
+  logic [1:0]  south_rst_n;
+  logic        north_port_rst_n;
+  logic [14:0] north_rst_n;
+  logic        axil_early_rst_n;
+  logic        axil_slave_rst_n;
 
   trf_reset #(
-    .COPIES (8)
+    .NORTH_COPIES (15),
+    .SOUTH_COPIES (2)
   ) u_reset (
     .clk               (clk),
     .axil_clk          (axil_clk),
@@ -86,8 +92,10 @@ module trf_top (
     .axil_rst_n        (axil_rst_n),
     .core_early_rst_n  (core_early_rst_n),
     .core_output_rst_n (core_output_rst_n),
-    .core_port_rst_n   (core_port_rst_n),
-    .core_rst_n        (core_rst_n),
+    .south_port_rst_n  (south_port_rst_n),
+    .south_rst_n       (south_rst_n),
+    .north_port_rst_n  (north_port_rst_n),
+    .north_rst_n       (north_rst_n),
     .axil_early_rst_n  (axil_early_rst_n),
     .axil_slave_rst_n  (axil_slave_rst_n)
   );
@@ -107,8 +115,8 @@ module trf_top (
 
   trf_input u_input (
     .clk           (clk),
-    .port_rst_n    (core_port_rst_n),
-    .rst_n         (core_rst_n[0]),
+    .port_rst_n    (north_port_rst_n),
+    .rst_n         (north_rst_n[0]),
     .scan_en       (scan_en),
     .cand_valid    ({cand_muo_valid, cand_tau_valid, cand_egm_valid, cand_jet_valid}),
     .cand_last     ({cand_muo_last, cand_tau_last, cand_egm_last, cand_jet_last}),
@@ -136,7 +144,7 @@ module trf_top (
     .K (10)
   ) u_sorter_jet (
     .clk       (clk),
-    .rst_n     (core_rst_n[1]),
+    .rst_n     (north_rst_n[1]),
     .scan_en   (scan_en),
     .in_valid  (sort_valid[0]),
     .in_obj0   (sort_obj0[0]),
@@ -149,7 +157,7 @@ module trf_top (
     .K (8)
   ) u_sorter_egm (
     .clk       (clk),
-    .rst_n     (core_rst_n[1]),
+    .rst_n     (north_rst_n[1]),
     .scan_en   (scan_en),
     .in_valid  (sort_valid[1]),
     .in_obj0   (sort_obj0[1]),
@@ -162,7 +170,7 @@ module trf_top (
     .K (8)
   ) u_sorter_tau (
     .clk       (clk),
-    .rst_n     (core_rst_n[1]),
+    .rst_n     (north_rst_n[1]),
     .scan_en   (scan_en),
     .in_valid  (sort_valid[2]),
     .in_obj0   (sort_obj0[2]),
@@ -175,7 +183,7 @@ module trf_top (
     .K (6)
   ) u_sorter_muo (
     .clk       (clk),
-    .rst_n     (core_rst_n[1]),
+    .rst_n     (north_rst_n[1]),
     .scan_en   (scan_en),
     .in_valid  (sort_valid[3]),
     .in_obj0   (sort_obj0[3]),
@@ -194,7 +202,7 @@ module trf_top (
 
   trf_broadcast u_broadcast (
     .clk        (clk),
-    .rst_n      (core_rst_n[2]),
+    .rst_n      (north_rst_n[2]),
     .scan_en    (scan_en),
     .close      (sort_close),
     .jets       (jets),
@@ -234,7 +242,7 @@ module trf_top (
 
   assign bc_chain_valid[0]    = bc_root_valid;
   assign bc_chain_data[0]     = {bc_root_beat, bc_root_obj};
-  assign cfg_chain_control[0] = {core_rst_n[7], cfg_root_we};
+  assign cfg_chain_control[0] = {north_rst_n[5], cfg_root_we};
   assign cfg_chain_data[0]    = {cfg_root_addr, cfg_root_wdata};
 
   for (genvar g = 1; g < 4; g++) begin : g_chain
@@ -784,22 +792,23 @@ module trf_top (
   end
 
   // ===========================================================================
-  // Union and fired bits
+  // Union
   // ===========================================================================
 
   logic         commit_send;
   logic         commit_done;
   logic         overflow_seen;
   logic [11:0]  write_bcid;
-  logic         write_coming;
+  logic         bitmap_coming;
+  logic         bitmap_ready;
+  logic [7:0]   fired;
   logic [511:0] bitmap;
 
   trf_union #(
     .TILES (16)
   ) u_union (
     .clk             (clk),
-    .rst_n           (core_rst_n[3]),
-    .output_rst_n    (core_output_rst_n),
+    .rst_n           (north_rst_n[3]),
     .scan_en         (scan_en),
     .ret_valid       (ret_valid),
     .ret_last        (ret_last),
@@ -812,129 +821,477 @@ module trf_top (
     .crossing_push   (bc_start),
     .crossing_bcid   (crossing_bcid),
     .crossing_commit (commit_send),
-    .fire_valid      (fire_valid),
-    .fire_bcid       (fire_bcid),
-    .fire_bits       (fire_bits),
+    .fire_bits       (fired),
     .commit_done     (commit_done),
     .overflow_seen   (overflow_seen),
     .head_bcid       (write_bcid),
-    .bitmap_coming   (write_coming),
+    .bitmap_coming   (bitmap_coming),
+    .bitmap_ready    (bitmap_ready),
     .bitmap          (bitmap)
   );
 
   // ===========================================================================
-  // Readout ring and SRAMs
+  // Fire stages, union to the south band
   // ===========================================================================
 
-  logic [11:0]        orbit_length;
+  // The last return beat and the fired bits leave the union at once, with
+  // the bcid of the oldest crossing in flight, which runs every cycle. Stage 0
+  // sits beside SRAM columns 0 to 1, stage 1 beside columns 2 to 3, stage 2
+  // and the port register in the south band. Stage 2 also tells the ring of
+  // the write in the next cycle.
+  localparam int FIRE_CONTROL = 1 + 12;
+
+  logic [3:0][FIRE_CONTROL-1:0] fire_control;
+  logic [3:0][7:0]              fire_data;
+
+  assign fire_control[0] = {bitmap_coming, write_bcid};
+  assign fire_data[0]    = fired;
+
+  trf_spine_stage #(
+    .WIDTH   (8),
+    .CONTROL (FIRE_CONTROL)
+  ) u_fire_stage_0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (fire_control[0][12]),
+    .control_in  (fire_control[0]),
+    .data_in     (fire_data[0]),
+    .control_out (fire_control[1]),
+    .data_out    (fire_data[1])
+  );
+
+  trf_spine_stage #(
+    .WIDTH   (8),
+    .CONTROL (FIRE_CONTROL)
+  ) u_fire_stage_1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (fire_control[1][12]),
+    .control_in  (fire_control[1]),
+    .data_in     (fire_data[1]),
+    .control_out (fire_control[2]),
+    .data_out    (fire_data[2])
+  );
+
+  trf_spine_stage #(
+    .WIDTH   (8),
+    .CONTROL (FIRE_CONTROL)
+  ) u_fire_stage_2 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (fire_control[2][12]),
+    .control_in  (fire_control[2]),
+    .data_in     (fire_data[2]),
+    .control_out (fire_control[3]),
+    .data_out    (fire_data[3])
+  );
+
+  trf_port_stage #(
+    .WIDTH   (12 + 8),
+    .CONTROL (1)
+  ) u_fire_stage_3 (
+    .clk         (clk),
+    .rst_n       (core_output_rst_n),
+    .control_in  (fire_control[3][12]),
+    .data_in     ({fire_control[3][11:0], fire_data[3]}),
+    .control_out (fire_valid),
+    .data_out    ({fire_bcid, fire_bits})
+  );
+
+  // ===========================================================================
+  // Write data stages, union to the SRAM block
+  // ===========================================================================
+
+  // Stage 0 sits in the strip beside SRAM columns 0 and 1 and drives both;
+  // stage 1 beside columns 2 and 3. Each holds the bitmap until the next
+  // crossing, long after the write command reaches the macros.
+  logic         write_loaded;
+  logic [511:0] write_near;
+  logic [255:0] write_far;
+
+  trf_spine_stage #(
+    .WIDTH   (512),
+    .CONTROL (1)
+  ) u_wr_stage_0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bitmap_ready),
+    .control_in  (bitmap_ready),
+    .data_in     (bitmap),
+    .control_out (write_loaded),
+    .data_out    (write_near)
+  );
+
+  trf_data_stage #(
+    .WIDTH (256)
+  ) u_wr_stage_1 (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (write_loaded),
+    .data_in  (write_near[511:256]),
+    .data_out (write_far)
+  );
+
+  // ===========================================================================
+  // Accept stages, north port register to the readout
+  // ===========================================================================
+
+  // The port register sits at the north edge, stages 1 to 3 about 170 um
+  // apart down the spine (beside tile row 2, beside SRAM column 0 and beside
+  // column 2). The crossing opening rides along to the ring's idle time-out.
+  logic [3:0][1:0]  l1a_control;
+  logic [3:0][11:0] l1a_data;
+
+  trf_port_stage #(
+    .WIDTH   (12),
+    .CONTROL (1)
+  ) u_l1a_stage_0 (
+    .clk         (clk),
+    .rst_n       (north_port_rst_n),
+    .control_in  (l1a_valid),
+    .data_in     (l1a_bcid),
+    .control_out (l1a_control[0][0]),
+    .data_out    (l1a_data[0])
+  );
+
+  assign l1a_control[0][1] = crossing_open;
+
+  trf_spine_stage #(
+    .WIDTH   (12),
+    .CONTROL (2)
+  ) u_l1a_stage_1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (l1a_control[0][0]),
+    .control_in  (l1a_control[0]),
+    .data_in     (l1a_data[0]),
+    .control_out (l1a_control[1]),
+    .data_out    (l1a_data[1])
+  );
+
+  trf_spine_stage #(
+    .WIDTH   (12),
+    .CONTROL (2)
+  ) u_l1a_stage_2 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (l1a_control[1][0]),
+    .control_in  (l1a_control[1]),
+    .data_in     (l1a_data[1]),
+    .control_out (l1a_control[2]),
+    .data_out    (l1a_data[2])
+  );
+
+  trf_spine_stage #(
+    .WIDTH   (12),
+    .CONTROL (2)
+  ) u_l1a_stage_3 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (l1a_control[2][0]),
+    .control_in  (l1a_control[2]),
+    .data_in     (l1a_data[2]),
+    .control_out (l1a_control[3]),
+    .data_out    (l1a_data[3])
+  );
+
+  // ===========================================================================
+  // Orbit length stages, register file to the south band
+  // ===========================================================================
+
+  // Stage 0 beside SRAM column 0, stage 1 beside column 2
+  logic        orbit_changed;
+  logic [11:0] orbit_length;
+  logic        orbit_moved;
+  logic [11:0] orbit_middle;
+  logic [11:0] orbit_south;
+
+  trf_spine_stage #(
+    .WIDTH   (12),
+    .CONTROL (1)
+  ) u_orbit_stage_0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (orbit_changed),
+    .control_in  (orbit_changed),
+    .data_in     (orbit_length),
+    .control_out (orbit_moved),
+    .data_out    (orbit_middle)
+  );
+
+  trf_data_stage #(
+    .WIDTH (12)
+  ) u_orbit_stage_1 (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (orbit_moved),
+    .data_in  (orbit_middle),
+    .data_out (orbit_south)
+  );
+
+  // ===========================================================================
+  // Readout ring
+  // ===========================================================================
+
   logic               read_memory;
   logic [8:0]         read_slot;
   logic [11:0]        read_head_bcid;
+  logic [12:0]        read_head_up;
+  logic [12:0]        read_head_down;
   logic [8:0]         read_head;
   logic               read_written;
-  logic               write_row_busy;
-  logic               write_row;
+  logic [1:0]         write_row_busy;
   logic [511:0]       packet;
   logic [1:0]         sram_ce;
   logic [1:0]         sram_we;
   logic [1:0][7:0]    sram_addr;
-  logic [511:0]       sram_wdata;
-  logic [1:0][511:0]  sram_rdata;
+  logic [3:0]         read_valid;
+  logic [3:0][127:0]  read_data;
 
-  trf_ring u_ring (
+  trf_ring #(
+    .OPEN_DELAY (4)
+  ) u_ring (
     .clk            (clk),
-    .rst_n          (core_rst_n[4]),
+    .rst_n          (south_rst_n[0]),
     .scan_en        (scan_en),
-    .orbit_length   (orbit_length),
-    .crossing_open  (crossing_open),
-    .write_bcid     (write_bcid),
-    .write_coming   (write_coming),
-    .bitmap         (bitmap),
+    .orbit_length   (orbit_south),
+    .crossing_open  (l1a_control[3][1]),
+    .write_bcid     (fire_control[3][11:0]),
+    .write_soon     (fire_control[3][12]),
     .read_memory    (read_memory),
     .read_slot      (read_slot),
     .read_head_bcid (read_head_bcid),
+    .read_head_up   (read_head_up),
+    .read_head_down (read_head_down),
     .read_head      (read_head),
     .read_written   (read_written),
     .write_row_busy (write_row_busy),
-    .write_row      (write_row),
     .packet         (packet),
     .sram_ce        (sram_ce),
     .sram_we        (sram_we),
     .sram_addr      (sram_addr),
-    .sram_wdata     (sram_wdata),
-    .sram_rdata     (sram_rdata)
+    .arrival_valid  (read_valid[3]),
+    .arrival_data   (read_data[3])
   );
 
+  // ===========================================================================
+  // SRAM command stages, ring to the SRAM block
+  // ===========================================================================
+
+  // Stage 0 sits in the strip beside SRAM columns 2 to 3 and stage 1 beside
+  // columns 0 to 1. Columns 2 and 3 take their commands through a delay stage
+  // beside stage 0, so that all eight macros see each command in the same
+  // cycle. The wrappers register the commands once more at the macros.
+  logic [2:0][3:0]      command_control;
+  logic [2:0][1:0][7:0] command_addr;
+  logic [3:0]           command_far;
+  logic [1:0][7:0]      command_far_addr;
+
+  assign command_control[0] = {sram_we, sram_ce};
+  assign command_addr[0]    = sram_addr;
+
+  trf_spine_stage #(
+    .WIDTH   (16),
+    .CONTROL (4)
+  ) u_cmd_stage_0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (|command_control[0][1:0]),
+    .control_in  (command_control[0]),
+    .data_in     (command_addr[0]),
+    .control_out (command_control[1]),
+    .data_out    (command_addr[1])
+  );
+
+  trf_spine_stage #(
+    .WIDTH   (16),
+    .CONTROL (4)
+  ) u_cmd_stage_1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (|command_control[1][1:0]),
+    .control_in  (command_control[1]),
+    .data_in     (command_addr[1]),
+    .control_out (command_control[2]),
+    .data_out    (command_addr[2])
+  );
+
+  trf_spine_stage #(
+    .WIDTH   (16),
+    .CONTROL (4)
+  ) u_cmd_delay_1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (|command_control[1][1:0]),
+    .control_in  (command_control[1]),
+    .data_in     (command_addr[1]),
+    .control_out (command_far),
+    .data_out    (command_far_addr)
+  );
+
+  // ===========================================================================
+  // SRAMs
+  // ===========================================================================
+
+  // Row r, column c. Write data: columns 0 and 1 from write stage 0,
+  // columns 2 and 3 from write stage 1.
+  logic [1:0][3:0][127:0] sram_rdata;
+  logic [1:0][3:0]        sram_read_done;
+  logic [3:0][127:0]      column_wdata;
+  logic [3:0][3:0]        column_control;
+  logic [3:0][1:0][7:0]   column_addr;
+
+  assign column_wdata[0]   = write_near[127:0];
+  assign column_wdata[1]   = write_near[255:128];
+  assign column_wdata[2]   = write_far[127:0];
+  assign column_wdata[3]   = write_far[255:128];
+  assign column_control[0] = command_control[2];
+  assign column_control[1] = command_control[2];
+  assign column_control[2] = command_far;
+  assign column_control[3] = command_far;
+  assign column_addr[0]    = command_addr[2];
+  assign column_addr[1]    = command_addr[2];
+  assign column_addr[2]    = command_far_addr;
+  assign column_addr[3]    = command_far_addr;
+
   trf_sram_256x128 u_sram_r0_c0 (
-    .clk   (clk),
-    .ce    (sram_ce[0]),
-    .we    (sram_we[0]),
-    .addr  (sram_addr[0]),
-    .wdata (sram_wdata[127:0]),
-    .rdata (sram_rdata[0][127:0])
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .ce        (column_control[0][0]),
+    .we        (column_control[0][2]),
+    .addr      (column_addr[0][0]),
+    .wdata     (column_wdata[0]),
+    .rdata     (sram_rdata[0][0]),
+    .read_done (sram_read_done[0][0])
   );
 
   trf_sram_256x128 u_sram_r0_c1 (
-    .clk   (clk),
-    .ce    (sram_ce[0]),
-    .we    (sram_we[0]),
-    .addr  (sram_addr[0]),
-    .wdata (sram_wdata[255:128]),
-    .rdata (sram_rdata[0][255:128])
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .ce        (column_control[1][0]),
+    .we        (column_control[1][2]),
+    .addr      (column_addr[1][0]),
+    .wdata     (column_wdata[1]),
+    .rdata     (sram_rdata[0][1]),
+    .read_done (sram_read_done[0][1])
   );
 
   trf_sram_256x128 u_sram_r0_c2 (
-    .clk   (clk),
-    .ce    (sram_ce[0]),
-    .we    (sram_we[0]),
-    .addr  (sram_addr[0]),
-    .wdata (sram_wdata[383:256]),
-    .rdata (sram_rdata[0][383:256])
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .ce        (column_control[2][0]),
+    .we        (column_control[2][2]),
+    .addr      (column_addr[2][0]),
+    .wdata     (column_wdata[2]),
+    .rdata     (sram_rdata[0][2]),
+    .read_done (sram_read_done[0][2])
   );
 
   trf_sram_256x128 u_sram_r0_c3 (
-    .clk   (clk),
-    .ce    (sram_ce[0]),
-    .we    (sram_we[0]),
-    .addr  (sram_addr[0]),
-    .wdata (sram_wdata[511:384]),
-    .rdata (sram_rdata[0][511:384])
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .ce        (column_control[3][0]),
+    .we        (column_control[3][2]),
+    .addr      (column_addr[3][0]),
+    .wdata     (column_wdata[3]),
+    .rdata     (sram_rdata[0][3]),
+    .read_done (sram_read_done[0][3])
   );
 
   trf_sram_256x128 u_sram_r1_c0 (
-    .clk   (clk),
-    .ce    (sram_ce[1]),
-    .we    (sram_we[1]),
-    .addr  (sram_addr[1]),
-    .wdata (sram_wdata[127:0]),
-    .rdata (sram_rdata[1][127:0])
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .ce        (column_control[0][1]),
+    .we        (column_control[0][3]),
+    .addr      (column_addr[0][1]),
+    .wdata     (column_wdata[0]),
+    .rdata     (sram_rdata[1][0]),
+    .read_done (sram_read_done[1][0])
   );
 
   trf_sram_256x128 u_sram_r1_c1 (
-    .clk   (clk),
-    .ce    (sram_ce[1]),
-    .we    (sram_we[1]),
-    .addr  (sram_addr[1]),
-    .wdata (sram_wdata[255:128]),
-    .rdata (sram_rdata[1][255:128])
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .ce        (column_control[1][1]),
+    .we        (column_control[1][3]),
+    .addr      (column_addr[1][1]),
+    .wdata     (column_wdata[1]),
+    .rdata     (sram_rdata[1][1]),
+    .read_done (sram_read_done[1][1])
   );
 
   trf_sram_256x128 u_sram_r1_c2 (
-    .clk   (clk),
-    .ce    (sram_ce[1]),
-    .we    (sram_we[1]),
-    .addr  (sram_addr[1]),
-    .wdata (sram_wdata[383:256]),
-    .rdata (sram_rdata[1][383:256])
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .ce        (column_control[2][1]),
+    .we        (column_control[2][3]),
+    .addr      (column_addr[2][1]),
+    .wdata     (column_wdata[2]),
+    .rdata     (sram_rdata[1][2]),
+    .read_done (sram_read_done[1][2])
   );
 
   trf_sram_256x128 u_sram_r1_c3 (
-    .clk   (clk),
-    .ce    (sram_ce[1]),
-    .we    (sram_we[1]),
-    .addr  (sram_addr[1]),
-    .wdata (sram_wdata[511:384]),
-    .rdata (sram_rdata[1][511:384])
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .ce        (column_control[3][1]),
+    .we        (column_control[3][3]),
+    .addr      (column_addr[3][1]),
+    .wdata     (column_wdata[3]),
+    .rdata     (sram_rdata[1][3]),
+    .read_done (sram_read_done[1][3])
+  );
+
+  // ===========================================================================
+  // Read data stages, SRAM block to the south band
+  // ===========================================================================
+
+  // Stage c sits in the strip beside SRAM column c. Every stage takes its
+  // column in the cycle after the read and then passes the words south, so
+  // the packet buffer receives columns 3, 2, 1 and 0 in four cycles on 128
+  // wires.
+  trf_read_stage u_rd_stage_0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .capture     ({sram_read_done[1][0], sram_read_done[0][0]}),
+    .rdata       ({sram_rdata[1][0], sram_rdata[0][0]}),
+    .shift_valid (1'b0),
+    .shift_data  ('0),
+    .valid       (read_valid[0]),
+    .data        (read_data[0])
+  );
+
+  trf_read_stage u_rd_stage_1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .capture     ({sram_read_done[1][1], sram_read_done[0][1]}),
+    .rdata       ({sram_rdata[1][1], sram_rdata[0][1]}),
+    .shift_valid (read_valid[0]),
+    .shift_data  (read_data[0]),
+    .valid       (read_valid[1]),
+    .data        (read_data[1])
+  );
+
+  trf_read_stage u_rd_stage_2 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .capture     ({sram_read_done[1][2], sram_read_done[0][2]}),
+    .rdata       ({sram_rdata[1][2], sram_rdata[0][2]}),
+    .shift_valid (read_valid[1]),
+    .shift_data  (read_data[1]),
+    .valid       (read_valid[2]),
+    .data        (read_data[2])
+  );
+
+  trf_read_stage u_rd_stage_3 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .capture     ({sram_read_done[1][3], sram_read_done[0][3]}),
+    .rdata       ({sram_rdata[1][3], sram_rdata[0][3]}),
+    .shift_valid (read_valid[2]),
+    .shift_data  (read_data[2]),
+    .valid       (read_valid[3]),
+    .data        (read_data[3])
   );
 
   // ===========================================================================
@@ -943,24 +1300,28 @@ module trf_top (
 
   logic accept_lost;
 
-  trf_readout u_readout (
+  trf_readout #(
+    .ACCEPT_DELAY (4),
+    .DATA_WAIT    (7)
+  ) u_readout (
     .clk            (clk),
-    .port_rst_n     (core_port_rst_n),
-    .rst_n          (core_rst_n[5]),
+    .port_rst_n     (south_port_rst_n),
+    .rst_n          (south_rst_n[1]),
     .output_rst_n   (core_output_rst_n),
     .scan_en        (scan_en),
-    .l1a_valid      (l1a_valid),
-    .l1a_bcid       (l1a_bcid),
+    .l1a_valid      (l1a_control[3][0]),
+    .l1a_bcid       (l1a_data[3]),
     .rdo_ready      (rdo_ready),
     .rdo_valid      (rdo_valid),
     .rdo_data       (rdo_data),
     .rdo_last       (rdo_last),
-    .orbit_length   (orbit_length),
+    .orbit_length   (orbit_south),
     .read_head_bcid (read_head_bcid),
+    .read_head_up   (read_head_up),
+    .read_head_down (read_head_down),
     .read_head      (read_head),
     .read_written   (read_written),
     .write_row_busy (write_row_busy),
-    .write_row      (write_row),
     .packet         (packet),
     .read_memory    (read_memory),
     .read_slot      (read_slot),
@@ -968,11 +1329,10 @@ module trf_top (
   );
 
   // ===========================================================================
-  // Registers
+  // AXI4-Lite slave
   // ===========================================================================
 
-  logic        axil_phase;
-  logic        request_valid;
+  logic        request_pulse;
   logic        request_write;
   logic [11:2] request_address;
   logic [31:0] request_data;
@@ -981,37 +1341,118 @@ module trf_top (
   logic [31:0] response_data;
 
   trf_axil u_axil (
-    .axil_clk         (axil_clk),
-    .early_rst_n      (axil_early_rst_n),
-    .rst_n            (axil_slave_rst_n),
-    .core_early_rst_n (core_early_rst_n),
-    .scan_en          (scan_en),
-    .axil_awvalid     (axil_awvalid),
-    .axil_awready     (axil_awready),
-    .axil_awaddr      (axil_awaddr),
-    .axil_wvalid      (axil_wvalid),
-    .axil_wready      (axil_wready),
-    .axil_wdata       (axil_wdata),
-    .axil_wstrb       (axil_wstrb),
-    .axil_bvalid      (axil_bvalid),
-    .axil_bready      (axil_bready),
-    .axil_bresp       (axil_bresp),
-    .axil_arvalid     (axil_arvalid),
-    .axil_arready     (axil_arready),
-    .axil_araddr      (axil_araddr),
-    .axil_rvalid      (axil_rvalid),
-    .axil_rready      (axil_rready),
-    .axil_rdata       (axil_rdata),
-    .axil_rresp       (axil_rresp),
-    .phase            (axil_phase),
-    .request_valid    (request_valid),
-    .request_write    (request_write),
-    .request_address  (request_address),
-    .request_data     (request_data),
-    .request_strobe   (request_strobe),
-    .response_error   (response_error),
-    .response_data    (response_data)
+    .clk               (clk),
+    .axil_clk          (axil_clk),
+    .early_rst_n       (axil_early_rst_n),
+    .rst_n             (axil_slave_rst_n),
+    .core_early_rst_n  (core_early_rst_n),
+    .core_output_rst_n (core_output_rst_n),
+    .scan_en           (scan_en),
+    .axil_awvalid      (axil_awvalid),
+    .axil_awready      (axil_awready),
+    .axil_awaddr       (axil_awaddr),
+    .axil_wvalid       (axil_wvalid),
+    .axil_wready       (axil_wready),
+    .axil_wdata        (axil_wdata),
+    .axil_wstrb        (axil_wstrb),
+    .axil_bvalid       (axil_bvalid),
+    .axil_bready       (axil_bready),
+    .axil_bresp        (axil_bresp),
+    .axil_arvalid      (axil_arvalid),
+    .axil_arready      (axil_arready),
+    .axil_araddr       (axil_araddr),
+    .axil_rvalid       (axil_rvalid),
+    .axil_rready       (axil_rready),
+    .axil_rdata        (axil_rdata),
+    .axil_rresp        (axil_rresp),
+    .request_pulse     (request_pulse),
+    .request_write     (request_write),
+    .request_address   (request_address),
+    .request_data      (request_data),
+    .request_strobe    (request_strobe),
+    .response_error    (response_error),
+    .response_data     (response_data)
   );
+
+  // ===========================================================================
+  // Request and response stages, slave to the register file
+  // ===========================================================================
+
+  // Request stage 0 sits beside SRAM column 2 and stage 1 beside column 0;
+  // response stage 0 beside column 0 and stage 1 beside column 2. A lost
+  // accept rides the request stages to its counter.
+  localparam int REQUEST_WIDTH = 1 + 10 + 32 + 4;
+
+  logic [2:0][1:0]               request_control;
+  logic [2:0][REQUEST_WIDTH-1:0] request_bus;
+
+  assign request_control[0] = {accept_lost, request_pulse};
+  assign request_bus[0]     = {request_write, request_address, request_data, request_strobe};
+
+  trf_spine_stage #(
+    .WIDTH   (REQUEST_WIDTH),
+    .CONTROL (2)
+  ) u_req_stage_0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (request_control[0][0]),
+    .control_in  (request_control[0]),
+    .data_in     (request_bus[0]),
+    .control_out (request_control[1]),
+    .data_out    (request_bus[1])
+  );
+
+  trf_spine_stage #(
+    .WIDTH   (REQUEST_WIDTH),
+    .CONTROL (2)
+  ) u_req_stage_1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (request_control[1][0]),
+    .control_in  (request_control[1]),
+    .data_in     (request_bus[1]),
+    .control_out (request_control[2]),
+    .data_out    (request_bus[2])
+  );
+
+  logic        core_request_write;
+  logic [11:2] core_request_address;
+  logic [31:0] core_request_data;
+  logic [3:0]  core_request_strobe;
+  logic        core_response_valid;
+  logic        core_response_error;
+  logic [31:0] core_response_data;
+  logic        response_moved;
+  logic [32:0] response_middle;
+
+  assign {core_request_write, core_request_address, core_request_data, core_request_strobe} = request_bus[2];
+
+  trf_spine_stage #(
+    .WIDTH   (33),
+    .CONTROL (1)
+  ) u_rsp_stage_0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (core_response_valid),
+    .control_in  (core_response_valid),
+    .data_in     ({core_response_error, core_response_data}),
+    .control_out (response_moved),
+    .data_out    (response_middle)
+  );
+
+  trf_data_stage #(
+    .WIDTH (33)
+  ) u_rsp_stage_1 (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (response_moved),
+    .data_in  (response_middle),
+    .data_out ({response_error, response_data})
+  );
+
+  // ===========================================================================
+  // Registers
+  // ===========================================================================
 
   // The tiles are hardened at their own default LANES, which the register
   // file reports.
@@ -1019,16 +1460,18 @@ module trf_top (
     .LANES (TILE_LANES)
   ) u_regs (
     .clk             (clk),
-    .rst_n           (core_rst_n[6]),
+    .rst_n           (north_rst_n[4]),
+    .window_rst_n    (north_rst_n[13:6]),
+    .count_rst_n     (north_rst_n[14]),
     .scan_en         (scan_en),
-    .axil_phase      (axil_phase),
-    .request_valid   (request_valid),
-    .request_write   (request_write),
-    .request_address (request_address),
-    .request_data    (request_data),
-    .request_strobe  (request_strobe),
-    .response_error  (response_error),
-    .response_data   (response_data),
+    .request_valid   (request_control[2][0]),
+    .request_write   (core_request_write),
+    .request_address (core_request_address),
+    .request_data    (core_request_data),
+    .request_strobe  (core_request_strobe),
+    .response_valid  (core_response_valid),
+    .response_error  (core_response_error),
+    .response_data   (core_response_data),
     .bc_start        (bc_start),
     .commit_send     (commit_send),
     .commit_done     (commit_done),
@@ -1038,8 +1481,9 @@ module trf_top (
     .synced          (synced),
     .dropped_beats   (dropped_beats),
     .crossing_close  (sort_close),
-    .accept_lost     (accept_lost),
+    .accept_lost     (request_control[2][1]),
     .overflow_seen   (overflow_seen),
+    .orbit_changed   (orbit_changed),
     .orbit_length    (orbit_length)
   );
 

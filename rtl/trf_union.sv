@@ -7,7 +7,6 @@ module trf_union #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  output_rst_n,
   input  logic                  scan_en,
   input  logic [TILES-1:0]      ret_valid,
   input  logic [TILES-1:0]      ret_last,
@@ -20,13 +19,12 @@ module trf_union #(
   input  logic                  crossing_push,
   input  logic [11:0]           crossing_bcid,
   input  logic                  crossing_commit,
-  output logic                  fire_valid,
-  output logic [11:0]           fire_bcid,
   output logic [7:0]            fire_bits,
   output logic                  commit_done,
   output logic                  overflow_seen,
   output logic [11:0]           head_bcid,
   output logic                  bitmap_coming,
+  output logic                  bitmap_ready,
   output logic [511:0]          bitmap
 );
 
@@ -46,7 +44,6 @@ module trf_union #(
   logic [2:0]             queue_count;
   logic                   expected;
   logic                   head_commit;
-  logic                   bitmap_ready;
 
   assign expected    = queue_count != 3'd0;
   assign head_commit = queue_commit[read_pointer];
@@ -162,7 +159,6 @@ module trf_union #(
 
   logic       last_beat;
   logic       last_overflow;
-  logic [7:0] last_fired;
   logic [7:0] fired_any;
   logic       overflow_any;
 
@@ -180,16 +176,15 @@ module trf_union #(
     if (!rst_n) begin
       last_beat     <= 1'b0;
       last_overflow <= 1'b0;
-      last_fired    <= '0;
     end else begin
       last_beat     <= bitmap_coming;
       last_overflow <= overflow_any;
-      last_fired    <= fired_any;
     end
   end
 
-  // The last beat is at the union's inputs three cycles before the write
+  // The fired bits leave with the last beat, toward the fire stages
   assign bitmap_coming = ret_last[0] && expected;
+  assign fire_bits     = fired_any;
 
   // ---------------------------------------------------------------------------
   // Bitmap
@@ -228,42 +223,24 @@ module trf_union #(
     end
   end
 
+  // The overflow count is held back two cycles, to the ring's write of the
+  // bitmap. The commit is not: the register file performs a request two
+  // cycles after it sees COMMIT_PENDING clear, which is then the cycle of
+  // the fired bits at the pins.
+  logic [2:0] overflow_delay;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bitmap_ready  <= 1'b0;
-      commit_done   <= 1'b0;
-      overflow_seen <= 1'b0;
+      bitmap_ready   <= 1'b0;
+      commit_done    <= 1'b0;
+      overflow_delay <= '0;
     end else begin
-      bitmap_ready  <= last_beat;
-      commit_done   <= last_beat && head_commit;
-      overflow_seen <= last_beat && last_overflow;
+      bitmap_ready   <= last_beat;
+      commit_done    <= last_beat && head_commit;
+      overflow_delay <= {overflow_delay[1:0], last_beat && last_overflow};
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Fired-bit port registers
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!output_rst_n) begin
-      fire_valid <= 1'b0;
-    end else begin
-      fire_valid <= last_beat;
-    end
-  end
-
-  logic fire_clk;
-
-  trf_clock_gate u_fire_gate (
-    .clk         (clk),
-    .enable      (last_beat),
-    .test_enable (scan_en),
-    .gated_clk   (fire_clk)
-  );
-
-  always_ff @(posedge fire_clk) begin
-    fire_bcid <= head_bcid;
-    fire_bits <= last_fired;
-  end
+  assign overflow_seen = overflow_delay[2];
 
 endmodule
