@@ -44,6 +44,9 @@
     "files": [
       "rtl/trf_reset.sv",
       "rtl/trf_spine_stage.sv",
+      "rtl/trf_port_stage.sv",
+      "rtl/trf_data_stage.sv",
+      "rtl/trf_read_stage.sv",
       "rtl/trf_input.sv",
       "rtl/trf_sorter.sv",
       "rtl/trf_broadcast.sv",

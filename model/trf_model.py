@@ -11,9 +11,9 @@ from model.trf_pairs import (STREAM_BASE, STREAM_K, WINDOW_MASKS,
 
 # Latencies that the specification leaves open, measured at the RTL's ports
 # (first fire_valid after a close, first GOOD accept, commit offset sweep)
-L_FIRE = 54
-L_WRITE = 54
-K_COMMIT = -5
+L_FIRE = 56
+L_WRITE = 56
+K_COMMIT = -7
 
 RST_DELAY = 3
 # A reset sampled low in cycle n resets the port registers at edge n + 2, so
@@ -28,25 +28,25 @@ SYNC_IDLE = 16
 
 # Read cycle: at least READ_GAP_ACCEPT after the accept and READ_GAP_PACKET
 # after the previous packet's last beat
-READ_GAP_ACCEPT = 4
+READ_GAP_ACCEPT = 8
 READ_GAP_PACKET = 1
 # The specification leaves the bitmap beats' timing open: the first comes
 # RDO_DATA_DELAY cycles after the read cycle at the earliest, the others
 # one cycle after the beat before is taken
-RDO_DATA_DELAY = 3
+RDO_DATA_DELAY = 10
 
 # AXI4-Lite slave as measured, in axil_clk cycles unless named
 AXI_READY_DELAY = 1
-AXI_RESP_DELAY = 2
+AXI_RESP_DELAY = 4
 AXI_FREE_DELAY = 1
 AXIL_RST_DELAY = 3
 # clk cycles from the handshake to the write or the read sample in the core
-AXI_CORE_DELAY = 2
+AXI_CORE_DELAY = 4
 
 # clk cycles from the port event to the counter's increment, as measured
 DROP_COUNT_DELAY = 2
 CROSS_COUNT_DELAY = 0
-LOST_COUNT_DELAY = 2
+LOST_COUNT_DELAY = 8
 OVERFLOW_COUNT_DELAY = L_FIRE - 1
 
 # ---------------------------------------------------------------------------

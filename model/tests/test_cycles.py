@@ -65,15 +65,15 @@ def test_ring_step_and_ages_across_wrap():
 
 
 def test_lost_accepts_reported_in_next_header():
-    st = stimulus(300)
-    for n in range(60, 300):
+    st = stimulus(450)
+    for n in range(60, 450):
         st.rdo_ready[n] = 0
     for n in range(100, 100 + m.QUEUE_DEPTH + 3):
         st.accept(n, 1)
     for n in range(150, 200):
         st.rdo_ready[n] = 1
     st.accept(160, 2)
-    for n in range(150, 300):
+    for n in range(150, 450):
         st.rdo_ready[n] = 1
     model = m.TrfModel().run(st)
     assert model.packets[-1].lost == 3
