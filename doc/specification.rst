@@ -295,7 +295,7 @@ the ring as written in cycles before ``r``:
 * else with slot ``s = (H - age) mod 512``, the status is GOOD if ``s`` is
   written and UNWRITTEN if not.
 
-The read cycle is the first cycle that is at least four cycles after the
+The read cycle is the first cycle that is at least eight cycles after the
 accept was sampled and at least one cycle after the previous packet's last
 beat was taken, and in which the ring does not write the row of ``s``. A
 STALE accept has no slot and is never delayed. A write to the other row in
@@ -303,7 +303,7 @@ the same cycle does not delay the read, and its effect is not seen. An
 accept for a crossing whose bitmap is not yet written has an age near
 ``L`` and is answered STALE. So status and bitmap always belong to one
 state of the ring, however long the accept waited. ``ORBIT_LENGTH`` is
-taken as it stood three cycles before the read cycle.
+taken as it stood seven cycles before the read cycle.
 
 An accept sampled in the cycle in which a packet's last beat is taken
 still finds that packet in the queue.
@@ -314,7 +314,7 @@ still finds that packet in the queue.
 A packet is five beats on ``rdo_data``, the last with ``rdo_last``. A beat
 is taken in a cycle with ``rdo_valid`` and ``rdo_ready`` both at 1. The
 header beat is presented in cycle ``r + 1``. Beat 1 is presented no earlier
-than cycle ``r + 3`` and no earlier than the cycle after the header is
+than cycle ``r + 10`` and no earlier than the cycle after the header is
 taken, and each later beat in the cycle after the one before is taken.
 
 .. table:: Readout packet
@@ -349,10 +349,9 @@ first sampled high in cycle ``m``, ``fire_valid`` and ``rdo_valid`` are 0
 from cycle ``n + 3``, accepts sampled in cycles ``n + 3`` to ``m + 2`` are
 ignored, and the register interface gives no handshake in those cycles. Its
 first handshake can come at the first ``axil_clk`` edge at or after cycle
-``m + 3``. The input starts unsynchronized in cycle ``m + 3``. Because a
-transaction is performed one cycle after its handshake, none is ever
-outstanding in the core when the reset acts, and a response that is
-waiting in the slave is given unchanged.
+``m + 4``. The input starts unsynchronized in cycle ``m + 3``. A
+transaction whose handshake came before the reset acted and whose response
+is not yet given is answered SLVERR, with read data 0.
 
 ``axil_rst_n`` alone returns the AXI4-Lite slave to idle. With
 ``axil_rst_n`` sampled low at ``axil_clk`` edge ``n``, a handshake at edge
@@ -401,19 +400,6 @@ A write of ``ORBIT_LENGTH`` whose value, after the byte strobes are
 applied, is below 512 is answered SLVERR and discarded. Words 5 to 7 of
 each window are unmapped. A read of ``COMMIT`` is answered SLVERR.
 
-9.4 Access timing
------------------
-
-The slave gives its ready signals one ``axil_clk`` cycle after it sees the
-valid signals. A write counts as waiting only when ``axil_awvalid`` and
-``axil_wvalid`` are both 1. A transaction is performed in the core in the
-``clk`` cycle after its handshake, and a read returns the registers as they
-stand after that cycle. ``axil_bvalid`` or ``axil_rvalid`` is first sampled
-high four ``clk`` cycles after the handshake. Counters count an event from
-the cycles below on: a dropped beat two cycles after it is sampled, a close
-in the cycle after it, a lost accept two cycles after it is sampled, and an
-overflowed crossing at its bitmap write.
-
 9.3 Window commit
 -----------------
 
@@ -429,11 +415,24 @@ crossing's ``fire_valid``. While it is set, window writes and further
 commits are answered SLVERR and discarded, so the committed set becomes
 active unchanged.
 
+9.4 Access timing
+-----------------
+
+The slave gives its ready signals one ``axil_clk`` cycle after it sees the
+valid signals. A write counts as waiting only when ``axil_awvalid`` and
+``axil_wvalid`` are both 1. A transaction is performed in the core three
+``clk`` cycles after its handshake, and a read returns the registers as
+they stand then. ``axil_bvalid`` or ``axil_rvalid`` is first sampled high
+eight ``clk`` cycles after the handshake. Counters count an event from the
+cycles below on: a dropped beat two cycles after it is sampled, a close in
+the cycle after it, a lost accept eight cycles after it is sampled, and an
+overflowed crossing at its bitmap write.
+
 10 Timing at the ports
 ======================
 
 The constants below are counted in core cycles at the ports. ``L_FIRE`` and
-``L_WRITE`` are 20 cycles of the top (input register, sorting, broadcast of
+``L_WRITE`` are 22 cycles of the top (input register, sorting, broadcast of
 eight beats, three spine stages each way and the union) plus the tile's own
 latency of ``ceil(31 / LANES) + 10 + 4 LANES`` cycles, from the edge that
 samples beat 7 to the edge that loads its last return beat. The fired bits leave in the cycle of the bitmap write.
@@ -443,16 +442,16 @@ samples beat 7 to the edge that loads its last return beat. The fired bits leave
    =============  ========  ========  ========  ===========================================
    Constant       LANES 1   LANES 2   LANES 3   Meaning
    =============  ========  ========  ========  ===========================================
-   ``L_FIRE``     65        54        53        cycles from the close to ``fire_valid``
-   ``L_WRITE``    65        54        53        cycles from the close to the bitmap write
-   ``K_COMMIT``   -5        -5        -5        commit lead, section 9.3
+   ``L_FIRE``     67        56        55        cycles from the close to ``fire_valid``
+   ``L_WRITE``    67        56        55        cycles from the close to the bitmap write
+   ``K_COMMIT``   -7        -7        -7        commit lead, section 9.3
    ``RST_DELAY``  3         3         3         cycles from ``rst_n`` at the port to its action
    =============  ========  ========  ========  ===========================================
 
 A crossing's last beat comes no earlier than its opening, and its close 16
 cycles after the opening, so the longest latency from a last beat to the
-fired bits and the bitmap write is ``16 + L_WRITE``: 70 cycles at two lanes
-and 81 at one, within the limit of 96. The sustained rate is one crossing
+fired bits and the bitmap write is ``16 + L_WRITE``: 72 cycles at two lanes
+and 83 at one, within the limit of 96. The sustained rate is one crossing
 every 35 cycles, the smallest spacing of openings that section 2.2 allows.
 
 11 Size and lane count
