@@ -9,12 +9,15 @@ Run tile_rtl_route
 1 Purpose
 =========
 
-This is the first run of the tile from placement to GDS, with the RTL of
-commit c9584ad and the new pair schedule of ``trf_lane``, at
+This is the first run of the tile from placement to GDS, at
 ``LANES = 2``. It was made with ``make views-tile timing-tile THREADS=8``,
 which reran every stage from synthesis. The clock tree, hold repair and
 routes are new in this run. It was run twice, with a hold margin of 8 ps
-(``tile_rtl_route_h8``) and then of 12 ps, which stands.
+(``tile_rtl_route_h8``, tile RTL of commit 2c73e49) and then of 12 ps,
+which stands (commit fbb8a73, the lane's new pair issue order). Both
+netlists had 5,225 flops and the same count of cells other than buffers
+and delay cells, and the core was the same, so the differences below are
+the margin's.
 
 2 Clock tree and repair
 =======================
