@@ -2,50 +2,58 @@
 .. design_review.rst : review findings of the plan and their fixes
 .. ===========================================================================
 
-======================================
+==================================
 Baalbek-TRF design review findings
-======================================
+==================================
 
 1 Findings
 ==========
 
 The plan was reviewed before the RTL was written, by working concrete cases
 through it. Each finding below has its failing case, its severity, the fix
-that is now in the specification, and the test or run that covers it. No
-target was relaxed. Runs of the testbench are named by their plusarg
-(``test=NAME``).
+that is now in the specification (section numbers in parentheses), and the
+test or run that covers it. No target was relaxed. Runs of the top-level
+testbench are named by their plusarg (``test=NAME``).
 
 .. table:: Review findings
 
-   =====  ==========================================================  ========  ==========================================================  ==========================================
-   ID     Failing case                                                Severity  Fix                                                         Covered by
-   =====  ==========================================================  ========  ==========================================================  ==========================================
-   R1     A 16-beat crossing closes at cycle 15 and a 1-beat one      function  A crossing closes exactly 16 cycles after it opens, and     ``test=beats``, ``test=workload``
-          35 cycles later closes at 35: the closes are 20 cycles      at 1      every later step is a fixed offset from the close (2.2).
-          apart, and at one lane the 31-cycle pair issue overruns.    lane      Worst latency is 73 cycles at 2 lanes and 84 at 1.
-   R2     A core reset released in mid-crossing leaves the jets out   function  After a reset the input waits for 16 idle cycles before    ``test=reset_core``
-          of step with the other streams for good.                              it opens a crossing; beats with another ``bcid`` or
-                                                                                outside the window are dropped and counted (2.2, 2.3).
-   R3     Window writes reach tile row 7 before row 0, and a          function  Shadow and active windows in every tile; a commit is      ``test=commit``
-          two-word window is half-written between writes, so one               copied at one common swap, and the specification names
-          crossing sees mixed windows.                                          the first crossing that uses it (9.3).
-   R4     A clock gate on the accumulator entries, enabled by the     timing    Entries update through a data multiplexer; only the      accumulator path group at placement and
-          loop's own selection, costs 50 to 75 ps of the loop.                  lane's accumulator as a whole may be gated by the          routing in every tile instance
-                                                                                registered box-valid of the stage before (5.1).
-   R5     A clock-gated group gets no clock while its synchronous     function  Each gate's enable is its group's enable OR its reset.   four-state reset simulation;
-          reset is asserted, so it keeps old (or unknown) values.                                                                          ``test=reset_core``
-   R6     A registered ``scan_en`` is itself shifted, so after one    scan      ``scan_en``, ``scan_in`` and ``scan_out`` bypass the port   CI scan check; scan shift simulation
-          shift clock the SE pins follow chain data.                            registers at both levels; ``scan_en`` is a buffered tree.
-   R7     A registered ``rdo_ready`` or AXI ready makes each beat or  function  Outputs come from registers and a handshake input may     ``test=readout``, ``test=axil``
-          response appear twice.                                                drive its interface's load enables within the cycle.
-   R8     The SRAM block (336 um) does not fit beside tile rows 4 to  floorplan The SRAM block sits beside rows 3 to 7, 250 to 586 um      CI floorplan check; placement and global
-          7, leaving a 1.28 um spine beside it.                                 below the north edge, with a 39 um south band.             route of the top
-   R9     Ring addressing by ``bcid`` fails at an orbit wrap: an      function  A 9-bit crossing count advanced by each crossing's step    ``test=accepts``
-          accept at age 14 is computed as age 546 and called stale.             modulo ``ORBIT_LENGTH``; the slot follows from the age
-                                                                                (7.1, 7.2).
-   R10    Two chains per tile give top chains of about 2,100 flops,   scan      Three chains per tile, 48 core chains and one            CI scan check
-          over the 2,000-flop limit.                                            ``axil_clk`` chain at the top.
-   =====  ==========================================================  ========  ==========================================================  ==========================================
+   ====  ============================================  ==========  ============================================  ==========================
+   ID    Failing case                                  Severity    Fix                                           Covered by
+   ====  ============================================  ==========  ============================================  ==========================
+   R1    A 16-beat crossing closes at cycle 15 and a   function    A crossing closes exactly 16 cycles after it  ``test=beats``,
+         1-beat one 35 cycles later closes at 35: the  at 1 lane   opens, and every later step is a fixed        ``test=workload``, ``make
+         closes are 20 cycles apart, and at one lane               offset from the close (2.2). Worst latency    tile-test``
+         the 31-cycle pair issue overruns.                         is 72 cycles at 2 lanes and 83 at 1 (10).
+   R2    A core reset released in mid-crossing leaves  function    After a reset the input waits for 16 idle     ``test=reset_core``
+         the jets out of step with the other streams               cycles before it opens a crossing; beats
+         for good.                                                 with another ``bcid`` or outside the window
+                                                                   are dropped and counted (2.2, 2.3).
+   R3    Window writes reach tile row 7 before row 0,  function    Shadow and active windows in every tile; a    ``test=commit``
+         and a two-word window is half-written                     commit is copied at one common swap, and the
+         between writes, so one crossing sees mixed                specification names the first crossing that
+         windows.                                                  uses it (9.3).
+   R4    A clock gate on the accumulator entries,      timing      Entries update through a data multiplexer;    accumulator path group at
+         enabled by the loop's own selection, costs                only the lane's accumulator as a whole may    placement and routing of
+         50 to 75 ps of the loop.                                  be gated by the registered box-valid of the   the tile
+                                                                   stage before (5.1).
+   R5    A clock-gated group gets no clock while its   function    Each gate's enable is its group's enable OR   ``make xcheck``;
+         synchronous reset is asserted, so it keeps                its reset.                                    ``test=reset_core``
+         old (or unknown) values.
+   R6    A registered ``scan_en`` is itself shifted,   scan        ``scan_en``, ``scan_in`` and ``scan_out``     layout check; scan shift
+         so after one shift clock the SE pins follow               bypass the port registers at both levels;     simulation
+         chain data.                                               ``scan_en`` is a buffered tree.
+   R7    A registered ``rdo_ready`` or AXI ready       function    Outputs come from registers and a handshake   ``test=readout``,
+         makes each beat or response appear twice.                 input may drive its interface's load enables  ``test=axil``
+                                                                   within the cycle.
+   R8    The SRAM block (336 um) does not fit beside   floorplan   The SRAM block sits beside rows 3 to 7 with   layout check; placement of
+         tile rows 4 to 7, leaving a 1.28 um spine                 a south band for the readout and register     the top
+         beside it.                                                interface (``doc/floorplan.rst``).
+   R9    Ring addressing by ``bcid`` fails at an       function    A 9-bit crossing count advanced by each       ``test=orbit``
+         orbit wrap: an accept at age 14 is computed               crossing's step modulo ``ORBIT_LENGTH``; the
+         as age 546 and called stale.                              slot follows from the age (7.1, 7.2).
+   R10   Two chains per tile give top chains of about  scan        Three chains per tile, 48 core chains and     layout check
+         2,100 flops, over the 2,000-flop limit.                   one ``axil_clk`` chain at the top.
+   ====  ============================================  ==========  ============================================  ==========================
 
 2 Second review
 ===============
@@ -56,25 +64,32 @@ model's tests were written, and changed the pair schedule of the plan.
 
 .. table:: Second review findings
 
-   =====  ==========================================================  ========  ==========================================================  ==========================================
-   ID     Failing case                                                Severity  Fix                                                         Covered by
-   =====  ==========================================================  ========  ==========================================================  ==========================================
-   S1     A window write after a commit but before the copy changes   function  ``COMMIT_PENDING`` is set from the commit until the fired  ``test=commit``
-          the shadow, so the committed set goes active with one                 bits of the first crossing that uses it; window writes
-          word of the next set.                                                 and commits meanwhile get SLVERR (9.3).
-   S2     A full accept queue loses an accept, and every later        function  Every packet starts with a header beat holding ``bcid``,   ``test=readout``
-          packet is taken as the answer to the one before.                      status and the count of lost accepts; the queue holds
-                                                                                16 (7.2, 7.3).
-   S3     An accept waits while a crossing 512 later rewrites its     function  Status and bitmap are taken in one read cycle against one  ``test=accepts``
-          slot, and the new bitmap is sent as the old one.                      state of the ring; a same-row write goes first (7.2).
-   S4     At one lane, the last pairs of a crossing reach the window  function  The active copy is timed so that the new crossing's first   tile unit bench at ``LANES = 1``; the
-          compare after the next swap has copied a new commit.                  pair is the first to see it (9.3).                         top-level bench runs at the default
-   S5     After an idle orbit, a step of 3,569 crossings reads as 5,  function  Slots become unwritten 17,920 cycles after the last        ``test=accepts``
-          and old bitmaps look recent.                                          opening (7.1).
-   S6     A late beat 20 cycles after an opening opens a false        function  No beat opens a crossing within 35 cycles of an opening;   ``test=beats``
-          crossing and cuts the next good one short.                            beats in cycles 16 to 34 are dropped and counted (2.2).
-   S7     With each tile taking two whole rows of the pair triangle,  function  Tile ``t`` takes the pairs ``16p + t`` in row order, so   ``test=lanes``, ``test=overflow``
-          every box of a lane contains the cell of one of two                   that a lane sees pairs of many objects (4.1); the pair
-          objects, so at most two accumulator entries are used and              issue computes row and column from the pair number.
-          the overflow of the specification can never occur.
-   =====  ==========================================================  ========  ==========================================================  ==========================================
+   ====  ============================================  ==========  ============================================  ==========================
+   ID    Failing case                                  Severity    Fix                                           Covered by
+   ====  ============================================  ==========  ============================================  ==========================
+   S1    A window write after a commit but before the  function    ``COMMIT_PENDING`` is set from the commit     ``test=commit``
+         copy changes the shadow, so the committed                 until the fired bits of the first crossing
+         set goes active with one word of the next                 that uses it; window writes and commits
+         set.                                                      meanwhile get SLVERR (9.3).
+   S2    A full accept queue loses an accept, and      function    Every packet starts with a header beat        ``test=readout``
+         every later packet is taken as the answer to              holding ``bcid``, status and the count of
+         the one before.                                           lost accepts; the queue holds 16 (7.2, 7.3).
+   S3    An accept waits while a crossing 512 later    function    Status and bitmap are taken in one read       ``test=readout``
+         rewrites its slot, and the new bitmap is                  cycle against one state of the ring; a
+         sent as the old one.                                      same-row write goes first (7.2).
+   S4    At one lane, the last pairs of a crossing     function    The active copy is timed so that the new      ``make tile-test`` at
+         reach the window compare after the next swap  at 1 lane   crossing's first pair is the first to see it  ``LANES`` 1, 2 and 3
+         has copied a new commit.                                  (9.3).
+   S5    After an idle orbit, a step of 3,569          function    Slots become unwritten 17,920 cycles after    ``test=orbit``
+         crossings reads as 5, and old bitmaps look                the last opening (7.1).
+         recent.
+   S6    A late beat 20 cycles after an opening opens  function    No beat opens a crossing within 35 cycles of  ``test=beats``
+         a false crossing and cuts the next good one               an opening; beats in cycles 16 to 34 are
+         short.                                                    dropped and counted (2.2).
+   S7    With each tile taking two whole rows of the   function    Tile ``t`` takes the pairs ``16p + t`` in     ``test=lanes``
+         pair triangle, every box of a lane contains               row order, so that a lane sees pairs of many
+         the cell of one of two objects, so at most                objects (4.1).
+         two accumulator entries are used and the
+         overflow of the specification can never
+         occur.
+   ====  ============================================  ==========  ============================================  ==========================

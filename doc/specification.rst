@@ -2,9 +2,9 @@
 .. specification.rst : Baalbek-TRF region former specification
 .. ===========================================================================
 
-======================================
+=======================================
 Baalbek-TRF region former specification
-======================================
+=======================================
 
 1 Design
 ========
@@ -381,20 +381,20 @@ value it held before any count in the cycle of the read.
 
 .. table:: Registers
 
-   ===============  ==============  ======  =========  ================================================
-   Address          Name            Access  Reset      Content
-   ===============  ==============  ======  =========  ================================================
-   0x000            ``ID``          RO      0x54524601 block identifier
-   0x004            ``STATUS``      RO      0          [0] ``COMMIT_PENDING``, [1] ``INPUT_SYNCED``
-   0x008            ``COMMIT``      WO      --         any write commits the shadow windows
-   0x00C            ``ORBIT_LENGTH``RW      3564       [11:0] crossings per orbit, 512 to 4095
-   0x010            ``LANES``       RO      LANES      lanes per tile
-   0x020            ``DROPPED_BEATS`` RO    0          beats dropped, 32 bits, wraps
-   0x024            ``CROSSINGS``   RO      0          crossings closed, 32 bits, wraps
-   0x028            ``ACCEPTS_LOST``RO      0          accepts lost to a full queue, 32 bits, wraps
-   0x02C            ``OVERFLOWS``   RO      0          crossings sent as the whole detector, 32 bits
-   0x100 + 32w + 4k ``WINDOW``      RW      0          word ``k`` (0 to 4) of window ``w`` (0 to 7), shadow
-   ===============  ==============  ======  =========  ================================================
+   ================  =================  ======  ==========  ====================================================
+   Address           Name               Access  Reset       Content
+   ================  =================  ======  ==========  ====================================================
+   0x000             ``ID``             RO      0x54524601  block identifier
+   0x004             ``STATUS``         RO      0           [0] ``COMMIT_PENDING``, [1] ``INPUT_SYNCED``
+   0x008             ``COMMIT``         WO      --          any write commits the shadow windows
+   0x00C             ``ORBIT_LENGTH``   RW      3564        [11:0] crossings per orbit, 512 to 4095
+   0x010             ``LANES``          RO      2           lanes per tile
+   0x020             ``DROPPED_BEATS``  RO      0           beats dropped, 32 bits, wraps
+   0x024             ``CROSSINGS``      RO      0           crossings closed, 32 bits, wraps
+   0x028             ``ACCEPTS_LOST``   RO      0           accepts lost to a full queue, 32 bits, wraps
+   0x02C             ``OVERFLOWS``      RO      0           crossings sent as the whole detector, 32 bits, wraps
+   0x100 + 32w + 4k  ``WINDOW``         RW      0           word ``k`` (0 to 4) of window ``w`` (0 to 7), shadow
+   ================  =================  ======  ==========  ====================================================
 
 A write of ``ORBIT_LENGTH`` whose value, after the byte strobes are
 applied, is below 512 is answered SLVERR and discarded. Words 5 to 7 of
