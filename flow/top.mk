@@ -62,7 +62,7 @@ $(TOP)/pdn/trf_top.def: $(TOP)/pdn/inputs.sha
 	  FLOW_IN=$(TOP)/floorplan/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
 
 $(TOP)/place/inputs.sha: $(TOP)/pdn/trf_top.def FORCE
-	$(call stamp,$< flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/scan_swap.tcl \
+	$(call stamp,$< flow/top/place.tcl flow/top/guide.tcl flow/top/scan_stitch.tcl flow/common/scan_swap.tcl \
 	  flow/common/scan_stitch.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON),$(DONT_USE))
 
 $(TOP)/place/trf_top.def: $(TOP)/place/inputs.sha

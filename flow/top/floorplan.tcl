@@ -131,27 +131,52 @@ set halo_y [expr {max($tile_halo, $channel / 2)}]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $tile_halo -halo_width_y $halo_y
 
-set tap [[ord::get_db] findMaster $tap_master]
-
 # ---------------------------------------------------------------------------
 # Placement blockages
 # ---------------------------------------------------------------------------
 
-# The strip carries every SRAM pin wire, so its cells are held to a density
-# that leaves room for them. The row ends with their endcaps stay outside.
-set endcap_width [microns [$tap getWidth]]
-set strip_left $sram_east_x
-set strip_right [expr {$sram_west_x + $sram_width}]
+# The placer sees all free die and the legalizer only rows, so every
+# stretch of die that is neither row nor macro gets a hard blockage, band by
+# band of equal free spans. Cells that the tiles' pins draw into a channel
+# or a halo would otherwise be legalized far away.
+set die [$block getDieArea]
+set rows_at [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set y [microns [$box yMin]]
-    set x [microns [$box xCenter]]
-    if {$y < $sram_bottom || $y >= $sram_top} continue
-    if {$x < $sram_west_x + $sram_width || $x > $sram_east_x} continue
-    set strip_left [expr {min($strip_left, [microns [$box xMin]] + $endcap_width)}]
-    set strip_right [expr {max($strip_right, [microns [$box xMax]] - $endcap_width)}]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
 }
-create_blockage -region [list $strip_left $sram_bottom $strip_right $sram_top] -max_density $strip_density
+set bands {}
+for {set y [$die yMin]} {$y < [$die yMax]} {incr y [$site getHeight]} {
+    set taken {}
+    if {[dict exists $rows_at $y]} { set taken [dict get $rows_at $y] }
+    foreach inst [concat $tiles $srams] {
+        set box [$inst getBBox]
+        if {[$box yMin] <= $y && [$box yMax] > $y} { lappend taken [list [$box xMin] [$box xMax]] }
+    }
+    set free {}
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span x0 x1
+        if {$x0 > $x} { lappend free [list $x $x0] }
+        set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$die xMax]} { lappend free [list $x [$die xMax]] }
+    if {[llength $bands] > 0 && [lindex $bands end 2] eq $free} {
+        lset bands end 1 [expr {$y + [$site getHeight]}]
+    } else {
+        lappend bands [list $y [expr {$y + [$site getHeight]}] $free]
+    }
+}
+set blockages 0
+foreach band $bands {
+    lassign $band y0 y1 free
+    foreach span $free {
+        lassign $span x0 x1
+        create_blockage -region [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+        incr blockages
+    }
+}
+puts "floorplan: $blockages blockages over die without rows"
 
 # ---------------------------------------------------------------------------
 # Pins

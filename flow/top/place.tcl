@@ -29,11 +29,24 @@ set_false_path -setup -from [get_ports scan_en]
 swap_scan_flops $scan_flop_pattern $scan_flop_master
 
 # ---------------------------------------------------------------------------
+# Placement regions
+# ---------------------------------------------------------------------------
+
+source flow/top/guide.tcl
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density \
     -random_seed $place_seed
+
+# Repair adds its buffers to the group of their driver, and the legalizer
+# keeps every other cell out of a region, so the buffers of a long net
+# between two regions would pile up in the first. The regions are dropped
+# once the cells have their places, and legalization then moves cells
+# only locally.
+guide_release
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -18,25 +18,25 @@ set tile_rows        8
 # that the tiles' M4 pins land on the top's tracks in every row.
 set tile_grid        2.16
 
-# Spine: two SRAM columns and the strip between their pin edges
+# Spine: two SRAM columns and the strip between their pin edges. The south
+# band holds the ring, readout and AXI4-Lite slave with their port and read
+# stages (about 1,400 um2 of cells), so the SRAM block starts 80 um up,
+# still beside tile rows 3 to 7.
 set sram_master      fakeram_256x128
 set sram_strip       10.0
 set sram_per_column  4
-set south_band       39.0
+set south_band       80.0
 set block_grid       2.16
 
 # Pins
 set north_pins       {cand_* l1a_*}
 set south_pins       {fire_* rdo_* axil_* clk rst_n scan_*}
 set pin_layers       {M5 M7}
-set routing_layers   M1-M7
+set routing_layers   M2-M7
 
 # Taps
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
-
-# Most cells in the SRAM strip, which also carries the SRAMs' pin wires
-set strip_density    50
 
 # ---------------------------------------------------------------------------
 # Power grid (um)
@@ -69,8 +69,19 @@ set scan_domains      {clk 48 axil_clk 1}
 # Placement
 # ---------------------------------------------------------------------------
 
-set place_density    0.85
+set place_density    0.60
 set place_seed       1
 
 # Spine wires run up to 600 um: repeaters at least every 100 um
 set max_wire_length  100
+
+# Guide regions: a region holds its cells grown by repair, at this share
+# of its rows, which keeps its density under the placer's target.
+set guide_growth     1.25
+set guide_fill       0.65
+
+# Lanes that get regions. Bands in the strip beside the SRAM block pinched
+# the buses that pass it (27% of the die over capacity in global routing,
+# against 6% without), so its stages are left to timing-driven placement.
+set guide_lanes      {north south}
+
