@@ -232,17 +232,21 @@ the east column, placed R0, so that both pin edges face the strip. Ring
 column *c* is the *c*-th macro from the north in both columns, so that the
 two macros that share write data across the strip stand at one height.
 Each column is flush with its tile column's halo. The block's south edge
-lies on the first 2.16 um step above the 39 um south band, which holds the
-readout, fired-bit output, AXI4-Lite slave and clock entry.
+lies on the first 2.16 um step above the 80 um south band, which holds the
+ring, the readout, the AXI4-Lite slave, the fired-bit port register and the
+clock entry. The plan's band of 39 um holds 1,680 um2 of rows, and the ring
+and readout alone take about 1,400 um2 of cells since their read data and
+command stages meet there, so the block stands 41 um higher. Its top edge
+is still beside tile row 3.
 
 .. table:: SRAM block
 
    ==============================  ==================
    Figure                          Value
    ==============================  ==================
-   Block, below the north edge     327.1 to 663.1 um
+   Block, below the north edge     286.1 to 622.1 um
    Beside tile rows                3 to 7
-   South band                      41.0 um
+   South band                      82.1 um
    Strip between pin edges         10.0 um
    ==============================  ==================
 
@@ -251,11 +255,12 @@ readout, fired-bit output, AXI4-Lite slave and clock entry.
 
 Rows are cut 1.28 um beside every macro and at least half a channel above
 and below it, which keeps cells out of the halos and channels and out of
-the notches where the spine narrows beside the SRAM block. The
-strip carries every SRAM pin wire and the spine stages of rows 3 to 7, so
-a partial blockage holds its cells to 50% density; the row ends with their
-endcaps lie outside it. Taps stand 25 um apart and at every row end, also
-in the strip's short rows.
+the notches where the spine narrows beside the SRAM block. The placer sees
+all free die, so every stretch that is neither row nor macro gets a hard
+placement blockage (56 in all). The strip has no density blockage: the
+legalizer took a 50% blockage there for a full one, emptied the strip and
+moved its cells up to 371 um, into the ends of the spine beside it. Taps
+stand 25 um apart and at every row end, also in the strip's short rows.
 
 3.5 Pins
 --------
@@ -269,7 +274,8 @@ the scan ports are on the south edge.
 3.6 Routing and power grid
 --------------------------
 
-Signals are routed on M1 to M7. The supply is a mesh of M9 straps over the
+Signals are routed on M2 to M7. M1 holds the cells' pins and rails, and as
+a routing layer it was 98% used at placement. The supply is a mesh of M9 straps over the
 whole die and M8 straps over the tiles and SRAMs. The M9 straps come in
 pairs 2 um apart, one pair on the centre line of the strip, and reach the
 cell rails (M1 and M2) and the tiles' M6 supply pins through via stacks.
@@ -300,3 +306,37 @@ that column, so that a share lies near its tile. Chain ``3t + c`` runs from
 ``scan_in[3t + c]`` through its share into ``scan_in[c]`` of tile *t*, and
 leaves that tile's ``scan_out[c]`` on ``scan_out[3t + c]``. The
 ``axil_clk`` flops form chain 48 alone.
+
+3.8 Placement regions
+---------------------
+
+Global placement runs with a region for each unit and spine stage of the
+north and south bands, at the site that its data flow gives it. A region's
+group holds the unit's flops and clock gates, found by their names, and the
+logic cone that feeds only them. Each region is a band across the spine,
+centred on its site, as tall as its cells need at 65% of its rows after
+25% growth by repair, and pushed clear of its neighbours.
+
+.. table:: Sites of the regions
+
+   ==================================  ====================================
+   Group                               Site
+   ==================================  ====================================
+   Input registers, sorters, root      beside tile row 0
+   ``l1a`` port register               north edge
+   Register file                       beside tile row 1
+   Union, ``l1a`` stage 1              beside tile row 2
+   Broadcast chain and delay stages    between the two rows of their pair
+   Return stage *j* of tile row *r*    row *r*, then steps towards row 2
+   Ring, readout, AXI4-Lite slave      south band
+   Fired-bit stages 2 and 3            south band
+   ==================================  ====================================
+
+The stages in the strip beside the SRAM block (read, write, command,
+orbit, request, response and accept stages, the SRAM wrappers, and the
+spine stages of rows 4 to 7) get no region. Bands there pinched the buses
+that pass the strip: 27% of the die was over capacity in global routing,
+against 7% without them. Timing-driven placement keeps these stages
+between their ends. The regions are dropped once global placement is done,
+because repair adds its buffers to the group of their driver and the
+legalizer keeps every other cell out of a region.

@@ -30,7 +30,11 @@ not reached.
    top_rtl_place_d85   placement   -2,464.3    -6,486,112  +6.8   --        --     7,649
    top_rtl_place_sefp  placement   -2,170.0    -1,183,366  +7.9   --        --     7,313
    top_rtl_place_w100  placement   -1,694.2    -906,708    +7.7   --        --     7,300
-   top_rtl_place       placement   -1,188.4    -339,623    +10.1  --        --     7,724
+   top_rtl_place       placement   -1,188.4    -339,623    +10.1  65,637    --     7,724
+   top_pipe_free_scan  placement   -255.4      -8,510      +10.8  234       --     8,142
+   top_pipe_strip      placement   -263.1      -13,667     +15.2  210,353   --     9,392
+   top_pipe_free       placement   -3.8        -3.8        +10.8  282       --     8,531
+   top_guide_place     placement   0 (+59.6)   0           +11.2  280       --     8,428
    ==================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -38,5 +42,8 @@ The figure in parentheses is the worst slack where it is positive. Run
 simulation of the routed netlist is recorded in ``tile_scan_shift.rst``.
 The area of a top run is the top's own cell area, without the tiles and
 SRAMs. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
-recorded in ``top_rtl_place.rst``. The equivalence checks of both
+recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
+are recorded in ``top_guide_place.rst``. For a placement, overflow is the
+count of gcell edges short of free tracks in the global route that follows
+it. The equivalence checks of both
 levels are recorded in ``equiv_check.rst``.
