@@ -25,6 +25,8 @@ not reached.
    tile_rtl_place      placement   0 (+20.8)   0           +6.4   --        --     3,240
    tile_rtl_route_h8   route       0 (+18.4)   0           +5.4   0         0      3,524
    tile_rtl_route      route       0 (+19.3)   0           +9.9   0         0      3,538
+   tile_signoff_1      sign-off    0 (+26.3)   0           +9.7   --        0      3,538
+   tile_signoff_3      sign-off    0 (+26.3)   0           +9.7   --        0      3,538
    top_standin_place   placement   -1,337.6    -4,435,454  +7.4   --        --     6,964
    top_rtl_place_d60   placement   -4,949.2    -6,802,246  +8.7   --        --     7,413
    top_rtl_place_d85   placement   -2,464.3    -6,486,112  +6.8   --        --     7,649
@@ -40,6 +42,9 @@ not reached.
 The figure in parentheses is the worst slack where it is positive. Run
 ``tile_rtl_route_h8`` is recorded in ``tile_rtl_route.rst``. The scan shift
 simulation of the routed netlist is recorded in ``tile_scan_shift.rst``.
+The sign-off runs of the routed tile, ``tile_signoff_1`` to
+``tile_signoff_3``, are recorded in ``tile_signoff.rst``. Their DRC count
+is that of the deck, and ``tile_signoff_3`` gave SIGNOFF PASS.
 The area of a top run is the top's own cell area, without the tiles and
 SRAMs. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
