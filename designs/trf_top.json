@@ -64,6 +64,7 @@
       "+test=reset_axil",
       "+test=commit",
       "+test=lanes",
+      "+test=merges",
       "+test=readout",
       "+test=orbit",
       "+test=axil"

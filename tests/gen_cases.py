@@ -7,6 +7,7 @@
 Usage: python3 tests/gen_cases.py [RUN ...]
 """
 
+import itertools
 import pathlib
 import random
 import sys
@@ -15,8 +16,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import trf_model as m  # noqa: E402
-from model.trf_pairs import (STREAM_BASE, STREAM_K, box_cells,  # noqa: E402
-                             box_of_pair, decode_window, encode_window, lane_pairs,
+from model.tables import COS, COSH  # noqa: E402
+from model.trf_pairs import (STREAM_BASE, STREAM_K, Accumulator, box_cells,  # noqa: E402
+                             box_of_pair, decode_window, dr2, encode_window, lane_pairs,
                              make_object, mass2, object_type, pair_bits)
 
 CASES = ROOT / "tests" / "cases"
@@ -670,6 +672,186 @@ def boundary_objects(kind, rng):
     raise ValueError(kind)
 
 
+# Box sequences for every lane, chosen so that each entry is allocated,
+# merged from either side of its arc, extended in eta both ways, closed to
+# the whole ring and met together with another entry. Boxes are
+# (eta_lo, eta_hi, phi_lo, phi_len).
+MERGE_SEQUENCES = [
+    [(10, 11, 20, 1), (12, 12, 13, 2), (2, 2, 7, 8), (8, 9, 23, 2), (1, 3, 8, 3), (8, 9, 25, 1)],
+    [(10, 12, 28, 12), (9, 11, 26, 16), (1, 8, 30, 8), (5, 5, 21, 3), (11, 13, 9, 5), (1, 5, 3, 12)],
+    [(2, 3, 5, 1), (4, 5, 29, 8), (12, 12, 15, 3), (11, 15, 17, 5), (3, 8, 30, 3)],
+    [(2, 3, 12, 16), (0, 1, 25, 3), (4, 5, 3, 3), (6, 6, 17, 12), (4, 12, 10, 8), (2, 5, 16, 12)],
+    [(6, 7, 27, 12), (8, 8, 0, 16), (0, 0, 9, 12), (0, 2, 27, 16), (0, 0, 14, 16)],
+    [(12, 13, 13, 2), (6, 7, 9, 16), (6, 9, 29, 16), (4, 10, 18, 12)],
+    [(0, 1, 28, 8), (8, 9, 7, 16), (6, 7, 7, 5), (2, 3, 27, 16), (1, 4, 26, 1), (2, 5, 10, 16)],
+    [(8, 9, 11, 16), (10, 11, 11, 8), (6, 7, 8, 16), (6, 9, 14, 5)],
+    [(0, 0, 30, 16), (8, 8, 11, 1), (0, 4, 14, 16)],
+    [(4, 5, 22, 8), (8, 8, 15, 5), (0, 1, 18, 1), (10, 11, 5, 12), (8, 15, 10, 8)],
+]
+
+# A band low enough that the pairs of a sequence, whose cosh - cos
+# differences span a factor of 70, all find a pt in order
+MERGE_MASS = (2900, 3100)
+
+
+def merge_windows():
+    return [encode_window(type_a=a, type_b=b, qual_min_a=1, qual_min_b=1,
+                          mass2_min=MERGE_MASS[0], mass2_max=MERGE_MASS[1])
+            for a, b in LANE_WINDOW_TYPES]
+
+
+# High mass and an exact Delta-R squared, for the lane's arithmetic: the
+# mass has bit 21 of the upper partial sum set, and deta squared has bit 4
+ARITH_OBJECTS = ((480, 10, 20), (460, 110, 22))
+
+
+def box_places(box, rng):
+    """Fine eta and phi of the two objects of a pair whose box is the one given."""
+    eta_lo, eta_hi, phi_lo, phi_len = box
+    cells = [eta_lo, eta_hi]
+    rng.shuffle(cells)
+    phis = [phi_lo, (phi_lo + phi_len) % 32]
+    if phi_len < 16 and rng.random() < 0.5:
+        phis.reverse()
+    return [(8 * e + rng.randrange(8), 2 * f + rng.randrange(2)) for e, f in zip(cells, phis)]
+
+
+def narrow_pts(pairs, limits, low, high):
+    """Tighten the pt range of every object until products and list order agree."""
+    objects = [x for pair in pairs for x in pair]
+    for _ in range(100):
+        before = (dict(low), dict(high))
+        for (i, j), (least, most) in zip(pairs, limits):
+            low[i] = max(low[i], -(-least // high[j]))
+            high[i] = min(high[i], most // low[j])
+            low[j] = max(low[j], -(-least // high[i]))
+            high[j] = min(high[j], most // low[i])
+        for x in objects:
+            for y in objects:
+                if x < y and object_type(x) == object_type(y):
+                    high[y] = min(high[y], high[x])
+                    low[x] = max(low[x], low[y])
+        if any(low[x] > high[x] for x in objects):
+            return False
+        if (low, high) == before:
+            return True
+    return True
+
+
+def mass_pts(pairs, places, rng):
+    """pt of every target object, each target pair in the merge mass band, lists in order."""
+    limits = []
+    for (eta_i, phi_i), (eta_j, phi_j) in places:
+        raw = abs(phi_i - phi_j)
+        difference = COSH[abs(eta_i - eta_j)] - COS[min(raw, 64 - raw)]
+        if difference <= 0:
+            return None
+        limits.append((-(-MERGE_MASS[0] * 512 // difference), (MERGE_MASS[1] * 512 + 511) // difference))
+    low = {x: 1 for pair in pairs for x in pair}
+    high = {x: 1023 for pair in pairs for x in pair}
+    if not narrow_pts(pairs, limits, low, high):
+        return None
+    # Fix one object at a time, the tightest pairs first
+    for k in sorted(range(len(pairs)), key=lambda k: -limits[k][0]):
+        for x in pairs[k]:
+            for _ in range(20):
+                value = rng.randint(low[x], high[x])
+                trial_low, trial_high = dict(low), dict(high)
+                trial_low[x] = trial_high[x] = value
+                if narrow_pts(pairs, limits, trial_low, trial_high):
+                    low, high = trial_low, trial_high
+                    break
+            else:
+                return None
+    return low
+
+
+def sequence_objects(tile, lane, lanes, boxes, rng):
+    """Objects whose only passing pairs are pairs of one lane that make the boxes in order."""
+    covered = set(LANE_WINDOW_TYPES) | {(b, a) for a, b in LANE_WINDOW_TYPES}
+    usable = [pair for pair in lane_pairs(tile, lane, lanes)
+              if (object_type(pair[0]), object_type(pair[1])) in covered]
+    decoded = [decode_window(words) for words in merge_windows()]
+    for pairs in itertools.combinations(usable, len(boxes)):
+        if len({x for pair in pairs for x in pair}) < 2 * len(boxes):
+            continue
+        for _ in range(4):
+            places = [box_places(box, rng) for box in boxes]
+            pts = mass_pts(pairs, places, rng)
+            if pts is None:
+                continue
+            targets = {}
+            for (i, j), (place_i, place_j) in zip(pairs, places):
+                targets[i] = (pts[i],) + place_i
+                targets[j] = (pts[j],) + place_j
+            objects = stream_objects(targets)
+            passing = [(i, j) for i in range(32) for j in range(i + 1, 32)
+                       if pair_bits(decoded, i, objects[i], j, objects[j])]
+            if passing == list(pairs) and \
+                    [box_of_pair(objects[i], objects[j]) for i, j in pairs] == list(boxes):
+                return objects
+    raise ValueError((tile, lane, boxes))
+
+
+def arithmetic_objects(tile, lane, lanes):
+    covered = set(LANE_WINDOW_TYPES) | {(b, a) for a, b in LANE_WINDOW_TYPES}
+    for i, j in lane_pairs(tile, lane, lanes):
+        if (object_type(i), object_type(j)) in covered:
+            objects = stream_objects({i: ARITH_OBJECTS[0], j: ARITH_OBJECTS[1]})
+            if objects is not None:
+                return objects
+    raise ValueError((tile, lane))
+
+
+def arithmetic_windows():
+    a, b = (make_object(*place) for place in ARITH_OBJECTS)
+    return [encode_window(type_a=x, type_b=y, qual_min_a=1, qual_min_b=1,
+                          mass2_min=mass2(a, b), mass2_max=mass2(a, b),
+                          dr2_min=dr2(a, b), dr2_max=dr2(a, b))
+            for x, y in LANE_WINDOW_TYPES]
+
+
+def run_merges():
+    lanes = 2
+    count = 16 * lanes * (len(MERGE_SEQUENCES) + 1)
+    run = Run("merges", START + 500 + 35 * count + 1300, lanes=lanes, seed=20)
+    rng = run.random
+    run.windows(20, merge_windows())
+    opened = START + 500
+    bcid = 500
+    expected = {}
+    # Every sequence through every lane
+    for boxes in MERGE_SEQUENCES:
+        for tile in range(16):
+            for lane in range(lanes):
+                objects = sequence_objects(tile, lane, lanes, boxes, rng)
+                run.crossing(opened, bcid, stream_lists(objects))
+                accumulator = Accumulator()
+                for box in boxes:
+                    accumulator.add(box)
+                expected[bcid] = {(tile, lane): accumulator.entries}
+                opened += 35
+                bcid += 1
+    # Every lane's pair test at one exact mass and distance
+    run.windows(opened, arithmetic_windows())
+    opened += 700
+    for tile in range(16):
+        for lane in range(lanes):
+            run.crossing(opened, bcid, stream_lists(arithmetic_objects(tile, lane, lanes)))
+            expected[bcid] = None
+            opened += 35
+            bcid += 1
+    model = run.model()
+    for crossing in model.crossings:
+        held = {key: entries for key, entries in crossing.result["lanes"].items() if any(entries)}
+        if expected[crossing.bcid] is None:
+            assert len(held) == 1 and crossing.result["fired"], crossing.bcid
+        else:
+            assert held == expected[crossing.bcid], crossing.bcid
+        run.accept(crossing.closed + m.L_WRITE + 1 - m.READ_GAP_ACCEPT, crossing.bcid)
+    return run
+
+
 def run_readout():
     run = Run("readout", 4000, seed=17)
     rng = run.random
@@ -842,6 +1024,7 @@ RUNS = {
     "reset_axil": run_reset_axil,
     "commit": run_commit,
     "lanes": run_lanes,
+    "merges": run_merges,
     "readout": run_readout,
     "orbit": run_orbit,
     "axil": run_axil,
