@@ -50,6 +50,15 @@ simulate_netlist = $(POPPY) sim -f $(1) --top $(2) -nospecify
 # random start
 simulate_rtl = $(POPPY) sim -f $(1) --top $(2)
 
+# $(call build_bench,TOP,FILES,PARAMETERS,DIR): a two-state testbench program
+# DIR/TOP, with the top's parameters given as NAME=VALUE, on 4 build jobs
+VERILATOR ?= verilator
+build_bench = $(VERILATOR) --binary --timing -Wno-fatal -j 4 --top-module $(1) \
+	$(addprefix -G,$(3)) --Mdir $(4) -o $(1) $(2)
+
+# Runtime option that keeps the summary out of a bench's log
+BENCH_QUIET := +verilator+quiet
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
