@@ -58,7 +58,35 @@ xcheck:
 	  [ $$status -eq 0 ] && tail -1 $(XCHECK)/sim.log | grep -q "^XCHECK PASS"
 
 # ---------------------------------------------------------------------------
+# Tile testbench at every lane count
+# ---------------------------------------------------------------------------
+# TILE_BENCH_SOURCE names a folder that holds a copy of rtl/ to be run instead.
+TILE_BENCH        ?= $(BUILD)/tile-tb
+TILE_BENCH_SOURCE ?= .
+TILE_BENCH_LANES  ?= 1 2 3
+TILE_BENCH_FILES   = $(addprefix $(TILE_BENCH_SOURCE)/,$(shell python3 -c \
+                       'import json; print(" ".join(json.load(open("designs/trf_tile.json"))["files"]))'))
+
+.PHONY: tile-test tile-cases-check
+tile-test: $(addprefix tile-test-,$(TILE_BENCH_LANES))
+
+# The committed cases must be what the generator makes from the model.
+tile-cases-check:
+	@mkdir -p $(TILE_BENCH)
+	@rm -rf $(TILE_BENCH)/cases
+	python3 tests/gen_tile_cases.py --out $(TILE_BENCH)/cases > $(TILE_BENCH)/cases.log
+	diff -r -q tests/cases/tile $(TILE_BENCH)/cases
+
+tile-test-%: tile-cases-check
+	@mkdir -p $(TILE_BENCH)/lanes$*
+	@$(call build_bench,trf_tile_tb,$(TILE_BENCH_FILES) tb/models/*.v tb/trf_tile_tb.sv,LANES=$*,$(TILE_BENCH)/lanes$*) \
+	  > $(TILE_BENCH)/lanes$*/build.log 2>&1 || { tail -20 $(TILE_BENCH)/lanes$*/build.log; exit 1; }
+	@timeout 60 $(TILE_BENCH)/lanes$*/trf_tile_tb $(BENCH_QUIET) > $(TILE_BENCH)/lanes$*/sim.log 2>&1; status=$$?; \
+	  grep -E "^(RUN|MISMATCH|BENCH)" $(TILE_BENCH)/lanes$*/sim.log || tail -20 $(TILE_BENCH)/lanes$*/sim.log; \
+	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(TILE_BENCH)/lanes$*/sim.log
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
-ci: model-test cases-check function-top function-tile xcheck ci-tile ci-top equiv-tile equiv-top
+ci: model-test cases-check tile-test function-top function-tile xcheck ci-tile ci-top equiv-tile equiv-top
