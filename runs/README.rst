@@ -51,4 +51,5 @@ recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guid
 are recorded in ``top_guide_place.rst``. For a placement, overflow is the
 count of gcell edges short of free tracks in the global route that follows
 it. The equivalence checks of both
-levels are recorded in ``equiv_check.rst``.
+levels are recorded in ``equiv_check.rst``. The tile testbench at one, two and
+three lanes, with its fault runs, is recorded in ``tile_bench.rst``.
