@@ -1,5 +1,5 @@
 # ===========================================================================
-# top.mk : trf_top stages, synthesis to placement
+# top.mk : trf_top stages, synthesis to routing
 # ===========================================================================
 
 TOP      := $(BUILD)/trf_top
@@ -21,11 +21,14 @@ TILE_LIB ?= $(BUILD)/trf_tile/abstract/trf_tile_ss.lib
 TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
 export SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB
 
-.PHONY: synth-top floorplan-top pdn-top place-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top grt-top route-top
 synth-top:     $(TOP)/synth/trf_top.v
 floorplan-top: $(TOP)/floorplan/trf_top.def
 pdn-top:       $(TOP)/pdn/trf_top.def
 place-top:     $(TOP)/place/trf_top.def
+cts-top:       $(TOP)/cts/trf_top.def
+grt-top:       $(TOP)/grt/trf_top.def
+route-top:     $(TOP)/route/trf_top.def
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -70,6 +73,35 @@ $(TOP)/place/trf_top.def: $(TOP)/place/inputs.sha
 	  FLOW_IN=$(TOP)/pdn/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
 	@cat $(@D)/metrics.txt
 
+# Both corners are timed from the clock tree on, so that hold is repaired at
+# SS and FF alike.
+TOP_CORNERS := FLOW_CORNERS="ss ff"
+TOP_FF_VIEWS := $(TILE_LIB:_ss.lib=_ff.lib)
+
+$(TOP)/cts/inputs.sha: $(TOP)/place/trf_top.def FORCE
+	$(call stamp,$< flow/top/cts.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(DONT_USE) $(FF_LIBS))
+
+$(TOP)/cts/trf_top.def: $(TOP)/cts/inputs.sha
+	$(call layout,flow/top/cts.tcl,$(@D)/cts.log, \
+	  FLOW_IN=$(TOP)/place/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) $(TOP_CORNERS))
+	@cat $(@D)/metrics.txt
+
+$(TOP)/grt/inputs.sha: $(TOP)/cts/trf_top.def FORCE
+	$(call stamp,$< flow/top/grt.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(DONT_USE) $(FF_LIBS))
+
+$(TOP)/grt/trf_top.def: $(TOP)/grt/inputs.sha
+	$(call layout,flow/top/grt.tcl,$(@D)/grt.log, \
+	  FLOW_IN=$(TOP)/cts/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) $(TOP_CORNERS))
+	@cat $(@D)/metrics.txt
+
+$(TOP)/route/inputs.sha: $(TOP)/grt/trf_top.def FORCE
+	$(call stamp,$< flow/top/route.tcl $(TOP_LAYOUT_COMMON),)
+
+$(TOP)/route/trf_top.def: $(TOP)/route/inputs.sha
+	$(call layout,flow/top/route.tcl,$(@D)/route.log, \
+	  FLOW_IN=$(TOP)/grt/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
+	@cat $(@D)/route.txt
+
 # ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
@@ -85,6 +117,10 @@ check-top-faults: $(TOP)/place/trf_top.def
 early-top: $(TOP)/place/trf_top.def
 	signoff run signoff/trf_top.toml --early $<
 
+# The small picture in doc/images is made by this target and committed.
 picture-top: $(TOP)/place/trf_top.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $(TOP)/place/trf_top.png) \
 	  openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP)/place/picture.log 2>&1
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/images/trf_top.png) PICTURE_RESOLUTION=0.6 \
+	  openroad -exit -no_init -no_splash flow/top/picture.tcl >> $(TOP)/place/picture.log 2>&1

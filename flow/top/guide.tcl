@@ -195,20 +195,19 @@ proc guide_lane_of {lanes y} {
 # Regions
 # ---------------------------------------------------------------------------
 
-# Requests are {name y area} per lane. Each gets a band across its lane,
-# its height set by its cells and the lane's fill, centred on its site and
+# Requests are {name y area fill} per lane. Each gets a band across its
+# lane, its height set by its cells and its fill, centred on its site and
 # then pushed apart from its neighbours within the lane.
-proc guide_pack {lanes requests fills row_height} {
+proc guide_pack {lanes requests row_height} {
     set bands [dict create]
     dict for {lane list} $requests {
         lassign [dict get $lanes $lane] x0 y0 x1 y1
         set width [expr {$x1 - $x0}]
-        set fill [dict get $fills $lane]
         set list [lsort -real -index 1 $list]
         set placed {}
         set total 0.0
         foreach request $list {
-            lassign $request name y area
+            lassign $request name y area fill
             set height [expr {max(2 * $row_height, ceil($area / $fill / $width / $row_height) * $row_height)}]
             set total [expr {$total + $height}]
             lappend placed [list $name [expr {$y - $height / 2}] $height]
@@ -292,9 +291,9 @@ set south [expr {($south_bottom + $south_top) / 2}]
 set north [dict get $geometry die_top]
 
 set sites [dict create]
-proc guide_site {name y patterns} {
+proc guide_site {name y patterns {fill ""}} {
     upvar sites sites
-    dict set sites $name [list $y $patterns]
+    dict set sites $name [list $y $patterns $fill]
 }
 
 # ---------------------------------------------------------------------------
@@ -307,7 +306,7 @@ proc guide_site {name y patterns} {
 # SRAM wrapper's command register sits at its macro's pins.
 guide_site input   [tile_row 0]  {u_input.* u_sorter_* u_broadcast.*}
 guide_site regs    [tile_row 1]  {u_regs.*}
-guide_site union   [tile_row 2]  {u_union.*}
+guide_site union   [tile_row 2]  {u_union.*} $union_fill
 guide_site readout $south   {u_readout.* u_axil.*}
 guide_site ring    $south   {u_ring.*}
 for {set c 0} {$c < $sram_per_column} {incr c} {
@@ -397,10 +396,11 @@ dict for {name members} $groups {
     if {$lane ni $guide_lanes} continue
     lassign [dict get $lanes $lane] - y0 - y1
     set y [expr {min(max($y, $y0), $y1)}]
-    dict lappend requests $lane [list $name $y [expr {[guide_area $members] * $guide_growth}]]
+    set fill [lindex [dict get $sites $name] 2]
+    if {$fill eq ""} { set fill $guide_fill }
+    dict lappend requests $lane [list $name $y [expr {[guide_area $members] * $guide_growth}] $fill]
 }
-set fills [dict create south $guide_fill north $guide_fill strip $guide_fill]
-set bands [guide_pack $lanes $requests $fills $row_height]
+set bands [guide_pack $lanes $requests $row_height]
 
 dict for {name box} $bands {
     set members [dict get $groups $name]

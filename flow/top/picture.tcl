@@ -13,4 +13,10 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible true
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+
+# Microns a pixel
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)

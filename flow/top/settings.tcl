@@ -80,8 +80,50 @@ set max_wire_length  100
 set guide_growth     1.25
 set guide_fill       0.65
 
+# The union ORs sixteen rasterized boxes into 512 bits. At the common fill
+# its band was 2,456 tracks over capacity on the vertical layers, most of
+# all overflow, so it gets twice the room.
+set union_fill       0.32
+
 # Lanes that get regions. Bands in the strip beside the SRAM block pinched
 # the buses that pass it (27% of the die over capacity in global routing,
 # against 6% without), so its stages are left to timing-driven placement.
 set guide_lanes      {north south}
 
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# LVT buffers only. Clock wires are estimated as M5, where the tree is
+# routed.
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root       BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew   25
+set clock_max_slew   50
+set sram_clock_pin   clk
+
+# Delay cells that hold axil_clk back to the core tree at the slave, each
+# about 50 ps at SS
+set clock_delay_cell  HB4xp67_ASAP7_75t_L
+set clock_delay_step  50
+set clock_delay_steps 12
+
+# ---------------------------------------------------------------------------
+# Timing repair (ps)
+# ---------------------------------------------------------------------------
+
+set setup_margin     10
+set hold_margin      12
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Global routing keeps a tenth of each layer in hand. At a quarter, as in
+# the tile, the via stacks of the mesh over the SRAMs and the tiles left
+# the spine 26,856 tracks short.
+set clock_layers     M4-M7
+set layer_adjustment 0.10
+set fill_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
