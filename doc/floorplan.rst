@@ -340,3 +340,24 @@ against 7% without them. Timing-driven placement keeps these stages
 between their ends. The regions are dropped once global placement is done,
 because repair adds its buffers to the group of their driver and the
 legalizer keeps every other cell out of a region.
+
+3.9 Clock trees
+---------------
+
+``clk`` enters at the south edge and its tree is built from LVT buffers
+over the whole spine, with a skew bound of 25 ps and a slew aim of 50 ps.
+The tiles' clock pins are sinks of that tree, and each is balanced with
+the tile's insertion delay from its timing view (``max_clock_tree_path``,
+about 157 ps at SS), so that a tile's flops see the same clock as the
+spine's. The SRAMs' clock pins are taken off the net before the tree is
+built, because the builder would give them a macro tree of their own, and
+each is then joined to the leaf net of the register tree nearest its pin.
+
+``axil_clk`` feeds only the AXI4-Lite slave, whose tree is five levels
+deep against about fourteen for ``clk``. Delay cells at its port hold it
+back until its mean arrival at the slave's registers is within half a
+delay cell (about 33 ps) of the mean ``clk`` arrival at the slave's core
+side, where the two domains meet. After the tree the SDC is read again
+with ``::clock_tree_built`` set, so that the port budgets count from the
+trees' mean arrivals, and setup and hold are repaired at SS and FF in one
+session, hold with a margin of 12 ps.
