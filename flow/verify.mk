@@ -86,7 +86,22 @@ tile-test-%: tile-cases-check
 	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(TILE_BENCH)/lanes$*/sim.log
 
 # ---------------------------------------------------------------------------
+# Top-level testbench in the four-state simulator, every run
+# ---------------------------------------------------------------------------
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/trf_top.json'))['bench']['plusargs']))")
+
+.PHONY: bench
+bench:
+	@mkdir -p $(VERIFY)/bench
+	@python3 -c "import json; d = json.load(open('designs/trf_top.json')); print('\n'.join(d['files'] + ['tb/models/ICGx1_ASAP7_75t_L.v', 'tb/models/fakeram_256x128.v'] + d['bench']['files']))" > $(VERIFY)/bench/files.f
+	@for run in $(BENCH_RUNS); do \
+	  $(call simulate_rtl,$(VERIFY)/bench/files.f,trf_tb) +test=$$run +period_ns=0.709 > $(VERIFY)/bench/$$run.log 2>&1; \
+	  printf '%-12s %s\n' $$run "$$(grep -h 'BENCH\|FIGURE' $(VERIFY)/bench/$$run.log | tr '\n' ' ')"; \
+	  tail -1 $(VERIFY)/bench/$$run.log | grep -q '^BENCH PASS' || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
-ci: model-test cases-check tile-test function-top function-tile xcheck ci-tile ci-top equiv-tile equiv-top
+ci: model-test cases-check bench tile-test function-top function-tile xcheck ci-tile ci-top equiv-tile equiv-top
