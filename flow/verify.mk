@@ -104,4 +104,4 @@ bench:
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
-ci: model-test cases-check bench tile-test function-top function-tile xcheck ci-tile ci-top equiv-tile equiv-top
+ci: model-test cases-check bench tile-test function-top function-tile xcheck ci-tile ci-top equiv-tile equiv-top vt-share
