@@ -11,7 +11,15 @@ LEVELS_TILE_VIEWS   := $(BUILD)/trf_tile/abstract
 LEVELS_MODES        := func shift
 LEVELS_CORNERS      := ss ff
 
-.PHONY: vt-share
+# Flat timing and the clock report read the routed top. An earlier stage
+# (cts) may be named while the top is not routed: its wires are then
+# estimated from the placement, and every report says so.
+LEVELS_TOP_STAGE      ?= route
+LEVELS_TOP_DB         := $(BUILD)/trf_top/$(LEVELS_TOP_STAGE)/trf_top
+LEVELS_TOP_PARASITICS := $(if $(filter route,$(LEVELS_TOP_STAGE)),extracted,estimated)
+LEVELS_TOP            := $(LEVELS)/top_$(LEVELS_TOP_STAGE)
+
+.PHONY: vt-share flat-timing
 
 # ---------------------------------------------------------------------------
 # SLVT share of the final netlists
@@ -32,3 +40,45 @@ $(LEVELS_TOP_FINAL): $(LEVELS_NETLISTS)/top_$(TOP_LAST_STAGE).sha
 vt-share: $(LEVELS_TILE_NETLIST) $(LEVELS_TOP_FINAL)
 	python3 flow/checks/vt_share.py --tile $(LEVELS_TILE_NETLIST) --top $(LEVELS_TOP_FINAL) --max-pct $(VT_SHARE_MAX)
 
+# ---------------------------------------------------------------------------
+# Top netlist and parasitics
+# ---------------------------------------------------------------------------
+$(LEVELS_TOP)/inputs.sha: $(LEVELS_TOP_DB).def FORCE
+	$(call stamp,$< flow/levels/top_parasitics.tcl flow/common/platform.tcl flow/top/settings.tcl \
+	  flow/top/views.tcl tools/tools.mk,$(LEVELS_TOP_PARASITICS) $(SRAM_LEF) $(TILE_LEF))
+
+# The database is copied first, so that a stage rerun in the top's folder
+# cannot change it under the session.
+$(LEVELS_TOP)/trf_top.spef: $(LEVELS_TOP)/inputs.sha
+	cp $(LEVELS_TOP_DB).odb $(@D)/trf_top.odb
+	$(call layout,flow/levels/top_parasitics.tcl,$(@D)/parasitics.log, \
+	  FLOW_IN=$(@D)/trf_top.odb FLOW_OUT=$(@D) LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS))
+	@{ echo "database  $(LEVELS_TOP_DB).odb"; \
+	   echo "sha256    $$(sha256sum $(@D)/trf_top.odb | cut -c1-12)"; \
+	   echo "wires     $(LEVELS_TOP_PARASITICS)"; } > $(@D)/parasitics.txt
+
+$(LEVELS_TOP)/trf_top.v: $(LEVELS_TOP)/trf_top.spef
+
+# ---------------------------------------------------------------------------
+# Flat timing, one session a mode and corner
+# ---------------------------------------------------------------------------
+LEVELS_FLAT          := $(LEVELS)/flat_$(LEVELS_TOP_STAGE)
+LEVELS_FLAT_SESSIONS := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS), \
+                          $(LEVELS_FLAT)/$(mode)_$(corner)/metrics.txt))
+
+$(LEVELS_FLAT)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_NETLIST) \
+                           $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
+	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.v $(LEVELS_TILE_NETLIST) \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top.sdc flow/levels/flat_timing.tcl tools/tools.mk, \
+	  $(SS_LIBS) $(FF_LIBS) $(SRAM_LIB))
+
+$(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha
+	$(call layout,flow/levels/flat_timing.tcl,$(@D)/timing.log, \
+	  FLOW_OUT=$(@D) FLOW_SDC=constraints/trf_top.sdc \
+	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) LEVELS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
+	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \
+	  LEVELS_TILE_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_$(word 2,$(subst _, ,$*)).spef)
+
+flat-timing: $(LEVELS_FLAT_SESSIONS)
+	python3 flow/checks/flat_timing.py $(LEVELS_FLAT) --parasitics $(LEVELS_TOP)/parasitics.txt

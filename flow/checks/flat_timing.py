@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# flat_timing.py : flat timing of top and tiles against pending
+# ===========================================================================
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pending import pending_reason  # noqa: E402
+
+KEY = "flat_timing"
+MODES = ("func", "shift")
+CORNERS = ("ss", "ff")
+TILES = 16
+
+
+def read_metrics(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) == 2:
+                figures[parts[0]] = parts[1]
+    return figures
+
+
+def read_accumulator(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            tile, registers, setup, hold = line.split()
+            rows[tile] = (int(registers), float(setup), float(hold))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", help="folder with one MODE_CORNER folder a session")
+    parser.add_argument("--parasitics", required=True, help="parasitics.txt of the top")
+    args = parser.parse_args()
+
+    sessions = {}
+    accumulator = {}
+    try:
+        wires = read_metrics(args.parasitics)
+        for mode in MODES:
+            for corner in CORNERS:
+                folder = os.path.join(args.folder, "%s_%s" % (mode, corner))
+                sessions[mode, corner] = read_metrics(os.path.join(folder, "metrics.txt"))
+                accumulator[mode, corner] = read_accumulator(os.path.join(folder, "accumulator.txt"))
+        top_wires = wires["wires"]
+        database = "%s (sha256 %s)" % (wires["database"], wires["sha256"])
+    except (OSError, KeyError, ValueError) as error:
+        print("flat_timing: cannot run: %s" % error)
+        return 1
+
+    # Parasitics
+    print("top database  %s" % database)
+    if top_wires == "extracted":
+        print("top wires     extracted from the routed top")
+    else:
+        print("top wires     ESTIMATED from the placement: the top is not routed, "
+              "so these figures are no sign-off figures")
+    print("tile wires    extracted from the routed tile, read into each instance")
+    print()
+
+    # Setup and hold by mode and corner
+    failures = []
+    print("Setup and hold slack (ps); worst is the least slack, WNS the least below 0")
+    print("%-6s %-6s %10s %10s %10s %10s %10s %10s" % ("mode", "corner", "setup WNS", "setup TNS",
+                                                    "worst", "hold WNS", "hold TNS", "worst"))
+    for (mode, corner), figures in sessions.items():
+        if figures.get("top_wires") != top_wires:
+            failures.append("%s/%s was timed on %s top wires" % (mode, corner, figures.get("top_wires")))
+        print("%-6s %-6s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" % (
+            mode, corner, float(figures["setup_wns_ps"]), float(figures["setup_tns_ps"]),
+            float(figures["setup_worst_ps"]), float(figures["hold_wns_ps"]),
+            float(figures["hold_tns_ps"]), float(figures["hold_worst_ps"])))
+        for kind in ("setup", "hold"):
+            worst = float(figures["%s_worst_ps" % kind])
+            if worst < 0:
+                failures.append("%s/%s/%s slack %.1f ps at %s endpoints" % (
+                    kind, mode, corner, worst, figures["%s_failing_endpoints" % kind]))
+    print()
+
+    # Accumulator group in each tile instance
+    for (mode, corner), rows in accumulator.items():
+        if len(rows) != TILES:
+            failures.append("%s/%s: accumulator registers in %d tile instances, not %d" % (
+                mode, corner, len(rows), TILES))
+    rows = accumulator["func", "ss"]
+    print("Accumulator group, worst slack (ps) of the paths into the *u_acc* registers, func")
+    print("%-12s %9s %10s %10s %10s %10s" % ("instance", "registers", "setup SS", "setup FF",
+                                              "hold SS", "hold FF"))
+    for tile in sorted(rows):
+        ss = accumulator["func", "ss"][tile]
+        ff = accumulator["func", "ff"].get(tile, (0, float("nan"), float("nan")))
+        print("%-12s %9d %10.1f %10.1f %10.1f %10.1f" % (tile, ss[0], ss[1], ff[1], ss[2], ff[2]))
+    print()
+
+    for failure in failures:
+        print("    " + failure)
+    reason = pending_reason(KEY)
+    if failures and reason is not None:
+        print("flat_timing: OPEN (listed in signoff/pending: %s)" % reason)
+        return 0
+    if not failures and reason is not None:
+        print("flat_timing: FAIL: signoff/pending lists %s, which passes; remove the row" % KEY)
+        return 1
+    print("flat_timing: %s" % ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
