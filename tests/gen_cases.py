@@ -957,8 +957,11 @@ def run_orbit():
     return run
 
 
+CARRY_CYCLES = 16800
+
+
 def run_axil():
-    run = Run("axil", 2700, seed=19)
+    run = Run("axil", 2700 + CARRY_CYCLES + 300, seed=19)
     rng = run.random
     st = run.st
     at = 20
@@ -1014,6 +1017,16 @@ def run_axil():
     # Resync seen in STATUS
     for n in range(24, 60, 2):
         st.read(n, m.ADDR_STATUS)
+    # DROPPED_BEATS past 65,535: every stream beats in every cycle, and each
+    # crossing's only accepted beat is the jet beat that opens it
+    first = 2700
+    for n in range(first, first + CARRY_CYCLES):
+        opening = (n - first) % 35 == 0
+        bcid = 1000 + (n - first) // 35
+        for stream in range(4):
+            st.beat(n, stream, bcid if opening and stream == 0 else 4000, 0, 0, 1)
+    for n in range(first + 16000, first + CARRY_CYCLES + 200, 250):
+        st.read(n, m.ADDR_DROPPED)
     return run
 
 
