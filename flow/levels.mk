@@ -19,7 +19,8 @@ LEVELS_TOP_DB         := $(BUILD)/trf_top/$(LEVELS_TOP_STAGE)/trf_top
 LEVELS_TOP_PARASITICS := $(if $(filter route,$(LEVELS_TOP_STAGE)),extracted,estimated)
 LEVELS_TOP            := $(LEVELS)/top_$(LEVELS_TOP_STAGE)
 
-.PHONY: vt-share flat-timing
+.PHONY: levels vt-share flat-timing clock-report
+levels: vt-share flat-timing clock-report
 
 # ---------------------------------------------------------------------------
 # SLVT share of the final netlists
@@ -82,3 +83,32 @@ $(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha
 
 flat-timing: $(LEVELS_FLAT_SESSIONS)
 	python3 flow/checks/flat_timing.py $(LEVELS_FLAT) --parasitics $(LEVELS_TOP)/parasitics.txt
+
+# ---------------------------------------------------------------------------
+# Clock arrivals at each level, and at the tiles' pins
+# ---------------------------------------------------------------------------
+LEVELS_CLOCK          := $(LEVELS)/clock_$(LEVELS_TOP_STAGE)
+LEVELS_TILE_DB        := $(BUILD)/trf_tile/route/trf_tile
+LEVELS_CLOCK_SESSIONS := $(foreach level,trf_tile trf_top,$(foreach corner,$(LEVELS_CORNERS), \
+                           $(LEVELS_CLOCK)/$(level)_$(corner)/arrivals.txt))
+
+$(LEVELS_CLOCK)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_DB).def \
+                            $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
+	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.odb $(LEVELS_TILE_DB).odb \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef $(LEVELS_TILE_VIEWS)/trf_tile_*.lib constraints/trf_tile.sdc \
+	  constraints/trf_top.sdc flow/levels/clock_report.tcl flow/common/platform.tcl flow/top/views.tcl \
+	  tools/tools.mk,$(SS_LIBS) $(FF_LIBS) $(SRAM_LIB))
+
+$(LEVELS_CLOCK)/trf_tile_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
+	$(call layout,flow/levels/clock_report.tcl,$(@D)/clock.log, \
+	  FLOW_IN=$(LEVELS_TILE_DB).odb LEVELS_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_$*.spef \
+	  FLOW_SDC=constraints/trf_tile.sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_tile)
+
+$(LEVELS_CLOCK)/trf_top_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
+	$(call layout,flow/levels/clock_report.tcl,$(@D)/clock.log, \
+	  FLOW_IN=$(LEVELS_TOP)/trf_top.odb LEVELS_SPEF=$(LEVELS_TOP)/trf_top.spef \
+	  FLOW_SDC=constraints/trf_top.sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_top)
+
+clock-report: $(LEVELS_CLOCK_SESSIONS)
+	python3 flow/checks/clock_report.py $(LEVELS_CLOCK) --views $(LEVELS_TILE_VIEWS) \
+	  --parasitics $(LEVELS_TOP)/parasitics.txt
