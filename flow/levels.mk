@@ -112,3 +112,50 @@ $(LEVELS_CLOCK)/trf_top_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
 clock-report: $(LEVELS_CLOCK_SESSIONS)
 	python3 flow/checks/clock_report.py $(LEVELS_CLOCK) --views $(LEVELS_TILE_VIEWS) \
 	  --parasitics $(LEVELS_TOP)/parasitics.txt
+
+# ---------------------------------------------------------------------------
+# Fault runs: each check must fail on a bad input
+# ---------------------------------------------------------------------------
+LEVELS_FAULT := $(LEVELS)/faults_$(LEVELS_TOP_STAGE)
+
+.PHONY: levels-faults vt-share-fault flat-timing-fault clock-report-fault
+levels-faults: vt-share-fault flat-timing-fault clock-report-fault
+
+# $(call expect_fail,NAME,COMMAND): passes only if COMMAND prints NAME: FAIL
+define expect_fail
+	@mkdir -p $(LEVELS_FAULT)
+	@if $(2) > $(LEVELS_FAULT)/$(1).log 2>&1; then cat $(LEVELS_FAULT)/$(1).log; \
+	  echo "$(1) passed a bad input"; exit 1; fi
+	@tail -8 $(LEVELS_FAULT)/$(1).log
+	@grep -q "^$(1): FAIL" $(LEVELS_FAULT)/$(1).log
+endef
+
+# A third of the tile's LVT cells made SLVT
+vt-share-fault: $(LEVELS_TILE_NETLIST) $(LEVELS_TOP_FINAL)
+	@mkdir -p $(LEVELS_FAULT)
+	python3 flow/checks/levels_faults.py slvt-netlist $(LEVELS_TILE_NETLIST) $(LEVELS_FAULT)/trf_tile.v --every 3
+	$(call expect_fail,vt_share,python3 flow/checks/vt_share.py --tile $(LEVELS_FAULT)/trf_tile.v \
+	  --top $(LEVELS_TOP_FINAL) --max-pct $(VT_SHARE_MAX))
+
+# func at SS again, with 300 ps of setup uncertainty on clk
+flat-timing-fault: $(LEVELS_FLAT_SESSIONS)
+	@mkdir -p $(LEVELS_FAULT)/flat
+	cp -r $(LEVELS_FLAT)/func_ff $(LEVELS_FLAT)/shift_ss $(LEVELS_FLAT)/shift_ff $(LEVELS_FAULT)/flat/
+	{ cat constraints/trf_top.sdc; echo "set_clock_uncertainty -setup 300 [get_clocks clk]"; } \
+	  > $(LEVELS_FAULT)/trf_top.sdc
+	$(call layout,flow/levels/flat_timing.tcl,$(LEVELS_FAULT)/flat/func_ss/timing.log, \
+	  FLOW_OUT=$(LEVELS_FAULT)/flat/func_ss FLOW_SDC=$(LEVELS_FAULT)/trf_top.sdc \
+	  SIGNOFF_MODE=func LEVELS_CORNER=ss \
+	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
+	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \
+	  LEVELS_TILE_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_ss.spef)
+	$(call expect_fail,flat_timing,python3 flow/checks/flat_timing.py $(LEVELS_FAULT)/flat \
+	  --parasitics $(LEVELS_TOP)/parasitics.txt)
+
+# Tile views whose clock tree paths are 60 ps later
+clock-report-fault: $(LEVELS_CLOCK_SESSIONS)
+	@mkdir -p $(LEVELS_FAULT)/views
+	$(foreach corner,$(LEVELS_CORNERS),python3 flow/checks/levels_faults.py late-view \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib $(LEVELS_FAULT)/views/trf_tile_$(corner).lib --delay-ps 60;)
+	$(call expect_fail,clock_report,python3 flow/checks/clock_report.py $(LEVELS_CLOCK) \
+	  --views $(LEVELS_FAULT)/views --parasitics $(LEVELS_TOP)/parasitics.txt)
