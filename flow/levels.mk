@@ -22,6 +22,13 @@ LEVELS_TOP            := $(LEVELS)/top_$(LEVELS_TOP_STAGE)
 .PHONY: levels vt-share flat-timing clock-report
 levels: vt-share flat-timing clock-report
 
+# $(call keep_report,FILE,COMMAND): the check's report kept in FILE and
+# shown, with the check's own exit status
+define keep_report
+	@mkdir -p $(dir $(1))
+	@$(2) > $(1); status=$$?; cat $(1); exit $$status
+endef
+
 # ---------------------------------------------------------------------------
 # SLVT share of the final netlists
 # ---------------------------------------------------------------------------
@@ -39,7 +46,8 @@ $(LEVELS_TOP_FINAL): $(LEVELS_NETLISTS)/top_$(TOP_LAST_STAGE).sha
 	  FLOW_IN=$(BUILD)/trf_top/$(TOP_LAST_STAGE)/trf_top.odb FLOW_NETLIST=$@)
 
 vt-share: $(LEVELS_TILE_NETLIST) $(LEVELS_TOP_FINAL)
-	python3 flow/checks/vt_share.py --tile $(LEVELS_TILE_NETLIST) --top $(LEVELS_TOP_FINAL) --max-pct $(VT_SHARE_MAX)
+	$(call keep_report,$(LEVELS_NETLISTS)/vt_share.txt,python3 flow/checks/vt_share.py \
+	  --tile $(LEVELS_TILE_NETLIST) --top $(LEVELS_TOP_FINAL) --max-pct $(VT_SHARE_MAX))
 
 # ---------------------------------------------------------------------------
 # Top netlist and parasitics
@@ -82,7 +90,8 @@ $(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha
 	  LEVELS_TILE_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_$(word 2,$(subst _, ,$*)).spef)
 
 flat-timing: $(LEVELS_FLAT_SESSIONS)
-	python3 flow/checks/flat_timing.py $(LEVELS_FLAT) --parasitics $(LEVELS_TOP)/parasitics.txt
+	$(call keep_report,$(LEVELS_FLAT)/flat_timing.txt,python3 flow/checks/flat_timing.py $(LEVELS_FLAT) \
+	  --parasitics $(LEVELS_TOP)/parasitics.txt)
 
 # ---------------------------------------------------------------------------
 # Clock arrivals at each level, and at the tiles' pins
@@ -110,8 +119,8 @@ $(LEVELS_CLOCK)/trf_top_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
 	  FLOW_SDC=constraints/trf_top.sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_top)
 
 clock-report: $(LEVELS_CLOCK_SESSIONS)
-	python3 flow/checks/clock_report.py $(LEVELS_CLOCK) --views $(LEVELS_TILE_VIEWS) \
-	  --parasitics $(LEVELS_TOP)/parasitics.txt
+	$(call keep_report,$(LEVELS_CLOCK)/clock_report.txt,python3 flow/checks/clock_report.py $(LEVELS_CLOCK) \
+	  --views $(LEVELS_TILE_VIEWS) --parasitics $(LEVELS_TOP)/parasitics.txt)
 
 # ---------------------------------------------------------------------------
 # Fault runs: each check must fail on a bad input
