@@ -85,6 +85,16 @@ def main():
                     kind, mode, corner, worst, figures["%s_failing_endpoints" % kind]))
     print()
 
+    # Paths across the tile boundary
+    print("Worst slack (ps) of the paths through the tiles' pins, spine to tile and tile to spine")
+    print("%-6s %-6s %12s %12s %12s %12s" % ("mode", "corner", "setup into", "hold into",
+                                            "setup out", "hold out"))
+    for (mode, corner), figures in sessions.items():
+        print("%-6s %-6s %12.1f %12.1f %12.1f %12.1f" % (
+            mode, corner, float(figures["into_tiles_setup_ps"]), float(figures["into_tiles_hold_ps"]),
+            float(figures["from_tiles_setup_ps"]), float(figures["from_tiles_hold_ps"])))
+    print()
+
     # Accumulator group in each tile instance
     for (mode, corner), rows in accumulator.items():
         if len(rows) != TILES:

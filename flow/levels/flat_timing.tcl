@@ -57,8 +57,8 @@ proc failing_endpoints {delay} {
     llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
 }
 
-proc worst_slack {delay registers} {
-    set paths [find_timing_paths -path_delay $delay -to $registers -group_path_count 1]
+proc worst_slack {delay args} {
+    set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1]
     if {[llength $paths] == 0} { return "" }
     get_property [lindex $paths 0] slack
 }
@@ -75,13 +75,25 @@ foreach {kind delay} {setup max hold min} {
     puts $metrics [format "%-24s %.1f" ${kind}_worst_ps $worst]
     puts $metrics [format "%-24s %d" ${kind}_failing_endpoints [failing_endpoints $delay]]
 }
+
+# Paths that cross the tile boundary, either way
+set tile_inputs {}
+set tile_outputs {}
+foreach tile $tiles {
+    lappend tile_inputs {*}[get_pins -filter "direction == input && name != clk" [get_full_name $tile]/*]
+    lappend tile_outputs {*}[get_pins -filter "direction == output" [get_full_name $tile]/*]
+}
+foreach {kind delay} {setup max hold min} {
+    puts $metrics [format "%-24s %.1f" into_tiles_${kind}_ps [worst_slack $delay -through $tile_inputs]]
+    puts $metrics [format "%-24s %.1f" from_tiles_${kind}_ps [worst_slack $delay -through $tile_outputs]]
+}
 close $metrics
 
 set table [open $out/accumulator.txt w]
 foreach tile [lsort [dict keys $accumulator]] {
     set registers [dict get $accumulator $tile]
     puts $table [format "%-12s %6d %10.1f %10.1f" $tile [llength $registers] \
-        [worst_slack max $registers] [worst_slack min $registers]]
+        [worst_slack max -to $registers] [worst_slack min -to $registers]]
 }
 close $table
 
