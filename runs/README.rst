@@ -53,3 +53,6 @@ count of gcell edges short of free tracks in the global route that follows
 it. The equivalence checks of both
 levels are recorded in ``equiv_check.rst``. The tile testbench at one, two and
 three lanes, with its fault runs, is recorded in ``tile_bench.rst``.
+The checks across the levels are recorded in ``vt_share.rst`` (SLVT
+share), ``flat_timing.rst`` (the top and its tiles timed flat) and
+``clock_report.rst`` (clock arrivals at each level and at the tiles).

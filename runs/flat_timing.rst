@@ -1,0 +1,118 @@
+.. ===========================================================================
+.. flat_timing.rst : the top and its sixteen tiles timed flat
+.. ===========================================================================
+
+==================
+Run flat_timing
+==================
+
+1 Purpose
+=========
+
+Sign-off times the top with each tile as its Liberty view, and the tile
+alone with budgets at its ports, so neither sees a path across the
+boundary as it is. ``make flat-timing`` times the top's netlist with each
+of the sixteen ``trf_tile`` instances bound to the tile's routed netlist,
+the top's SPEF and the tile's SPEF read into each instance by its path,
+and the top's SDC. Each mode (``func``, ``shift``) and corner (SS, FF)
+runs in a session of its own, of about 20 s for the 400,936 cells. The
+check reports setup and hold WNS and TNS, the worst slack through the
+tiles' pins, and the worst slack into the ``*u_acc*`` entry registers of
+each tile, and fails on negative slack unless ``signoff/pending`` lists
+``flat_timing``.
+
+The top's stage is ``LEVELS_TOP_STAGE``, ``route`` by default, whose wires
+are extracted. An earlier stage can be named while the top is not routed:
+its wires are then estimated from the placement, and the report says so
+in its first lines.
+
+2 Result on the top's clock tree stage
+======================================
+
+The top was not routed when the check was written. The run below was
+made at commit ``d658bff`` with ``LEVELS_TOP_STAGE=cts``, on the top's
+clock tree database (sha256 ``50d3211c8524``) with estimated wires, and
+the routed tile (netlist ``7efa27743cab``) with its extracted SPEF. Its
+figures are estimates and no sign-off figures.
+
+::
+
+   top wires     ESTIMATED from the placement: the top is not routed, so these figures are no sign-off figures
+   mode   corner  setup WNS  setup TNS      worst   hold WNS   hold TNS      worst
+   func   ss            0.0        0.0       10.5        0.0        0.0       14.1
+   func   ff            0.0        0.0      135.7        0.0        0.0        9.9
+   shift  ss            0.0        0.0     2033.8        0.0        0.0       14.1
+   shift  ff            0.0        0.0     2432.7        0.0        0.0        9.9
+   flat_timing: PASS
+
+The worst paths of each group in ``func`` are compared below with the
+top's own timing of the same database, in which the tiles are their
+views.
+
+.. table:: Flat and top-level slack of the clock tree database (ps)
+
+   ==================  ===========================================  ======  ==========
+   Check               Worst path, flat                             Flat    Top alone
+   ==================  ===========================================  ======  ==========
+   Setup, SS           ``u_fire_stage_3`` to ``fire_bcid[10]``      +10.5   +12.1
+   Hold, SS            ``g_return[7]`` stage 2 to stage 3           +14.1   +14.1
+   Hold, FF            tile window word to ``u_acc`` entry          +9.9    +12.0
+   Setup, SS, axil     ``u_rsp_stage_1`` to ``u_axil.axil_rdata``   +156.1  +156.1
+   ==================  ===========================================  ======  ==========
+
+The least hold slack at FF lies inside the tiles and equals the routed
+tile's own (+9.9 ps), so the top's clock at the tile pins costs the tile
+no hold margin. The port budgets of the top's SDC count from the mean
+arrival of all ``clk`` registers, which in a flat run includes the
+tiles' 83,600 flops. Their mean arrival lies within a few ps of the
+spine's (``clock_report.rst``), and the output path to ``fire_bcid``
+reads 1.6 ps worse than in the top's own report.
+
+Paths across the boundary keep a wide margin, in the table below. The
+worst path out of a tile ends at a clock gate enable of a return stage.
+
+.. table:: Worst slack through the tiles' pins, func (ps)
+
+   ======  ===========  ==========  ===========  ==========
+   Corner  Setup into   Hold into   Setup out    Hold out
+   ======  ===========  ==========  ===========  ==========
+   SS      +79.6        +110.6      +73.9        +25.7
+   FF      +368.4       +49.1       +345.0       +13.9
+   ======  ===========  ==========  ===========  ==========
+
+The accumulator group has the same slack in all sixteen instances, since
+its paths start and end inside one tile and the clock path they share is
+removed as reconvergence pessimism. The table below lists it.
+
+.. table:: Accumulator group in each tile instance, func (ps)
+
+   =====================  =========  ========  ========  =======  =======
+   Instance               Registers  Setup SS  Setup FF  Hold SS  Hold FF
+   =====================  =========  ========  ========  =======  =======
+   ``u_tile_e0`` to e7    178 each   +40.9     +329.9    +30.9    +9.9
+   ``u_tile_w0`` to w7    178 each   +40.9     +329.9    +30.9    +9.9
+   =====================  =========  ========  ========  =======  =======
+
+The report itself gives one row for each of the sixteen instances.
+
+3 Fault run
+===========
+
+``make flat-timing-fault`` runs ``func`` at SS again with 300 ps more
+setup uncertainty on ``clk`` and passes only if the check fails:
+
+::
+
+   u_tile_w7          178     -238.1      329.9       30.9        9.9
+       setup/func/ss slack -268.5 ps at 28132 endpoints
+   flat_timing: FAIL
+
+4 Not checked
+=============
+
+The top's wires are estimated, not extracted, so this run stands in for
+the routed one, which is still to be made on the routed top. Of the
+400,936 cells, 281 drivers have no parasitics: unloaded outputs of
+adders, tie cells and unused input ports, 13 of them in each tile. Four
+tie cells of the top that drive ``tile_id`` pins are partly annotated.
+Crosstalk is not timed.
