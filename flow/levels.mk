@@ -12,11 +12,13 @@ LEVELS_MODES        := func shift
 LEVELS_CORNERS      := ss ff
 
 # Flat timing and the clock report read the routed top. An earlier stage
-# (cts) may be named while the top is not routed: its wires are then
-# estimated from the placement, and every report says so.
+# (cts, grt) may be named while the top is not routed: its wires are then
+# estimated from the global routes or the placement, and every report
+# says so.
 LEVELS_TOP_STAGE      ?= route
 LEVELS_TOP_DB         := $(BUILD)/trf_top/$(LEVELS_TOP_STAGE)/trf_top
-LEVELS_TOP_PARASITICS := $(if $(filter route,$(LEVELS_TOP_STAGE)),extracted,estimated)
+LEVELS_TOP_PARASITICS := $(or $(if $(filter route,$(LEVELS_TOP_STAGE)),extracted), \
+                              $(if $(filter grt,$(LEVELS_TOP_STAGE)),global_routes),placement)
 LEVELS_TOP            := $(LEVELS)/top_$(LEVELS_TOP_STAGE)
 
 .PHONY: levels vt-share flat-timing clock-report

@@ -129,8 +129,8 @@ def main():
     if top_wires == "extracted":
         print("top wires     extracted from the routed top")
     else:
-        print("top wires     ESTIMATED from the placement: the top is not routed, "
-              "so these figures are no sign-off figures")
+        print("top wires     ESTIMATED from the %s: the top is not routed, "
+              "so these figures are no sign-off figures" % top_wires.replace("_", " "))
     print("tile wires    extracted from the routed tile")
     print()
 

@@ -15,14 +15,20 @@ file mkdir $out
 # Parasitics
 # ---------------------------------------------------------------------------
 # A routed top is extracted. Before routing its wires are estimated from
-# the placement, with the clock on the layer that the tree builder assumed,
-# and the file says so in its first line.
-if {$::env(LEVELS_TOP_PARASITICS) eq "extracted"} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/trf_top.spef
-} else {
-    set_wire_rc -clock -layer $clock_wire_layer
-    estimate_parasitics -placement -spef_file $out/trf_top.spef
+# its global routes, or else from the placement with the clock on the
+# layer that the tree builder assumed.
+switch $::env(LEVELS_TOP_PARASITICS) {
+    extracted {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $out/trf_top.spef
+    }
+    global_routes {
+        estimate_parasitics -global_routing -spef_file $out/trf_top.spef
+    }
+    placement {
+        set_wire_rc -clock -layer $clock_wire_layer
+        estimate_parasitics -placement -spef_file $out/trf_top.spef
+    }
 }
 
 # ---------------------------------------------------------------------------
