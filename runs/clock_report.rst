@@ -75,7 +75,28 @@ fix belongs in the top's clock tree, where gated branches are balanced
 against the free ones, and the check is to be run again on the routed
 top.
 
-3 Fault run
+3 Result on the top's global route stage
+========================================
+
+The top's global route and its repair moved the clock (commit
+``cb31aea``, ``LEVELS_TOP_STAGE=grt``, database ``1e79840d1077``, wires
+estimated from the global routes). The spread of ``clk`` at the top's
+registers grew from 51.6 to 133.8 ps at SS, and twelve of the sixteen
+tiles fail at SS, ten at FF:
+
+::
+
+   trf_top   ss     clk           10963    565.9    604.3    699.7    133.8
+   u_tile_w3     416.8   155.2   572.0    147     29    +11.5    +97.6  FAIL
+   u_tile_e2     462.8   153.1   615.9    147     29    -45.4    +34.4  FAIL
+       u_tile_w3/ff: g_return[3].g_stage[1].u_ret_stage.data_out[10]$_DFF_P_/CLK is +81.1 ps from the tile's mean arrival
+   clock_report: FAIL
+
+Most misses are return stages clocked late against their tile, which is
+where flat timing finds its hold misses out of the tiles, and the tiles
+e2 and w2, whose clock pins come about 50 ps after their neighbours'.
+
+4 Fault run
 ===========
 
 ``make clock-report-fault`` judges the same sessions against copies of
@@ -88,7 +109,7 @@ if the check fails. Every tile then fails at both corners:
    u_tile_w7/ff: g_chain[3].u_bc_stage.data_out[44]$_DFF_P_/CLK is -74.8 ps from the tile's mean arrival
    clock_report: FAIL
 
-4 Not checked
+5 Not checked
 =============
 
 The top is not routed, so its arrivals rest on estimated wires. Only

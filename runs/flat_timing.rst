@@ -95,7 +95,35 @@ removed as reconvergence pessimism. The table below lists it.
 
 The report itself gives one row for each of the sixteen instances.
 
-3 Fault run
+3 Result on the top's global route stage
+========================================
+
+After its global route and repair the top was timed again (commit
+``cb31aea``, ``LEVELS_TOP_STAGE=grt``, database ``1e79840d1077``), with
+wires estimated from the global routes. The check fails, and its figures
+agree with the top's own report of that stage (setup -277.9 ps, hold
+-51.8 ps at SS and -73.2 ps at FF):
+
+::
+
+   top wires     ESTIMATED from the global routes: the top is not routed, so these figures are no sign-off figures
+   mode   corner  setup WNS  setup TNS      worst   hold WNS   hold TNS      worst
+   func   ss         -277.9   -92715.8     -277.9      -52.5    -1869.8      -52.5
+   func   ff          -35.8     -946.8      -35.8      -73.2   -11854.1      -73.2
+   shift  ss            0.0        0.0     1919.8      -52.5    -1869.8      -52.5
+   shift  ff            0.0        0.0     2359.1      -73.2   -11854.1      -73.2
+
+The worst setup path runs from ``u_req_stage_1`` to the window fields of
+``u_regs``, and the worst hold path at FF from ``u_axil.request_data`` to
+``u_req_stage_0``, both inside the top. The least hold slack at SS
+(-52.5 ps) crosses the boundary: from ``u_tile_w3/u_drain.ret_eta_lo[0]``
+to the first return stage of row 3, whose clock comes about 90 ps after
+the tile's registers (``clock_report.rst``). Paths into the tiles lose
+setup at SS (-152.2 ps worst), paths out of them hold (-52.5 ps at SS,
+-67.4 ps at FF). The accumulator group is unchanged in every instance
+(+40.9 ps setup at SS, +9.9 ps hold at FF).
+
+4 Fault run
 ===========
 
 ``make flat-timing-fault`` runs ``func`` at SS again with 300 ps more
@@ -107,10 +135,10 @@ setup uncertainty on ``clk`` and passes only if the check fails:
        setup/func/ss slack -268.5 ps at 28132 endpoints
    flat_timing: FAIL
 
-4 Not checked
+5 Not checked
 =============
 
-The top's wires are estimated, not extracted, so this run stands in for
+The top's wires are estimated, not extracted, so these runs stand in for
 the routed one, which is still to be made on the routed top. Of the
 400,936 cells, 281 drivers have no parasitics: unloaded outputs of
 adders, tie cells and unused input ports, 13 of them in each tile. Four
