@@ -181,15 +181,18 @@ tile's LEF and the SRAM's LEF at each run, so it follows the tile.
 
 The spine holds the SRAM block, two SRAM columns with a strip between
 their pin edges, and a halo on each side:
-2 x (1.28 um halo + 16.72 um SRAM) + 10 um strip = 46.0 um. The die is two
-tiles and the spine wide. Tile origins sit on a grid of 2.16 um, the least
-common multiple of the row height (0.27 um) and the M4 track pitch
-(0.048 um), so that the tile's M4 pins meet the top's tracks in every row.
-The tile pitch is the tile's height and two halos rounded up to that grid,
-and the channel is what remains of the pitch. The die is seven pitches and
-one tile tall.
+2 x (1.28 um halo + 16.72 um SRAM) + 12 um strip = 48.0 um. The die is two
+tiles and the spine wide. Tile origins sit on a grid of 0.192 um, the least
+common multiple of the M4 and M6 track pitches (0.048 and 0.064 um),
+counted from the south edge, so that the tile's M4 and M6 pins meet the
+top's tracks in every row. On the earlier grid of 2.16 um (rows and M4)
+the M6 pins of the twelve tiles in rows 0, 1, 2, 4, 5 and 6 lay off the
+top's M6 tracks and the router found no access point for them. The tile
+pitch is the tile's height and two halos rounded up to the grid, and the
+channel is what remains of the pitch. The die is seven pitches and one
+tile tall, rounded up to whole rows.
 
-The figures of run ``top_rtl_place``, with the routed tile's views, are
+The figures of run ``top_guide_route``, with the routed tile's views, are
 below.
 
 .. table:: Top die derivation
@@ -199,17 +202,16 @@ below.
    ==========================  ====================================  ================
    Tile                        tile LEF                              56.538 x 84.240
    Tile halo                   settings                              1.28
-   Tile pitch                  84.240 + 2 x 1.28, up to 2.16         88.56
-   Channel                     88.56 - 84.24                         4.32
-   Spine                       2 x (1.28 + 16.72) + 10               46.00
-   Die width                   2 x 56.538 + 46.00, whole sites       159.084
-   Die height                  7 x 88.56 + 84.24                     704.16
+   Tile pitch                  84.240 + 2 x 1.28, up to 0.192        86.976
+   Channel                     86.976 - 84.24                        2.736
+   Spine                       2 x (1.28 + 16.72) + 12               48.00
+   Die width                   2 x 56.538 + 48.00, whole sites       161.082
+   Die height                  7 x 86.976 + 84.24, whole rows        693.090
    ==========================  ====================================  ================
 
 The plan's die of about 150 x 625 um assumed a tile of 50 x 75 um. With a
-channel of 3.6 um and no grid the same tile would give 159.1 x 699.1 um,
-so the grid costs 5 um of height. A channel may reach 8 um before the flow
-stops. The core is the whole die. Rows stop one halo short of every macro
+channel of 3.6 um and no grid the same tile would give 159.1 x 699.1 um.
+A channel may reach 8 um before the flow stops. The core is the whole die. Rows stop one halo short of every macro
 at its sides, and at least half a channel above and below it, so that a
 channel holds no row.
 
@@ -231,7 +233,9 @@ wrapper, are found by master and stacked in two columns of four, abutting
 the east column, placed R0, so that both pin edges face the strip. Ring
 column *c* is the *c*-th macro from the north in both columns, so that the
 two macros that share write data across the strip stand at one height.
-Each column is flush with its tile column's halo. The block's south edge
+Each column is flush with its tile column's halo. The strip is 12 um
+wide, since at the plan's 10 um global routing stayed 153 gcell edges short
+where the SRAMs' pins enter it. The block's south edge
 lies on the first 2.16 um step above the 80 um south band, which holds the
 ring, the readout, the AXI4-Lite slave, the fired-bit port register and the
 clock entry. The plan's band of 39 um holds 1,680 um2 of rows, and the ring
@@ -244,10 +248,10 @@ is still beside tile row 3.
    ==============================  ==================
    Figure                          Value
    ==============================  ==================
-   Block, below the north edge     286.1 to 622.1 um
+   Block, below the north edge     275.0 to 611.0 um
    Beside tile rows                3 to 7
    South band                      82.1 um
-   Strip between pin edges         10.0 um
+   Strip between pin edges         12.0 um
    ==============================  ==================
 
 3.4 Keep-outs and blockages

@@ -73,14 +73,15 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Tiles
 # ---------------------------------------------------------------------------
 
-# Row 0 is at the north edge. West tiles are R0 and east tiles MY, so that
-# both columns face the spine with their pin edge.
+# Row 0 is at the north edge. Rows count from the south edge, whose origin
+# lies on the track grid. West tiles are R0 and east tiles MY, so that both
+# columns face the spine with their pin edge.
 set east_x [expr {$die_width - $tile_width}]
 foreach inst $tiles {
     if {![regexp {^u_tile_([we])([0-7])$} [$inst getName] -> side row]} {
         error "floorplan: tile [$inst getName] has no column and row in its name"
     }
-    set y [expr {$die_height - $tile_height - $row * $tile_pitch}]
+    set y [expr {($tile_rows - 1 - $row) * $tile_pitch}]
     if {$side eq "w"} {
         place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation R0 -exact
     } else {

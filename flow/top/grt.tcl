@@ -23,22 +23,12 @@ set_global_routing_layer_adjustment $routing_layers $layer_adjustment
 global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------
-# Repair on global routes
+# Timing on global routes
 # ---------------------------------------------------------------------------
-estimate_parasitics -global_routing
-report_stage $::env(FLOW_OUT)/before_repair
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-detailed_placement
-check_placement -verbose
-
-# A full route again, whose report is the one that counts
-global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt -verbose
-
+# No repair here: on global routes repair_design took 30,000 drivers for
+# slew misses, inserted 102,627 buffers and filled the rows. Timing is
+# repaired after the tree and read here.
 estimate_parasitics -global_routing
 save_stage $::env(FLOW_OUT) trf_top
 report_stage $::env(FLOW_OUT)

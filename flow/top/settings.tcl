@@ -14,16 +14,20 @@ set tile_halo        1.28
 set channel_max      8.0
 set tile_rows        8
 
-# Tile origins sit on a grid of the row height and the M4 track pitch, so
-# that the tiles' M4 pins land on the top's tracks in every row.
-set tile_grid        2.16
+# Tile origins sit on a grid of the M4 and M6 track pitches (0.048 and
+# 0.064 um), so that the tiles' pins on both layers land on the top's
+# tracks in every row. On a grid of 2.16 um (rows and M4) the M6 pins of
+# twelve tiles had no access point for the router.
+set tile_grid        0.192
 
-# Spine: two SRAM columns and the strip between their pin edges. The south
+# Spine: two SRAM columns and the strip between their pin edges. The strip
+# is 12 um, since at 10 um global routing left 153 gcell edges short at the
+# SRAMs' pin edges beside it. The south
 # band holds the ring, readout and AXI4-Lite slave with their port and read
 # stages (about 1,400 um2 of cells), so the SRAM block starts 80 um up,
 # still beside tile rows 3 to 7.
 set sram_master      fakeram_256x128
-set sram_strip       10.0
+set sram_strip       12.0
 set sram_per_column  4
 set south_band       80.0
 set block_grid       2.16
