@@ -102,6 +102,19 @@ $(TOP)/route/trf_top.def: $(TOP)/route/inputs.sha
 	  FLOW_IN=$(TOP)/grt/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
 	@cat $(@D)/route.txt
 
+# Routed timing, one session a corner and mode, on extracted wires
+TOP_TIMING := $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP)/timing/$(mode)_$(corner)/metrics.txt))
+.PHONY: timing-top
+timing-top: $(TOP_TIMING)
+
+$(TOP)/timing/inputs.sha: $(TOP)/route/trf_top.def FORCE
+	$(call stamp,$< flow/top/timing.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(FF_LIBS))
+
+$(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
+	$(call layout,flow/top/timing.tcl,$(@D)/timing.log, \
+	  FLOW_IN=$(TOP)/route/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) \
+	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)))
+
 # ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
