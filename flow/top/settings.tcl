@@ -22,10 +22,9 @@ set tile_grid        0.192
 
 # Spine: two SRAM columns and the strip between their pin edges. The strip
 # is 12 um, since at 10 um global routing left 153 gcell edges short at the
-# SRAMs' pin edges beside it. The south
-# band holds the ring, readout and AXI4-Lite slave with their port and read
-# stages (about 1,400 um2 of cells), so the SRAM block starts 80 um up,
-# still beside tile rows 3 to 7.
+# SRAMs' pin edges beside it. The south band holds the ring, readout and
+# AXI4-Lite slave with their port and read stages (about 1,400 um2 of
+# cells), so the SRAM block starts 80 um up, still beside tile rows 3 to 7.
 set sram_master      fakeram_256x128
 set sram_strip       12.0
 set sram_per_column  4
@@ -36,6 +35,7 @@ set block_grid       2.16
 set north_pins       {cand_* l1a_*}
 set south_pins       {fire_* rdo_* axil_* clk rst_n scan_*}
 set pin_layers       {M5 M7}
+set pin_strap_clearance 0.5
 set routing_layers   M2-M7
 
 # Taps
