@@ -228,8 +228,10 @@ and east die edges.
 --------------
 
 The eight ``fakeram_256x128`` macros, each inside its ``u_sram_rR_cC``
-wrapper, are found by master and stacked in two columns of four, abutting
-(4 x 84 = 336 um). Ring row 0 is the west column, placed MY, and ring row 1
+wrapper, are found by master and stacked in two columns of four, ten M4
+tracks (0.48 um) apart (4 x 84 + 3 x 0.48 = 337.4 um). Abutted macros
+left the wires to the pins on their lowest tracks shorted to the macro
+below. Ring row 0 is the west column, placed MY, and ring row 1
 the east column, placed R0, so that both pin edges face the strip. Ring
 column *c* is the *c*-th macro from the north in both columns, so that the
 two macros that share write data across the strip stand at one height.
@@ -248,7 +250,7 @@ is still beside tile row 3.
    ==============================  ==================
    Figure                          Value
    ==============================  ==================
-   Block, below the north edge     275.0 to 611.0 um
+   Block, below the north edge     273.6 to 611.0 um
    Beside tile rows                3 to 7
    South band                      82.1 um
    Strip between pin edges         12.0 um

@@ -107,14 +107,14 @@ foreach inst $srams {
     # Ring row 0 on the west, ring columns 0 to 3 from north to south, so
     # that the two SRAMs of a column share their write data across the strip
     set slot [expr {$sram_per_column - 1 - $ring_column}]
-    set y [expr {$sram_bottom + $slot * $sram_height}]
+    set y [expr {$sram_bottom + $slot * ($sram_height + $sram_gap)}]
     if {$ring_row == 0} {
         place_macro -macro_name [$inst getName] -location [list $sram_west_x $y] -orientation MY -exact
     } else {
         place_macro -macro_name [$inst getName] -location [list $sram_east_x $y] -orientation R0 -exact
     }
 }
-set sram_top [expr {$sram_bottom + $sram_per_column * $sram_height}]
+set sram_top [expr {$sram_bottom + $sram_per_column * $sram_height + ($sram_per_column - 1) * $sram_gap}]
 puts [format "floorplan: SRAM block %.3f to %.3f um below the north edge" \
     [expr {$die_height - $sram_top}] [expr {$die_height - $sram_bottom}]]
 

@@ -28,6 +28,10 @@ set tile_grid        0.192
 set sram_master      fakeram_256x128
 set sram_strip       12.0
 set sram_per_column  4
+
+# Macros of a column stand ten M4 tracks apart. Abutted, the wires to the
+# pins on their lowest tracks shorted the macro below (12 router faults).
+set sram_gap         0.48
 set south_band       80.0
 set block_grid       2.16
 
