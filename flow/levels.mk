@@ -19,7 +19,14 @@ LEVELS_TOP_STAGE      ?= route
 LEVELS_TOP_DB         := $(BUILD)/trf_top/$(LEVELS_TOP_STAGE)/trf_top
 LEVELS_TOP_PARASITICS := $(or $(if $(filter route,$(LEVELS_TOP_STAGE)),extracted), \
                               $(if $(filter grt,$(LEVELS_TOP_STAGE)),global_routes),placement)
-LEVELS_TOP            := $(LEVELS)/top_$(LEVELS_TOP_STAGE)
+
+# Extraction refuses a routed top with opens or shorts. LEVELS_OVER_FAULTS=1
+# extracts it anyway, into folders of their own, and every report says so.
+ifneq ($(LEVELS_OVER_FAULTS),)
+LEVELS_TOP_PARASITICS := $(LEVELS_TOP_PARASITICS:extracted=extracted_over_faults)
+endif
+LEVELS_RUN := $(LEVELS_TOP_STAGE)$(if $(filter extracted_over_faults,$(LEVELS_TOP_PARASITICS)),_over_faults)
+LEVELS_TOP := $(LEVELS)/top_$(LEVELS_RUN)
 
 .PHONY: levels vt-share flat-timing clock-report
 levels: vt-share flat-timing clock-report
@@ -63,7 +70,8 @@ $(LEVELS_TOP)/inputs.sha: $(LEVELS_TOP_DB).def FORCE
 $(LEVELS_TOP)/trf_top.spef: $(LEVELS_TOP)/inputs.sha
 	cp $(LEVELS_TOP_DB).odb $(@D)/trf_top.odb
 	$(call layout,flow/levels/top_parasitics.tcl,$(@D)/parasitics.log, \
-	  FLOW_IN=$(@D)/trf_top.odb FLOW_OUT=$(@D) LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS))
+	  FLOW_IN=$(@D)/trf_top.odb FLOW_OUT=$(@D) LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) \
+	  LEVELS_EXTRACT_OPTIONS="$(if $(filter extracted_over_faults,$(LEVELS_TOP_PARASITICS)),$(EXTRACT_OVER_FAULTS))")
 	@{ echo "database  $(LEVELS_TOP_DB).odb"; \
 	   echo "sha256    $$(sha256sum $(@D)/trf_top.odb | cut -c1-12)"; \
 	   echo "wires     $(LEVELS_TOP_PARASITICS)"; } > $(@D)/parasitics.txt
@@ -73,7 +81,7 @@ $(LEVELS_TOP)/trf_top.v: $(LEVELS_TOP)/trf_top.spef
 # ---------------------------------------------------------------------------
 # Flat timing, one session a mode and corner
 # ---------------------------------------------------------------------------
-LEVELS_FLAT          := $(LEVELS)/flat_$(LEVELS_TOP_STAGE)
+LEVELS_FLAT          := $(LEVELS)/flat_$(LEVELS_RUN)
 LEVELS_FLAT_SESSIONS := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS), \
                           $(LEVELS_FLAT)/$(mode)_$(corner)/metrics.txt))
 
@@ -98,7 +106,7 @@ flat-timing: $(LEVELS_FLAT_SESSIONS)
 # ---------------------------------------------------------------------------
 # Clock arrivals at each level, and at the tiles' pins
 # ---------------------------------------------------------------------------
-LEVELS_CLOCK          := $(LEVELS)/clock_$(LEVELS_TOP_STAGE)
+LEVELS_CLOCK          := $(LEVELS)/clock_$(LEVELS_RUN)
 LEVELS_TILE_DB        := $(BUILD)/trf_tile/route/trf_tile
 LEVELS_CLOCK_SESSIONS := $(foreach level,trf_tile trf_top,$(foreach corner,$(LEVELS_CORNERS), \
                            $(LEVELS_CLOCK)/$(level)_$(corner)/arrivals.txt))
@@ -127,7 +135,7 @@ clock-report: $(LEVELS_CLOCK_SESSIONS)
 # ---------------------------------------------------------------------------
 # Fault runs: each check must fail on a bad input
 # ---------------------------------------------------------------------------
-LEVELS_FAULT := $(LEVELS)/faults_$(LEVELS_TOP_STAGE)
+LEVELS_FAULT := $(LEVELS)/faults_$(LEVELS_RUN)
 
 .PHONY: levels-faults vt-share-fault flat-timing-fault clock-report-fault
 levels-faults: vt-share-fault flat-timing-fault clock-report-fault

@@ -24,6 +24,17 @@ PORT_SKEW_PCT = 5.0
 PORT_SKEW_PS = 30.0
 
 
+# How the top's wires were found, as its parasitics file names it
+WIRES = {
+    "extracted": "extracted from the routed top",
+    "extracted_over_faults": "EXTRACTED over the opens and shorts of a routed top that is not clean, "
+                             "so these figures are no sign-off figures",
+    "global_routes": "ESTIMATED from the global routes: the top is not routed, "
+                     "so these figures are no sign-off figures",
+    "placement": "ESTIMATED from the placement: the top is not routed, "
+                 "so these figures are no sign-off figures",
+}
+
 def read_arrivals(path):
     session = {"clock": {}, "register": {}, "tile": {}, "feeds": {}, "takes": {}}
     with open(path) as handle:
@@ -126,11 +137,7 @@ def main():
     except (OSError, KeyError, ValueError, IndexError) as error:
         print("clock_report: cannot run: %s" % error)
         return 1
-    if top_wires == "extracted":
-        print("top wires     extracted from the routed top")
-    else:
-        print("top wires     ESTIMATED from the %s: the top is not routed, "
-              "so these figures are no sign-off figures" % top_wires.replace("_", " "))
+    print("top wires     %s" % WIRES.get(top_wires, "of unknown kind %s" % top_wires))
     print("tile wires    extracted from the routed tile")
     print()
 

@@ -18,8 +18,9 @@ file mkdir $out
 # its global routes, or else from the placement with the clock on the
 # layer that the tree builder assumed.
 switch $::env(LEVELS_TOP_PARASITICS) {
-    extracted {
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extracted - extracted_over_faults {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
+            {*}$::env(LEVELS_EXTRACT_OPTIONS)
         write_spef $out/trf_top.spef
     }
     global_routes {
