@@ -96,7 +96,33 @@ Most misses are return stages clocked late against their tile, which is
 where flat timing finds its hold misses out of the tiles, and the tiles
 e2 and w2, whose clock pins come about 50 ps after their neighbours'.
 
-4 Fault run
+4 Result on the first routed top
+================================
+
+On the first routed top, extracted over its 54 faulty nets
+(``LEVELS_OVER_FAULTS=1``, database ``3f7d8abc269f``, commit ``e60b6bf``),
+every tile meets the limit at both corners. The closest are ``u_tile_e5``
+(a spine register 34.4 ps early at FF) and ``u_tile_e4`` (33.6 ps late at
+SS). The spread of ``clk`` at the top's registers is 90.1 ps at SS. The
+runs on the three stages are compared below.
+
+.. table:: Clock arrivals by stage of the top (ps)
+
+   =======  =============  ===========  ===========  =============  =======
+   Stage    Top wires      clk spread   clk mean     Worst offset   Failing
+                           at SS        at SS        of a spine     tiles,
+                                                     register       SS / FF
+   =======  =============  ===========  ===========  =============  =======
+   cts      placement      51.6         482.5        +53.1          4 / 0
+   grt      global routes  133.8        604.3        +97.6          12 / 10
+   route    over faults    90.1         506.9        -34.4          0 / 0
+   =======  =============  ===========  ===========  =============  =======
+
+::
+
+   clock_report: PASS
+
+5 Fault run
 ===========
 
 ``make clock-report-fault`` judges the same sessions against copies of
@@ -109,10 +135,11 @@ if the check fails. Every tile then fails at both corners:
    u_tile_w7/ff: g_chain[3].u_bc_stage.data_out[44]$_DFF_P_/CLK is -74.8 ps from the tile's mean arrival
    clock_report: FAIL
 
-5 Not checked
+6 Not checked
 =============
 
-The top is not routed, so its arrivals rest on estimated wires. Only
+No run has yet been made on a clean routed top, whose wires are extracted
+without faults, which is the run that counts. Only
 ``func`` is reported, since ``shift`` differs in period alone. The skew
 column is the spread of all arrivals of a clock, not the skew between
 registers joined by a path, which ``skew.rpt`` in each session folder

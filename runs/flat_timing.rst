@@ -123,7 +123,49 @@ setup at SS (-152.2 ps worst), paths out of them hold (-52.5 ps at SS,
 -67.4 ps at FF). The accumulator group is unchanged in every instance
 (+40.9 ps setup at SS, +9.9 ps hold at FF).
 
-4 Fault run
+4 Result on the first routed top
+================================
+
+The first routed top (database ``3f7d8abc269f``) still has 102 router
+violations, 55 of them shorts, and extraction refuses it. It was timed
+with ``LEVELS_OVER_FAULTS=1`` at commit ``e60b6bf``, which extracts over
+the 54 faulty nets, so its figures are no sign-off figures either:
+
+::
+
+   top wires     EXTRACTED over the opens and shorts of a routed top that is not clean, so these figures are no sign-off figures
+   mode   corner  setup WNS  setup TNS      worst   hold WNS   hold TNS      worst
+   func   ss          -66.0    -1855.2      -66.0        0.0        0.0       10.3
+   func   ff            0.0        0.0      141.6       -9.4     -150.9       -9.4
+   shift  ss            0.0        0.0     1872.9        0.0        0.0       10.3
+   shift  ff            0.0        0.0     2312.6       -9.4     -150.9       -9.4
+       setup/func/ss slack -66.0 ps at 64 endpoints
+       hold/func/ff slack -9.4 ps at 38 endpoints
+   flat_timing: FAIL
+
+Both misses lie inside the top. Setup misses end at the orbit clock gate
+of ``u_regs`` (from ``u_req_stage_1``) and at ``u_ring.head_down`` (from
+``u_orbit_stage_1``). Hold misses at FF run from ``u_axil``'s request
+registers on ``axil_clk`` into ``u_req_stage_0`` on ``clk``. Paths across
+the tile boundary meet at every corner, with the least margin at SS for
+setup into the tiles (+16.0 ps) and out of them (+13.9 ps), and at FF for
+hold out of them (+5.8 ps). The accumulator group keeps +40.9 ps setup at
+SS and +9.9 ps hold at FF in all sixteen instances. The runs on the three
+stages of the top are compared below.
+
+.. table:: Flat timing by stage of the top, func (ps)
+
+   =======  =============  ========  =======  =======  ==========  ========  =======
+   Stage    Top wires      Setup SS  Hold SS  Hold FF  Setup into  Hold out  Verdict
+   =======  =============  ========  =======  =======  ==========  ========  =======
+   cts      placement      +10.5     +14.1    +9.9     +79.6       +13.9     PASS
+   grt      global routes  -277.9    -52.5    -73.2    -152.2      -67.4     FAIL
+   route    over faults    -66.0     +10.3    -9.4     +16.0       +5.8      FAIL
+   =======  =============  ========  =======  =======  ==========  ========  =======
+
+Setup into the tiles is at SS and hold out of them at FF.
+
+5 Fault run
 ===========
 
 ``make flat-timing-fault`` runs ``func`` at SS again with 300 ps more
@@ -135,11 +177,12 @@ setup uncertainty on ``clk`` and passes only if the check fails:
        setup/func/ss slack -268.5 ps at 28132 endpoints
    flat_timing: FAIL
 
-5 Not checked
+6 Not checked
 =============
 
-The top's wires are estimated, not extracted, so these runs stand in for
-the routed one, which is still to be made on the routed top. Of the
+No run has yet been made on a clean routed top with extracted wires,
+which is the run that counts. ``flat_timing`` is not listed in
+``signoff/pending`` while the top is being routed. Of the
 400,936 cells, 281 drivers have no parasitics: unloaded outputs of
 adders, tie cells and unused input ports, 13 of them in each tile. Four
 tie cells of the top that drive ``tile_id`` pins are partly annotated.

@@ -34,14 +34,18 @@ Every level is far under the limit.
    Design, 16 tiles    395,515    20,937  5.29%
    trf_top, cts        59,712     2,805   4.70%
    Design, top at cts  400,928    22,053  5.50%
+   trf_top, routed     58,430     3,077   5.27%
+   Design, routed top  399,646    22,325  5.59%
    ==================  =========  ======  ======
 
 The tile's figure equals the ``slvt_pct`` of its routed timing run
 (5.6%), and the top's count differs from its placement metrics (54,323)
-by the 24 macros. The last two rows come from the same check on the top
+by the 24 macros. The rows marked cts come from the same check on the top
 after its clock tree and repair (``TOP_LAST_STAGE=cts``, database
 ``50d3211c8524``): the tree and repair added 5,413 cells, 1,116 of them
-SLVT.
+SLVT. The rows marked routed come from the first routed top
+(``TOP_LAST_STAGE=route``, database ``3f7d8abc269f``, commit ``e60b6bf``),
+which still has router violations.
 
 3 Fault run
 ===========
@@ -63,6 +67,5 @@ Both were tried once with a scratch pending file.
 4 Not checked
 =============
 
-The top's routed netlist was not yet written, so the top was counted at
-placement and after its clock tree. ``TOP_LAST_STAGE`` names ``route``
-once CI routes the top, and the check then counts the routed netlist.
+CI counts the top at placement until ``TOP_LAST_STAGE`` names ``route``,
+once CI routes the top. The routed top of these runs was not yet clean.
