@@ -181,8 +181,9 @@ setup uncertainty on ``clk`` and passes only if the check fails:
 =============
 
 No run has yet been made on a clean routed top with extracted wires,
-which is the run that counts. ``flat_timing`` is not listed in
-``signoff/pending`` while the top is being routed. Of the
+which is the run that counts. Until it passes, ``signoff/pending`` lists
+``flat_timing`` with the misses of the first routed top, and the check
+reports OPEN on them. Of the
 400,936 cells, 281 drivers have no parasitics: unloaded outputs of
 adders, tie cells and unused input ports, 13 of them in each tile. Four
 tie cells of the top that drive ``tile_id`` pins are partly annotated.
