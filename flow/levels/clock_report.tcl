@@ -3,8 +3,7 @@
 # ===========================================================================
 
 source flow/common/platform.tcl
-set level $::env(LEVELS_LEVEL)
-if {$level eq "trf_top"} {
+if {$::env(LEVELS_LEVEL) eq "trf_top"} {
     source flow/top/views.tcl
 }
 
