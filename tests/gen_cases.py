@@ -913,8 +913,74 @@ def orbit_train(run, rng, first, bcids, spacing=35):
     return first + spacing * len(bcids)
 
 
+def orbit_checks(run, first, bcids):
+    for k, bcid in enumerate(bcids):
+        run.accept(first + 15 * k, bcid)
+
+
+def orbit_laps(run, rng, start):
+    """Skips over slots that an earlier lap wrote, from a head at slot 0."""
+    run.reset(start, 10)
+    run.windows(start + 30, workload_windows())
+    cycle = orbit_train(run, rng, start + 600,
+                        [0, 15, 16, 31, 32, 100, 369, 370, 371, 400, 495, 496, 511])
+    orbit_checks(run, cycle + m.L_WRITE + 20, [0, 15, 16, 32, 100, 370, 371, 400, 511])
+    cycle += 250
+    # Second lap: a wrap, two blocks, up to slot 369, slot 370 alone, past it, a wrap
+    laps = [
+        (526, [512, 15, 16, 370, 511, 526]),
+        (545, [527, 528, 543, 544, 526, 545, 370]),
+        (881, [612, 868, 370, 371, 881, 545]),
+        (882, [882, 881]),
+        (912, [883, 882, 881, 912]),
+        (1034, [1007, 1008, 1023, 1024, 882, 881, 912, 526, 1034]),
+    ]
+    for bcid, accepts in laps:
+        run.crossing(cycle, bcid, random_crossing_streams(rng))
+        orbit_checks(run, cycle + m.L_WRITE + 60, accepts)
+        cycle += 250
+    return cycle
+
+
+def orbit_switches(run, rng, start):
+    """Reads just before and just after a new ORBIT_LENGTH counts.
+
+    An accept of 1030 a few slots behind a head of 1034 is STALE only at an
+    orbit of 1024, and one of 1000 behind a head of 5 only at 3564. The model
+    applies the length from the cycle in which the write is performed, and
+    the design five cycles later, so reads in between are not made.
+    """
+    cycle = start
+    episodes = []
+    for bcid in (1030, 1000):
+        if bcid == 1000:
+            run.crossing(cycle, 5, random_crossing_streams(rng))
+            cycle += 200
+        for offset in (-1, 5, 6):
+            for length in (1024, 3564):
+                run.st.write(cycle, m.ADDR_ORBIT, length)
+                episodes.append((cycle, offset, bcid))
+                cycle += 80
+    model = run.model()
+    order = sorted(range(len(run.st.writes)), key=lambda k: run.st.writes[k][0])
+    for issued, offset, bcid in episodes:
+        index = [k for k in order if run.st.writes[k][0] == issued][0]
+        change = model.aw_handshakes[order.index(index)] + m.AXI_CORE_DELAY
+        run.accept(change + offset - m.READ_GAP_ACCEPT, bcid)
+    return cycle
+
+
+def orbit_short(run, rng, start):
+    """An orbit of 1024, whose bit 3 is clear, wrapped by a step and by ages."""
+    run.st.write(start, m.ADDR_ORBIT, 1024)
+    cycle = orbit_train(run, rng, start + 60, [1000, 1020, 5])
+    orbit_checks(run, cycle + m.L_WRITE + 20,
+                 [5, 1020, 1000, 1010, 1023, 1024, 1028, 1031, 4095, 518, 517, 1019])
+    return cycle + 300
+
+
 def run_orbit():
-    run = Run("orbit", 3000 + m.IDLE_TIMEOUT, seed=18)
+    run = Run("orbit", 3000 + m.IDLE_TIMEOUT + 3800, seed=18)
     rng = run.random
     run.windows(20, workload_windows())
     # Ages 9, 491, 500, 511 and 512 across the orbit wrap
@@ -954,6 +1020,9 @@ def run_orbit():
     orbit_train(run, rng, after, [1310, 1311])
     run.accept(after + 35 + 16 + m.L_WRITE + 5, 1310)
     run.accept(after + 35 + 16 + m.L_WRITE + 6, 1300)
+    cycle = orbit_laps(run, rng, after + 300)
+    cycle = orbit_switches(run, rng, cycle + 150)
+    orbit_short(run, rng, cycle)
     return run
 
 
