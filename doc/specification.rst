@@ -302,8 +302,11 @@ STALE accept has no slot and is never delayed. A write to the other row in
 the same cycle does not delay the read, and its effect is not seen. An
 accept for a crossing whose bitmap is not yet written has an age near
 ``L`` and is answered STALE. So status and bitmap always belong to one
-state of the ring, however long the accept waited. ``ORBIT_LENGTH`` is
-taken as it stood seven cycles before the read cycle.
+state of the ring, however long the accept waited. A new
+``ORBIT_LENGTH`` is used for steps and ages from at most eight cycles
+after the write is performed in the core. A read cycle or bitmap write in
+those eight cycles may use the old or the new length: software changes the
+length only while no crossings arrive and no accepts wait.
 
 An accept sampled in the cycle in which a packet's last beat is taken
 still finds that packet in the queue.
