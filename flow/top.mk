@@ -119,8 +119,11 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 # ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
-.PHONY: ci-top check-top check-top-faults early-top picture-top
-ci-top: check-top check-top-faults early-top
+.PHONY: ci-top check-top check-top-faults route-check-top early-top picture-top
+ci-top: check-top check-top-faults route-check-top early-top
+
+route-check-top: $(TOP_TIMING)
+	python3 flow/checks/route_check.py trf_top --build $(TOP)
 
 check-top: $(TOP)/place/trf_top.def
 	python3 flow/checks/layout_check.py trf_top

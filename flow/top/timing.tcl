@@ -27,5 +27,6 @@ read_sdc $::env(FLOW_SDC)
 # ---------------------------------------------------------------------------
 
 report_stage $::env(FLOW_OUT)
+check_setup -verbose > $::env(FLOW_OUT)/check_setup.rpt
 report_clock_skew -digits 1 > $::env(FLOW_OUT)/skew.rpt
 report_clock_skew -hold -digits 1 >> $::env(FLOW_OUT)/skew.rpt
