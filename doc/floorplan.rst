@@ -275,7 +275,9 @@ Signal pins lie only on the spine's stretch of the north and south edges,
 on M5 and M7. The candidates (``cand_*``) and the Level-1 accept
 (``l1a_*``) are on the north edge, where the input registers and sorters
 are. The fired bits, the readout link, AXI4-Lite, ``clk``, ``rst_n`` and
-the scan ports are on the south edge.
+the scan ports are on the south edge. Pins keep 0.5 um clear of every pair of M9
+straps, whose via stacks reach the rails of the edge rows with pads on M5
+and M7, which shorted 90 pins in the first route.
 
 3.6 Routing and power grid
 --------------------------
