@@ -22,15 +22,89 @@ each tile, and fails on negative slack unless ``signoff/pending`` lists
 ``flat_timing``.
 
 The top's stage is ``LEVELS_TOP_STAGE``, ``route`` by default, whose wires
-are extracted. An earlier stage can be named while the top is not routed:
-its wires are then estimated from the placement, and the report says so
-in its first lines.
+are extracted. An earlier stage can be named while the top is not routed,
+and ``LEVELS_OVER_FAULTS=1`` extracts a routed top that still has shorts.
+The wires are then estimated from the global routes or the placement, or
+extracted over the faults, and the report says so in its first lines.
 
-2 Result on the top's clock tree stage
-======================================
+2 Result on the routed top
+==========================
 
-The top was not routed when the check was written. The run below was
-made at commit ``d658bff`` with ``LEVELS_TOP_STAGE=cts``, on the top's
+The top of run ``top_guide_route`` routed without a router violation
+(database ``1059181645de``), and ``make levels`` timed it with extracted
+wires at commit ``7e19d12``. This is the first run on sign-off wires at
+both levels, and it fails:
+
+::
+
+   top wires     extracted from the routed top
+   mode   corner  setup WNS  setup TNS      worst   hold WNS   hold TNS      worst
+   func   ss          -82.2    -3806.7      -82.2        0.0        0.0        6.7
+   func   ff            0.0        0.0      153.3       -2.8       -8.0       -2.8
+   shift  ss            0.0        0.0     1891.9        0.0        0.0        6.7
+   shift  ff            0.0        0.0     2309.8       -2.8       -8.0       -2.8
+       setup/func/ss slack -82.2 ps at 124 endpoints
+       hold/func/ff slack -2.8 ps at 4 endpoints
+
+The worst setup paths (-82.2 ps) run from ``u_req_stage_1`` to the word
+clock gates of ``u_regs``, and the hold misses at FF from ``u_wr_stage_0``
+into the SRAM ``u_sram_r1_c1``, as in the top's own routed report. One
+miss is seen only across the levels: the broadcast stage ``g_chain[3]``
+reaches the port registers ``bc_obj_q`` of tiles e7 and w7 with -15.1 ps
+of setup slack at SS. Its data arrives at the tile pin 572 ps after the
+tiles' mean clock edge (1,057.4 ps against 485.6 ps), where the tile's
+budget allows 425 ps, and the tile's own part (port buffer, 53 ps hold
+buffer, setup) fits its share.
+
+::
+
+   539.4  539.4   clock network delay (propagated)
+   119.5  658.9 v g_chain[3].u_bc_stage.data_out[46]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    70.7 1057.4 ^ max_length22571/Y (BUFx2_ASAP7_75t_L)
+    48.0 1105.4 ^ u_tile_e7/input877/Y (BUFx2_ASAP7_75t_L)
+    53.0 1158.4 ^ u_tile_e7/hold1346/Y (HB3xp67_ASAP7_75t_L)
+                    -15.1   slack (VIOLATED)
+
+Paths out of the tiles meet (+83.1 ps setup at SS, +14.5 ps hold at FF).
+The accumulator group keeps +40.9 ps setup at SS and +9.9 ps hold at FF
+in each of the sixteen instances:
+
+::
+
+   Accumulator group, worst slack (ps) of the paths into the *u_acc* registers, func
+   instance     registers   setup SS   setup FF    hold SS    hold FF
+   u_tile_e0          178       40.9      330.0       30.9        9.9
+   ...
+   u_tile_w7          178       40.9      330.0       30.9        9.9
+
+``signoff/pending`` lists ``flat_timing`` with these misses, so the check
+reports OPEN. The routed run is compared below with those on the top's
+earlier stages (section 3).
+
+.. table:: Flat timing by stage of the top, func (ps)
+
+   ========  =============  ========  =======  =======  ==========  ========  =======
+   Stage     Top wires      Setup SS  Hold SS  Hold FF  Setup into  Hold out  Verdict
+   ========  =============  ========  =======  =======  ==========  ========  =======
+   cts       placement      +10.5     +14.1    +9.9     +79.6       +13.9     PASS
+   grt       global routes  -277.9    -52.5    -73.2    -152.2      -67.4     FAIL
+   route     over faults    -66.0     +10.3    -9.4     +16.0       +5.8      FAIL
+   route     extracted      -82.2     +6.7     -2.8     -15.1       +14.5     FAIL
+   ========  =============  ========  =======  =======  ==========  ========  =======
+
+Setup into the tiles is at SS and hold out of them at FF. The third row
+is the first route, with 54 shorted nets.
+
+3 Earlier stages of the top
+===========================
+
+The check was written while the top was being routed, and ran first on
+its earlier stages, whose wires are estimates.
+
+3.1 Clock tree stage
+--------------------
+
+The run below was made at commit ``d658bff`` with ``LEVELS_TOP_STAGE=cts``, on the top's
 clock tree database (sha256 ``50d3211c8524``) with estimated wires, and
 the routed tile (netlist ``7efa27743cab``) with its extracted SPEF. Its
 figures are estimates and no sign-off figures.
@@ -95,8 +169,8 @@ removed as reconvergence pessimism. The table below lists it.
 
 The report itself gives one row for each of the sixteen instances.
 
-3 Result on the top's global route stage
-========================================
+3.2 Global route stage
+----------------------
 
 After its global route and repair the top was timed again (commit
 ``cb31aea``, ``LEVELS_TOP_STAGE=grt``, database ``1e79840d1077``), with
@@ -123,8 +197,8 @@ setup at SS (-152.2 ps worst), paths out of them hold (-52.5 ps at SS,
 -67.4 ps at FF). The accumulator group is unchanged in every instance
 (+40.9 ps setup at SS, +9.9 ps hold at FF).
 
-4 Result on the first routed top
-================================
+3.3 First route
+---------------
 
 The first routed top (database ``3f7d8abc269f``) still has 102 router
 violations, 55 of them shorts, and extraction refuses it. It was timed
@@ -150,22 +224,9 @@ registers on ``axil_clk`` into ``u_req_stage_0`` on ``clk``. Paths across
 the tile boundary meet at every corner, with the least margin at SS for
 setup into the tiles (+16.0 ps) and out of them (+13.9 ps), and at FF for
 hold out of them (+5.8 ps). The accumulator group keeps +40.9 ps setup at
-SS and +9.9 ps hold at FF in all sixteen instances. The runs on the three
-stages of the top are compared below.
+SS and +9.9 ps hold at FF in all sixteen instances.
 
-.. table:: Flat timing by stage of the top, func (ps)
-
-   =======  =============  ========  =======  =======  ==========  ========  =======
-   Stage    Top wires      Setup SS  Hold SS  Hold FF  Setup into  Hold out  Verdict
-   =======  =============  ========  =======  =======  ==========  ========  =======
-   cts      placement      +10.5     +14.1    +9.9     +79.6       +13.9     PASS
-   grt      global routes  -277.9    -52.5    -73.2    -152.2      -67.4     FAIL
-   route    over faults    -66.0     +10.3    -9.4     +16.0       +5.8      FAIL
-   =======  =============  ========  =======  =======  ==========  ========  =======
-
-Setup into the tiles is at SS and hold out of them at FF.
-
-5 Fault run
+4 Fault run
 ===========
 
 ``make flat-timing-fault`` runs ``func`` at SS again with 300 ps more
@@ -177,14 +238,11 @@ setup uncertainty on ``clk`` and passes only if the check fails:
        setup/func/ss slack -268.5 ps at 28132 endpoints
    flat_timing: FAIL
 
-6 Not checked
+5 Not checked
 =============
 
-No run has yet been made on a clean routed top with extracted wires,
-which is the run that counts. Until it passes, ``signoff/pending`` lists
-``flat_timing`` with the misses of the first routed top, and the check
-reports OPEN on them. Of the
-400,936 cells, 281 drivers have no parasitics: unloaded outputs of
-adders, tie cells and unused input ports, 13 of them in each tile. Four
-tie cells of the top that drive ``tile_id`` pins are partly annotated.
-Crosstalk is not timed.
+Of the 400,000 cells of the routed run, 222 drivers have no parasitics:
+unloaded outputs of adders, tie cells and unused input ports, 13 of them
+in each tile. Crosstalk is not timed. The broadcast miss into tiles e7
+and w7 is for the top's placement and repair to mend, since the tile
+keeps to its budget.

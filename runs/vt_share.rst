@@ -34,8 +34,8 @@ Every level is far under the limit.
    Design, 16 tiles    395,515    20,937  5.29%
    trf_top, cts        59,712     2,805   4.70%
    Design, top at cts  400,928    22,053  5.50%
-   trf_top, routed     58,430     3,077   5.27%
-   Design, routed top  399,646    22,325  5.59%
+   trf_top, routed     59,006     4,367   7.40%
+   Design, routed top  400,222    23,615  5.90%
    ==================  =========  ======  ======
 
 The tile's figure equals the ``slvt_pct`` of its routed timing run
@@ -43,9 +43,9 @@ The tile's figure equals the ``slvt_pct`` of its routed timing run
 by the 24 macros. The rows marked cts come from the same check on the top
 after its clock tree and repair (``TOP_LAST_STAGE=cts``, database
 ``50d3211c8524``): the tree and repair added 5,413 cells, 1,116 of them
-SLVT. The rows marked routed come from the first routed top
-(``TOP_LAST_STAGE=route``, database ``3f7d8abc269f``, commit ``e60b6bf``),
-which still has router violations.
+SLVT. The rows marked routed come from the routed top of run
+``top_guide_route`` (``TOP_LAST_STAGE=route``, database ``1059181645de``,
+commit ``7e19d12``), whose routing repair took the top's share to 7.4%.
 
 3 Fault run
 ===========
@@ -68,4 +68,4 @@ Both were tried once with a scratch pending file.
 =============
 
 CI counts the top at placement until ``TOP_LAST_STAGE`` names ``route``,
-once CI routes the top. The routed top of these runs was not yet clean.
+once CI routes the top.
