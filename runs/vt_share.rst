@@ -45,7 +45,7 @@ after its clock tree and repair (``TOP_LAST_STAGE=cts``, database
 ``50d3211c8524``): the tree and repair added 5,413 cells, 1,116 of them
 SLVT. The rows marked routed come from the routed top of run
 ``top_guide_route`` (``TOP_LAST_STAGE=route``, database ``1059181645de``,
-commit ``7e19d12``), whose routing repair took the top's share to 7.4%.
+commit ``7e19d12``), in which the top's own share is 7.4%.
 
 3 Fault run
 ===========
