@@ -38,6 +38,7 @@ not reached.
    top_pipe_free       placement   -3.8        -3.8        +10.8  282       --     8,531
    top_guide_place     placement   0 (+59.6)   0           +11.2  280       --     8,428
    top_guide_route     route       -82.2       -3,806      -2.8   542       0      8,861
+   top_guide_route_ctl cts         +3.9        0           +12.0  7,959     --     --
    ==================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -49,7 +50,7 @@ is that of the deck, and ``tile_signoff_3`` gave SIGNOFF PASS.
 The area of a top run is the top's own cell area, without the tiles and
 SRAMs. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
-are recorded in ``top_guide_place.rst``. Run ``top_guide_route`` is recorded in
+are recorded in ``top_guide_place.rst``. Runs ``top_guide_route`` and ``top_guide_route_ctl`` are recorded in
 ``top_guide_route.rst``; its overflow is the count of tracks over the tenth
 of each layer that global routing keeps in hand. For a placement, overflow is the
 count of gcell edges short of free tracks in the global route that follows

@@ -140,6 +140,22 @@ derate. After the tree the worst path had been the same request into the
 same gates (-19.6 ps); the global and routed wires cost about 60 ps more
 on it. Both misses are listed in ``signoff/pending``.
 
+A run with regions for the few control stages in the strip (request,
+response, orbit, accept, fired-bit and command stages), ``top_guide_route_ctl``,
+placed the request stages at their sites and met setup after the tree
+(+3.9 ps, hold +12.0 ps at FF). Its global route, though, left 7,959
+tracks over the reserve, and detailed routing did not converge (46,418,
+then 69,729 violations), so it was stopped and not committed.
+
+.. table:: Regions for the strip's control stages
+
+   ====================  ==========  ==========  ===========  =================
+   Run                   Placed WNS  Tree WNS    GRT overflow Detailed route
+   ====================  ==========  ==========  ===========  =================
+   top_guide_route       +62.2       -19.6       542          0 violations
+   top_guide_route_ctl   +64.5       +3.9        7,959        stopped, 69,729
+   ====================  ==========  ==========  ===========  =================
+
 No repair runs on global routes: ``repair_design`` there took 30,000
 drivers for slew misses, inserted 102,627 buffers and filled the rows, so
 it was stopped and taken out.
