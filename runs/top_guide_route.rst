@@ -160,6 +160,13 @@ No repair runs on global routes: ``repair_design`` there took 30,000
 drivers for slew misses, inserted 102,627 buffers and filled the rows, so
 it was stopped and taken out.
 
+The layout check passed its ten rules on the placement (die, channels of
+2.74 um, macros, SRAM block, keep-outs, pin sides and layers, 49 chains of
+97 to 1,985 flops, scan enable), and each of its four fault runs failed
+the rule it aims at. The early sign-off on the placed DEF gave SIGNOFF
+PARTIAL, its best verdict, with lock, placement, exceptions, constrained
+and sdc (21 of 21 items) passed in both modes.
+
 5 Not run
 =========
 
