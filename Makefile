@@ -4,7 +4,7 @@
 
 SHELL   := /bin/bash
 BUILD   ?= build
-THREADS ?= 4
+THREADS ?= 8
 
 .PHONY: all FORCE
 all: views-tile

@@ -37,9 +37,7 @@ $(EQUIV)/tile/pass.txt: $(EQUIV)/tile/inputs.sha
 # ---------------------------------------------------------------------------
 # Top: the netlist of its last stage, tiles and SRAMs compared at their pins
 # ---------------------------------------------------------------------------
-# The top is placed, not yet routed. When it routes, TOP_LAST_STAGE becomes
-# route.
-TOP_LAST_STAGE  ?= place
+TOP_LAST_STAGE  ?= route
 EQUIV_TOP_DB    := $(BUILD)/trf_top/$(TOP_LAST_STAGE)/trf_top
 EQUIV_TOP_LIBS   = $(SS_LIBS) $(SRAM_LIB) $(TILE_LIB)
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# route_check.py : routed tile results against the CI rules
+# route_check.py : routed results of a level against the CI rules
 # ===========================================================================
 
 import argparse
@@ -9,6 +9,8 @@ import glob
 import os
 import re
 import sys
+
+from pending import pending_reason
 
 PENDING = "signoff/pending"
 MODES = ("func", "shift")
@@ -66,13 +68,20 @@ def check_routing(build):
         figures.get("unrouted_nets"), figures.get("wiring_faults"), violations)
 
 
-def check_overflow(build):
+def check_overflow(build, name):
     text = open(os.path.join(build, "grt/grt.log")).read()
     totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", text, re.M)
     if not totals:
         return ["grt.log has no congestion report"], "no report"
     overflow = int(totals[-1][2])
-    return (["global route overflow %d" % overflow] if overflow else []), "overflow %d" % overflow
+    # An open overflow stands in signoff/pending as the project's own row
+    # route_overflow_NAME; a row with no overflow under it is stale.
+    reason = pending_reason("route_overflow_%s" % name)
+    if overflow and reason is None:
+        return ["global route overflow %d, not in %s" % (overflow, PENDING)], "overflow %d" % overflow
+    if not overflow and reason is not None:
+        return ["route_overflow_%s is listed in %s with no overflow" % (name, PENDING)], "overflow 0"
+    return [], "overflow %d%s" % (overflow, " (listed)" if overflow else "")
 
 
 def check_slack(build, name):
@@ -118,7 +127,7 @@ def main():
 
     rules = [
         ("routing", lambda: check_routing(args.build)),
-        ("overflow", lambda: check_overflow(args.build)),
+        ("overflow", lambda: check_overflow(args.build, args.name)),
         ("slack", lambda: check_slack(args.build, args.name)),
         ("constraints", lambda: check_constraints(args.build)),
     ]

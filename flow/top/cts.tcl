@@ -45,17 +45,38 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
 
-# Each SRAM joins the leaf net of the register tree nearest its clock pin:
-# a net from a tree buffer, not a clock gate, to flop clock pins.
+# Each SRAM joins the leaf net of the register tree nearest its clock pin.
+# The leaf must reach the clk port through tree buffers alone: a leaf below
+# a clock gate, even a few buffers below it, would gate the SRAM's clock
+# with that register group's enable.
+proc ungated_clk_leaf {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} { return 1 }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [$driver getInst]
+        if {![string match BUF* [[$cell getMaster] getName]]} { return 0 }
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
 set leaves [dict create]
+set gated [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves $net]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-    dict set leaves $net [[$driver getInst] getLocation]
+    if {$net eq "NULL" || [dict exists $leaves $net] || [dict exists $gated $net]} continue
+    if {![ungated_clk_leaf $net]} {
+        dict set gated $net 1
+        continue
+    }
+    dict set leaves $net [[[$net getFirstOutput] getInst] getLocation]
 }
+puts [format "cts: %d ungated clk leaves, %d gated or other leaves" [dict size $leaves] [dict size $gated]]
 foreach entry $sram_clocks {
     lassign $entry pin root
     lassign [$pin getAvgXY] - px py
