@@ -474,5 +474,8 @@ about 340,000 placed cells in all.
    3        22,747      6,096        398,000
    =======  ==========  ===========  ===================
 
-The top's own logic is 34,225 cells with 8,771 flops. Two lanes come
-nearest the plan, so ``LANES`` is 2.
+The top's own logic was 34,225 cells with 8,771 flops. Two lanes come
+nearest the plan, so ``LANES`` is 2. With the register stages that carry
+the top's transports across the die, the top synthesizes to 38,151 cells
+with 11,060 flops, and the placed design holds 16 x 17,702 + 54,323 =
+337,555 cells.

@@ -39,6 +39,7 @@ not reached.
    top_guide_place     placement   0 (+59.6)   0           +11.2  280       --     8,428
    top_guide_route     route       -82.2       -3,806      -2.8   542       0      8,861
    top_guide_route_ctl cts         +3.9        0           +12.0  7,959     --     --
+   top_sram_clock      route       -126.0      -5,116      +4.2   548       0      8,885
    ==================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -60,3 +61,5 @@ three lanes, with its fault runs, is recorded in ``tile_bench.rst``.
 The checks across the levels are recorded in ``vt_share.rst`` (SLVT
 share), ``flat_timing.rst`` (the top and its tiles timed flat) and
 ``clock_report.rst`` (clock arrivals at each level and at the tiles).
+The rerun ``top_sram_clock``, after the equivalence check found an SRAM
+clock on a gated leaf, is recorded in ``top_sram_clock.rst``.
