@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. integration.rst : notes for integrating trf_top into the chip
+.. ===========================================================================
+
+==================================
+Baalbek-TRF integration notes
+==================================
+
+1 Block
+=======
+
+``trf_top`` is a hard macro of 161.082 x 693.090 um (run
+``top_sram_clock``) that holds sixteen ``trf_tile`` instances and eight
+``fakeram_256x128`` SRAMs. Signals use M2 to M7 inside it. M8 and M9 carry
+its supply mesh (M9 straps in pairs 2 um apart at a 10.8 um pitch over the
+whole die), which the chip's grid meets from above. Signal pins lie on the
+north and south edges only, on M5 and M7, over the spine between the tile
+columns. Ports and registers are listed in the interface document, and the
+function and port timing in the specification.
+
+2 Clocks and resets
+===================
+
+The block needs two clocks with aligned rising edges: ``clk`` at 709 ps
+and ``axil_clk`` at twice that period, a synchronous divide-by-two from the
+chip's clock block. The two are timed together, so the clock block must
+keep their phase within the uncertainty of the specification's limits (21
+ps for setup, 8 ps for hold). Both clocks enter at the south edge. The
+block's SDC gives the clock definitions, port budgets, drivers and loads
+by mode, in ``constraints/trf_top.sdc``. The port budgets count from the
+mean clock arrival at the block's port registers.
+
+``rst_n`` and ``axil_rst_n`` are synchronous, active low, and must be held
+for at least 8 ``clk`` and 4 ``axil_clk`` cycles. Either may be applied
+alone.
+
+3 Port timing
+=============
+
+The budgets below are those of the specification's limits, in functional
+mode. Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every
+output into 10 fF.
+
+.. table:: Port budgets
+
+   ====================  ==========  ==========================================
+   Interface             Edge        Budget
+   ====================  ==========  ==========================================
+   ``cand_``             north       input delay at most 355 ps
+   ``l1a_``              north       input delay at most 320 ps
+   ``fire_``             south       output delay at most 390 ps
+   ``rdo_``              south       input and output delay at most 285 ps
+   ``axil_``             south       40% of 1.418 ns, input and output
+   ``rst_n``             south       40% of 709 ps
+   ``scan_``             south       40% of the mode's period
+   ====================  ==========  ==========================================
+
+In scan shift every port has 40% of the 5 ns period, and ``scan_en`` is
+held at 1. In functional mode ``scan_en`` must be tied or driven to 0.
+
+4 Power
+=======
+
+The block draws its current through its M9 straps. The static drop inside
+it is budgeted at 2% of the supply at the top level and 1% inside each
+tile; the tile's own drop was 0.79% in run ``tile_signoff_3``. The top's
+drop has not been analysed yet, because the bump sources are not defined
+(see the README's open items). Each SRAM is counted at 3 mW.
+
+5 Views
+=======
+
+The tile's views (LEF, Liberty at SS, TT and FF, netlist, GDS) are built by
+``make views-tile``. The top's own hand-off views (GDS, LEF, Liberty at SS
+and FF, netlist, SPEF and SDC) are not built yet: the top is routed but not
+signed off, and the kit has no layout for ``fakeram_256x128``, which its
+GDS needs. Until then an integrator can read the routed top's DEF and
+netlist from ``make route-top`` and its extracted parasitics from
+``make timing-top``.
