@@ -35,8 +35,9 @@ route-top:     $(TOP)/route/trf_top.def
 # ---------------------------------------------------------------------------
 TOP_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(DONT_USE) $(SS_LIBS)
 
-# The tile's views come from the tile flow, so a clean build makes them first.
-$(TOP)/synth/inputs.sha: $(TILE_LIB) $(TILE_LEF) FORCE
+# The tile's views (LEF, Liberty at every corner, netlist, GDS) come from the
+# tile flow, so a clean build makes them all before the top's first stage.
+$(TOP)/synth/inputs.sha: $(TILE_VIEWS) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(SRAM_LIB) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_SETTINGS))
 
 # Macro views come last, since the first library sets the units.
