@@ -37,7 +37,7 @@ $(EQUIV)/tile/pass.txt: $(EQUIV)/tile/inputs.sha
 # ---------------------------------------------------------------------------
 # Top: the netlist of its last stage, tiles and SRAMs compared at their pins
 # ---------------------------------------------------------------------------
-TOP_LAST_STAGE  ?= route
+TOP_LAST_STAGE  ?= eco
 EQUIV_TOP_DB    := $(BUILD)/trf_top/$(TOP_LAST_STAGE)/trf_top
 EQUIV_TOP_LIBS   = $(SS_LIBS) $(SRAM_LIB) $(TILE_LIB)
 

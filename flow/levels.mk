@@ -11,13 +11,13 @@ LEVELS_TILE_VIEWS   := $(BUILD)/trf_tile/abstract
 LEVELS_MODES        := func shift
 LEVELS_CORNERS      := ss ff
 
-# Flat timing and the clock report read the routed top. An earlier stage
+# Flat timing and the clock report read the routed and repaired top. An earlier stage
 # (cts, grt) may be named while the top is not routed: its wires are then
 # estimated from the global routes or the placement, and every report
 # says so.
-LEVELS_TOP_STAGE      ?= route
+LEVELS_TOP_STAGE      ?= eco
 LEVELS_TOP_DB         := $(BUILD)/trf_top/$(LEVELS_TOP_STAGE)/trf_top
-LEVELS_TOP_PARASITICS := $(or $(if $(filter route,$(LEVELS_TOP_STAGE)),extracted), \
+LEVELS_TOP_PARASITICS := $(or $(if $(filter route eco,$(LEVELS_TOP_STAGE)),extracted), \
                               $(if $(filter grt,$(LEVELS_TOP_STAGE)),global_routes),placement)
 
 # Extraction refuses a routed top with opens or shorts. LEVELS_OVER_FAULTS=1

@@ -104,17 +104,29 @@ $(TOP)/route/trf_top.def: $(TOP)/route/inputs.sha
 	  FLOW_IN=$(TOP)/grt/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
 	@cat $(@D)/route.txt
 
+# Repair of the last misses on the routed layout, with fill after it
+.PHONY: eco-top
+eco-top: $(TOP)/eco/trf_top.def
+
+$(TOP)/eco/inputs.sha: $(TOP)/route/trf_top.def FORCE
+	$(call stamp,$< flow/top/eco.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(DONT_USE) $(FF_LIBS))
+
+$(TOP)/eco/trf_top.def: $(TOP)/eco/inputs.sha
+	$(call layout,flow/top/eco.tcl,$(@D)/eco.log, \
+	  FLOW_IN=$(TOP)/route/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) $(TOP_CORNERS))
+	@cat $(@D)/route.txt $(@D)/metrics.txt
+
 # Routed timing, one session a corner and mode, on extracted wires
 TOP_TIMING := $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP)/timing/$(mode)_$(corner)/metrics.txt))
 .PHONY: timing-top
 timing-top: $(TOP_TIMING)
 
-$(TOP)/timing/inputs.sha: $(TOP)/route/trf_top.def FORCE
+$(TOP)/timing/inputs.sha: $(TOP)/eco/trf_top.def FORCE
 	$(call stamp,$< flow/top/timing.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(FF_LIBS))
 
 $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 	$(call layout,flow/top/timing.tcl,$(@D)/timing.log, \
-	  FLOW_IN=$(TOP)/route/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) \
+	  FLOW_IN=$(TOP)/eco/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) \
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)))
 
 # ---------------------------------------------------------------------------
@@ -124,7 +136,7 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 ci-top: check-top check-top-faults route-check-top early-top
 
 route-check-top: $(TOP_TIMING)
-	python3 flow/checks/route_check.py trf_top --build $(TOP)
+	python3 flow/checks/route_check.py trf_top --build $(TOP) --stage eco
 
 check-top: $(TOP)/place/trf_top.def
 	python3 flow/checks/layout_check.py trf_top

@@ -52,15 +52,15 @@ def listed(keys, check, item):
 # ---------------------------------------------------------------------------
 # Rules
 # ---------------------------------------------------------------------------
-def check_routing(build):
+def check_routing(build, stage):
     problems = []
-    figures = read_metrics(os.path.join(build, "route/route.txt"))
+    figures = read_metrics(os.path.join(build, stage, "route.txt"))
     for key in ("unrouted_nets", "wiring_faults"):
         if key not in figures:
             problems.append("route.txt has no %s" % key)
         elif int(figures[key]):
             problems.append("%s %s" % (key, figures[key]))
-    with open(os.path.join(build, "route/check_drc.rpt")) as handle:
+    with open(os.path.join(build, stage, "check_drc.rpt")) as handle:
         violations = sum(1 for line in handle if line.startswith("violation type"))
     if violations:
         problems.append("%d router DRC violations" % violations)
@@ -123,10 +123,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name", nargs="?", default="trf_tile")
     parser.add_argument("--build", default="build/trf_tile")
+    parser.add_argument("--stage", default="route", help="stage folder of the last routed database")
     args = parser.parse_args()
 
     rules = [
-        ("routing", lambda: check_routing(args.build)),
+        ("routing", lambda: check_routing(args.build, args.stage)),
         ("overflow", lambda: check_overflow(args.build, args.name)),
         ("slack", lambda: check_slack(args.build, args.name)),
         ("constraints", lambda: check_constraints(args.build)),

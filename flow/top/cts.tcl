@@ -45,10 +45,13 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
 
-# Each SRAM joins the leaf net of the register tree nearest its clock pin.
-# The leaf must reach the clk port through tree buffers alone: a leaf below
-# a clock gate, even a few buffers below it, would gate the SRAM's clock
-# with that register group's enable.
+# Each SRAM gets a clock buffer of its own at its clock pin, driven from
+# the net above the ungated leaf of the register tree nearest the pin, so
+# that it stands level with that leaf. Hung on the leaf itself, two SRAMs
+# (25 fF each) loaded one leaf buffer to a slew of 186 ps and clocked the
+# flops on it 100 ps late. The leaf must reach the clk port through tree
+# buffers alone: a leaf below a clock gate, even a few buffers below it,
+# would gate the SRAM's clock with that register group's enable.
 proc ungated_clk_leaf {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -77,6 +80,8 @@ foreach inst [$block getInsts] {
     dict set leaves $net [[[$net getFirstOutput] getInst] getLocation]
 }
 puts [format "cts: %d ungated clk leaves, %d gated or other leaves" [dict size $leaves] [dict size $gated]]
+
+set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
 foreach entry $sram_clocks {
     lassign $entry pin root
     lassign [$pin getAvgXY] - px py
@@ -88,9 +93,22 @@ foreach entry $sram_clocks {
         if {$d < $distance} { set distance $d; set best $net }
     }
     if {$best eq ""} { error "cts: no register clock net for [[$pin getInst] getName]" }
-    $pin connect $best
-    puts [format "cts: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-        [expr {$distance / 1000.0}]]
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+
+    set name [string map {. _} [[$pin getInst] getName]]
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set box [[$pin getInst] getBBox]
+    set offset [expr {$sram_clock_buffer_offset * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set x [expr {$px < [$box xCenter] ? $px - $offset : $px + $offset}]
+    $buffer setLocation [expr {round($x)}] [expr {round($py)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on %s beside leaf %s, %.1f um from its driver" [[$pin getInst] getName] \
+        [$parent getName] [$best getName] [expr {$distance / 1000.0}]]
 }
 
 # ---------------------------------------------------------------------------

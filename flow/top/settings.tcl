@@ -111,6 +111,10 @@ set clock_max_skew   25
 set clock_max_slew   50
 set sram_clock_pin   clk
 
+# Each SRAM's own clock buffer, set this far (um) off its clock pin
+set sram_clock_buffer        BUFx12f_ASAP7_75t_L
+set sram_clock_buffer_offset 1.0
+
 # Delay cells that hold axil_clk back to the core tree at the slave, each
 # about 50 ps at SS
 set clock_delay_cell  HB4xp67_ASAP7_75t_L
@@ -124,6 +128,11 @@ set clock_delay_steps 12
 set setup_margin     10
 set hold_margin      12
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Repair on the routed layout, on extracted wires
+set eco_setup_margin 5
+set eco_hold_margin  5
+set eco_rounds       3
 
 # ---------------------------------------------------------------------------
 # Routing
