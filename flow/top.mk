@@ -130,6 +130,40 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)))
 
 # ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+# The routed top is shifted with every tile instance as the tile's own
+# routed netlist and the SRAMs as the testbench's model.
+SCAN_TOP_NETLIST := $(TOP)/eco/trf_top.v
+SCAN_TOP_TILE    := $(BUILD)/trf_tile/route/trf_tile.v
+SCAN_TOP_INPUTS  := --top trf_top --block trf_tile=$(SCAN_TOP_TILE) --model tb/models/fakeram_256x128.v
+SCAN_TOP_CUT     ?= 25
+
+$(SCAN_TOP_NETLIST): $(TOP)/eco/trf_top.def
+
+.PHONY: scan-top scan-top-fault
+scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE)
+	@mkdir -p $(TOP)/scan
+	python3 flow/checks/scan_shift.py $< $(TOP)/scan $(SCAN_TOP_INPUTS) > $(TOP)/scan/chains.log \
+	  || { cat $(TOP)/scan/chains.log; exit 1; }
+	@tail -1 $(TOP)/scan/chains.log
+	$(call simulate_netlist,$(TOP)/scan/files.f,scan_shift_tb) > $(TOP)/scan/sim.log 2>&1 \
+	  || { grep "scan_shift:" $(TOP)/scan/sim.log || tail -20 $(TOP)/scan/sim.log; exit 1; }
+	@grep "scan_shift:" $(TOP)/scan/sim.log
+	@grep -q "scan_shift: PASS" $(TOP)/scan/sim.log
+
+scan-top-fault: $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE)
+	@mkdir -p $(TOP)/scan_cut
+	python3 flow/checks/scan_shift.py $< $(TOP)/scan_cut $(SCAN_TOP_INPUTS) --cut-chain $(SCAN_TOP_CUT) \
+	  > $(TOP)/scan_cut/chains.log || { cat $(TOP)/scan_cut/chains.log; exit 1; }
+	@grep "cut at" $(TOP)/scan_cut/chains.log
+	@if $(call simulate_netlist,$(TOP)/scan_cut/files.f,scan_shift_tb) > $(TOP)/scan_cut/sim.log 2>&1; then \
+	  echo "scan shift passed a netlist with chain $(SCAN_TOP_CUT) cut"; exit 1; fi
+	@grep "scan_shift:" $(TOP)/scan_cut/sim.log | grep -v passes
+	@grep -q "scan_shift: chain $(SCAN_TOP_CUT) FAILED" $(TOP)/scan_cut/sim.log
+	@test $$(grep -c "FAILED" $(TOP)/scan_cut/sim.log) -eq 1
+
+# ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
 .PHONY: ci-top check-top check-top-faults route-check-top early-top picture-top
