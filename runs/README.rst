@@ -44,7 +44,9 @@ not reached.
 
 The figure in parentheses is the worst slack where it is positive. Run
 ``tile_rtl_route_h8`` is recorded in ``tile_rtl_route.rst``. The scan shift
-simulation of the routed netlist is recorded in ``tile_scan_shift.rst``.
+simulation of the routed netlist is recorded in ``tile_scan_shift.rst``,
+and that of the routed top, with its tiles as the tile's routed netlist, in
+``top_scan_shift.rst``.
 The sign-off runs of the routed tile, ``tile_signoff_1`` to
 ``tile_signoff_3``, are recorded in ``tile_signoff.rst``. Their DRC count
 is that of the deck, and ``tile_signoff_3`` gave SIGNOFF PASS.
