@@ -75,8 +75,8 @@ hold every scan flop (four of the 49 chain lines are shown):
    scan_shift: chain 48 passes 3881 bits through 97 flops (97 top flops on axil_clk)
    scan_shift: PASS, 49 chains, 94660 flops, 3978 cycles
 
-The four-state simulator took seconds at 94,660 flops and about 340,000
-cells, so a run in Verilator with the cell models was not needed and was
+The four-state simulator took seconds at 94,660 flops and 399,674 cells
+(58,442 in the top and 21,327 in each tile), so a run in Verilator with the cell models was not needed and was
 not tried. Times are wall clock on the shared machine.
 
 .. table:: Run time of the top's scan shift
