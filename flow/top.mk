@@ -167,7 +167,7 @@ scan-top-fault: $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE)
 # Checks and pictures
 # ---------------------------------------------------------------------------
 .PHONY: ci-top check-top check-top-faults route-check-top early-top picture-top
-ci-top: check-top check-top-faults route-check-top early-top
+ci-top: check-top check-top-faults route-check-top early-top scan-top scan-top-fault
 
 route-check-top: $(TOP_TIMING)
 	python3 flow/checks/route_check.py trf_top --build $(TOP) --stage eco
