@@ -40,8 +40,10 @@ TOP_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(DONT_USE) $(SS_LIBS)
 $(TOP)/synth/inputs.sha: $(TILE_VIEWS) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(SRAM_LIB) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_SETTINGS))
 
-# Macro views come last, since the first library sets the units.
-$(TOP)/synth/trf_top.v: SS_LIBS += $(TILE_LIB) $(SRAM_LIB)
+# Macro views come last, since the first library sets the units. They are
+# private to this target: inherited by its prerequisites, they changed the
+# tile's synthesis settings and rebuilt the whole tile at every top build.
+$(TOP)/synth/trf_top.v: private SS_LIBS += $(TILE_LIB) $(SRAM_LIB)
 $(TOP)/synth/trf_top.v: $(TOP)/synth/inputs.sha
 	$(call synthesize,trf_top,$(TOP_RTL),$(TOP_SDC),,$(TOP)/synth)
 	@cat $(TOP)/synth/counts.txt

@@ -32,6 +32,7 @@ repair_routed_timing \
     -hold_margin $eco_hold_margin \
     -rounds $eco_rounds \
     -all_gains \
+    -more_rounds \
     -skip_design
 set_dont_use $hold_cells
 

@@ -339,7 +339,11 @@ for {set tile 0} {$tile < 2 * $tile_rows} {incr tile} {
 # ---------------------------------------------------------------------------
 
 # Each transport runs from its source unit to its destination with stages
-# about 170 um apart, stage 0 next to the source.
+# about 170 um apart, stage 0 next to the source. The last request stage
+# sits in the north band instead, near the register file: its outputs pass
+# an address decode into the window words' clock gates, whose clock comes
+# about 100 ps ahead of the registers', and from the strip, where the
+# placer left it beside the south band, that hop missed setup.
 set transports [list \
     fire_stage_0  [sram_columns 0 1] \
     fire_stage_1  [sram_columns 2 3] \
@@ -361,7 +365,7 @@ set transports [list \
     rd_stage_2    [sram_column 2] \
     rd_stage_3    [sram_column 3] \
     req_stage_0   [sram_column 2] \
-    req_stage_1   [sram_column 0] \
+    req_stage_1   [tile_row 2] \
     rsp_stage_0   [sram_column 0] \
     rsp_stage_1   [sram_column 2]]
 foreach {stage y} $transports {
