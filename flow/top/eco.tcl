@@ -8,9 +8,14 @@ source flow/top/settings.tcl
 source flow/top/views.tcl
 
 read_db $::env(FLOW_IN)
+set_flow_wires
+
+# The constraints are read after extraction, since the port budgets count
+# from the clock arrival that the routed wires give. Read before it, they
+# set the output ports 28 ps easier than routed timing does.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set_flow_wires
 set_dont_use $::env(FLOW_DONT_USE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
