@@ -283,14 +283,24 @@ and M7, which shorted 90 pins in the first route.
 --------------------------
 
 Signals are routed on M2 to M7. M1 holds the cells' pins and rails, and as
-a routing layer it was 98% used at placement. The supply is a mesh of M9 straps over the
-whole die and M8 straps over the tiles and SRAMs. The M9 straps come in
-pairs 2 um apart, one pair on the centre line of the strip, and reach the
-cell rails (M1 and M2) and the tiles' M6 supply pins through via stacks.
-The SRAMs' M4 supply pins are crossed by M5 straps of a macro grid, which
-meet the M8 straps above them. M8 straps are left out over the cell rows
-because there they block the via stacks of the rails of the other supply
-beside them, which pdngen then cannot connect.
+a routing layer it was 98% used at placement. The supply is a mesh of M9
+straps over the whole die and M8 straps over the tiles and SRAMs. The M9
+straps come in pairs 2 um apart, one pair on the centre line of the strip,
+and reach the cell rails (M1 and M2) and the tiles' M6 supply pins through
+via stacks. The SRAMs' M4 supply pins are crossed by M5 straps of a macro
+grid, which meet the M8 straps above them.
+
+M8 is left out over the cell rows. pdngen cannot stack a rail to M9
+through an M8 strap of either net, and an M8 strap runs along the rails,
+so every rail within about 0.5 um of it is cut off and pdngen stops
+(PDN-0179). This held for M8 straps of 0.64, 0.288 and 0.1 um. For the same
+reason the M8 straps over a tile lie midway between its M6 pins, 1.35 um
+from each, because a strap over a pin cuts that pin off the mesh. The
+tiles' and the SRAMs' M8 straps have no strap in common, so pdngen
+lengthens four of them across the halos between the tile and SRAM columns
+(PDN-0255), which joins each supply into one piece.
+
+The grid's layers are listed below.
 
 .. table:: Top power grid
 
@@ -303,6 +313,21 @@ beside them, which pdngen then cannot connect.
    M8     horizontal  0.640       10.8        over the tiles and SRAMs
    M9     vertical    0.640       10.8        whole die, pairs 2 um apart
    =====  ==========  ==========  ==========  =================================
+
+Via stacks have a cut pitch of 0.114 um, because pdngen's own cuts stand
+34 nm apart on V6, where the deck asks for 45, and too close on V8. The
+stacks from the tiles' pins use V6 bar cuts 0.288 um long and a cut pitch
+of 0.34 by 0.114 um.
+
+The top is fed by the chip's flip-chip bumps on its M9 straps. The
+specification states no bump pitch, so the top takes 50 um between the
+bumps of each rail, a customary pitch for fine-pitch flip-chip bumps over
+logic. It puts three or four bumps of each rail across the 161 um die, so
+the drop does not hang on where a single bump column falls. The VSS bumps
+are offset from the VDD bumps by half a pitch in x and y, and a VDD bump
+stands on the die's centre. Each 16 um pad feeds the straps of its rail
+beneath it. The static drop from these bumps must stay within 2% of the
+supply in the top, which adds to the 1% allowed inside each tile.
 
 3.7 Scan
 --------

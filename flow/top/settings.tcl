@@ -52,18 +52,28 @@ set tap_distance     25
 
 set rail_width       0.018
 
-# M8 straps over the tiles and SRAMs
-set m8_width         0.64
-set m8_pitch         10.8
-set m8_offset        2.7
-
 # M9 straps come in close pairs, one pair centred on the SRAM strip.
 set m9_width         0.64
 set m9_pitch         10.8
 set m9_pair_gap      2.0
+
+# M8 straps over the tiles and SRAMs, kept this far from the tiles' M6
+# pins
+set m8_width         0.64
+set m8_pitch         10.8
+set m8_pin_clearance 0.5
+
+# SRAM macro grid
 set sram_m5_width    0.12
 set sram_m5_pitch    4.32
 set sram_m5_offset   1.0
+
+# Via cut pitches. pdngen's own cuts stand 34 nm apart on V6 (the deck
+# wants 45) and too close on V8, which fails the sign-off wire check. The
+# stacks from the tiles' pins take V6 bar cuts 0.288 um long, hence their
+# wider pitch.
+set stack_cut_pitch  0.114
+set tile_cut_pitch   {0.34 0.114}
 
 # ---------------------------------------------------------------------------
 # Scan
