@@ -40,6 +40,7 @@ not reached.
    top_guide_route     route       -82.2       -3,806      -2.8   542       0      8,861
    top_guide_route_ctl cts         +3.9        0           +12.0  7,959     --     --
    top_sram_clock      route       -126.0      -5,116      +4.2   548       0      8,885
+   top_power           route       -116.5      -5,099      +5.2   556       0      8,862
    ==================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -63,3 +64,5 @@ share), ``flat_timing.rst`` (the top and its tiles timed flat) and
 ``clock_report.rst`` (clock arrivals at each level and at the tiles).
 The rerun ``top_sram_clock``, after the equivalence check found an SRAM
 clock on a gated leaf, is recorded in ``top_sram_clock.rst``.
+The rerun ``top_power``, with the power grid joined to the tiles and the
+bump sources for the drop, is recorded in ``top_power.rst``.
