@@ -193,14 +193,12 @@ foreach pattern $south_pins { lappend south {*}[get_ports $pattern] }
 set_io_pin_constraint -pin_names $north -region top:$spine_left-$spine_right
 set_io_pin_constraint -pin_names $south -region bottom:$spine_left-$spine_right
 
-# Each M9 pair comes down to the rails of the edge rows by a via stack, whose
-# M5 and M7 pads shorted pins beneath it, so pins keep clear of the pairs.
-# The pairs lie as pdn.tcl puts them, one centred on the strip.
-set pair_width [expr {$m9_pair_gap + $m9_width}]
-set pair_first [expr {$die_width / 2 - $pair_width / 2}]
-set pair_first [expr {$pair_first - floor($pair_first / $m9_pitch) * $m9_pitch}]
+# The M5 strap pairs run to the north and south edges, with via stacks to
+# M8 on them, so pins keep clear of the pairs. The pairs lie as pdn.tcl
+# puts them.
+set pair_width [expr {$m5_spacing + 2 * $m5_width}]
 set pair_keepout {}
-for {set x $pair_first} {$x < $die_width} {set x [expr {$x + $m9_pitch}]} {
+for {set x [expr {$m5_offset - $m5_width / 2}]} {$x < $die_width} {set x [expr {$x + $m5_pitch}]} {
     set x0 [expr {max(0, $x - $pin_strap_clearance)}]
     set x1 [expr {min($die_width, $x + $pair_width + $pin_strap_clearance)}]
     lappend pair_keepout -exclude top:$x0-$x1 -exclude bottom:$x0-$x1

@@ -52,16 +52,23 @@ set tap_distance     25
 
 set rail_width       0.018
 
-# M9 straps come in close pairs, one pair centred on the SRAM strip.
-set m9_width         0.64
-set m9_pitch         10.8
-set m9_pair_gap      2.0
+# Rails reach the mesh through M5 straps, in VDD and VSS pairs as in the
+# kit's own grid
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         5.4
+set m5_offset        0.3
 
-# M8 straps over the tiles and SRAMs, kept this far from the tiles' M6
-# pins
-set m8_width         0.64
-set m8_pitch         10.8
+# M8 straps run over the whole die. The pitch is an eighth of the tile
+# pitch (86.976 um), so that every tile row sees the same phase, and the
+# straps keep this far from the tiles' M6 pins.
+set m8_width         0.8
+set m8_pitch         10.872
 set m8_pin_clearance 0.5
+
+# M9 straps alternate VDD and VSS, a VDD strap on the die's centre line
+set m9_width         1.6
+set m9_pitch         10.8
 
 # SRAM macro grid
 set sram_m5_width    0.12
