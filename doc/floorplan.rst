@@ -283,24 +283,30 @@ and M7, which shorted 90 pins in the first route.
 --------------------------
 
 Signals are routed on M2 to M7. M1 holds the cells' pins and rails, and as
-a routing layer it was 98% used at placement. The supply is a mesh of M9
-straps over the whole die and M8 straps over the tiles and SRAMs. The M9
-straps come in pairs 2 um apart, one pair on the centre line of the strip,
-and reach the cell rails (M1 and M2) and the tiles' M6 supply pins through
-via stacks. The SRAMs' M4 supply pins are crossed by M5 straps of a macro
-grid, which meet the M8 straps above them.
+a routing layer it was 98% used at placement. The supply is a mesh of
+horizontal M8 and vertical M9 straps over the whole die. The cell rails
+(M1 and M2) reach it through vertical M5 straps in VDD and VSS pairs, as in
+the kit's own grid, and the M5 straps meet the M8 straps, which meet M9.
+The SRAMs' M4 supply pins are crossed by M5 straps of a macro grid, which
+also meet the M8 straps. The tiles' M6 supply pins reach the M9 straps
+through via stacks.
 
-M8 is left out over the cell rows. pdngen cannot stack a rail to M9
-through an M8 strap of either net, and an M8 strap runs along the rails,
-so every rail within about 0.5 um of it is cut off and pdngen stops
-(PDN-0179). This held for M8 straps of 0.64, 0.288 and 0.1 um. For the same
-reason the M8 straps over a tile lie midway between its M6 pins, 1.35 um
-from each, because a strap over a pin cuts that pin off the mesh. The
-tiles' and the SRAMs' M8 straps have no strap in common, so pdngen
-lengthens four of them across the halos between the tile and SRAM columns
-(PDN-0255), which joins each supply into one piece.
+pdngen cannot stack a lower layer to M9 through an M8 strap of either net.
+An M8 strap runs along the rails, so a rail stacked straight to M9 is cut
+off wherever an M8 strap lies within about 0.5 um of it (PDN-0179). No via
+stack in this grid passes an M8 strap: the rails stop at M5, and M5 stops
+at M8. For the same reason the M8 straps must keep clear of the tiles' M6
+pins, which lie 2.7 um apart. The M8 pitch of 10.872 um is an eighth of
+the tile pitch (86.976 um), so every tile row sees the same phase, and
+``flow/top/pdn.tcl`` searches the phase that keeps the straps furthest from
+the pins of every tile. It stops if a strap comes within 0.5 um of a pin.
+The straps then lie at least 0.57 um from every pin, and drift by 0.036 um
+a strap against the pins' 5.4 um pitch.
 
-The grid's layers are listed below.
+pdngen keeps the core grid off the tiles and their halos and trims each
+strap at its last via, so the M8 straps over the tiles are a macro grid of
+the same phase, and the flow bridges the gaps on each line with M8 (256
+bridges). The grid's layers are listed below.
 
 .. table:: Top power grid
 
@@ -309,15 +315,24 @@ The grid's layers are listed below.
    =====  ==========  ==========  ==========  =================================
    M1     horizontal  0.018       row         rails
    M2     horizontal  0.018       row         rails
+   M5     vertical    0.120       5.4         cell rows, pairs 0.072 um apart
    M5     vertical    0.120       4.32        over the SRAMs
-   M8     horizontal  0.640       10.8        over the tiles and SRAMs
-   M9     vertical    0.640       10.8        whole die, pairs 2 um apart
+   M8     horizontal  0.800       10.872      whole die
+   M9     vertical    1.600       10.8        whole die, VDD on the centre line
    =====  ==========  ==========  ==========  =================================
 
-Via stacks have a cut pitch of 0.114 um, because pdngen's own cuts stand
-34 nm apart on V6, where the deck asks for 45, and too close on V8. The
-stacks from the tiles' pins use V6 bar cuts 0.288 um long and a cut pitch
-of 0.34 by 0.114 um.
+Each M5 pair takes 10 of the 0.048 um M5 tracks, counting the 0.072 um
+spacing that the kit asks next to a wide wire. Nine pairs cross the spine
+north and south of the SRAM block, which takes 90 of its 946 M5 tracks
+(9.5%), and two pairs cross the 12 um strip, 20 of its 250 tracks. The
+stacks from M5 to M8 take short stretches of M6 and M7 where the straps
+cross. The pins on the north and south edges keep 0.5 um clear of the M5
+pairs.
+
+Via stacks from M5 to M9 have a cut pitch of 0.114 um, because pdngen's
+own cuts stand 34 nm apart on V6, where the deck asks for 45, and too close
+on V8. The stacks from the tiles' pins use V6 bar cuts 0.288 um long and a
+cut pitch of 0.34 by 0.114 um.
 
 The top is fed by the chip's flip-chip bumps on its M9 straps. The
 specification states no bump pitch, so the top takes 50 um between the

@@ -61,11 +61,29 @@ held at 1. In functional mode ``scan_en`` must be tied or driven to 0.
 4 Power
 =======
 
-The block draws its current through its M9 straps. The static drop inside
-it is budgeted at 2% of the supply at the top level and 1% inside each
-tile; the tile's own drop was 0.79% in run ``tile_signoff_3``. The top's
-drop has not been analysed yet, because the bump sources are not defined
-(see the README's open items). Each SRAM is counted at 3 mW.
+The block draws its current through its M9 straps, which are 1.6 um wide
+and alternate VDD and VSS at a pitch of 10.8 um, with a VDD strap on the
+block's vertical centre line. The static drop inside it is budgeted at 2%
+of the supply at the top level and 1% inside each tile. The tile's own
+drop was 0.79% in run ``tile_signoff_3``.
+
+The top's drop was analysed from flip-chip bumps 50 um apart for each
+rail, with 16 um pads, the VSS bumps offset by half a pitch in x and y and
+a VDD bump on the block's centre. Each SRAM is counted at 3 mW and each
+tile at its own 5.4 mW. The figures below are from run
+``top_power_mesh`` at 154.3 mW, and are estimates because the SRAM model
+is typical-only.
+
+.. table:: Static drop of the top, percent of 0.7 V
+
+   ====  =====  ==========  =====  =====  =====
+   Rail  Tiles  Spine rows  Strip  SRAMs  Worst
+   ====  =====  ==========  =====  =====  =====
+   VDD   0.39   0.84        1.06   1.21   1.21
+   VSS   0.69   0.84        1.08   0.74   1.08
+   ====  =====  ==========  =====  =====  =====
+
+A chip whose bumps stand further apart must analyse the drop again.
 
 5 Views
 =======
