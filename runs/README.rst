@@ -41,6 +41,7 @@ not reached.
    top_guide_route_ctl cts         +3.9        0           +12.0  7,959     --     --
    top_sram_clock      route       -126.0      -5,116      +4.2   548       0      8,885
    top_power           route       -116.5      -5,099      +5.2   556       0      8,862
+   top_power_mesh      eco         -8.3        -10         +10.7  78        0      8,792
    ==================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -67,4 +68,5 @@ share), ``flat_timing.rst`` (the top and its tiles timed flat) and
 The rerun ``top_sram_clock``, after the equivalence check found an SRAM
 clock on a gated leaf, is recorded in ``top_sram_clock.rst``.
 The rerun ``top_power``, with the power grid joined to the tiles and the
-bump sources for the drop, is recorded in ``top_power.rst``.
+bump sources for the drop, and ``top_power_mesh``, with the rails fed
+through M5 to a full-die M8 mesh, are recorded in ``top_power.rst``.
