@@ -184,9 +184,9 @@ early-top: $(TOP)/place/trf_top.def
 	signoff run signoff/trf_top.toml --early $<
 
 # The small picture in doc/images is made by this target and committed.
-picture-top: $(TOP)/place/trf_top.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $(TOP)/place/trf_top.png) \
-	  openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP)/place/picture.log 2>&1
+picture-top: $(TOP)/eco/trf_top.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $(TOP)/eco/trf_top.png) \
+	  openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP)/eco/picture.log 2>&1
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/images/trf_top.png) PICTURE_RESOLUTION=0.6 \
-	  openroad -exit -no_init -no_splash flow/top/picture.tcl >> $(TOP)/place/picture.log 2>&1
+	  openroad -exit -no_init -no_splash flow/top/picture.tcl >> $(TOP)/eco/picture.log 2>&1
