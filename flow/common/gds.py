@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -18,16 +19,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cells", nargs="+", required=True)
     parser.add_argument("--tech", required=True)
+    parser.add_argument("--black-box", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Reader settings of the platform, with the LEFs named in full, since
-    # the technology's own LEF path counts from the DEF's folder.
+    # Reader settings of the platform, with the LEFs named by absolute path,
+    # since the reader counts a relative one from the DEF's folder and drops
+    # a LEF that it does not find there with a warning only.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
 
     # Cells come from the kit's GDS as instances, never from LEF shapes.
@@ -43,9 +46,11 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
-    # Cells that are empty here have no layout in the kit
+    # Cells that are empty here have no layout in the kit. A black box stays
+    # an empty cell, which sign-off reads as the macro's LEF pins.
     empty = sorted(cell.name for cell in layout.each_cell()
-                   if cell.cell_index() != top.cell_index() and cell.is_empty())
+                   if cell.cell_index() != top.cell_index() and cell.is_empty()
+                   and cell.name not in args.black_box)
     if empty:
         print("gds: cells without layout: %s" % " ".join(empty[:20]))
         return 1
@@ -62,7 +67,10 @@ def main():
         copied += shapes.size()
         top.shapes(drawn).insert(shapes)
 
-    layout.write(args.out)
+    # No time stamps, so that an unchanged layout streams to the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print("gds: top %s, %d cells, %d instances, %d pin shapes copied to the drawn layers"
           % (top.name, layout.cells() - 1, top.child_instances(), copied))
     print("gds: wrote %s" % args.out)
