@@ -1,5 +1,5 @@
 # ===========================================================================
-# top.mk : trf_top stages, synthesis to routing
+# top.mk : trf_top stages, synthesis to GDS
 # ===========================================================================
 
 TOP      := $(BUILD)/trf_top
@@ -116,6 +116,34 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 	$(call layout,flow/top/timing.tcl,$(@D)/timing.log, \
 	  FLOW_IN=$(TOP)/route/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) \
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)))
+
+# ---------------------------------------------------------------------------
+# GDS: the routed DEF merged with the kit's cells and the tile's layout
+# ---------------------------------------------------------------------------
+# The route stage places the fill ahead of the router, so the routed DEF is
+# the final layout. fakeram_256x128 has no layout in the kit: it stays an
+# empty cell, a black box that sign-off reads by its LEF pins.
+TILE_GDS        := $(TILE)/final/trf_tile.gds
+TOP_BLACK_BOXES := fakeram_256x128
+
+.PHONY: gds-top
+gds-top: $(TOP)/final/trf_top.gds
+
+$(TOP)/route/trf_top.v: $(TOP)/route/trf_top.def
+
+$(TOP)/final/inputs.sha: $(TOP)/route/trf_top.def $(TILE_GDS) FORCE
+	$(call stamp,$< $(TILE_GDS) $(TILE_LEF) $(SRAM_LEF) flow/common/gds.py,$(CELL_GDS) $(TOP_BLACK_BOXES))
+
+$(TOP)/final/trf_top.gds: $(TOP)/final/inputs.sha
+	$(PYTHON_EXE) flow/common/gds.py --def $(TOP)/route/trf_top.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) --cells $(CELL_GDS) $(TILE_GDS) \
+	  --black-box $(TOP_BLACK_BOXES) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -3 $(@D)/gds.log
+
+$(TOP)/final/trf_top.v: $(TOP)/route/trf_top.v
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
