@@ -1,5 +1,5 @@
 # ===========================================================================
-# top.mk : trf_top stages, synthesis to GDS
+# top.mk : trf_top stages, synthesis to GDS and views
 # ===========================================================================
 
 TOP      := $(BUILD)/trf_top
@@ -126,7 +126,7 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 TILE_GDS        := $(TILE)/final/trf_tile.gds
 TOP_BLACK_BOXES := fakeram_256x128
 
-.PHONY: gds-top
+.PHONY: gds-top views-top
 gds-top: $(TOP)/final/trf_top.gds
 
 $(TOP)/route/trf_top.v: $(TOP)/route/trf_top.def
@@ -144,6 +144,37 @@ $(TOP)/final/trf_top.gds: $(TOP)/final/inputs.sha
 $(TOP)/final/trf_top.v: $(TOP)/route/trf_top.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views, one session a corner or mode
+# ---------------------------------------------------------------------------
+# LEF, Liberty and SPEF come from the routed top on extracted wires, each
+# corner in a session of its own. The SDC of each mode is written with the
+# port budgets that the SS clock arrival gives.
+TOP_VIEW_CORNERS := ss tt ff
+TOP_VIEW_MODES   := func shift
+TOP_LIBS  := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/abstract/trf_top_$(corner).lib)
+TOP_SPEFS := $(TOP_LIBS:.lib=.spef)
+TOP_SDCS  := $(foreach mode,$(TOP_VIEW_MODES),$(TOP)/abstract/trf_top_$(mode).sdc)
+TOP_HANDOFF := $(TOP)/final/trf_top.gds $(TOP)/final/trf_top.v $(TOP)/abstract/trf_top.lef \
+               $(TOP_LIBS) $(TOP_SPEFS) $(TOP_SDCS)
+
+views-top: $(TOP_HANDOFF)
+
+$(TOP)/abstract/inputs.sha: $(TOP)/route/trf_top.def FORCE
+	$(call stamp,$< flow/top/abstract.tcl flow/top/write_sdc.tcl $(TOP_LAYOUT_COMMON) \
+	  $(foreach corner,$(TOP_VIEW_CORNERS),$(TILE_LIB:_ss.lib=_$(corner).lib)),$(TT_LIBS) $(FF_LIBS))
+
+$(TOP_LIBS): $(TOP)/abstract/trf_top_%.lib: $(TOP)/abstract/inputs.sha
+	$(call layout,flow/top/abstract.tcl,$(@D)/abstract_$*.log, \
+	  FLOW_IN=$(TOP)/route/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) FLOW_CORNERS=$*)
+
+$(TOP_SPEFS): $(TOP)/abstract/trf_top_%.spef: $(TOP)/abstract/trf_top_%.lib
+$(TOP)/abstract/trf_top.lef: $(TOP)/abstract/trf_top_ss.lib
+
+$(TOP_SDCS): $(TOP)/abstract/trf_top_%.sdc: $(TOP)/abstract/inputs.sha
+	$(call layout,flow/top/write_sdc.tcl,$(@D)/sdc_$*.log, \
+	  FLOW_IN=$(TOP)/route/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) SIGNOFF_MODE=$*)
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
