@@ -118,37 +118,38 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)))
 
 # ---------------------------------------------------------------------------
-# GDS: the routed DEF merged with the kit's cells and the tile's layout
+# GDS: the final DEF merged with the kit's cells and the tile's layout
 # ---------------------------------------------------------------------------
-# The route stage places the fill ahead of the router, so the routed DEF is
-# the final layout. fakeram_256x128 has no layout in the kit: it stays an
-# empty cell, a black box that sign-off reads by its LEF pins.
+# The last layout stage places the fill, so its DEF is the final layout.
+# fakeram_256x128 has no layout in the kit: it stays an empty cell, a black
+# box that sign-off reads by its LEF pins.
+TOP_LAST        := $(TOP)/route
 TILE_GDS        := $(TILE)/final/trf_tile.gds
 TOP_BLACK_BOXES := fakeram_256x128
 
 .PHONY: gds-top views-top
 gds-top: $(TOP)/final/trf_top.gds
 
-$(TOP)/route/trf_top.v: $(TOP)/route/trf_top.def
+$(TOP_LAST)/trf_top.v: $(TOP_LAST)/trf_top.def
 
-$(TOP)/final/inputs.sha: $(TOP)/route/trf_top.def $(TILE_GDS) FORCE
+$(TOP)/final/inputs.sha: $(TOP_LAST)/trf_top.def $(TILE_GDS) FORCE
 	$(call stamp,$< $(TILE_GDS) $(TILE_LEF) $(SRAM_LEF) flow/common/gds.py,$(CELL_GDS) $(TOP_BLACK_BOXES))
 
 $(TOP)/final/trf_top.gds: $(TOP)/final/inputs.sha
-	$(PYTHON_EXE) flow/common/gds.py --def $(TOP)/route/trf_top.def \
+	$(PYTHON_EXE) flow/common/gds.py --def $(TOP_LAST)/trf_top.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) --cells $(CELL_GDS) $(TILE_GDS) \
 	  --black-box $(TOP_BLACK_BOXES) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -3 $(@D)/gds.log
 
-$(TOP)/final/trf_top.v: $(TOP)/route/trf_top.v
+$(TOP)/final/trf_top.v: $(TOP_LAST)/trf_top.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ---------------------------------------------------------------------------
 # Hand-off views, one session a corner or mode
 # ---------------------------------------------------------------------------
-# LEF, Liberty and SPEF come from the routed top on extracted wires, each
+# LEF, Liberty and SPEF come from the final layout on extracted wires, each
 # corner in a session of its own. The SDC of each mode is written with the
 # port budgets that the SS clock arrival gives.
 TOP_VIEW_CORNERS := ss tt ff
@@ -161,20 +162,20 @@ TOP_HANDOFF := $(TOP)/final/trf_top.gds $(TOP)/final/trf_top.v $(TOP)/abstract/t
 
 views-top: $(TOP_HANDOFF)
 
-$(TOP)/abstract/inputs.sha: $(TOP)/route/trf_top.def FORCE
+$(TOP)/abstract/inputs.sha: $(TOP_LAST)/trf_top.def FORCE
 	$(call stamp,$< flow/top/abstract.tcl flow/top/write_sdc.tcl $(TOP_LAYOUT_COMMON) \
 	  $(foreach corner,$(TOP_VIEW_CORNERS),$(TILE_LIB:_ss.lib=_$(corner).lib)),$(TT_LIBS) $(FF_LIBS))
 
 $(TOP_LIBS): $(TOP)/abstract/trf_top_%.lib: $(TOP)/abstract/inputs.sha
 	$(call layout,flow/top/abstract.tcl,$(@D)/abstract_$*.log, \
-	  FLOW_IN=$(TOP)/route/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) FLOW_CORNERS=$*)
+	  FLOW_IN=$(TOP_LAST)/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) FLOW_CORNERS=$*)
 
 $(TOP_SPEFS): $(TOP)/abstract/trf_top_%.spef: $(TOP)/abstract/trf_top_%.lib
 $(TOP)/abstract/trf_top.lef: $(TOP)/abstract/trf_top_ss.lib
 
 $(TOP_SDCS): $(TOP)/abstract/trf_top_%.sdc: $(TOP)/abstract/inputs.sha
 	$(call layout,flow/top/write_sdc.tcl,$(@D)/sdc_$*.log, \
-	  FLOW_IN=$(TOP)/route/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) SIGNOFF_MODE=$*)
+	  FLOW_IN=$(TOP_LAST)/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) SIGNOFF_MODE=$*)
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
