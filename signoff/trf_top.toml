@@ -9,9 +9,12 @@ design  = "$design"
 design  = "designs/trf_top.json"
 tile_tt = "build/trf_tile/abstract/trf_tile_tt.lib"
 
+# The routed DEF stands for the database, which only the flow's own tool
+# reads. The GDS comes from make gds-top.
 [files]
 synth = "build/trf_top/synth/trf_top.v"
-def   = "build/trf_top/place/trf_top.def"
+def   = "build/trf_top/route/trf_top.def"
+gds   = "build/trf_top/final/trf_top.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -27,8 +30,14 @@ sdc  = ["constraints/trf_top.sdc"]
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# The kit has no layout of the SRAM, so it is a black box: the GDS holds an
+# empty cell, and its pins are the LEF's. The model is the testbench's,
+# since the kit's ORs each written word into the old one.
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "trf_tile"
@@ -44,3 +53,4 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the chains through the tiles are made in the layout, after synthesis"
+
