@@ -5,6 +5,10 @@
 include = "signoff/trf_top.limits.toml"
 design  = "$design"
 
+# axil_clk is clk divided by two in the clock block, with rising edges
+# aligned, so paths between the two are timed and need no synchronizer.
+related_clocks = [["axil_clk", "clk"]]
+
 [vars]
 design  = "designs/trf_top.json"
 tile_tt = "build/trf_tile/abstract/trf_tile_tt.lib"
@@ -54,3 +58,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the chains through the tiles are made in the layout, after synthesis"
 
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are whole words, and bits 1 and 0 of a byte address are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_wdata[31]"]
+reason = "bit 31 belongs to no field of any writable register, and reads as 0"
