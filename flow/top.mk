@@ -1,5 +1,5 @@
 # ===========================================================================
-# top.mk : trf_top stages, synthesis to routing
+# top.mk : trf_top stages, synthesis to GDS and views
 # ===========================================================================
 
 TOP      := $(BUILD)/trf_top
@@ -164,6 +164,66 @@ scan-top-fault: $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE)
 	@grep "scan_shift:" $(TOP)/scan_cut/sim.log | grep -v passes
 	@grep -q "scan_shift: chain $(SCAN_TOP_CUT) FAILED" $(TOP)/scan_cut/sim.log
 	@test $$(grep -c "FAILED" $(TOP)/scan_cut/sim.log) -eq 1
+
+# ---------------------------------------------------------------------------
+# GDS: the final DEF merged with the kit's cells and the tile's layout
+# ---------------------------------------------------------------------------
+# The last layout stage places the fill, so its DEF is the final layout.
+# fakeram_256x128 has no layout in the kit: it stays an empty cell, a black
+# box that sign-off reads by its LEF pins.
+TOP_LAST        := $(TOP)/eco
+TILE_GDS        := $(TILE)/final/trf_tile.gds
+TOP_BLACK_BOXES := fakeram_256x128
+
+.PHONY: gds-top views-top
+gds-top: $(TOP)/final/trf_top.gds
+
+$(TOP_LAST)/trf_top.v: $(TOP_LAST)/trf_top.def
+
+$(TOP)/final/inputs.sha: $(TOP_LAST)/trf_top.def $(TILE_GDS) FORCE
+	$(call stamp,$< $(TILE_GDS) $(TILE_LEF) $(SRAM_LEF) flow/common/gds.py,$(CELL_GDS) $(TOP_BLACK_BOXES))
+
+$(TOP)/final/trf_top.gds: $(TOP)/final/inputs.sha
+	$(PYTHON_EXE) flow/common/gds.py --def $(TOP_LAST)/trf_top.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) --cells $(CELL_GDS) $(TILE_GDS) \
+	  --black-box $(TOP_BLACK_BOXES) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -3 $(@D)/gds.log
+
+$(TOP)/final/trf_top.v: $(TOP_LAST)/trf_top.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views, one session a corner or mode
+# ---------------------------------------------------------------------------
+# LEF, Liberty and SPEF come from the final layout on extracted wires, each
+# corner in a session of its own. The SDC of each mode is written with the
+# port budgets that the SS clock arrival gives.
+TOP_VIEW_CORNERS := ss tt ff
+TOP_VIEW_MODES   := func shift
+TOP_LIBS  := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/abstract/trf_top_$(corner).lib)
+TOP_SPEFS := $(TOP_LIBS:.lib=.spef)
+TOP_SDCS  := $(foreach mode,$(TOP_VIEW_MODES),$(TOP)/abstract/trf_top_$(mode).sdc)
+TOP_HANDOFF := $(TOP)/final/trf_top.gds $(TOP)/final/trf_top.v $(TOP)/abstract/trf_top.lef \
+               $(TOP_LIBS) $(TOP_SPEFS) $(TOP_SDCS)
+
+views-top: $(TOP_HANDOFF)
+
+$(TOP)/abstract/inputs.sha: $(TOP_LAST)/trf_top.def FORCE
+	$(call stamp,$< flow/top/abstract.tcl flow/top/write_sdc.tcl $(TOP_LAYOUT_COMMON) \
+	  $(foreach corner,$(TOP_VIEW_CORNERS),$(TILE_LIB:_ss.lib=_$(corner).lib)),$(TT_LIBS) $(FF_LIBS))
+
+$(TOP_LIBS): $(TOP)/abstract/trf_top_%.lib: $(TOP)/abstract/inputs.sha
+	$(call layout,flow/top/abstract.tcl,$(@D)/abstract_$*.log, \
+	  FLOW_IN=$(TOP_LAST)/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) FLOW_CORNERS=$*)
+
+$(TOP_SPEFS): $(TOP)/abstract/trf_top_%.spef: $(TOP)/abstract/trf_top_%.lib
+$(TOP)/abstract/trf_top.lef: $(TOP)/abstract/trf_top_ss.lib
+
+$(TOP_SDCS): $(TOP)/abstract/trf_top_%.sdc: $(TOP)/abstract/inputs.sha
+	$(call layout,flow/top/write_sdc.tcl,$(@D)/sdc_$*.log, \
+	  FLOW_IN=$(TOP_LAST)/trf_top.odb FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) SIGNOFF_MODE=$*)
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
