@@ -39,6 +39,9 @@ define layout
 	  || { tail -30 $(2); exit 1; }
 endef
 
+# Steps on the layout tool's own commands, sourced by the layout scripts
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 # Extraction that keeps its result over opens and shorts. It serves a first
 # look at a routed layout that the router has not cleaned, never sign-off.
 EXTRACT_OVER_FAULTS := -allow_connection_faults
