@@ -93,7 +93,7 @@ $(TILE)/grt/trf_tile.def: $(TILE)/grt/inputs.sha
 	@cat $(@D)/metrics.txt
 
 $(TILE)/route/inputs.sha: $(TILE)/grt/trf_tile.def FORCE
-	$(call stamp,$< flow/tile/route.tcl $(TILE_LAYOUT_COMMON),)
+	$(call stamp,$< flow/tile/route.tcl $(FLOW_HOOKS) $(TILE_LAYOUT_COMMON),)
 
 $(TILE)/route/trf_tile.def: $(TILE)/route/inputs.sha
 	$(call layout,flow/tile/route.tcl,$(@D)/route.log, \

@@ -99,7 +99,7 @@ $(TOP)/grt/trf_top.def: $(TOP)/grt/inputs.sha
 	@cat $(@D)/metrics.txt
 
 $(TOP)/route/inputs.sha: $(TOP)/grt/trf_top.def FORCE
-	$(call stamp,$< flow/top/route.tcl $(TOP_LAYOUT_COMMON),)
+	$(call stamp,$< flow/top/route.tcl $(FLOW_HOOKS) $(TOP_LAYOUT_COMMON),)
 
 $(TOP)/route/trf_top.def: $(TOP)/route/inputs.sha
 	$(call layout,flow/top/route.tcl,$(@D)/route.log, \
@@ -111,7 +111,7 @@ $(TOP)/route/trf_top.def: $(TOP)/route/inputs.sha
 eco-top: $(TOP)/eco/trf_top.def
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/trf_top.def FORCE
-	$(call stamp,$< flow/top/eco.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(DONT_USE) $(FF_LIBS))
+	$(call stamp,$< flow/top/eco.tcl $(FLOW_HOOKS) flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(DONT_USE) $(FF_LIBS))
 
 $(TOP)/eco/trf_top.def: $(TOP)/eco/inputs.sha
 	$(call layout,flow/top/eco.tcl,$(@D)/eco.log, \

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/common/platform.tcl
+source $::env(FLOW_HOOKS)
 source flow/common/report.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
@@ -13,7 +14,9 @@ set_flow_wires
 # The constraints are read after extraction, since the port budgets count
 # from the clock arrival that the routed wires give. Read before it, they
 # set the output ports 28 ps easier than routed timing does.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_OUT)/routed.spef
+read_spef $::env(FLOW_OUT)/routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(FLOW_DONT_USE)
@@ -25,20 +28,10 @@ set_false_path -setup -from [get_ports scan_en]
 # ---------------------------------------------------------------------------
 
 # Each round repairs on extracted wires, routes the changed nets again and
-# extracts them; a round that loses slack is taken back. Slew and load
-# repair is left out: the routed top has no slew, load or fanout violation,
-# and that repair buffered 7,814 nets into the tiles for sharper edges,
-# which no limit asks for, and left the router 41,000 violations.
+# extracts them; a round that loses slack is taken back.
 remove_fillers
 unset_dont_use $hold_cells
-repair_routed_timing \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -setup_margin $eco_setup_margin \
-    -hold_margin $eco_hold_margin \
-    -rounds $eco_rounds \
-    -all_gains \
-    -more_rounds \
-    -skip_design
+repair_routed_layout $::env(PLATFORM_DIR)/rcx_patterns.rules $eco_setup_margin $eco_hold_margin $eco_rounds
 set_dont_use $hold_cells
 
 # ---------------------------------------------------------------------------
@@ -49,7 +42,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(FLOW_OUT)/check_drc.rpt
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

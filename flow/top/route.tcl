@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/common/platform.tcl
+source $::env(FLOW_HOOKS)
 source flow/top/settings.tcl
 source flow/top/views.tcl
 
@@ -26,7 +27,7 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $::env(FLOW_OUT)/route_drc.rpt -verbose 1
 detailed_route -check_only -output_drc $::env(FLOW_OUT)/check_drc.rpt
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 
 # Signal nets with two pins or more and no wire
 set unrouted 0
