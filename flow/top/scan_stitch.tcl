@@ -2,9 +2,12 @@
 # scan_stitch.tcl : top chains spliced into the tile chains
 # ===========================================================================
 
-# Chain 3t + c starts at scan_in[3t + c], runs through its share of the top's
-# clk flops into scan_in[c] of tile t, and leaves that tile's scan_out[c] on
-# scan_out[3t + c]. The axil_clk flops have chain 48 to themselves.
+# Chain 3t + c starts at scan_in[3t + c], which feeds scan_in[c] of tile t
+# as in the RTL, and runs from that tile's scan_out[c] through its share of
+# the top's clk flops to scan_out[3t + c]. The tile's scan inputs so stay on
+# the ports, where equivalence compares them at the macro's pins; fed from
+# top flops, all 48 differed from the RTL. The axil_clk flops have chain 48
+# to themselves.
 proc stitch_top_chains {tiles_per_column chains_per_tile} {
     set block [ord::get_db_block]
     set center [[$block getDieArea] xCenter]
@@ -39,15 +42,12 @@ proc stitch_top_chains {tiles_per_column chains_per_tile} {
                 set members [lmap item [lrange $flops $first [expr {$first + $share - 1}]] {lindex $item 0}]
                 set chain [expr {$chains_per_tile * $tile_number + $c}]
                 set order [scan_order $members [expr {max(1, int(sqrt([llength $members] / 8.0)))}]]
-                set last [scan_link [scan_port_net $block "scan_in\[$chain\]"] $order]
-
-                # The tile's chain follows the top's share
-                set tile_in [$tile findITerm "scan_in\[$c\]"]
-                $tile_in disconnect
-                $tile_in connect $last
-                scan_drive_port $block "scan_out\[$chain\]" [[$tile findITerm "scan_out\[$c\]"] getNet]
-                puts [format "scan_stitch: chain %d, %d top flops and %s chain %d" \
-                    $chain [llength $order] [$tile getName] $c]
+                set tile_out [[$tile findITerm "scan_out\[$c\]"] getNet]
+                if {$tile_out eq "NULL"} { error "scan_stitch: [$tile getName] scan_out\[$c\] is open" }
+                set last [scan_link $tile_out $order]
+                scan_drive_port $block "scan_out\[$chain\]" $last
+                puts [format "scan_stitch: chain %d, %s chain %d and %d top flops" \
+                    $chain [$tile getName] $c [llength $order]]
             }
         }
     }
