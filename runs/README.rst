@@ -40,6 +40,7 @@ not reached.
    top_guide_route     route       -82.2       -3,806      -2.8   542       0      8,861
    top_guide_route_ctl cts         +3.9        0           +12.0  7,959     --     --
    top_sram_clock      route       -126.0      -5,116      +4.2   548       0      8,885
+   top_signoff         sign-off    -126.2      -5,041      +12.4  --        --     8,885
    ==================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -63,3 +64,6 @@ share), ``flat_timing.rst`` (the top and its tiles timed flat) and
 ``clock_report.rst`` (clock arrivals at each level and at the tiles).
 The rerun ``top_sram_clock``, after the equivalence check found an SRAM
 clock on a gated leaf, is recorded in ``top_sram_clock.rst``.
+The first sign-off of the routed top, ``top_signoff``, is recorded in
+``top_signoff.rst``. Its TNS is sign-off's sum over the failing endpoints,
+and its DRC count is missing because the deck did not finish.
