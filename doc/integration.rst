@@ -9,11 +9,12 @@ Baalbek-TRF integration notes
 1 Block
 =======
 
-``trf_top`` is a hard macro of 161.082 x 693.090 um (run
-``top_sram_clock``) that holds sixteen ``trf_tile`` instances and eight
-``fakeram_256x128`` SRAMs. Signals use M2 to M7 inside it. M8 and M9 carry
-its supply mesh (M9 straps in pairs 2 um apart at a 10.8 um pitch over the
-whole die), which the chip's grid meets from above. Signal pins lie on the
+``trf_top`` is a hard macro of 161.082 x 693.090 um (run ``top_final``)
+that holds sixteen ``trf_tile`` instances and eight ``fakeram_256x128``
+SRAMs. Signals use M2 to M7 inside it. M8 and M9 carry its supply mesh over
+the whole die (M9 straps 1.6 um wide, VDD and VSS alternating at a 10.8 um
+pitch), which the chip's grid meets from above. The cell rails of the spine
+reach M8 through narrow M5 straps. Signal pins lie on the
 north and south edges only, on M5 and M7, over the spine between the tile
 columns. Ports and registers are listed in the interface document, and the
 function and port timing in the specification.
@@ -89,9 +90,24 @@ A chip whose bumps stand further apart must analyse the drop again.
 =======
 
 The tile's views (LEF, Liberty at SS, TT and FF, netlist, GDS) are built by
-``make views-tile``. The top's own hand-off views (GDS, LEF, Liberty at SS
-and FF, netlist, SPEF and SDC) are not built yet: the top is routed but not
-signed off, and the kit has no layout for ``fakeram_256x128``, which its
-GDS needs. Until then an integrator can read the routed top's DEF and
-netlist from ``make route-top`` and its extracted parasitics from
-``make timing-top``.
+``make views-tile``, and the top's by ``make views-top``. Each Liberty view
+is written in a session with its corner alone, from an SDC without the
+driving-cell lines, so that the fast view carries the fast clock-to-output
+delays. The views of the top are listed below.
+
+.. table:: Hand-off views of the top
+
+   ========================================  ==========================================
+   File (under ``build/trf_top/``)           Content
+   ========================================  ==========================================
+   ``final/trf_top.gds``                     layout, tiles merged, SRAMs as empty cells
+   ``final/trf_top.v``                       routed and repaired netlist
+   ``abstract/trf_top.lef``                  abstract with pins and obstructions
+   ``abstract/trf_top_{ss,tt,ff}.lib``       timing views, one per corner
+   ``abstract/trf_top_{ss,tt,ff}.spef``      extracted parasitics, one per corner
+   ``abstract/trf_top_{func,shift}.sdc``     constraints of each mode
+   ========================================  ==========================================
+
+The kit has no layout for ``fakeram_256x128``. The top's GDS holds each
+SRAM as an empty cell of that name, which the chip's GDS must fill with the
+memory's own layout before its DRC and LVS.

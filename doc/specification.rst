@@ -477,5 +477,32 @@ about 340,000 placed cells in all.
 The top's own logic was 34,225 cells with 8,771 flops. Two lanes come
 nearest the plan, so ``LANES`` is 2. With the register stages that carry
 the top's transports across the die, the top synthesizes to 38,151 cells
-with 11,060 flops, and the placed design holds 16 x 17,702 + 54,323 =
-337,555 cells.
+with 11,060 flops. The placed cell counts at RTL freeze are given in
+section 12.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``6692c3c``, the last change under ``rtl/``.
+The first full pass of both levels through routing, repair and sign-off
+called for no further change to it. A later change needs a reason from a
+report, a review or a failing test, and is recorded in the review table.
+
+The outlines and cell counts at freeze are below. The tile's core is sized
+by its flow for 72% utilization at the floorplan, and the top's die by the
+two tile columns and the spine that the SRAM block sets (see the floorplan
+document). Placed cells count every cell after placement and its repair,
+without taps and fill.
+
+.. table:: Outlines and placed cells at RTL freeze
+
+   ==========  ===================  ===================  =============
+   Level       Die (um)             Core (um)            Placed cells
+   ==========  ===================  ===================  =============
+   trf_tile    56.538 x 84.240      54.378 x 82.080      17,999
+   trf_top     161.082 x 693.090    161.082 x 693.090    54,169
+   Design      --                   --                   342,153
+   ==========  ===================  ===================  =============
+
+The design holds 16 x 17,999 + 54,169 = 342,153 placed cells, against the
+plan's 340,000. The tile's utilization at the floorplan is 71.5%.

@@ -18,7 +18,34 @@ not reached.
 
 .. table:: Runs
 
-   ====================  ==========  ==========  ==========  =====  ========  =====  ==
+   ====================  ==========  ==========  ==========  =====  ========  =====  =========
+   Run                   Stage       WNS         TNS         Hold   Overflow  DRC    Area um2
+   ====================  ==========  ==========  ==========  =====  ========  =====  =========
+   tile_stub_place       placement   0 (+14.9)   0           +6.3   --        --     2,932
+   tile_rtl_place        placement   0 (+20.8)   0           +6.4   --        --     3,240
+   tile_rtl_route_h8     route       0 (+18.4)   0           +5.4   0         0      3,524
+   tile_rtl_route        route       0 (+19.3)   0           +9.9   0         0      3,538
+   tile_signoff_1        sign-off    0 (+26.3)   0           +9.7   --        0      3,538
+   tile_signoff_3        sign-off    0 (+26.3)   0           +9.7   --        0      3,538
+   top_standin_place     placement   -1,337.6    -4,435,454  +7.4   --        --     6,964
+   top_rtl_place_d60     placement   -4,949.2    -6,802,246  +8.7   --        --     7,413
+   top_rtl_place_d85     placement   -2,464.3    -6,486,112  +6.8   --        --     7,649
+   top_rtl_place_sefp    placement   -2,170.0    -1,183,366  +7.9   --        --     7,313
+   top_rtl_place_w100    placement   -1,694.2    -906,708    +7.7   --        --     7,300
+   top_rtl_place         placement   -1,188.4    -339,623    +10.1  65,637    --     7,724
+   top_pipe_free_scan    placement   -255.4      -8,510      +10.8  234       --     8,142
+   top_pipe_strip        placement   -263.1      -13,667     +15.2  210,353   --     9,392
+   top_pipe_free         placement   -3.8        -3.8        +10.8  282       --     8,531
+   top_guide_place       placement   0 (+59.6)   0           +11.2  280       --     8,428
+   top_guide_route       route       -82.2       -3,806      -2.8   542       0      8,861
+   top_guide_route_ctl   cts         +3.9        0           +12.0  7,959     --     --
+   top_sram_clock        route       -126.0      -5,116      +4.2   548       0      8,885
+   top_signoff           sign-off    -126.2      -5,041      +12.4  --        --     8,885
+   top_power             route       -116.5      -5,099      +5.2   556       0      8,862
+   top_eco               eco         -6.7        -39         +5.0   495       0      8,764
+   top_power_mesh        eco         -8.3        -10         +10.7  78        0      8,792
+   ====================  ==========  ==========  ==========  =====  ========  =====  =========
+
 The figure in parentheses is the worst slack where it is positive. Run
 ``tile_rtl_route_h8`` is recorded in ``tile_rtl_route.rst``. The scan shift
 simulation of the routed netlist is recorded in ``tile_scan_shift.rst``,
