@@ -65,12 +65,20 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
         self.flops = [name for name, (master, _) in self.instances.items() if master.startswith("SDF")]
 
+        # A port that the writer joins to a net of another name
+        self.aliases = {}
+        for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
+            self.aliases.setdefault(source, []).append(target)
+
     def reach(self, net, blocks, depth=0):
         """Scan ends that a net reaches through buffers and inverters, each
         with the inversions on its way."""
         found = []
         if net.startswith("scan_out["):
             found.append(("port", net, 0))
+        for alias in self.aliases.get(net, []):
+            if depth < 16:
+                found.extend(self.reach(alias, blocks, depth + 1))
         for name, pin in self.loads.get(net, []):
             master, pins = self.instances[name]
             if pin == "SI":
