@@ -50,6 +50,19 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 
+# A net that keeps the name of a port it no longer reaches, as the scan
+# stitch leaves behind the ports that it moves, is renamed: written out, it
+# would drive that port beside the port's own net.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "[string map {[ _ ] {}} $name]_link"
+        puts "eco: net $name renamed, since port $name lies on [[$bterm getNet] getName]"
+    }
+}
+
 save_stage $::env(FLOW_OUT) trf_top
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(FLOW_OUT)/trf_top.v
 set summary [open $::env(FLOW_OUT)/route.txt w]

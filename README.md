@@ -20,8 +20,18 @@ ports and registers are in `doc/interface.rst`, and the floorplan in
 
 ![Routed trf_tile, 56 x 84 um](doc/images/trf_tile.png)
 
-The top's placed floorplan, with the tiles in two columns beside the spine
-and the SRAM block in its middle, is `doc/images/trf_top.png`.
+The routed top, with the tiles in two columns beside the spine and its
+supply mesh over them, is `doc/images/trf_top.png`.
+
+## RTL freeze
+
+The RTL is frozen at commit `6692c3c`. The tile's die is 56.538 x 84.240
+um with a core of 54.378 x 82.080 um (71.5% utilization at the
+floorplan), and the top's die and core are 161.082 x 693.090 um. The
+design holds 16 x 17,999 + 54,252 = 342,236 placed cells, against the
+plan's 340,000 (run `top_final`). Section 12 of the specification gives
+the figures, and later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
@@ -32,46 +42,62 @@ with 5% OCV, FF the fast one.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_3 | a3d8c06 |
-| Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +26.3 ps / +9.7 ps | tile_signoff_3 | a3d8c06 |
-| Tile static IR drop | at most 1% | 0.79% | tile_signoff_3 | a3d8c06 |
+| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_4 | 5d8a44e |
+| Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +26.3 ps / +9.7 ps | tile_signoff_4 | 5d8a44e |
+| Tile static IR drop | at most 1% | 0.79% | tile_signoff_4 | 5d8a44e |
 | Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 79.9% routed | tile_rtl_route | a3d8c06 |
-| Top setup at SS, placed | at least -35 ps | +62.2 ps | top_guide_route | 5a278e8 |
-| Top setup at SS, routed | no negative slack | -126.0 ps (open) | top_sram_clock | 37775a6 |
-| Top hold at FF, routed | no negative slack | +4.2 ps | top_sram_clock | 37775a6 |
-| Top router DRC, unrouted nets | 0 | 0, 0 | top_sram_clock | 37775a6 |
+| Top, whole sign-off | SIGNOFF PASS | TOP_VERDICT | top_signoff_2 | TOP_COMMIT |
+| Top setup at SS / hold at FF, routed and repaired | no negative slack | +7.5 ps / +5.2 ps | top_final | TOP_COMMIT |
+| Top router DRC, unrouted nets | 0 | 0, 0 | top_final | TOP_COMMIT |
+| Top global-route overflow | 0 | 116 tracks of the reserve (open) | top_final | TOP_COMMIT |
+| Top static IR drop | at most 2% | VDD 1.21%, VSS 1.08% | top_power_mesh | 439ca0b |
+| Flat timing, top with its tiles | no negative slack | setup +6.3 ps (SS), hold +5.2 ps (FF) | top_final, `make levels` | TOP_COMMIT |
 | Throughput, mean crossing spacing | at most 35 cycles | 35 | bench `test=workload` | 0d29827 |
 | Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | bench `test=workload` | 0d29827 |
-| SLVT share | at most 28% | tile 5.6%, top 7.8%, design 6.0% (routed) | vt_share | 37775a6 |
-| Placed cells in all | about 340,000 | 16 x 17,702 + 54,323 = 337,555 | tile_rtl_place, top_guide_place | 17885fc |
+| SLVT share | at most 28% | tile 5.6%, top 5.6%, design 5.6% (routed) | vt_share, top_final | TOP_COMMIT |
+| Placed cells in all | about 340,000 | 16 x 17,999 + 54,252 = 342,236 | top_final | TOP_COMMIT |
 | Line and branch coverage | at least 90% | 99.8%, 98.6% | sign-off coverage, top | a9bc311 |
 | Mutants caught, all / control | 85% / 70% | passed (both bars) | sign-off mutants, top | 93d9451 |
-| Equivalence, last netlist to RTL | proved | routed tile and routed top proved | equiv_check, top_sram_clock | 37775a6 |
+| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_final, `make scan-top` | TOP_COMMIT |
+| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | equiv_check, top_final | TOP_COMMIT |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`); the
-reference model and its tests; the full RTL of both levels; the top-level
-testbench (ten runs, passing on the RTL in both simulators), the tile
-testbench at one, two and three lanes, and the four-state reset check; the
-tile from synthesis to GDS and views, signed off (SIGNOFF PASS); the top
-placed within its target and routed with no router violation; the
-equivalence proofs of the tile's routed netlist and the top's netlist; the
-layout, route, scan shift, SLVT, flat timing and clock checks, each seen
-to fail on a bad input.
+reference model and its tests; the full RTL of both levels, frozen; the
+top-level testbench (ten runs, passing on the RTL in both simulators), the
+tile testbench at one, two and three lanes, and the four-state reset check;
+the tile from synthesis to GDS and views, signed off (SIGNOFF PASS); the
+top from synthesis through routing, a repair stage on the routed layout,
+GDS and hand-off views (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlist),
+with setup and hold met in both modes at both corners, the power grid
+joined to every tile and SRAM, and the drop within its limit from the
+chip's bumps; the equivalence proofs of both levels' last netlists; scan
+shift through every chain of both routed levels; the layout, route, SLVT,
+flat timing and clock checks, each seen to fail on a bad input; `make
+signoff`, which rebuilds every level to GDS and runs both whole sign-offs
+and the project's own checks.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the routed top misses setup at SS by 126 ps, on paths from
-  `u_req_stage_1` (placed beside the far end of the SRAM strip) to the
-  register file's window clock gates; no timing repair runs on the top's
-  routed wires yet;
-- the top's global route uses 548 tracks of the tenth of each layer held
-  in reserve (the detailed route is clean);
-- flat timing across the levels and the clock arrivals at five tiles;
-- the top has no GDS and no whole sign-off run yet: the kit has no layout
-  for `fakeram_256x128`, and the full-die M8/M9 mesh and the bump sources
-  for the drop analysis are not built. The design is not signed off.
+- TOP_OPEN
+- one spine register (the first return stage beside tile w5) is clocked
+  57.4 ps after that tile's mean register arrival at SS, against the 35.5
+  ps that the clock report allows; flat timing through the tiles' pins
+  passes;
+- the top's global route uses 116 tracks of the tenth of each layer held
+  in reserve (the detailed route is clean).
+
+Known weaknesses, not failures: the top's core clock tree is the tree
+builder's own from the south-edge port, balanced against the tiles'
+insertion delay, not a hand-built trunk with a tap at each tile row; the
+tile's routed utilization is 79.9%, with about 3,000 hold cells on scan
+links; coverage points `trf_axil.sv:114/120` need a master that withdraws
+a request; a new `ORBIT_LENGTH` takes up to 8 cycles to act (the
+specification says so, and the bench avoids that window); the tile bench
+runs in Verilator only, which sets `LANES` by parameter. The kit has no
+layout for `fakeram_256x128`, so the top's GDS holds each SRAM as an empty
+cell and sign-off takes it as a black box.
 
 ## Running
 
@@ -89,9 +115,11 @@ tile testbench at every lane count and the reset check, sign-off's
 full size through detailed routing with the layout, route and scan checks
 and `signoff run --early`, the equivalence proofs of the last netlists,
 and the SLVT check. A stage of either level (`route-tile`, `views-tile`,
-`place-top`, `route-top`) rebuilds from the committed files into
-`build/`; `make levels` runs flat timing and the clock report on the
-routed top.
+`place-top`, `route-top`, `eco-top`, `gds-top`, `views-top`) rebuilds
+from the committed files into `build/`; `make levels` runs flat timing
+and the clock report on the repaired top, and `make signoff` rebuilds
+both levels to GDS and runs both whole sign-offs, the tile's first, then
+the project's own checks.
 
 ## Layout of the repository
 
