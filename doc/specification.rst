@@ -485,7 +485,8 @@ section 12.
 
 The RTL is frozen at commit ``6692c3c``, the last change under ``rtl/``.
 The first full pass of both levels through routing, repair and sign-off
-called for no further change to it. A later change needs a reason from a
+(the tile's whole sign-off, the repaired top, its flat timing, scan shift
+and equivalence proof) called for no further change to it. A later change needs a reason from a
 report, a review or a failing test, and is recorded in the review table.
 
 The outlines and cell counts at freeze are below. The tile's core is sized
@@ -500,9 +501,10 @@ without taps and fill.
    Level       Die (um)             Core (um)            Placed cells
    ==========  ===================  ===================  =============
    trf_tile    56.538 x 84.240      54.378 x 82.080      17,999
-   trf_top     161.082 x 693.090    161.082 x 693.090    54,169
-   Design      --                   --                   342,153
+   trf_top     161.082 x 693.090    161.082 x 693.090    54,252
+   Design      --                   --                   342,236
    ==========  ===================  ===================  =============
 
-The design holds 16 x 17,999 + 54,169 = 342,153 placed cells, against the
-plan's 340,000. The tile's utilization at the floorplan is 71.5%.
+The design holds 16 x 17,999 + 54,252 = 342,236 placed cells, against the
+plan's 340,000 (runs ``tile_signoff_4`` and ``top_final``). The tile's
+utilization at the floorplan is 71.5%.

@@ -27,6 +27,7 @@ not reached.
    tile_rtl_route        route       0 (+19.3)   0           +9.9   0         0      3,538
    tile_signoff_1        sign-off    0 (+26.3)   0           +9.7   --        0      3,538
    tile_signoff_3        sign-off    0 (+26.3)   0           +9.7   --        0      3,538
+   tile_signoff_4        sign-off    0 (+26.3)   0           +9.7   --        0      3,538
    top_standin_place     placement   -1,337.6    -4,435,454  +7.4   --        --     6,964
    top_rtl_place_d60     placement   -4,949.2    -6,802,246  +8.7   --        --     7,413
    top_rtl_place_d85     placement   -2,464.3    -6,486,112  +6.8   --        --     7,649
@@ -44,6 +45,7 @@ not reached.
    top_power             route       -116.5      -5,099      +5.2   556       0      8,862
    top_eco               eco         -6.7        -39         +5.0   495       0      8,764
    top_power_mesh        eco         -8.3        -10         +10.7  78        0      8,792
+   top_final             eco         0 (+7.5)    0           +5.2   116       0      8,908
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -52,8 +54,9 @@ simulation of the routed netlist is recorded in ``tile_scan_shift.rst``,
 and that of the routed top, with its tiles as the tile's routed netlist, in
 ``top_scan_shift.rst``.
 The sign-off runs of the routed tile, ``tile_signoff_1`` to
-``tile_signoff_3``, are recorded in ``tile_signoff.rst``. Their DRC count
-is that of the deck, and ``tile_signoff_3`` gave SIGNOFF PASS.
+``tile_signoff_4``, are recorded in ``tile_signoff.rst``. Their DRC count
+is that of the deck, and ``tile_signoff_3`` and ``tile_signoff_4`` gave
+SIGNOFF PASS.
 The area of a top run is the top's own cell area, without the tiles and
 SRAMs. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
@@ -75,3 +78,7 @@ through M5 to a full-die M8 mesh, are recorded in ``top_power.rst``.
 The first sign-off of the routed top, ``top_signoff``, is recorded in
 ``top_signoff.rst``. Its TNS is sign-off's sum over the failing endpoints,
 and its DRC count is missing because the deck did not finish.
+The runs ``top_eco`` and ``top_final``, with the SRAMs' own clock buffers
+and the repair stage on the routed layout, are recorded in
+``top_eco.rst``; ``top_final`` is the top that the second sign-off run
+reads.

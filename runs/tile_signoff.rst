@@ -108,7 +108,28 @@ better at sign-off, and hold at FF within 0.2 ps.
    Mutants caught                  28 of 30            --
    ==============================  ==================  ==================
 
-5 Not run
+5 Run tile_signoff_4
+====================
+
+The GDS merge script changed after ``tile_signoff_3`` (black boxes, LEFs
+by absolute path, no time stamps in the stream), so the tile's GDS was
+written again from the same routed layout, and the tile was signed off
+again on it at commit ``5d8a44e`` (``-j 8``, 23 minutes). The wiring
+check of the route stage moved into a tool hook at the same time; the
+rerun route gave a DEF of the same content. The run gave SIGNOFF PASS
+with the same figures as ``tile_signoff_3`` (setup +26.3 ps at SS, hold
++9.7 ps at FF, drop 0.79%, port register skew 4.2 ps, mutants 96.7% and
+95.0% of the control mutants).
+
+::
+
+   PASS  slack        30 of 30 items passed, 156 s
+   PASS  drc          3 of 3 items passed, 1135 s
+   PASS  mutants      2 of 2 items passed, 1204 s
+   PASS  ir           2 of 2 items passed, 1360 s
+   SIGNOFF PASS trf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+6 Not run
 =========
 
 The deck ran on 36 of the die's 54 windows of 10 um, as sign-off draws
