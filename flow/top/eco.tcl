@@ -29,6 +29,11 @@ set_false_path -setup -from [get_ports scan_en]
 
 # Each round repairs on extracted wires, routes the changed nets again and
 # extracts them; a round that loses slack is taken back.
+# Sign-off read hold 5.5 ps tighter than this stage on a path from the
+# AXI4-Lite slave into the request stage at FF (-0.3 ps against +5.2), so
+# hold gets more margin here than the settings give the other stages.
+set eco_hold_margin [expr {$eco_hold_margin + 6}]
+
 remove_fillers
 unset_dont_use $hold_cells
 repair_routed_layout $::env(PLATFORM_DIR)/rcx_patterns.rules $eco_setup_margin $eco_hold_margin $eco_rounds
