@@ -45,7 +45,7 @@ not reached.
    top_power             route       -116.5      -5,099      +5.2   556       0      8,862
    top_eco               eco         -6.7        -39         +5.0   495       0      8,764
    top_power_mesh        eco         -8.3        -10         +10.7  78        0      8,792
-   top_final             eco         0 (+7.5)    0           +5.2   116       0      8,908
+   top_final             eco         0 (+8.4)    0           +10.6  116       0      8,916
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run

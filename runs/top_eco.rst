@@ -89,31 +89,37 @@ The final top adds five changes to ``top_eco``:
   the RTL; nets that kept the name of a port the stitch had moved are
   renamed in the ECO stage.
 
-The top was rebuilt from synthesis at commit ``fde0fd1``, eight threads.
+- After the first whole sign-off of this top read a hold miss of 0.3 ps
+  at FF on a path from ``u_axil`` into ``u_req_stage_0`` (+5.2 ps in the
+  flow), the repair gets 6 ps more hold margin than the other stages.
+
+The top was rebuilt from synthesis at commit ``fde0fd1`` and its repair
+stage again at ``7ccbe7e``, eight threads.
 
 .. table:: Routed and repaired top, final
 
    ====================  =========  ========  ========  =========
    Mode and corner       Setup      TNS       Hold      Hold TNS
    ====================  =========  ========  ========  =========
-   func, SS              +7.5       0         +17.7     0
-   func, FF              +161.3     0         +5.2      0
-   shift, SS             +1,720.6   0         +17.7     0
-   shift, FF             +2,253.4   0         +5.2      0
+   func, SS              +8.4       0         +19.8     0
+   func, FF              +134.5     0         +10.6     0
+   shift, SS             +1,718.5   0         +19.8     0
+   shift, FF             +2,250.5   0         +10.6     0
    ====================  =========  ========  ========  =========
 
 The route has 0 router violations and 0 unrouted nets, and global
 routing left 116 tracks of the reserve in use (6 gcell edges short).
 Repair took the routed reading from -44.5 ps of setup and -38.7 ps of
-hold to +7.6 ps and +5.2 ps in two rounds. The top holds 54,252 cells
-after placement and 61,978 after repair, 5.6% of them SLVT. On this
-database the route check, the equivalence proof (18 s), the scan shift
-of all 49 chains with its cut-chain fault run, flat timing (setup +6.3
-ps at SS, hold +5.2 ps at FF, the accumulator group in every tile +40.9
-ps) and the SLVT check pass. The clock report passes at every tile but
-w5, where the first return stage is clocked 57.4 ps after the tile's
-mean register arrival, against 35.5 ps; the repair's clock moves are the
-likely cause, and the row stands in ``signoff/pending``.
+hold to +9.1 ps and +11.1 ps in two rounds. The top holds 54,252 cells
+after placement and 62,059 after repair, 5.6% of them SLVT. On this
+database the route check, the equivalence proof (22 s), the scan shift
+of all 49 chains with its cut-chain fault run, flat timing (setup +9.1
+ps at SS, hold +9.0 ps at FF, paths through the tiles' pins +9.2 ps and
++11.9 ps) and the SLVT check pass. The clock report passes at every tile
+but w5, where the first return stage is clocked 57.4 ps after the tile's
+mean register arrival at SS (61.2 ps at FF), against 35.5 ps; the
+repair's clock moves are the likely cause, and the row stands in
+``signoff/pending``.
 
 5 Trials dropped
 ================

@@ -46,20 +46,20 @@ with 5% OCV, FF the fast one.
 | Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +26.3 ps / +9.7 ps | tile_signoff_4 | 5d8a44e |
 | Tile static IR drop | at most 1% | 0.79% | tile_signoff_4 | 5d8a44e |
 | Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 79.9% routed | tile_rtl_route | a3d8c06 |
-| Top, whole sign-off | SIGNOFF PASS | TOP_VERDICT | top_signoff_2 | TOP_COMMIT |
-| Top setup at SS / hold at FF, routed and repaired | no negative slack | +7.5 ps / +5.2 ps | top_final | TOP_COMMIT |
-| Top router DRC, unrouted nets | 0 | 0, 0 | top_final | TOP_COMMIT |
-| Top global-route overflow | 0 | 116 tracks of the reserve (open) | top_final | TOP_COMMIT |
+| Top, whole sign-off | SIGNOFF PASS | TOP_VERDICT | top_signoff_2 | 7ccbe7e |
+| Top setup at SS / hold at FF, routed and repaired | no negative slack | +8.4 ps / +10.6 ps | top_final | 7ccbe7e |
+| Top router DRC, unrouted nets | 0 | 0, 0 | top_final | 7ccbe7e |
+| Top global-route overflow | 0 | 116 tracks of the reserve (open) | top_final | 7ccbe7e |
 | Top static IR drop | at most 2% | VDD 1.21%, VSS 1.08% | top_power_mesh | 439ca0b |
-| Flat timing, top with its tiles | no negative slack | setup +6.3 ps (SS), hold +5.2 ps (FF) | top_final, `make levels` | TOP_COMMIT |
+| Flat timing, top with its tiles | no negative slack | setup +9.1 ps (SS), hold +9.0 ps (FF) | top_final, `make levels` | 7ccbe7e |
 | Throughput, mean crossing spacing | at most 35 cycles | 35 | bench `test=workload` | 0d29827 |
 | Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | bench `test=workload` | 0d29827 |
-| SLVT share | at most 28% | tile 5.6%, top 5.6%, design 5.6% (routed) | vt_share, top_final | TOP_COMMIT |
-| Placed cells in all | about 340,000 | 16 x 17,999 + 54,252 = 342,236 | top_final | TOP_COMMIT |
+| SLVT share | at most 28% | tile 5.6%, top 5.6%, design 5.6% (routed) | vt_share, top_final | 7ccbe7e |
+| Placed cells in all | about 340,000 | 16 x 17,999 + 54,252 = 342,236 | top_final | 7ccbe7e |
 | Line and branch coverage | at least 90% | 99.8%, 98.6% | sign-off coverage, top | a9bc311 |
 | Mutants caught, all / control | 85% / 70% | passed (both bars) | sign-off mutants, top | 93d9451 |
-| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_final, `make scan-top` | TOP_COMMIT |
-| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | equiv_check, top_final | TOP_COMMIT |
+| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_final, `make scan-top` | 7ccbe7e |
+| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | equiv_check, top_final | 7ccbe7e |
 
 ## Closed and open
 
@@ -82,9 +82,9 @@ Open, each listed in `signoff/pending` with its figure:
 
 - TOP_OPEN
 - one spine register (the first return stage beside tile w5) is clocked
-  57.4 ps after that tile's mean register arrival at SS, against the 35.5
-  ps that the clock report allows; flat timing through the tiles' pins
-  passes;
+  57.4 ps after that tile's mean register arrival at SS and 61.2 ps at FF,
+  against the 35.5 ps that the clock report allows; flat timing through
+  the tiles' pins passes;
 - the top's global route uses 116 tracks of the tenth of each layer held
   in reserve (the detailed route is clean).
 
