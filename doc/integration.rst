@@ -111,3 +111,8 @@ delays. The views of the top are listed below.
 The kit has no layout for ``fakeram_256x128``. The top's GDS holds each
 SRAM as an empty cell of that name, which the chip's GDS must fill with the
 memory's own layout before its DRC and LVS.
+
+The GDS of run ``top_final`` is not signed off. The deck finds the pads of
+the grid's via stacks too wide on M6 in the spine and on M7 over the tiles
+(0.8 and 1.6 um against 0.64 um), and these views change once the grid is
+mended.

@@ -46,6 +46,7 @@ not reached.
    top_eco               eco         -6.7        -39         +5.0   495       0      8,764
    top_power_mesh        eco         -8.3        -10         +10.7  78        0      8,792
    top_final             eco         0 (+8.4)    0           +10.6  116       0      8,916
+   top_signoff_2         sign-off    0 (+6.9)    0           +1.2   --        803    8,916
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -75,8 +76,10 @@ clock on a gated leaf, is recorded in ``top_sram_clock.rst``.
 The rerun ``top_power``, with the power grid joined to the tiles and the
 bump sources for the drop, and ``top_power_mesh``, with the rails fed
 through M5 to a full-die M8 mesh, are recorded in ``top_power.rst``.
-The first sign-off of the routed top, ``top_signoff``, is recorded in
-``top_signoff.rst``. Its TNS is sign-off's sum over the failing endpoints,
+The sign-off runs of the routed top, ``top_signoff`` and
+``top_signoff_2`` (the final top), are recorded in ``top_signoff.rst``;
+the DRC count of ``top_signoff_2`` is that of the deck in the rules that
+stock blocks do not break. Its TNS is sign-off's sum over the failing endpoints,
 and its DRC count is missing because the deck did not finish.
 The runs ``top_eco`` and ``top_final``, with the SRAMs' own clock buffers
 and the repair stage on the routed layout, are recorded in

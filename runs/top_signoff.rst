@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. top_signoff.rst : first whole sign-off of the routed top
+.. top_signoff.rst : whole sign-off runs of the routed top
 .. ===========================================================================
 
-==================
-Run top_signoff
-==================
+=========================================
+Runs top_signoff and top_signoff_2
+=========================================
 
 1 Run
 =====
@@ -144,3 +144,89 @@ need a look before the next run. ``levels``, ``goals``,
 ``mutants`` and ``record`` did not report. Static drop was not computed.
 Sign-off does not judge the hand-off views. The SPEF of every corner
 carries the same wires, since the kit has one set of extraction rules.
+
+
+5 Run top_signoff_2
+===================
+
+The second whole run read the final top of run ``top_final`` (commit
+``7ccbe7e``), its GDS from ``make gds-top`` with the tile's GDS of
+``tile_signoff_4``, at ``-j 8``, and took 70 minutes, most of it in the
+deck. Three earlier starts on the final layout were stopped within 20
+minutes and their causes mended before this run: rows in
+``signoff/pending`` for items that now passed (sign-off fails such a
+row), the tiles' scan inputs entering from the ports without a
+``[[crossing]]`` entry for functional mode, six scan output nets whose old
+names stayed on the nets that the stitch had left (written out, two
+drivers of one port), and a hold miss of 0.3 ps at FF from ``u_axil`` into
+``u_req_stage_0``, which the repair stage now covers with more margin.
+
+::
+
+   PASS  slack        36 of 36 items passed, 601 s
+   PASS  clocks       16 of 16 items passed, 1465 s
+   PASS  routing      6 of 6 items passed, 1861 s
+   PASS  ir           2 of 2 items passed, 2542 s
+   PASS  mutants      2 of 2 items passed, 3590 s
+   FAIL  drc          3 of 5 items passed, 4186 s
+           fail rule/M6.W.2: 731 of 'Max. vertical width of M6 : 640nm' at (75.90, 153.02) ...
+           fail rule/M7.W.2: 72 of 'Max. horizontal width of M7 : 640nm' at (53.54, 366.53) ...
+           note: the deck ran on 238 of the die's 1190 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for trf_top: run once with --record, and commit it
+   SIGNOFF FAIL trf_top (not signed off): 28 passed; failed: drc, record; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of the run are below, with the flow's own reading of the same
+layout where it has one.
+
+.. table:: Sign-off and flow figures of the final top
+
+   ==============================  ==================  ==================
+   Figure                          Sign-off            Flow
+   ==============================  ==================  ==================
+   Setup, func, SS                 +6.9 ps             +8.4 ps
+   Setup, func, TT                 +112.1 ps           --
+   Setup, func, FF                 +166.0 ps           +134.5 ps
+   Hold, SS                        +19.9 ps            +19.8 ps
+   Hold, TT                        +14.6 ps            --
+   Hold, FF                        +1.2 ps             +10.6 ps
+   Clock latency, SS               496.1 ps            --
+   Clock skew of the top's flops   77.1 ps             --
+   Port register skew              26.0 ps (max 35.5)  --
+   Clock slew at a register        42.3 ps (max 60)    --
+   Static drop                     1.22%               --
+   Power, workload at TT           154.5 mW            --
+   Placed cells of the top         62,059              62,059
+   Own cell area                   8,916 um2           8,916 um2
+   Mutants caught, all / control   100% / 85.0%        --
+   ==============================  ==================  ==================
+
+Every check but ``drc`` and ``record`` passed, in both modes at every
+corner: the grid in one piece with every tile and SRAM joined, LVS of the
+merged GDS with the SRAMs as black boxes, the crossings, both equivalence
+and RTL checks, and ``levels`` on the tile's passing run. The two deck
+rules come from the grid's via stacks, whose pads on the middle layers
+take the size of the straps they join. In the spine the M6 pads of the
+stacks from the 0.12 um M5 straps to the 0.8 um M8 straps are 0.8 um tall,
+and over the tiles the M7 pads of the stacks from the tiles' M6 pins to
+the 1.6 um M9 straps are 1.6 um wide, against 0.64 um for both layers.
+Straps of at most 0.64 um, in pairs where the drop needs the metal, or
+stacks held to that size, would clear both; this needs a new power grid,
+routing and a third whole run, which were not made. The markers of the
+earlier run's 84 windows in rules beyond the stock blocks' (M4.W.5 and
+others over the SRAM columns) did not appear in this run's windows. The
+deck ran on 238 of the 1,190 windows that sign-off draws, so both counts
+are those of a sample.
+
+``record`` needs the main figures in ``runs/signoff.csv``. They were
+written by a run of the checks that give them (``--only
+bench,size,placement,routing,power,slack,constrained,exceptions
+--record``) on the same layout, and the file is committed.
+
+Three control mutants survived within the bar of 70%: two in
+``rtl/trf_regs.sv`` line 141 (``u_reset.north_rst_n[0]`` stuck at 1 in the
+window-word gate enable of windows 2 and 5), and one in
+``rtl/trf_accumulator.sv`` line 71 (the phi-end compare of a merge stuck at
+0 in tile w0). They need tests that reset the north reset domain alone
+in mid-write and that merge boxes across the phi seam; none was written.

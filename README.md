@@ -46,11 +46,11 @@ with 5% OCV, FF the fast one.
 | Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +26.3 ps / +9.7 ps | tile_signoff_4 | 5d8a44e |
 | Tile static IR drop | at most 1% | 0.79% | tile_signoff_4 | 5d8a44e |
 | Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 79.9% routed | tile_rtl_route | a3d8c06 |
-| Top, whole sign-off | SIGNOFF PASS | TOP_VERDICT | top_signoff_2 | 7ccbe7e |
-| Top setup at SS / hold at FF, routed and repaired | no negative slack | +8.4 ps / +10.6 ps | top_final | 7ccbe7e |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; DRC (803 markers of M6.W.2 and M7.W.2 at grid via stacks) and the figure record fail (open) | top_signoff_2 | 7ccbe7e |
+| Top setup at SS / hold at FF, routed and repaired | no negative slack | +6.9 ps / +1.2 ps at sign-off (flow +8.4 / +10.6) | top_signoff_2 | 7ccbe7e |
 | Top router DRC, unrouted nets | 0 | 0, 0 | top_final | 7ccbe7e |
 | Top global-route overflow | 0 | 116 tracks of the reserve (open) | top_final | 7ccbe7e |
-| Top static IR drop | at most 2% | VDD 1.21%, VSS 1.08% | top_power_mesh | 439ca0b |
+| Top static IR drop | at most 2% | 1.22% | top_signoff_2 | 7ccbe7e |
 | Flat timing, top with its tiles | no negative slack | setup +9.1 ps (SS), hold +9.0 ps (FF) | top_final, `make levels` | 7ccbe7e |
 | Throughput, mean crossing spacing | at most 35 cycles | 35 | bench `test=workload` | 0d29827 |
 | Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | bench `test=workload` | 0d29827 |
@@ -76,11 +76,19 @@ chip's bumps; the equivalence proofs of both levels' last netlists; scan
 shift through every chain of both routed levels; the layout, route, SLVT,
 flat timing and clock checks, each seen to fail on a bad input; `make
 signoff`, which rebuilds every level to GDS and runs both whole sign-offs
-and the project's own checks.
+and the project's own checks (its parts were run one by one, not as one
+command from a clean checkout). CI takes about 53 minutes from a clean
+clone, against an aim of 30.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- TOP_OPEN
+- the top's whole sign-off fails the DRC deck in two rules: the pads that
+  the grid's via stacks leave on M6 in the spine (0.8 um, under the M8
+  straps) and on M7 over the tiles (1.6 um, under the M9 straps) exceed the
+  0.64 um maximum width (731 and 72 markers in the deck's 238 windows).
+  Straps of at most 0.64 um would clear them; the grid, routing and a third
+  whole run were not redone. Every other check of that run passes (28 in
+  all), so the top is not signed off;
 - one spine register (the first return stage beside tile w5) is clocked
   57.4 ps after that tile's mean register arrival at SS and 61.2 ps at FF,
   against the 35.5 ps that the clock report allows; flat timing through
@@ -88,7 +96,10 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's global route uses 116 tracks of the tenth of each layer held
   in reserve (the detailed route is clean).
 
-Known weaknesses, not failures: the top's core clock tree is the tree
+Known weaknesses, not failures: three control mutants survive at the top
+within the bar (two of the north reset domain in the window-word gate
+enable, one of the phi-end compare in the accumulator's merge), and need
+tests; the top's core clock tree is the tree
 builder's own from the south-edge port, balanced against the tiles'
 insertion delay, not a hand-built trunk with a tap at each tile row; the
 tile's routed utilization is 79.9%, with about 3,000 hold cells on scan
