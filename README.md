@@ -46,7 +46,7 @@ with 5% OCV, FF the fast one.
 | Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +26.3 ps / +9.7 ps | tile_signoff_4 | 5d8a44e |
 | Tile static IR drop | at most 1% | 0.79% | tile_signoff_4 | 5d8a44e |
 | Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 79.9% routed | tile_rtl_route | a3d8c06 |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; DRC (803 markers of M6.W.2 and M7.W.2 at grid via stacks) and the figure record fail (open) | top_signoff_2 | 7ccbe7e |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; DRC fails with 803 markers of M6.W.2 and M7.W.2 at the grid's via stacks (open); the missing figure record has since been written (01d4374) | top_signoff_2 | 7ccbe7e |
 | Top setup at SS / hold at FF, routed and repaired | no negative slack | +6.9 ps / +1.2 ps at sign-off (flow +8.4 / +10.6) | top_signoff_2 | 7ccbe7e |
 | Top router DRC, unrouted nets | 0 | 0, 0 | top_final | 7ccbe7e |
 | Top global-route overflow | 0 | 116 tracks of the reserve (open) | top_final | 7ccbe7e |
@@ -57,7 +57,7 @@ with 5% OCV, FF the fast one.
 | SLVT share | at most 28% | tile 5.6%, top 5.6%, design 5.6% (routed) | vt_share, top_final | 7ccbe7e |
 | Placed cells in all | about 340,000 | 16 x 17,999 + 54,252 = 342,236 | top_final | 7ccbe7e |
 | Line and branch coverage | at least 90% | 99.8%, 98.6% | sign-off coverage, top | a9bc311 |
-| Mutants caught, all / control | 85% / 70% | passed (both bars) | sign-off mutants, top | 93d9451 |
+| Mutants caught, all / control | 85% / 70% | 100% / 85.0% | top_signoff_2 | 7ccbe7e |
 | Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_final, `make scan-top` | 7ccbe7e |
 | Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | equiv_check, top_final | 7ccbe7e |
 
