@@ -26,3 +26,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: 56.538 x 84.240 um, the 1.5:1 core at 72% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 4763

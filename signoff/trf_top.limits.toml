@@ -96,3 +96,8 @@ max    = 35
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 96
+
+# Outline at RTL freeze: 161.082 x 693.090 um, two tile columns and the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 111645
