@@ -118,7 +118,7 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch 
     -offset $m9_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # ---------------------------------------------------------------------------
@@ -128,7 +128,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch
 define_pdn_grid -macro -cells trf_tile -name tile -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid tile -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
     -offset $m8_offset
-add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch $tile_cut_pitch
+add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch $tile_cut_pitch \
+    -max_columns $tile_stack_max_columns
 add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # ---------------------------------------------------------------------------
@@ -136,11 +137,39 @@ add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch $stack_cut_pitch
 # ---------------------------------------------------------------------------
 
 # The SRAMs' M4 pins are crossed by M5 straps of their own, which meet the
-# M8 straps above them.
-define_pdn_grid -macro -cells $sram_master -name sram -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $sram_m5_offset
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# M8 straps above them. The west column stands MY and the east column R0,
+# and pdngen counts the offset from each macro's west edge and draws
+# straps on to its east edge, so each orientation has its own grid: R0
+# starts its straps the clearance east of its pin edge (west), and MY puts
+# its last strap the clearance west of its pin edge (east). A half pitch
+# wider than the clearance leaves no room for another strap beyond it.
+set sram_half_pitch [expr {$sram_m5_pitch / 2}]
+if {$sram_half_pitch <= $sram_m5_pin_clearance} {
+    error "pdn: the SRAM straps' half pitch must exceed their clearance from the pin edge"
+}
+set sram_width [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double($dbu)}]
+set sram_offset(R0) $sram_m5_pin_clearance
+set sram_offset(MY) [expr {fmod($sram_width - $sram_m5_pin_clearance - $sram_m5_width, $sram_half_pitch)}]
+set sram_orients {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend sram_orients [$inst getOrient]
+    }
+}
+foreach orient [lsort -unique $sram_orients] {
+    if {![info exists sram_offset($orient)]} {
+        error "pdn: an SRAM stands $orient; only R0 and MY have a grid"
+    }
+    define_pdn_grid -macro -cells $sram_master -orient $orient -name sram_$orient \
+        -voltage_domains CORE -grid_over_boundary
+    add_pdn_stripe -grid sram_$orient -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch \
+        -offset $sram_offset($orient)
+    add_pdn_connect -grid sram_$orient -layers {M4 M5}
+    add_pdn_connect -grid sram_$orient -layers {M5 M8} -cut_pitch $stack_cut_pitch \
+        -max_rows $stack_max_rows
+    puts [format "pdn: SRAM grid %s, M5 offset %.3f um, %.1f um from the pin edge" \
+        $orient $sram_offset($orient) $sram_m5_pin_clearance]
+}
 
 pdngen
 

@@ -70,10 +70,14 @@ set m8_pin_clearance 0.5
 set m9_width         1.6
 set m9_pitch         10.8
 
-# SRAM macro grid
+# SRAM macro grid. The straps keep this far from the pin edge, where the
+# wires to the SRAM's pins leave M4: straps 0.7 to 0.9 um from it, with
+# their via stacks to M8, left 8 M6 tracks or fewer at each gcell edge
+# there and made most of the global route's overflow. VDD and VSS straps
+# stand half a pitch apart, which must exceed the clearance.
 set sram_m5_width    0.12
-set sram_m5_pitch    4.32
-set sram_m5_offset   1.0
+set sram_m5_pitch    6.48
+set sram_m5_pin_clearance 3.0
 
 # Via cut pitches. pdngen's own cuts stand 34 nm apart on V6 (the deck
 # wants 45) and too close on V8, which fails the sign-off wire check. The
@@ -81,6 +85,16 @@ set sram_m5_offset   1.0
 # wider pitch.
 set stack_cut_pitch  0.114
 set tile_cut_pitch   {0.34 0.114}
+
+# The deck allows M6 and M7 no wider than 0.64 um across their direction
+# (M6.W.2, M7.W.2), and a via stack's pads on the layers that it passes are
+# as large as its cut array. Five rows of cuts at 0.114 um make the M6 and
+# M7 pads of an M5-to-M8 stack 0.510 um tall under an M8 strap, and two
+# columns of bar cuts at 0.34 um make the M7 pads of a tile pin's stack
+# 0.628 um wide under an M9 strap. Without the limits the pads take the
+# width of the strap above (0.738 and 1.392 um).
+set stack_max_rows      5
+set tile_stack_max_columns 2
 
 # ---------------------------------------------------------------------------
 # Scan
