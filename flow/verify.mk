@@ -103,5 +103,20 @@ bench:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: ci
-ci: model-test cases-check bench tile-test function-top function-tile xcheck ci-tile ci-top equiv-tile equiv-top vt-share
+.PHONY: ci ci-function ci-layout
+CI_FUNCTION := model-test cases-check bench tile-test function-top function-tile xcheck
+CI_LAYOUT   := ci-tile ci-top equiv-tile equiv-top vt-share
+
+# The function checks and the layout share no file, so they run side by
+# side, each in its listed order. The layout takes THREADS cores and the
+# mutant draw the rest of the machine's 15.
+CI_SO_CORES ?= 7
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 SO_CORES=$(CI_SO_CORES) $(CI_FUNCTION)
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 $(CI_LAYOUT)
