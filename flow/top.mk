@@ -243,10 +243,18 @@ check-top-faults: $(TOP)/place/trf_top.def
 early-top: $(TOP)/place/trf_top.def
 	signoff run signoff/trf_top.toml --early $<
 
-# The small picture in doc/images is made by this target and committed.
-picture-top: $(TOP)/eco/trf_top.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $(TOP)/eco/trf_top.png) \
-	  openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP)/eco/picture.log 2>&1
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/images/trf_top.png) PICTURE_RESOLUTION=0.6 \
+# The small pictures in doc/images are made by this target and committed:
+# the layout with the supply nets hidden, the same with the mesh, and a map
+# of the units' cells and the global route's overflow.
+top_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< $(1) \
 	  openroad -exit -no_init -no_splash flow/top/picture.tcl >> $(TOP)/eco/picture.log 2>&1
+
+picture-top: $(TOP)/eco/trf_top.def $(TOP)/grt/trf_top.def
+	@mkdir -p doc/images
+	@rm -f $(TOP)/eco/picture.log
+	$(call top_picture,PICTURE_PNG=$(abspath $(TOP)/eco/trf_top.png))
+	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top.png) PICTURE_RESOLUTION=0.6 \
+	  PICTURE_HIDDEN="Nets/Power Nets/Ground")
+	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top_mesh.png) PICTURE_RESOLUTION=0.6)
+	$(PYTHON_EXE) flow/common/congestion_map.py --def $(TOP)/grt/trf_top.def --lef $(TILE_LEF) $(SRAM_LEF) $(CELL_LEFS) \
+	  --report $(TOP)/grt/congestion.rpt --out doc/images/trf_top_map.png --height 1200

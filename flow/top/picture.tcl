@@ -10,13 +10,23 @@ read_lef $::env(SRAM_LEF)
 read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible true
+# Display controls act only through save_image outside the GUI. Signal
+# and clock nets are left out, and so are the controls named, such as the
+# supply nets whose mesh hides the floorplan.
+set display {}
+set picture_nets_hidden {}
+foreach control $picture_nets_hidden {
+    lappend display -display_option [list $control false]
+}
+if {[info exists ::env(PICTURE_HIDDEN)]} {
+    foreach control $::env(PICTURE_HIDDEN) {
+        lappend display -display_option [list $control false]
+    }
+}
 
 # Microns a pixel
 set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(PICTURE_PNG)
+save_image -resolution $resolution {*}$display $::env(PICTURE_PNG)
