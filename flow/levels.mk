@@ -85,11 +85,20 @@ LEVELS_FLAT          := $(LEVELS)/flat_$(LEVELS_RUN)
 LEVELS_FLAT_SESSIONS := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS), \
                           $(LEVELS_FLAT)/$(mode)_$(corner)/metrics.txt))
 
+# The accumulator's path group, made from the registers that the tile's SDC
+# groups, and the tile's own routed timing that it is compared with
+LEVELS_GROUP           := accumulator
+LEVELS_GROUP_REGISTERS := *u_acc*
+LEVELS_GROUP_SETTINGS   = LEVELS_GROUP=$(LEVELS_GROUP) LEVELS_GROUP_REGISTERS='$(LEVELS_GROUP_REGISTERS)'
+LEVELS_TILE_TIMING     := $(BUILD)/trf_tile/timing
+LEVELS_TILE_REPORTS    := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS), \
+                            $(LEVELS_TILE_TIMING)/$(mode)_$(corner)/metrics.txt))
+
 $(LEVELS_FLAT)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_NETLIST) \
                            $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
 	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.v $(LEVELS_TILE_NETLIST) \
 	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top.sdc flow/levels/flat_timing.tcl tools/tools.mk, \
-	  $(SS_LIBS) $(FF_LIBS) $(SRAM_LIB))
+	  $(SS_LIBS) $(FF_LIBS) $(SRAM_LIB) $(LEVELS_GROUP) $(LEVELS_GROUP_REGISTERS))
 
 $(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha
 	$(call layout,flow/levels/flat_timing.tcl,$(@D)/timing.log, \
@@ -97,9 +106,14 @@ $(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) LEVELS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
 	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \
-	  LEVELS_TILE_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_$(word 2,$(subst _, ,$*)).spef)
+	  LEVELS_TILE_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_$(word 2,$(subst _, ,$*)).spef $(LEVELS_GROUP_SETTINGS))
 
-flat-timing: $(LEVELS_FLAT_SESSIONS)
+# The group's table is written first, so that it is kept when flat timing
+# fails elsewhere.
+flat-timing: $(LEVELS_FLAT_SESSIONS) $(LEVELS_TILE_REPORTS)
+	$(call keep_report,$(LEVELS_FLAT)/accumulator_group.txt,python3 flow/checks/accumulator_group.py \
+	  $(LEVELS_FLAT) --tile-timing $(LEVELS_TILE_TIMING) --group $(LEVELS_GROUP) \
+	  --rst $(LEVELS_FLAT)/accumulator_group.rst)
 	$(call keep_report,$(LEVELS_FLAT)/flat_timing.txt,python3 flow/checks/flat_timing.py $(LEVELS_FLAT) \
 	  --parasitics $(LEVELS_TOP)/parasitics.txt)
 
@@ -137,8 +151,8 @@ clock-report: $(LEVELS_CLOCK_SESSIONS)
 # ---------------------------------------------------------------------------
 LEVELS_FAULT := $(LEVELS)/faults_$(LEVELS_RUN)
 
-.PHONY: levels-faults vt-share-fault flat-timing-fault clock-report-fault
-levels-faults: vt-share-fault flat-timing-fault clock-report-fault
+.PHONY: levels-faults vt-share-fault flat-timing-fault accumulator-group-fault clock-report-fault
+levels-faults: vt-share-fault flat-timing-fault accumulator-group-fault clock-report-fault
 
 # $(call expect_fail,NAME,COMMAND): passes only if COMMAND prints NAME: FAIL
 define expect_fail
@@ -167,9 +181,23 @@ flat-timing-fault: $(LEVELS_FLAT_SESSIONS)
 	  SIGNOFF_MODE=func LEVELS_CORNER=ss \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
 	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \
-	  LEVELS_TILE_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_ss.spef)
+	  LEVELS_TILE_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_ss.spef $(LEVELS_GROUP_SETTINGS))
 	$(call expect_fail,flat_timing,python3 flow/checks/flat_timing.py $(LEVELS_FAULT)/flat \
 	  --parasitics $(LEVELS_TOP)/parasitics.txt)
+
+# func at SS again, with a register name for the group that no register has
+accumulator-group-fault: $(LEVELS_FLAT_SESSIONS) $(LEVELS_TILE_REPORTS)
+	@mkdir -p $(LEVELS_FAULT)/group
+	cp -r $(LEVELS_FLAT)/func_ff $(LEVELS_FLAT)/shift_ss $(LEVELS_FLAT)/shift_ff $(LEVELS_FAULT)/group/
+	$(call layout,flow/levels/flat_timing.tcl,$(LEVELS_FAULT)/group/func_ss/timing.log, \
+	  FLOW_OUT=$(LEVELS_FAULT)/group/func_ss FLOW_SDC=constraints/trf_top.sdc \
+	  SIGNOFF_MODE=func LEVELS_CORNER=ss \
+	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
+	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \
+	  LEVELS_TILE_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_ss.spef \
+	  LEVELS_GROUP=$(LEVELS_GROUP) LEVELS_GROUP_REGISTERS='*u_accumulator*')
+	$(call expect_fail,accumulator_group,python3 flow/checks/accumulator_group.py $(LEVELS_FAULT)/group \
+	  --tile-timing $(LEVELS_TILE_TIMING) --group $(LEVELS_GROUP))
 
 # Tile views whose clock tree paths are 60 ps later
 clock-report-fault: $(LEVELS_CLOCK_SESSIONS)

@@ -13,8 +13,6 @@ from pending import pending_reason  # noqa: E402
 KEY = "flat_timing"
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
-TILES = 16
-
 
 # How the top's wires were found, as its parasitics file names it
 WIRES = {
@@ -37,15 +35,6 @@ def read_metrics(path):
     return figures
 
 
-def read_accumulator(path):
-    rows = {}
-    with open(path) as handle:
-        for line in handle:
-            tile, registers, setup, hold = line.split()
-            rows[tile] = (int(registers), float(setup), float(hold))
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="folder with one MODE_CORNER folder a session")
@@ -53,14 +42,12 @@ def main():
     args = parser.parse_args()
 
     sessions = {}
-    accumulator = {}
     try:
         wires = read_metrics(args.parasitics)
         for mode in MODES:
             for corner in CORNERS:
                 folder = os.path.join(args.folder, "%s_%s" % (mode, corner))
                 sessions[mode, corner] = read_metrics(os.path.join(folder, "metrics.txt"))
-                accumulator[mode, corner] = read_accumulator(os.path.join(folder, "accumulator.txt"))
         top_wires = wires["wires"]
         database = "%s (sha256 %s)" % (wires["database"], wires["sha256"])
     except (OSError, KeyError, ValueError) as error:
@@ -100,21 +87,6 @@ def main():
         print("%-6s %-6s %12.1f %12.1f %12.1f %12.1f" % (
             mode, corner, float(figures["into_tiles_setup_ps"]), float(figures["into_tiles_hold_ps"]),
             float(figures["from_tiles_setup_ps"]), float(figures["from_tiles_hold_ps"])))
-    print()
-
-    # Accumulator group in each tile instance
-    for (mode, corner), rows in accumulator.items():
-        if len(rows) != TILES:
-            failures.append("%s/%s: accumulator registers in %d tile instances, not %d" % (
-                mode, corner, len(rows), TILES))
-    rows = accumulator["func", "ss"]
-    print("Accumulator group, worst slack (ps) of the paths into the *u_acc* registers, func")
-    print("%-12s %9s %10s %10s %10s %10s" % ("instance", "registers", "setup SS", "setup FF",
-                                              "hold SS", "hold FF"))
-    for tile in sorted(rows):
-        ss = accumulator["func", "ss"][tile]
-        ff = accumulator["func", "ff"].get(tile, (0, float("nan"), float("nan")))
-        print("%-12s %9d %10.1f %10.1f %10.1f %10.1f" % (tile, ss[0], ss[1], ff[1], ss[2], ff[2]))
     print()
 
     for failure in failures:

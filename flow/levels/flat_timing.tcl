@@ -40,15 +40,26 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The tiles' accumulator entry registers, as the tile's own SDC groups them
-set accumulator [dict create]
+# The tile's SDC is not read here, so its accumulator group is made again
+# from the same registers in every tile instance.
+set group   $::env(LEVELS_GROUP)
+set pattern $::env(LEVELS_GROUP_REGISTERS)
+set group_registers [dict create]
+foreach tile $tiles {
+    dict set group_registers [get_full_name $tile] {}
+}
 foreach register [all_registers -edge_triggered -cells] {
     set name [get_full_name $register]
-    if {[string match */*u_acc* $name]} {
-        dict lappend accumulator [lindex [split $name /] 0] $register
+    set tile [lindex [split $name /] 0]
+    set local [string range $name [string length $tile]+1 end]
+    if {[dict exists $group_registers $tile] && [string match $pattern $local]} {
+        dict lappend group_registers $tile $register
     }
 }
-group_path -name accumulator -to [concat {*}[dict values $accumulator]]
+set all_group_registers [concat {*}[dict values $group_registers]]
+if {[llength $all_group_registers] > 0} {
+    group_path -name $group -to $all_group_registers
+}
 
 # ---------------------------------------------------------------------------
 # Figures (ps)
@@ -89,16 +100,68 @@ foreach {kind delay} {setup max hold min} {
 }
 close $metrics
 
-set table [open $out/accumulator.txt w]
-foreach tile [lsort [dict keys $accumulator]] {
-    set registers [dict get $accumulator $tile]
-    puts $table [format "%-12s %6d %10.1f %10.1f" $tile [llength $registers] \
-        [worst_slack max -to $registers] [worst_slack min -to $registers]]
+# ---------------------------------------------------------------------------
+# Accumulator group by tile instance (ps)
+# ---------------------------------------------------------------------------
+# Depth counts the cells after the launch register. Cell delay includes its
+# clock to output, wire delay is the sum of the steps into input pins.
+proc path_delays {path delay} {
+    set points [get_property $path points]
+    set first  [get_property [lindex $points 0] pin]
+    set time   [get_property [lindex $points 0] arrival]
+    set cell   0.0
+    if {![get_property $first is_port]} {
+        set clock [get_pins -of_objects [get_property $first instance] -filter "is_register_clock == true"]
+        set cell  [expr {$time - [get_property $clock arrival_${delay}_rise]}]
+    }
+    set depth 0
+    set wire  0.0
+    foreach point [lrange $points 1 end] {
+        set pin  [get_property $point pin]
+        set step [expr {[get_property $point arrival] - $time}]
+        set time [get_property $point arrival]
+        if {[get_property $pin direction] eq "output"} {
+            incr depth
+            set cell [expr {$cell + $step}]
+        } else {
+            set wire [expr {$wire + $step}]
+        }
+    }
+    list $depth $cell $wire
 }
-close $table
+
+set rows [open $out/accumulator.txt w]
+puts $rows "# group $group, registers $pattern, $::env(SIGNOFF_MODE) $corner"
+puts $rows [format "# %-10s %-6s %9s %8s %6s %8s %8s %s %s" instance check registers slack depth cell wire start end]
+set known [expr {$group in [sta::path_group_names]}]
+foreach tile [lsort [dict keys $group_registers]] {
+    set registers [dict get $group_registers $tile]
+    foreach {check delay} {setup max hold min} {
+        set paths {}
+        if {$known && [llength $registers] > 0} {
+            set paths [find_timing_paths -path_delay $delay -path_group $group -to $registers -group_path_count 1]
+        }
+        if {[llength $paths] == 0} {
+            puts $rows [format "%-12s %-6s %9d %8s %6s %8s %8s %s %s" $tile $check [llength $registers] \
+                none - - - - -]
+            continue
+        }
+        set path [lindex $paths 0]
+        lassign [path_delays $path $delay] depth cell wire
+        puts $rows [format "%-12s %-6s %9d %8.1f %6d %8.1f %8.1f %s %s" $tile $check [llength $registers] \
+            [get_property $path slack] $depth $cell $wire \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $rows
 
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $out/hold.rpt
+if {$known} {
+    report_checks -path_delay max -path_group $group -fields {input_pin fanout cap slew} -digits 1 \
+        > $out/accumulator_setup.rpt
+    report_checks -path_delay min -path_group $group -fields {input_pin} -digits 1 > $out/accumulator_hold.rpt
+}
