@@ -69,8 +69,10 @@ it. The equivalence checks of both
 levels are recorded in ``equiv_check.rst``. The tile testbench at one, two and
 three lanes, with its fault runs, is recorded in ``tile_bench.rst``.
 The checks across the levels are recorded in ``vt_share.rst`` (SLVT
-share), ``flat_timing.rst`` (the top and its tiles timed flat) and
-``clock_report.rst`` (clock arrivals at each level and at the tiles).
+share), ``flat_timing.rst`` (the top and its tiles timed flat),
+``accumulator_group.rst`` (the accumulator path group in each tile
+instance, from the flat timing of ``top_final``) and ``clock_report.rst``
+(clock arrivals at each level and at the tiles).
 The rerun ``top_sram_clock``, after the equivalence check found an SRAM
 clock on a gated leaf, is recorded in ``top_sram_clock.rst``.
 The rerun ``top_power``, with the power grid joined to the tiles and the

@@ -16,10 +16,12 @@ of the sixteen ``trf_tile`` instances bound to the tile's routed netlist,
 the top's SPEF and the tile's SPEF read into each instance by its path,
 and the top's SDC. Each mode (``func``, ``shift``) and corner (SS, FF)
 runs in a session of its own, of about 20 s for the 400,936 cells. The
-check reports setup and hold WNS and TNS, the worst slack through the
-tiles' pins, and the worst slack into the ``*u_acc*`` entry registers of
-each tile, and fails on negative slack unless ``signoff/pending`` lists
-``flat_timing``.
+check reports setup and hold WNS and TNS and the worst slack through the
+tiles' pins, and fails on negative slack unless ``signoff/pending`` lists
+``flat_timing``. The same sessions give the accumulator group of each tile
+instance, which has a check and record of its own
+(``accumulator_group.rst``). The runs below were made before that check,
+when this one printed the group's slack.
 
 The top's stage is ``LEVELS_TOP_STAGE``, ``route`` by default, whose wires
 are extracted. An earlier stage can be named while the top is not routed,
