@@ -8,11 +8,16 @@
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 signoff: signoff-checks
 
+# Each run writes its main figures to runs/signoff.csv, whose record check
+# holds the next run to them, so the file is committed after a run that
+# moved them.
+SIGNOFF_RECORD ?= --record
+
 signoff-tile: gds-tile views-tile timing-tile
-	signoff run signoff/trf_tile.toml
+	$(SIGNOFF) run signoff/trf_tile.toml -j $(SO_CORES) $(SIGNOFF_RECORD)
 
 signoff-top: signoff-tile gds-top views-top timing-top
-	signoff run signoff/trf_top.toml
+	$(SIGNOFF) run signoff/trf_top.toml -j $(SO_CORES) $(SIGNOFF_RECORD)
 
 # The project's own checks of what the command does not measure: the
 # four-state reset check, scan shift at both levels, routed results,
