@@ -291,6 +291,17 @@ The SRAMs' M4 supply pins are crossed by M5 straps of a macro grid, which
 also meet the M8 straps. The tiles' M6 supply pins reach the M9 straps
 through via stacks.
 
+The deck allows M6 and M7 no wider than 0.64 um across their direction
+(M6.W.2, M7.W.2). A via stack's pads on the layers that it passes are as
+large as its cut array, so without a limit they take the width of the
+strap above: 0.738 um of M6 under the 0.8 um M8 straps and 1.392 um of M7
+under the 1.6 um M9 straps, which broke both rules at every stack. The
+stacks from M5 to M8 are therefore held to five rows of cuts, which makes
+their M6 and M7 pads 0.510 um tall, and the stacks from the tiles' pins to
+M9 to two columns of bar cuts, which makes their M7 pads 0.628 um wide.
+The straps keep their widths, so the drop is that of the full straps with
+fewer cuts in each stack.
+
 pdngen cannot stack a lower layer to M9 through an M8 strap of either net.
 An M8 strap runs along the rails, so a rail stacked straight to M9 is cut
 off wherever an M8 strap lies within about 0.5 um of it (PDN-0179). No via
@@ -316,10 +327,18 @@ bridges). The grid's layers are listed below.
    M1     horizontal  0.018       row         rails
    M2     horizontal  0.018       row         rails
    M5     vertical    0.120       5.4         cell rows, pairs 0.072 um apart
-   M5     vertical    0.120       4.32        over the SRAMs
+   M5     vertical    0.120       6.48        over the SRAMs, 3 um from the pin edge
    M8     horizontal  0.800       10.872      whole die
    M9     vertical    1.600       10.8        whole die, VDD on the centre line
    =====  ==========  ==========  ==========  =================================
+
+The SRAMs' straps keep about 3 um from each macro's pin edge, where the
+wires to its pins leave M4. At 1 um from it, their stacks to M8 left 8 M6
+tracks or fewer at each gcell edge there, and those edges held most of
+the global route's overflow. VDD and VSS straps stand half a pitch apart,
+3.24 um, so that no further strap fits between the last one and the pin
+edge. The west column stands MY and the east column R0, and each
+orientation has its own macro grid.
 
 Each M5 pair takes 10 of the 0.048 um M5 tracks, counting the 0.072 um
 spacing that the kit asks next to a wide wire. Nine pairs cross the spine
