@@ -301,14 +301,16 @@ proc guide_site {name y patterns {fill ""}} {
 # ---------------------------------------------------------------------------
 
 # Sorters and broadcast root beside row 0, register file beside row 1,
-# union beside row 2. The ring, readout and AXI4-Lite slave share the south
-# band, where the read words arrive and the command stages start. Each
-# SRAM wrapper's command register sits at its macro's pins.
+# union beside row 2. The ring, readout and AXI4-Lite slave share one
+# region in the south band, where the read words arrive and the command
+# stages start. As two regions, the readout's cells and the ring's piled
+# up against their common edge, and the wires between them left a row of
+# gcell edges across the spine over capacity. Each SRAM wrapper's command
+# register sits at its macro's pins.
 guide_site input   [tile_row 0]  {u_input.* u_sorter_* u_broadcast.*}
 guide_site regs    [tile_row 1]  {u_regs.*}
 guide_site union   [tile_row 2]  {u_union.*} $union_fill
-guide_site readout $south   {u_readout.* u_axil.*}
-guide_site ring    $south   {u_ring.*}
+guide_site south   $south   {u_ring.* u_readout.* u_axil.*}
 for {set c 0} {$c < $sram_per_column} {incr c} {
     guide_site sram_$c [sram_column $c] [list "u_sram_r0_c$c.*" "u_sram_r1_c$c.*"]
 }
