@@ -395,9 +395,15 @@ centred on its site, as tall as its cells need at 65% of its rows after
    Union, ``l1a`` stage 1              beside tile row 2
    Broadcast chain and delay stages    between the two rows of their pair
    Return stage *j* of tile row *r*    row *r*, then steps towards row 2
-   Ring, readout, AXI4-Lite slave      south band
+   Ring, readout, AXI4-Lite slave      south band, one region
    Fired-bit stages 2 and 3            south band
    ==================================  ====================================
+
+The ring, the readout and the AXI4-Lite slave share one region. As two
+regions, the readout's cells and the ring's piled up against their common
+edge, and the wires between them left a row of gcell edges across the
+spine over capacity (run ``top_grid``: 20 tracks of overflow, 12 of them
+on that row; one region: 7 tracks, none there).
 
 The stages in the strip beside the SRAM block (read, write, command,
 orbit, request, response and accept stages, the SRAM wrappers, and the
