@@ -47,6 +47,8 @@ not reached.
    top_power_mesh        eco         -8.3        -10         +10.7  78        0      8,792
    top_final             eco         0 (+8.4)    0           +10.6  116       0      8,916
    top_signoff_2         sign-off    0 (+6.9)    0           +1.2   --        803    8,916
+   top_grid              eco         0 (+6.8)    0           +13.1  20        0      9,042
+   top_south             eco         0 (+11.1)   0           +12.0  7         0      9,149
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -59,7 +61,7 @@ The sign-off runs of the routed tile, ``tile_signoff_1`` to
 is that of the deck, and ``tile_signoff_3`` and ``tile_signoff_4`` gave
 SIGNOFF PASS.
 The area of a top run is the top's own cell area, without the tiles and
-SRAMs. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
+SRAMs. Runs ``top_grid`` and ``top_south`` are recorded in ``top_grid.rst``. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
 are recorded in ``top_guide_place.rst``. Runs ``top_guide_route`` and ``top_guide_route_ctl`` are recorded in
 ``top_guide_route.rst``; its overflow is the count of tracks over the tenth

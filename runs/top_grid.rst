@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. top_grid.rst : top via stacks within the width rules, and the south band
+.. ===========================================================================
+
+==============================
+Runs top_grid and top_south
+==============================
+
+1 Cause
+=======
+
+Sign-off run ``top_signoff_2`` failed the deck on two width rules, both at
+the grid's via stacks:
+
+::
+
+   fail rule/M6.W.2: 731 of 'Max. vertical width of M6 : 640nm' at (75.90, 153.02) ...
+   fail rule/M7.W.2: 72 of 'Max. horizontal width of M7 : 640nm' at (53.54, 366.53) ...
+
+pdngen sizes the pads of a via stack on the layers that it passes to its
+cut array, and the array fills the crossing of the two straps that it
+joins. The pads were measured on the grid of ``top_final`` by a query of
+every via's shapes on M6 and M7 (a scratch script, not kept):
+
+.. table:: Pads on M6 and M7 at the grid's via stacks
+
+   =====================================  =======  ===============  ======
+   Stack                                  Layer    Pad across (um)  Stacks
+   =====================================  =======  ===============  ======
+   M5 to M8 in the spine and the SRAMs    M6       0.738            1,205
+   Tile M6 pin to M9                      M7       1.392            2,400
+   =====================================  =======  ===============  ======
+
+The same run's global route used 116 tracks of the reserve. 105 of the
+111 gcell edges over capacity lay on M6 over the SRAMs, within a micron of
+their pin edges, where each SRAM's M5 strap 0.7 to 0.9 um from the edge
+met the M8 straps through stacks whose M6 pads left 1 to 8 tracks.
+
+2 Fix
+=====
+
+``add_pdn_connect`` takes ``-max_rows 5`` on the stacks from M5 to M8 and
+``-max_columns 2`` on the stacks from the tiles' pins to M9. The straps
+keep their widths (``doc/floorplan.rst`` section 3.6). The SRAM grid's
+straps stand 6.48 um apart per net, 3.24 um between VDD and VSS, and keep
+about 3 um from each macro's pin edge, with one macro grid per orientation.
+
+Run ``top_grid`` (commit ``86dde59``) rebuilt the top from the floorplan
+with this grid. Its global route still overflowed on a row of gcell edges
+at y = 36.5 um, across the whole spine, which is the common edge of the
+readout's placement region and the ring's. Run ``top_south`` (commit
+``da7050c``) places the ring, the readout and the AXI4-Lite slave in one
+region, and was built from placement in a build folder of its own.
+
+3 Results
+=========
+
+Pads measured on the new grid (same query):
+
+.. table:: Pads after the fix
+
+   =====================================  =======  ===============
+   Stack                                  Layer    Pad across (um)
+   =====================================  =======  ===============
+   M5 to M8                               M6, M7   0.510
+   Tile M6 pin to M9                      M7       0.628
+   =====================================  =======  ===============
+
+.. table:: Flow figures (ps)
+
+   ==================  ===========  =========  ==========  ==============
+   Run                 Setup SS     Hold FF    Overflow    Router DRC
+   ==================  ===========  =========  ==========  ==============
+   top_final           +8.4         +10.6      116 (6)     0
+   top_grid            +6.8         +13.1      20 (4)      0
+   top_south           +11.1        +12.0      7 (1)       0
+   ==================  ===========  =========  ==========  ==============
+
+Overflow is in tracks of the global route's reserve, with the gcell
+edges short of tracks in parentheses. Both runs route with 0 unrouted
+nets and 0 wiring faults (``make route-check-top``). The 7 tracks of
+``top_south`` lie on gcell edges beside the SRAMs' pin edges in the strip,
+and they stay listed in ``signoff/pending``.
+
+The drop was read by ``signoff run signoff/trf_top.toml --only
+grid,power,ir`` on ``top_grid`` (output ``so-ir``): grid 7 of 7 items,
+power 154.1 mW, drop 1.81% on VDD at ``u_sram_r1_c2`` and 1.14% on VSS,
+against 2%. The SRAMs' fewer straps raised the VDD drop from 1.22%
+(``top_signoff_2``), where the worst point is now.
+
+Flat timing of ``top_south`` (``make levels``) passes: setup +11.1 ps at
+SS and hold +9.9 ps at FF. The clock report fails at SS at the eight tiles
+beside the SRAM block (rows 4 to 7): the spine registers on their ports,
+in the strip, are clocked up to 51.7 ps after the tiles' mean register
+arrival, against 35.5 ps. At FF every tile is within 25.0 ps. It is listed
+in ``signoff/pending``.
+
+4 Not checked here
+==================
+
+The deck was not run on ``top_grid`` or ``top_south`` in this record; it
+runs in the whole sign-off of the layout. The drop was not read on
+``top_south``, whose grid is the same as ``top_grid``'s.
