@@ -401,6 +401,19 @@ spine's. The SRAMs' clock pins are taken off the net before the tree is
 built, because the builder would give them a macro tree of their own, and
 each is then joined to the leaf net of the register tree nearest its pin.
 
+The ``clk`` tree can also be built as a trunk up the spine
+(``clock_tree_style trunk`` in ``flow/top/settings.tcl``, script
+``flow/top/clock_trunk.tcl``). The trunk is a binary tree folded along the
+strip between the SRAM columns, from a buffer at the port to a tap at the
+height of each tile row's clock pins, on wires of twice the width and
+spacing. Each tap drives its row's tiles behind a buffer, the row's clock
+gates, and the row's free registers behind a buffer whose net the builder
+takes. The builder does not balance branches given to it by net, so every
+branch is brought to the latest with delay cells at its root. At the clock
+tree stage this trunk gave no lower latency than the builder's tree, with
+a wider spread and more clock cells (``runs/top_clock_trunk.rst``), so the
+builder's tree is the default.
+
 ``axil_clk`` feeds only the AXI4-Lite slave, whose tree is five levels
 deep against about fourteen for ``clk``. Delay cells at its port hold it
 back until its mean arrival at the slave's registers is within half a

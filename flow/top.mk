@@ -83,7 +83,7 @@ TOP_CORNERS := FLOW_CORNERS="ss ff"
 TOP_FF_VIEWS := $(TILE_LIB:_ss.lib=_ff.lib)
 
 $(TOP)/cts/inputs.sha: $(TOP)/place/trf_top.def FORCE
-	$(call stamp,$< flow/top/cts.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(DONT_USE) $(FF_LIBS))
+	$(call stamp,$< flow/top/cts.tcl flow/top/clock_trunk.tcl flow/common/report.tcl $(TOP_LAYOUT_COMMON) $(TOP_FF_VIEWS),$(DONT_USE) $(FF_LIBS))
 
 $(TOP)/cts/trf_top.def: $(TOP)/cts/inputs.sha
 	$(call layout,flow/top/cts.tcl,$(@D)/cts.log, \

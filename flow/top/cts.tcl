@@ -38,12 +38,16 @@ foreach inst [$block getInsts] {
 # timing view (max_clock_tree_path), so that the tiles' flops and the
 # spine's flops see one clock. The skew bound keeps the builder from
 # spending skew on data paths.
-estimate_parasitics -placement
-clock_tree_synthesis \
-    -buf_list $clock_buffers \
-    -root_buf $clock_root \
-    -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+if {$clock_tree_style eq "trunk"} {
+    source flow/top/clock_trunk.tcl
+} else {
+    estimate_parasitics -placement
+    clock_tree_synthesis \
+        -buf_list $clock_buffers \
+        -root_buf $clock_root \
+        -max_skew $clock_max_skew \
+        -max_slew $clock_max_slew
+}
 
 # Each SRAM gets a clock buffer of its own at its clock pin, driven from
 # the net above the ungated leaf of the register tree nearest the pin, so
@@ -60,7 +64,8 @@ proc ungated_clk_leaf {net} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return 0 }
         set cell [$driver getInst]
-        if {![string match BUF* [[$cell getMaster] getName]]} { return 0 }
+        set master [[$cell getMaster] getName]
+        if {![string match BUF* $master] && ![string match HB* $master]} { return 0 }
         set net [[$cell findITerm A] getNet]
         if {$net eq "NULL"} { return 0 }
     }

@@ -141,6 +141,37 @@ set clock_wire_layer M5
 set clock_max_skew   25
 set clock_max_slew   50
 set sram_clock_pin   clk
+set clock_gate_pattern ICG*
+
+# clk tree: builder (the tree builder's own from the port) or trunk (a
+# trunk up the spine with a tap per tile row, flow/top/clock_trunk.tcl).
+# The builder's tree gave the same latency with half the spread and fewer
+# clock cells (runs/top_clock_trunk.rst).
+set clock_tree_style builder
+
+# Trunk: buffers, repeater spacing (um) and wire width and spacing against
+# the layer's own
+set trunk_buffer            BUFx16f_ASAP7_75t_L
+set row_buffer              BUFx16f_ASAP7_75t_L
+set tile_buffer             BUFx12f_ASAP7_75t_L
+set trunk_repeater_distance 110
+set trunk_width_factor      2
+
+# A clock gate farther than this (um) from the centre of its registers is
+# moved there
+set clock_gate_move         20
+
+# The tile's own clock insertion at SS (ps), midway between the least and
+# greatest clock tree path of its view
+set tile_clock_insertion    154
+
+# Branches behind the taps are balanced with these cells, each given with
+# its delay at SS (ps), to within the tolerance. A gate later than the
+# share of branches given is clocked from higher up the trunk.
+set clock_delay_cells       {BUFx4_ASAP7_75t_L 20 HB2xp67_ASAP7_75t_L 35 HB4xp67_ASAP7_75t_L 65}
+set clock_balance_tolerance 8
+set clock_balance_passes    4
+set clock_balance_share     0.97
 
 # Each SRAM's own clock buffer, set this far (um) off its clock pin
 set sram_clock_buffer        BUFx12f_ASAP7_75t_L
