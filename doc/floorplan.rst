@@ -399,7 +399,13 @@ the tile's insertion delay from its timing view (``max_clock_tree_path``,
 about 157 ps at SS), so that a tile's flops see the same clock as the
 spine's. The SRAMs' clock pins are taken off the net before the tree is
 built, because the builder would give them a macro tree of their own, and
-each is then joined to the leaf net of the register tree nearest its pin.
+each is then given a buffer of its own, level with the ungated leaf of the
+register tree nearest its pin. That buffer is fed from a copy of the
+buffer that drives the leaf, placed beside it on the same net, so that the
+leaf keeps the load that the tree was balanced with. Hung on the leaf's
+input net itself, two SRAM buffers loaded a ``BUFx4`` that had driven one
+leaf, and the spine stages on that leaf, which feed the tiles of rows 4
+to 7, were clocked late enough after routing to fail the clock report.
 
 The ``clk`` tree can also be built as a trunk up the spine
 (``clock_tree_style trunk`` in ``flow/top/settings.tcl``, script

@@ -49,13 +49,12 @@ if {$clock_tree_style eq "trunk"} {
         -max_slew $clock_max_slew
 }
 
-# Each SRAM gets a clock buffer of its own at its clock pin, driven from
-# the net above the ungated leaf of the register tree nearest the pin, so
-# that it stands level with that leaf. Hung on the leaf itself, two SRAMs
-# (25 fF each) loaded one leaf buffer to a slew of 186 ps and clocked the
-# flops on it 100 ps late. The leaf must reach the clk port through tree
-# buffers alone: a leaf below a clock gate, even a few buffers below it,
-# would gate the SRAM's clock with that register group's enable.
+# Each SRAM gets a clock buffer of its own at its clock pin, level with
+# the ungated leaf of the register tree nearest the pin. Hung on the leaf
+# itself, two SRAMs (25 fF each) loaded one leaf buffer to a slew of 186 ps
+# and clocked the flops on it 100 ps late. The leaf must reach the clk port
+# through tree buffers alone: a leaf below a clock gate, even a few buffers
+# below it, would gate the SRAM's clock with that register group's enable.
 proc ungated_clk_leaf {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -86,6 +85,30 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: %d ungated clk leaves, %d gated or other leaves" [dict size $leaves] [dict size $gated]]
 
+# The SRAM buffers are fed by a copy of the buffer that drives the leaf's
+# input, beside it on the same net, so that the leaf keeps the load that
+# the tree was balanced with. Hung on the leaf's input net, two SRAM
+# buffers behind a BUFx4 that drove one leaf clocked its registers 18 ps
+# late after the tree, and up to 44 ps after the tiles of rows 4 to 7
+# once routed.
+set sram_feeds [dict create]
+proc sram_feed {net driver} {
+    global sram_feeds
+    if {[dict exists $sram_feeds $net]} { return [dict get $sram_feeds $net] }
+    set block [ord::get_db_block]
+    set index [dict size $sram_feeds]
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_feed_$index]
+    set feed [odb::dbNet_create $block clknet_sram_feed_$index]
+    $feed setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $feed
+    lassign [$driver getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict set sram_feeds $net $feed
+    return $feed
+}
+
 set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
 foreach entry $sram_clocks {
     lassign $entry pin root
@@ -99,6 +122,10 @@ foreach entry $sram_clocks {
     }
     if {$best eq ""} { error "cts: no register clock net for [[$pin getInst] getName]" }
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set feeder [$parent getFirstOutput]
+    if {$feeder ne "NULL"} {
+        set parent [sram_feed $parent [$feeder getInst]]
+    }
 
     set name [string map {. _} [[$pin getInst] getName]]
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_$name]
