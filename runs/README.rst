@@ -47,6 +47,9 @@ not reached.
    top_power_mesh        eco         -8.3        -10         +10.7  78        0      8,792
    top_final             eco         0 (+8.4)    0           +10.6  116       0      8,916
    top_signoff_2         sign-off    0 (+6.9)    0           +1.2   --        803    8,916
+   top_clock_builder     cts         0 (+23.9)   0           +12.0  --        --     8,754
+   top_clock_trunk       eco         0 (+8.1)    0           +11.7  10        0      9,497
+   top_clock_sram_feed   eco         0 (+8.7)    0           +13.3  21        0      9,038
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -85,3 +88,8 @@ The runs ``top_eco`` and ``top_final``, with the SRAMs' own clock buffers
 and the repair stage on the routed layout, are recorded in
 ``top_eco.rst``; ``top_final`` is the top that the second sign-off run
 reads.
+The runs ``top_clock_builder`` (the builder's tree on the top of the new
+power grid, to the clock tree), ``top_clock_trunk`` (a trunk up the spine)
+and ``top_clock_sram_feed`` (the builder's tree with the SRAMs' clock
+buffers fed apart from the register leaves) are recorded in
+``top_clock_trunk.rst``; the last two were taken to the repaired route.

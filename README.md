@@ -74,7 +74,10 @@ with setup and hold met in both modes at both corners, the power grid
 joined to every tile and SRAM, and the drop within its limit from the
 chip's bumps; the equivalence proofs of both levels' last netlists; scan
 shift through every chain of both routed levels; the layout, route, SLVT,
-flat timing and clock checks, each seen to fail on a bad input; `make
+flat timing and clock checks, each seen to fail on a bad input; the
+clock report at every tile, on the routed top of run `top_clock_sram_feed`
+(worst spine register 23.4 ps from its tile at SS), since the SRAMs' clock
+buffers are fed apart from the register leaves beside them; `make
 signoff`, which rebuilds every level to GDS and runs both whole sign-offs
 and the project's own checks (its parts were run one by one, not as one
 command from a clean checkout). CI takes about 53 minutes from a clean
@@ -89,10 +92,6 @@ Open, each listed in `signoff/pending` with its figure:
   Straps of at most 0.64 um would clear them; the grid, routing and a third
   whole run were not redone. Every other check of that run passes (28 in
   all), so the top is not signed off;
-- one spine register (the first return stage beside tile w5) is clocked
-  57.4 ps after that tile's mean register arrival at SS and 61.2 ps at FF,
-  against the 35.5 ps that the clock report allows; flat timing through
-  the tiles' pins passes;
 - the top's global route uses 116 tracks of the tenth of each layer held
   in reserve (the detailed route is clean).
 
@@ -101,7 +100,9 @@ within the bar (two of the north reset domain in the window-word gate
 enable, one of the phi-end compare in the accumulator's merge), and need
 tests; the top's core clock tree is the tree
 builder's own from the south-edge port, balanced against the tiles'
-insertion delay, not a hand-built trunk with a tap at each tile row; the
+insertion delay, since a trunk with a tap at each tile row gave no lower
+latency after the tree and 86 ps more once routed
+(`runs/top_clock_trunk.rst`); the
 tile's routed utilization is 79.9%, with about 3,000 hold cells on scan
 links; coverage points `trf_axil.sv:114/120` need a master that withdraws
 a request; a new `ORBIT_LENGTH` takes up to 8 cycles to act (the
