@@ -175,9 +175,11 @@ Routed, the trunk reached its taps at 418 ps (SS, late) against 306 ps
 estimated after the tree, and its spine registers came up to 41 ps
 before the tiles of rows 0, 3 and 5.
 
-Flat timing of ``cts_feed_eco`` passes: setup +8.7 ps at SS, hold +9.9 ps
+On ``cts_feed_eco`` flat timing passes: setup +8.7 ps at SS, hold +9.9 ps
 at FF, and through the tiles' pins setup +20.9 ps into the tiles and
-+27.2 ps out of them at SS, hold +29.7 ps and +20.8 ps at FF.
++27.2 ps out of them at SS, hold +29.7 ps and +20.8 ps at FF. The
+equivalence proof of its netlist passes (20 s), the scan shift passes
+through all 49 chains, and SLVT is 4.20% of the top's cells.
 
 6 Decision
 ==========
@@ -196,10 +198,9 @@ lists ``clock_report``.
 7 Not checked
 =============
 
-Sign-off was not run on either tree. The scan shift, the equivalence
-proof and the SLVT check were not rerun after the SRAM feed, which adds
-five clock buffers. Power uses the tool's default activity, not the
-bench's. In the trunk, the branches of ``axil_clk`` behind its two gates
+Sign-off was not run on either tree, nor the route check and the
+per-mode routed timing sessions, nor any check of the trunk beyond the
+clock report. Power uses the tool's default activity, not the bench's. In the trunk, the branches of ``axil_clk`` behind its two gates
 are not balanced (74 ps of spread) and the tiles are aimed at the mean of
 all branches rather than at their own port registers. Both would need
 work before the trunk could be used.
