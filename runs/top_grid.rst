@@ -95,7 +95,21 @@ in the strip, are clocked up to 51.7 ps after the tiles' mean register
 arrival, against 35.5 ps. At FF every tile is within 25.0 ps. It is listed
 in ``signoff/pending``.
 
-4 Not checked here
+4 The remaining overflow
+=======================
+
+A third change was tried on the last 7 tracks, which lie on gcell edges
+beside the SRAMs' pin edges. The spine's M5 strap pairs stood 1.3 um
+from the west column's pin edge, and their stacks to the rails put M3 and
+M4 pads on every rail there. Moving the pairs to the middle of the strip
+(``m5_offset`` 2.16 um, pairs 3.2 um from both pin edges) was taken from
+the floorplan to global route at four threads in a scratch build (run
+``top_m5_offset``). It gave 43 tracks on 40 gcell edges, 0 edges short of
+tracks, 32 of them at the east column's pin edge, so it was not kept. The
+overflow moves between runs with the placement near the pins (7, 20 and
+43 tracks in these three runs), and it stays listed.
+
+5 Not checked here
 ==================
 
 The deck was not run on ``top_grid`` or ``top_south`` in this record; it
