@@ -104,8 +104,8 @@ from the west column's pin edge, and their stacks to the rails put M3 and
 M4 pads on every rail there. Moving the pairs to the middle of the strip
 (``m5_offset`` 2.16 um, pairs 3.2 um from both pin edges) was taken from
 the floorplan to global route at four threads in a scratch build (run
-``top_m5_offset``). It gave 43 tracks on 40 gcell edges, 0 edges short of
-tracks, 32 of them at the east column's pin edge, so it was not kept. The
+``top_m5_offset``). It gave 43 tracks on 43 gcell edges, 0 edges short of
+tracks, 22 of the 40 reported at the east column's pin edge and 17 at the west one, so it was not kept. The
 overflow moves between runs with the placement near the pins (7, 20 and
 43 tracks in these three runs), and it stays listed.
 
