@@ -33,6 +33,88 @@ proc corner_slack {corner delay} {
     return [list $worst $total]
 }
 
+# Output ports whose delay counts from a register's clock pin are timed
+# again against that pin's arrival as a fixed clock latency: the late
+# arrival for setup and the early one for hold, at the slowest and fastest
+# corner loaded. Sign-off reads such a port that way, with no reconvergence
+# credit. Left as a reference pin, the timer here takes the pin as a capture
+# clock (early for setup, late for hold), which read the top's outputs 60 ps
+# worse in setup at SS and 36 ps worse in hold at FF than sign-off.
+namespace eval ::output_reference {
+    variable delays {}
+    proc get_clocks {names} { return $names }
+    proc get_pins {names} { return $names }
+    proc get_ports {names} { return $names }
+    proc set_output_delay {value args} {
+        variable delays
+        set side [expr {"-min" in $args ? "min" : "max"}]
+        set index [lsearch $args -reference_pin]
+        if {$index < 0} return
+        lappend delays [list $value [lindex $args [expr {[lsearch $args -clock] + 1}]] $side \
+                            [lindex $args [expr {$index + 1}]] [lindex $args end]]
+    }
+}
+
+proc reference_latency {clock pin side} {
+    set latency ""
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "reference_latency: no rising arrival of $clock at $pin in scene $scene"
+        }
+        if {$side eq "max"} {
+            if {$latency eq "" || $late > $latency} { set latency $late }
+        } elseif {$latency eq "" || $early < $latency} {
+            set latency $early
+        }
+    }
+    return $latency
+}
+
+proc time_outputs_at_reference {out} {
+    file mkdir $out
+    write_sdc $out/constraints_read.sdc
+    set ::output_reference::delays {}
+    set file [open $out/constraints_read.sdc]
+    foreach line [split [read $file] \n] {
+        if {[string match "set_output_delay *-reference_pin *" $line]} {
+            namespace eval ::output_reference $line
+        }
+    }
+    close $file
+    set ports [lsort -unique [lmap delay $::output_reference::delays { lindex $delay 4 }]]
+    if {![llength $ports]} { error "time_outputs_at_reference: no output delay counts from a reference pin" }
+
+    set record [open $out/output_delays.sdc w]
+    foreach delay $::output_reference::delays {
+        lassign $delay value clock side pin port
+        set latency [reference_latency $clock $pin $side]
+        set command [list set_output_delay [format %.4f [expr {$value - $latency}]] -clock $clock -$side]
+        puts $record "$command \[get_ports {$port}\]"
+        {*}$command [get_ports $port]
+    }
+    close $record
+    return [llength $ports]
+}
+
+# Hold uncertainty between two clocks, raised by extra over the capture
+# clock's own, which the constraints written by time_outputs_at_reference give
+proc raise_hold_uncertainty {out from to extra} {
+    set own ""
+    set file [open $out/constraints_read.sdc]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^set_clock_uncertainty -hold ([0-9.]+) (\S+)$} $line -> value clock] && $clock eq $to} {
+            set own $value
+        }
+    }
+    close $file
+    if {$own eq ""} { error "raise_hold_uncertainty: no hold uncertainty of $to" }
+    set_clock_uncertainty -hold [expr {$own + $extra}] -from [get_clocks $from] -to [get_clocks $to]
+    return [expr {$own + $extra}]
+}
+
 proc report_stage {out} {
     file mkdir $out
     set block [ord::get_db_block]

@@ -23,16 +23,19 @@ set_dont_use $::env(FLOW_DONT_USE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# Outputs and the axil_clk to clk crossing as sign-off reads them. With SS
+# and FF in one session, the outputs take the SS latency for setup and the
+# FF one for hold, so their setup at FF and hold at SS read easier here.
+time_outputs_at_reference $::env(FLOW_OUT)
+raise_hold_uncertainty $::env(FLOW_OUT) axil_clk clk $crossing_hold_allowance
+
 # ---------------------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------------------
 
 # Each round repairs on extracted wires, routes the changed nets again and
 # extracts them; a round that loses slack is taken back.
-# Sign-off read hold 5.5 ps tighter than this stage on a path from the
-# AXI4-Lite slave into the request stage at FF (-0.3 ps against +5.2), so
-# hold gets more margin here than the settings give the other stages.
-set eco_hold_margin [expr {$eco_hold_margin + 6}]
+set eco_hold_margin [expr {$eco_hold_margin + $eco_hold_allowance}]
 
 remove_fillers
 unset_dont_use $hold_cells

@@ -165,6 +165,15 @@ set eco_setup_margin 5
 set eco_hold_margin  5
 set eco_rounds       3
 
+# The routed timing reads the core clock's trunk to the south band up to
+# 11.8 ps earlier at FF than sign-off's extraction does. Only paths from
+# axil_clk into clk share none of that trunk, so they get this much more
+# hold uncertainty in routed timing. Other clk paths read up to 8.5 ps
+# better than sign-off (3.4 ps at the 99th percentile), which the routed
+# repair covers with this much more hold margin.
+set crossing_hold_allowance 12
+set eco_hold_allowance      4
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source flow/common/report.tcl
+source flow/top/settings.tcl
 source flow/top/views.tcl
 
 read_db $::env(FLOW_IN)
@@ -21,6 +22,8 @@ read_spef $::env(FLOW_OUT)/trf_top.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+time_outputs_at_reference $::env(FLOW_OUT)
+raise_hold_uncertainty $::env(FLOW_OUT) axil_clk clk $crossing_hold_allowance
 
 # ---------------------------------------------------------------------------
 # Reports
