@@ -47,6 +47,8 @@ not reached.
    top_power_mesh        eco         -8.3        -10         +10.7  78        0      8,792
    top_final             eco         0 (+8.4)    0           +10.6  116       0      8,916
    top_signoff_2         sign-off    0 (+6.9)    0           +1.2   --        803    8,916
+   top_gap               eco         0 (+8.1)    0           +9.1   116       0      8,916
+   top_gap_slack         sign-off    0 (+8.0)    0           +3.7   --        --     --
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -85,3 +87,9 @@ The runs ``top_eco`` and ``top_final``, with the SRAMs' own clock buffers
 and the repair stage on the routed layout, are recorded in
 ``top_eco.rst``; ``top_final`` is the top that the second sign-off run
 reads.
+The runs ``top_gap`` and ``top_gap_slack`` repeat the repair stage of
+``top_final`` on its routed database, with the outputs and the paths from
+``axil_clk`` into ``clk`` timed as sign-off times them, and read the
+result with sign-off's slack check alone. They are recorded in
+``flow_signoff_gap.rst``. The area of ``top_gap`` is its cell area less
+that of the tiles in ``top_final``.
