@@ -47,6 +47,8 @@ not reached.
    top_power_mesh        eco         -8.3        -10         +10.7  78        0      8,792
    top_final             eco         0 (+8.4)    0           +10.6  116       0      8,916
    top_signoff_2         sign-off    0 (+6.9)    0           +1.2   --        803    8,916
+   top_gap               eco         0 (+8.1)    0           +9.1   116       0      8,916
+   top_gap_slack         sign-off    0 (+8.0)    0           +3.7   --        --     --
    top_grid              eco         0 (+6.8)    0           +13.1  20        0      9,042
    top_clock_builder     cts         0 (+23.9)   0           +12.0  --        --     8,754
    top_clock_trunk       eco         0 (+8.1)    0           +11.7  10        0      9,497
@@ -97,3 +99,10 @@ power grid, to the clock tree), ``top_clock_trunk`` (a trunk up the spine)
 and ``top_clock_sram_feed`` (the builder's tree with the SRAMs' clock
 buffers fed apart from the register leaves) are recorded in
 ``top_clock_trunk.rst``; the last two were taken to the repaired route.
+
+The runs ``top_gap`` and ``top_gap_slack`` repeat the repair stage of
+``top_final`` on its routed database, with the outputs and the paths from
+``axil_clk`` into ``clk`` timed as sign-off times them, and read the
+result with sign-off's slack check alone. They are recorded in
+``flow_signoff_gap.rst``. The area of ``top_gap`` is its cell area less
+that of the tiles in ``top_final``.
