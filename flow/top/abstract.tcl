@@ -47,6 +47,11 @@ if {$dropped == 0} {
 }
 
 # The scan arcs stay in the view, so that the chip can time shift too.
+# The view is timed with the shift constraints and scan_en then left free:
+# the func constraints make the setup from scan_in a false path, which left
+# the view without setup arcs on those 49 pins. Every other arc is the same
+# in both modes (within 0.001 ps).
+set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc $view_sdc
 unset_case_analysis [get_ports scan_en]
