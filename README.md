@@ -130,7 +130,9 @@ and the SLVT check. A stage of either level (`route-tile`, `views-tile`,
 from the committed files into `build/`; `make levels` runs flat timing
 and the clock report on the repaired top, and `make signoff` rebuilds
 both levels to GDS and runs both whole sign-offs, the tile's first, then
-the project's own checks.
+the project's own checks. `make views` builds the top's hand-off views,
+and `make views-check` reads them back against each other and the flow's
+timing (`doc/integration.rst`, section 9).
 
 ## Layout of the repository
 
