@@ -84,4 +84,6 @@ and its DRC count is missing because the deck did not finish.
 The runs ``top_eco`` and ``top_final``, with the SRAMs' own clock buffers
 and the repair stage on the routed layout, are recorded in
 ``top_eco.rst``; ``top_final`` is the top that the second sign-off run
-reads.
+reads. The read-back of its hand-off views, ``top_views``, which found the
+timing views without setup arcs on ``scan_in``, is recorded in
+``top_views.rst``.
