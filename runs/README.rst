@@ -93,7 +93,9 @@ and its DRC count is missing because the deck did not finish.
 The runs ``top_eco`` and ``top_final``, with the SRAMs' own clock buffers
 and the repair stage on the routed layout, are recorded in
 ``top_eco.rst``; ``top_final`` is the top that the second sign-off run
-reads.
+reads. The read-back of its hand-off views, ``top_views``, which found the
+timing views without setup arcs on ``scan_in``, is recorded in
+``top_views.rst``.
 The runs ``top_clock_builder`` (the builder's tree on the top of the new
 power grid, to the clock tree), ``top_clock_trunk`` (a trunk up the spine)
 and ``top_clock_sram_feed`` (the builder's tree with the SRAMs' clock
