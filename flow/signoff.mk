@@ -21,6 +21,8 @@ signoff-top: signoff-tile gds-top views-top timing-top
 
 # The project's own checks of what the command does not measure: the
 # four-state reset check, scan shift at both levels, routed results,
-# flat timing, clock arrivals, the SLVT share and both equivalence proofs
+# flat timing, clock arrivals, the SLVT share, both equivalence proofs and
+# the read-back of the top's hand-off views
 signoff-checks: signoff-top
-	$(MAKE) xcheck scan-tile scan-top route-check-tile route-check-top levels equiv-tile equiv-top
+	$(MAKE) xcheck scan-tile scan-top route-check-tile route-check-top levels equiv-tile equiv-top \
+	  views-check
