@@ -297,8 +297,11 @@ class TrfModel:
             self.slave_free = n + 2
             return
 
-        # Decision on the next request, writes first
-        if self.slave_job is None and n >= self.slave_free and not self.in_reset(stimulus, n):
+        # Decision on the next request, writes first. Its handshake comes two
+        # cycles later, and none may come from RST_DELAY cycles after a core
+        # reset is sampled, so the reset sampled in cycle n - 1 already counts.
+        core_idle = not self.in_reset(stimulus, n) and not self.in_reset(stimulus, n + 1)
+        if self.slave_job is None and n >= self.slave_free and core_idle:
             if write_valid:
                 self.slave_job = {"kind": "w", "handshake": n + 2 * AXI_READY_DELAY, "resp": OKAY}
             elif read_valid:

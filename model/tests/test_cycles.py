@@ -157,3 +157,20 @@ def test_accept_stale_when_slot_rewritten_while_waiting():
         st.rdo_ready[n] = 0
     model = m.TrfModel().run(st)
     assert model.packets[0].read_cycle < 300
+
+
+def test_no_handshake_once_core_reset_is_sampled():
+    # A write waits at every axil_clk edge around a core reset sampled low
+    # from cycle low to high - 1
+    for low in range(100, 108):
+        high = low + 10
+        st = stimulus(300)
+        for n in range(low, high):
+            st.rst_n[n] = 0
+        st.write(96, m.window_address(0, 1), 0x00050005)
+        st.write(96, m.window_address(0, 2), 5)
+        st.read(96, m.window_address(0, 1))
+        model = m.TrfModel().run(st)
+        handshakes = sorted(model.aw_handshakes + model.ar_handshakes)
+        assert all(h < low + m.RST_DELAY or h >= high + 4 for h in handshakes), (low, handshakes)
+        assert len(model.b_responses) == 2 and len(model.r_responses) == 1

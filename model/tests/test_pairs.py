@@ -109,6 +109,63 @@ def test_lowest_entry_takes_merge_and_entries_never_merge():
     assert accumulator.entries == [(0, 0, 0, 2), (0, 0, 2, 0), None, None]
 
 
+# ---------------------------------------------------------------------------
+# Merges across the phi seam
+# ---------------------------------------------------------------------------
+
+def test_seam_box_after_seam_inside_wrapping_entry():
+    # Entry covers cells 29 to 2, the box starts at 1
+    assert overlap((3, 5, 1, 3), (2, 3, 29, 5))
+    assert merge((3, 5, 1, 3), (2, 3, 29, 5)) == (2, 5, 29, 7)
+
+
+def test_seam_wrapping_box_takes_entry_after_seam():
+    # Box covers cells 30 to 2, the entry starts at 2
+    assert overlap((6, 8, 30, 4), (4, 6, 2, 3))
+    assert merge((6, 8, 30, 4), (4, 6, 2, 3)) == (4, 8, 30, 7)
+
+
+def test_seam_wrapping_box_takes_entry_before_seam():
+    assert overlap((1, 2, 30, 4), (0, 1, 27, 3))
+    assert merge((1, 2, 30, 4), (0, 1, 27, 3)) == (0, 2, 27, 7)
+
+
+def test_seam_both_wrap():
+    assert merge((9, 10, 30, 4), (8, 9, 31, 2)) == (8, 10, 30, 4)
+
+
+def test_seam_touching_cells_only_at_zero():
+    # Cells 28 to 0 against 0 to 2: one shared cell, just past the seam
+    assert overlap((6, 7, 28, 4), (5, 6, 0, 2))
+    assert not overlap((6, 7, 28, 3), (5, 6, 0, 2))
+    assert merge((6, 7, 28, 4), (5, 6, 0, 2)) == (5, 7, 28, 6)
+
+
+def test_seam_merge_closes_whole_ring():
+    assert merge((11, 12, 2, 16), (10, 11, 18, 16)) == (10, 12, 18, 31)
+
+
+def test_seam_box_meets_entries_on_both_sides():
+    accumulator = Accumulator()
+    for box in ((2, 3, 29, 1), (12, 13, 1, 1), (3, 12, 31, 2), (2, 2, 30, 2)):
+        accumulator.add(box)
+    assert accumulator.entries == [(2, 3, 29, 3), (3, 13, 31, 3), None, None]
+    # A box just past the seam that overlaps both: the lower entry takes it
+    assert overlap((3, 12, 0, 1), (3, 13, 31, 3))
+    accumulator.add((3, 12, 0, 1))
+    assert accumulator.entries == [(2, 12, 29, 4), (3, 13, 31, 3), None, None]
+
+
+def test_seam_merge_into_each_entry():
+    fill = [(14, 15, 10, 1), (14, 15, 14, 1), (12, 13, 20, 1)]
+    for e in range(4):
+        accumulator = Accumulator()
+        for box in fill[:e] + [(2, 3, 29, 5), (3, 5, 1, 3)]:
+            accumulator.add(box)
+        assert accumulator.entries[e] == (2, 5, 29, 7)
+        assert box_cells(accumulator.entries[e]) > box_cells((2, 3, 29, 5)) | box_cells((3, 5, 1, 3))
+
+
 def test_fifth_disjoint_box_overflows():
     accumulator = Accumulator()
     for k in range(5):
