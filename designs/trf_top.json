@@ -61,10 +61,12 @@
       "+test=workload",
       "+test=beats",
       "+test=reset_core",
+      "+test=reset_window",
       "+test=reset_axil",
       "+test=commit",
       "+test=lanes",
       "+test=merges",
+      "+test=seam",
       "+test=readout",
       "+test=orbit",
       "+test=axil"

@@ -333,6 +333,58 @@ def run_reset_core():
     return run
 
 
+WINDOW_WORDS = [(w, k) for w in range(8) for k in range(5)]
+WRITE_SPACING = 12
+
+
+def window_values(rng):
+    """A value for every window word, with some stored bit set in each."""
+    values = {}
+    for w, k in WINDOW_WORDS:
+        mask = m.WINDOW_MASKS[k]
+        values[(w, k)] = (rng.getrandbits(32) & mask) | (mask & -mask)
+    return values
+
+
+def run_reset_window():
+    """Core reset alone in the middle of a stream of window writes.
+
+    Every word is first written, then written again in a rotated order, and
+    rst_n falls after fifteen writes of the second stream, at another phase
+    of the write spacing each time. Every word is then read back: the words
+    taken before the reset must read 0. The rotation gives every word that
+    place in some episode.
+    """
+    phases = [0, 2, 5, 7, 9, 11]
+    episode = 1900
+    run = Run("reset_window", START + 100 + episode * len(phases) + 300, seed=21)
+    rng = run.random
+    first = START + 100
+    for k, phase in enumerate(phases):
+        base = first + episode * k
+        for (w, word), value in window_values(rng).items():
+            run.st.write(base, m.window_address(w, word), value)
+        second = base + 560
+        values = window_values(rng)
+        order = WINDOW_WORDS[15 * k % 40:] + WINDOW_WORDS[:15 * k % 40]
+        for place in order:
+            run.st.write(second, m.window_address(*place), values[place])
+        run.reset(second + WRITE_SPACING * 15 + phase, 10, axil=False)
+        for w, word in WINDOW_WORDS:
+            run.st.read(second + 620, m.window_address(w, word))
+        # A strobed byte after the reads merges with the word as it reads back
+        for w, word in WINDOW_WORDS[k::6]:
+            run.st.write(second + 1140, m.window_address(w, word), 0xFFFFFFFF, 1 << (w % 4))
+            run.st.read(second + 1140, m.window_address(w, word))
+        run.st.write(second + 1140, m.ADDR_COMMIT, 1)
+    # Crossings throughout, so that the windows in the tiles show in the fired bits
+    for opened in range(first + 20, run.st.cycles - 200, 35):
+        run.crossing(opened, (opened // 35) % 3564, random_crossing_streams(rng, 150.0))
+    model = run.model()
+    probe_latency(run, model, model.crossings)
+    return run
+
+
 def run_reset_axil():
     count = 72
     run = Run("reset_axil", START + 35 * count + 300, seed=14)
@@ -852,6 +904,58 @@ def run_merges():
     return run
 
 
+# Merges across the phi seam, each sequence with the entries it ends in. An
+# entry that wraps from cell 31 to 0 takes a box that starts after the seam,
+# and a box that wraps takes an entry that starts after it, in each of the
+# four entries, which boxes far off in eta fill first.
+SEAM_FILL = [(14, 15, 10, 1), (14, 15, 14, 1), (12, 13, 20, 1)]
+SEAM_SEQUENCES = [
+    ([(2, 3, 29, 5), (10, 11, 0, 2), (3, 5, 1, 3), (11, 12, 28, 4)],
+     [(2, 5, 29, 7), (10, 12, 28, 6)]),
+    ([(4, 6, 2, 3), (12, 13, 31, 2), (6, 8, 30, 4), (13, 14, 30, 4)],
+     [(4, 8, 30, 7), (12, 14, 30, 4)]),
+    ([(0, 1, 27, 3), (10, 11, 18, 16), (1, 2, 30, 4), (2, 4, 1, 2), (11, 12, 2, 16)],
+     [(0, 4, 27, 8), (10, 12, 18, 31)]),
+    ([(2, 3, 29, 1), (12, 13, 1, 1), (3, 12, 31, 2), (2, 2, 30, 2)],
+     [(2, 3, 29, 3), (3, 13, 31, 3)]),
+    (SEAM_FILL[:1] + [(2, 3, 29, 5), (6, 7, 2, 3), (3, 5, 1, 3), (7, 9, 30, 4)],
+     SEAM_FILL[:1] + [(2, 5, 29, 7), (6, 9, 30, 7)]),
+    (SEAM_FILL[:2] + [(2, 3, 29, 5), (6, 7, 2, 3), (3, 5, 1, 3), (7, 9, 30, 4)],
+     SEAM_FILL[:2] + [(2, 5, 29, 7), (6, 9, 30, 7)]),
+    (SEAM_FILL + [(2, 3, 29, 5), (3, 5, 1, 3)],
+     SEAM_FILL + [(2, 5, 29, 7)]),
+]
+
+
+def run_seam():
+    lanes = 2
+    count = 16 * lanes * len(SEAM_SEQUENCES)
+    run = Run("seam", START + 500 + 35 * count + 300, lanes=lanes, seed=22)
+    rng = run.random
+    run.windows(20, merge_windows())
+    opened = START + 500
+    bcid = 700
+    expected = {}
+    for boxes, entries in SEAM_SEQUENCES:
+        accumulator = Accumulator()
+        for box in boxes:
+            accumulator.add(box)
+        assert accumulator.entries == entries + [None] * (4 - len(entries)), boxes
+        for tile in range(16):
+            for lane in range(lanes):
+                objects = sequence_objects(tile, lane, lanes, boxes, rng)
+                run.crossing(opened, bcid, stream_lists(objects))
+                expected[bcid] = {(tile, lane): accumulator.entries}
+                opened += 35
+                bcid += 1
+    model = run.model()
+    for crossing in model.crossings:
+        held = {key: entries for key, entries in crossing.result["lanes"].items() if any(entries)}
+        assert held == expected[crossing.bcid], crossing.bcid
+        run.accept(crossing.closed + m.L_WRITE + 1 - m.READ_GAP_ACCEPT, crossing.bcid)
+    return run
+
+
 def run_readout():
     run = Run("readout", 4000, seed=17)
     rng = run.random
@@ -1103,10 +1207,12 @@ RUNS = {
     "workload": run_workload,
     "beats": run_beats,
     "reset_core": run_reset_core,
+    "reset_window": run_reset_window,
     "reset_axil": run_reset_axil,
     "commit": run_commit,
     "lanes": run_lanes,
     "merges": run_merges,
+    "seam": run_seam,
     "readout": run_readout,
     "orbit": run_orbit,
     "axil": run_axil,
