@@ -72,6 +72,7 @@
       "+test=axil"
     ],
     "files": [
+      "tb/trf_merge_pkg.sv",
       "tb/trf_tb.sv"
     ]
   },

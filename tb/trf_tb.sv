@@ -6,6 +6,8 @@
 
 module trf_tb;
 
+  import trf_merge_pkg::*;
+
   localparam int STIM_DEPTH = 16384;
   localparam int AXI_DEPTH  = 2048;
   localparam int FIRE_DEPTH = 1024;
@@ -145,6 +147,7 @@ module trf_tb;
   int r_count;
   int check_from;
   int flags;
+  int lanes;
   int axil_reset_delay;
 
   // -------------------------------------------------------------------------
@@ -229,6 +232,7 @@ module trf_tb;
     r_count          = meta[9];
     check_from       = meta[10];
     flags            = meta[11];
+    lanes            = meta[12];
     axil_reset_delay = meta[13];
   endtask
 
@@ -455,6 +459,8 @@ module trf_tb;
     int worst;
     int unconfirmed;
     int latency;
+    int missing;
+    string more;
 
     if (fire_index != fire_count) fail($sformatf("%0d of %0d fire_ records seen", fire_index, fire_count));
     if (rdo_index != rdo_count)   fail($sformatf("%0d of %0d rdo_ beats seen", rdo_index, rdo_count));
@@ -464,6 +470,33 @@ module trf_tb;
     if (r_index != r_count)       fail($sformatf("%0d of %0d read responses seen", r_index, r_count));
     $display("CHECKED run %s: %0d fire_ records, %0d rdo_ beats, %0d write and %0d read responses",
              test, fire_index, rdo_index, b_index, r_index);
+
+    // Every lane's merged box read out at the ports
+    if (flags[2]) begin
+      $display("LANES shown: %0d of %0d", lanes_shown, 16 * lanes);
+      if (lanes_shown != 16 * lanes) begin
+        fail($sformatf("%0d of %0d lanes showed their merged box", lanes_shown, 16 * lanes));
+      end
+    end
+
+    // Cycle and entry of each back-to-back merge, where the lane monitor is bound
+    if (monitor_bound) begin
+      missing = 0;
+      for (int k = 0; k < 16 * lanes; k++) begin
+        more = "";
+        if (merge_count[k] == 0) begin
+          more = "none";
+          missing++;
+        end else if (merge_count[k] > MAX_SHOWN) begin
+          more = $sformatf(" and %0d more", merge_count[k] - MAX_SHOWN);
+        end
+        $display("MERGES tile %0d lane %0d: %0d back to back: %s%s", k / lanes, k % lanes,
+                 merge_count[k], merge_text[k], more);
+      end
+      if (flags[3] && missing != 0) begin
+        fail($sformatf("%0d of %0d lanes merged no box back to back", missing, 16 * lanes));
+      end
+    end
 
     if (flags[0]) begin
       if (fires_seen != crossings_driven || fires_seen < 2) begin
@@ -573,9 +606,6 @@ module trf_tb;
     end
 
     report();
-    if (flags[2]) begin
-      $display("LANES shown: %0d", lanes_shown);
-    end
     if (errors > MAX_ERRORS) begin
       $display("%0d mismatches in all, the first %0d shown", errors, MAX_ERRORS);
     end
