@@ -123,3 +123,25 @@ every output, scan ports aside.
    ``scan_in``       in     3      scan chain inputs
    ``scan_out``      out    3      scan chain outputs
    ================  =====  =====  ===============================================================
+
+4 AXI4-Lite slave
+=================
+
+The register interface is an AXI4-Lite slave with the access rules and
+timing of section 9 of the specification. It takes one transaction at a
+time. At an ``axil_clk`` edge at which it is idle and samples
+``axil_awvalid`` and ``axil_wvalid`` both at 1, it raises ``axil_awready``
+and ``axil_wready`` together for one cycle. At an idle edge with only
+``axil_arvalid`` at 1, it raises ``axil_arready`` for one cycle. The
+transfer is taken at the next edge.
+
+AXI4-Lite does not allow a master to lower a valid before its transfer is
+taken. If a master does, the slave takes nothing at that edge, because a
+write needs both valids still at 1 and a read needs ``axil_arvalid``. Its
+readies fall, nothing is sent to the core, no response follows, and the
+slave is idle again, so it samples the valids afresh at the following
+edge. Where only one of the two write valids fell, the other channel had
+valid and ready at 1 in the same cycle, but its beat is discarded too. A
+master that counts that beat as taken will wait for a response that never
+comes. The testbench keeps to the protocol, so this case is left out of
+the coverage count of sign-off (``signoff/trf_top.toml``).
