@@ -352,10 +352,10 @@ def run_reset_window():
     """Core reset alone in the middle of a stream of window writes.
 
     Every word is first written, then written again in a rotated order, and
-    rst_n falls after fifteen writes of the second stream, at another phase
-    of the write spacing each time. Every word is then read back: the words
-    taken before the reset must read 0. The rotation gives every word that
-    place in some episode.
+    rst_n acts once 15 or 16 writes of the second stream are taken, at
+    another phase of the write spacing each time. Every word is then read
+    back: the words taken before the reset must read 0. The rotation gives
+    every word that place in some episode.
     """
     phases = [0, 2, 5, 7, 9, 11]
     episode = 1900
