@@ -135,7 +135,7 @@ def test_seam_both_wrap():
 
 
 def test_seam_touching_cells_only_at_zero():
-    # Cells 28 to 0 against 0 to 2: one shared cell, just past the seam
+    # Cells 28 to 0 against 0 to 2 meet in cell 0 alone, just past the seam
     assert overlap((6, 7, 28, 4), (5, 6, 0, 2))
     assert not overlap((6, 7, 28, 3), (5, 6, 0, 2))
     assert merge((6, 7, 28, 4), (5, 6, 0, 2)) == (5, 7, 28, 6)
