@@ -61,15 +61,18 @@
       "+test=workload",
       "+test=beats",
       "+test=reset_core",
+      "+test=reset_window",
       "+test=reset_axil",
       "+test=commit",
       "+test=lanes",
       "+test=merges",
+      "+test=seam",
       "+test=readout",
       "+test=orbit",
       "+test=axil"
     ],
     "files": [
+      "tb/trf_merge_pkg.sv",
       "tb/trf_tb.sv"
     ]
   },
