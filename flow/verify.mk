@@ -90,10 +90,13 @@ tile-test-%: tile-cases-check
 # ---------------------------------------------------------------------------
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/trf_top.json'))['bench']['plusargs']))")
 
+# The RTL runs also bind the lane monitor, which prints each lane's
+# back-to-back merges; the sign-off bench, which runs on netlists too,
+# leaves it out.
 .PHONY: bench
 bench:
 	@mkdir -p $(VERIFY)/bench
-	@python3 -c "import json; d = json.load(open('designs/trf_top.json')); print('\n'.join(d['files'] + ['tb/models/ICGx1_ASAP7_75t_L.v', 'tb/models/fakeram_256x128.v'] + d['bench']['files']))" > $(VERIFY)/bench/files.f
+	@python3 -c "import json; d = json.load(open('designs/trf_top.json')); b = d['bench']['files']; print('\n'.join(d['files'] + ['tb/models/ICGx1_ASAP7_75t_L.v', 'tb/models/fakeram_256x128.v'] + b[:-1] + ['tb/trf_merge_monitor.sv'] + b[-1:]))" > $(VERIFY)/bench/files.f
 	@for run in $(BENCH_RUNS); do \
 	  $(call simulate_rtl,$(VERIFY)/bench/files.f,trf_tb) +test=$$run +period_ns=0.709 > $(VERIFY)/bench/$$run.log 2>&1; \
 	  printf '%-12s %s\n' $$run "$$(grep -h 'BENCH\|FIGURE' $(VERIFY)/bench/$$run.log | tr '\n' ' ')"; \
