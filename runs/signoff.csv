@@ -15,15 +15,15 @@ trf_tile,timed_endpoints,21096
 trf_tile,wire_length_um,89366.5
 trf_top,bench_crossing_cycles,35
 trf_top,bench_latency_cycles,72
-trf_top,cell_area_um2,8915.7
+trf_top,cell_area_um2,9121.64
 trf_top,core_area_um2,31476
 trf_top,die_area_um2,111644
 trf_top,excepted_endpoints,98
 trf_top,exceptions,4
-trf_top,hold_slack_ns,0.001243
+trf_top,hold_slack_ns,0.010088
 trf_top,period_ns,0.709
-trf_top,power_mw,154.454
-trf_top,setup_slack_ns,0.006876
+trf_top,power_mw,154.239
+trf_top,setup_slack_ns,0.004712
 trf_top,synth_cells,38127
 trf_top,timed_endpoints,51782
-trf_top,wire_length_um,1.24363e+06
+trf_top,wire_length_um,1.18054e+06
