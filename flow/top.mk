@@ -254,7 +254,7 @@ picture-top: $(TOP)/eco/trf_top.def $(TOP)/grt/trf_top.def
 	@rm -f $(TOP)/eco/picture.log
 	$(call top_picture,PICTURE_PNG=$(abspath $(TOP)/eco/trf_top.png))
 	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top.png) PICTURE_RESOLUTION=0.6 \
-	  PICTURE_HIDDEN="Nets/Power Nets/Ground")
+	  PICTURE_HIDDEN="Nets/Power Nets/Ground Nets/Signal Nets/Clock")
 	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top_mesh.png) PICTURE_RESOLUTION=0.6)
 	$(PYTHON_EXE) flow/common/congestion_map.py --def $(TOP)/grt/trf_top.def --lef $(TILE_LEF) $(SRAM_LEF) $(CELL_LEFS) \
 	  --report $(TOP)/grt/congestion.rpt --out doc/images/trf_top_map.png --height 1200

@@ -132,7 +132,10 @@ def main():
             layer = sram_layer if master.startswith("fakeram") else tile_layer
             top.shapes(layer).insert(box)
             if layer == tile_layer:
-                top.shapes(layer).insert(kdb.DText(name, x + width / 2, y + height / 2))
+                label = kdb.DText(name.replace("u_tile_", ""), x + width / 2, y + height / 2)
+                label.halign = kdb.HAlign.HAlignCenter
+                label.valign = kdb.VAlign.VAlignCenter
+                top.shapes(layer).insert(label)
         elif not master.startswith(PHYSICAL):
             unit = unit_of(name)
             cells[unit] += 1

@@ -10,14 +10,10 @@ read_lef $::env(SRAM_LEF)
 read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Display controls act only through save_image outside the GUI. Signal
-# and clock nets are left out, and so are the controls named, such as the
-# supply nets whose mesh hides the floorplan.
+# Display controls act only through save_image outside the GUI. The
+# controls named are left out, such as the supply nets whose mesh hides
+# the floorplan.
 set display {}
-set picture_nets_hidden {}
-foreach control $picture_nets_hidden {
-    lappend display -display_option [list $control false]
-}
 if {[info exists ::env(PICTURE_HIDDEN)]} {
     foreach control $::env(PICTURE_HIDDEN) {
         lappend display -display_option [list $control false]
