@@ -16,16 +16,20 @@ and south edges, and the supply pins are the M8 and M9 straps. Ports and
 registers are listed in the interface document, and the function and port
 timing in the specification.
 
-The layout figures in these notes come from run ``top_final`` (commit
-``7ccbe7e``) and were read from its hand-off views by ``make views-check``
-(section 9). The layout is being rebuilt with the via stacks of the new
-grid (section 4), so these figures are to be renewed from its views.
+The figures in these notes come from run ``top_release``, one
+``make signoff`` from a clean checkout at commit ``2b15f86``. It built the
+tile and top layouts and their GDS and ran the sign-off command on both
+levels (section 10). The hand-off views were then written again at commit
+``41cebea`` from the same routed database, with the timing views in the
+shift constraints, and read back by ``make views-check`` (section 9). The
+GDS and the netlist are those of ``2b15f86``. Each table names the commit
+that its figures come from.
 
 2 Outline and keep-outs
 =======================
 
 The outline and the obstructions of the abstract are given below (run
-``top_final``, to be renewed).
+``top_release``, layout of commit ``2b15f86``).
 
 .. table:: Outline
 
@@ -51,7 +55,8 @@ include that margin, so that the chip keeps its own shapes clear of it.
 Every signal pin is a shape on the die edge over the spine, between the
 two tile columns, on M5 (0.024 x 0.084 um) or M7 (0.032 x 0.069 um). The
 pins keep 0.5 um clear of the M9 strap pairs. The pins of each interface
-are listed below by edge and layer (run ``top_final``, to be renewed).
+are listed below by edge and layer (run ``top_release``, layout of commit
+``2b15f86``).
 
 .. table:: Signal pins by edge and layer
 
@@ -78,18 +83,18 @@ The north edge has 269 pins and the south edge 361, 630 in all.
 
 The supply pins are the straps of the mesh, which the chip's grid meets
 from above. They are listed below, with the pitch between straps of one
-net (run ``top_final``, to be renewed).
+net (run ``top_release``, layout of commit ``2b15f86``).
 
 .. table:: Supply pins
 
-   =====  ======  ==========  ==========  ==========================================
+   =====  ======  ==========  ==========  ==============================================
    Net    Layer   Width (um)  Pitch (um)  Place
-   =====  ======  ==========  ==========  ==========================================
+   =====  ======  ==========  ==========  ==============================================
    VDD    M9      1.600       10.8        15 straps, one centred at x = 80.541 um
    VSS    M9      1.600       10.8        14 straps, 5.4 um from the VDD straps
-   VDD    M8      0.800       10.872      64 straps, pins at the west and east edges
+   VDD    M8      0.800       10.872      64 straps, the first centred at y = 6.246 um
    VSS    M8      0.800       10.872      64 straps, 5.436 um from the VDD straps
-   =====  ======  ==========  ==========  ==========================================
+   =====  ======  ==========  ==========  ==============================================
 
 Each M9 strap runs the full height of the die, and each M8 strap its full
 width. The M8 pins are 0.04 um deep at the west and east edges.
@@ -97,10 +102,8 @@ width. The M8 pins are 0.04 um deep at the west and east edges.
 4.2 Grid inside the block
 -------------------------
 
-The mesh below is that of ``flow/top/settings.tcl`` at commit ``86dde59``,
-the grid that the layout is being rebuilt with. It changes only the via
-stacks and the SRAMs' straps against run ``top_final``, so the supply pins
-keep their widths and pitches.
+The layout of run ``top_release`` was built with the mesh of
+``flow/top/settings.tcl`` given below (commit ``2b15f86``).
 
 .. table:: Top power grid
 
@@ -118,7 +121,8 @@ keep their widths and pitches.
 The via stacks from M5 to M8 have at most five rows of cuts at a pitch of
 0.114 um, and the stacks from the tiles' M6 pins to M9 at most two columns
 of V6 bar cuts at 0.34 by 0.114 um, so that their pads on M6 and M7 stay
-within the 0.64 um that the deck allows.
+within the 0.64 um that the deck allows. No via stack passes an M8 strap,
+and the M8 straps keep at least 0.5 um from the tiles' M6 supply pins.
 
 4.3 Bumps and static drop
 -------------------------
@@ -127,11 +131,23 @@ The block's static drop was analysed with flip-chip bumps 50 um apart for
 each rail, with 16 um pads on the M9 straps, the VSS bumps offset from the
 VDD bumps by half a pitch in x and y, and a VDD bump on the die's centre.
 The drop inside the block is budgeted at 2% of the supply, and 1% inside
-each tile. Sign-off read 1.22% on the layout of run ``top_final`` (run
-``top_signoff_2``). That figure is an estimate, because each SRAM is
-counted at 3 mW from its typical-only view. A chip whose bumps
-stand further apart, or have a different pattern, must analyse the drop
-again.
+each tile, since the two add. The drops that sign-off read are below (run
+``top_release``, layout of commit ``2b15f86``). They are estimates,
+because each SRAM is counted at 3 mW from its typical-only view.
+
+.. table:: Static drop
+
+   ============  ====  =======  =====  ==============================================
+   Level         Rail  Drop     Limit  Worst at
+   ============  ====  =======  =====  ==============================================
+   ``trf_top``   VDD   1.81%    2%     ``u_sram_r1_c2.u_macro`` (94.904, 208.464 um)
+   ``trf_top``   VSS   1.06%    2%     ``clkbuf_u_sram_r1_c2_u_macro`` (84.618, 250.560 um)
+   ``trf_tile``  VDD   0.62%    1%     ``clkbuf_0_clk`` (36.396, 43.470 um)
+   ``trf_tile``  VSS   0.79%    1%     ``_28833_`` (53.784, 37.800 um)
+   ============  ====  =======  =====  ==============================================
+
+A chip whose bumps stand further apart, or have a different pattern, must
+analyse the drop again.
 
 5 Clocks
 ========
@@ -152,21 +168,22 @@ Both enter at the south edge.
 
 The clock pins and their insertion delay in the timing views are listed
 below, with the port driven by ``BUFx4_ASAP7_75t_L`` as the SDC gives it
-(run ``top_final``, to be renewed). The insertion delay is the view's
-``min_clock_tree_path`` and ``max_clock_tree_path`` at the pin's slew.
+(run ``top_release``, views of commit ``41cebea``). The insertion delay is
+the view's ``min_clock_tree_path`` and ``max_clock_tree_path`` at the
+pin's slew.
 
 .. table:: Clock pins in the timing views
 
    ============  ======  =========  =========  ===================
    Clock         Corner  Load (fF)  Slew (ps)  Insertion (ps)
    ============  ======  =========  =========  ===================
-   ``clk``       SS      15.92      53.8       435.4 to 540.8
-   ``clk``       FF      16.38      26.6       290.6 to 379.0
-   ``axil_clk``  SS      0.84       11.9       466.5 to 500.9
-   ``axil_clk``  FF      0.98       6.5        258.3 to 277.2
+   ``clk``       SS      10.89      39.6       444.7 to 525.4
+   ``clk``       FF      11.35      19.9       282.0 to 332.2
+   ``axil_clk``  SS      0.84       11.9       463.0 to 498.0
+   ``axil_clk``  FF      0.97       6.5        256.2 to 274.0
    ============  ======  =========  =========  ===================
 
-Most of the ``clk`` load is the 13.7 fF wire from the south-edge pin to the
+Most of the ``clk`` load is the 8.6 fF wire from the south-edge pin to the
 root buffer of the tree.
 
 6 Resets
@@ -209,7 +226,9 @@ minimum delay is 0.
 
 In ``func``, setup is not timed from ``scan_in`` or to ``scan_out``,
 whose chains shift only in ``shift``, and hold stays timed. ``scan_en`` is
-held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
+held at 0 in ``func`` and at 1 in ``shift`` by case analysis. Five inputs
+have no timing path in the block or its views: ``axil_araddr[1:0]``,
+``axil_awaddr[1:0]`` and ``axil_wdata[31]``.
 
 7.2 Budget zero
 ---------------
@@ -218,24 +237,62 @@ A budget counts from the mean clock arrival at the block's registers. The
 hand-off SDC names, for each clock, the register whose arrival is nearest
 that mean (``-reference_pin``), and its budgets count from that register's
 clock pin. The registers and their arrivals from the clock's source, with
-the pin driven as in section 5, are below (run ``top_final``, to be
-renewed).
+the pin driven as in section 5, are below (run ``top_release``, views of
+commit ``41cebea``).
 
 .. table:: Budget zero of the hand-off SDC
 
    ============  ===============================================  =================  =================
    Clock         Register                                         SS, early to late  FF, early to late
    ============  ===============================================  =================  =================
-   ``clk``       ``g_chain[2].u_bc_stage.data_out[0]$_DFF_P_``    452.3 to 523.2 ps  293.9 to 338.0 ps
-   ``axil_clk``  ``u_axil.request_data[15]$_DFF_P_``              444.7 to 526.4 ps  249.3 to 291.2 ps
+   ``clk``       ``u_ring.packet[128]$_DFF_P_``                   451.9 to 521.6 ps  289.0 to 331.9 ps
+   ``axil_clk``  ``u_axil.request_data[11]$_DFF_P_``              441.9 to 522.8 ps  246.3 to 287.8 ps
    ============  ===============================================  =================  =================
 
 The registers are chosen at SS. At FF the block's own timing takes the
-register nearest the FF mean, whose ``clk`` arrival is up to 5.5 ps later,
-so with the hand-off SDC the block's worst FF hold is 8.0 ps against the
-10.6 ps of its own timing.
+register nearest the FF mean (``u_readout.g_store[0].entry_bcid[11]`` for
+``clk`` and ``u_reset.axil_early_rst_n`` for ``axil_clk``), whose arrivals
+differ from those above by up to 3.1 ps and 1.1 ps. With the hand-off SDC
+the block's FF port slacks therefore move by up to 3.1 ps against its own
+timing. Its worst FF hold, 9.9 ps, lies inside the block and is the same
+with either SDC.
 
-7.3 Timing the block from its views
+7.3 Port slacks
+---------------
+
+The worst port slacks of the release views are below, as the read-back
+check timed them (run ``top_release``, views of commit ``41cebea``). The
+block column is the netlist and SPEF with the hand-off SDC. The view
+column is the SS or FF timing view in a wrapper, with the budgets moved to
+the clock's source as described in section 7.4. Hold in ``shift`` is the
+same as in ``func``.
+
+.. table:: Worst port slacks
+
+   =====  ======  ============  ===============================  ===============================
+   Mode   Corner  Check         Block                            Timing view
+   =====  ======  ============  ===============================  ===============================
+   func   SS      input setup   9.8 ps, ``rdo_ready``            10.9 ps, ``rdo_ready``
+   func   SS      output setup  62.2 ps, ``fire_bcid[6]``        18.5 ps, ``fire_bcid[6]``
+   func   SS      input hold    35.6 ps, ``axil_wdata[10]``      35.6 ps, ``axil_wdata[10]``
+   func   SS      output hold   81.6 ps, ``scan_out[47]``        28.6 ps, ``scan_out[44]``
+   func   FF      input setup   166.1 ps, ``cand_tau_last``      167.1 ps, ``cand_tau_last``
+   func   FF      output setup  174.3 ps, ``fire_bcid[6]``       144.9 ps, ``fire_bcid[6]``
+   func   FF      input hold    16.2 ps, ``axil_wstrb[0]``       16.2 ps, ``axil_wstrb[0]``
+   func   FF      output hold   35.8 ps, ``scan_out[47]``        5.4 ps, ``scan_out[44]``
+   shift  SS      input setup   2,120.4 ps, ``scan_in[9]``       2,121.5 ps, ``scan_in[9]``
+   shift  SS      output setup  1,937.9 ps, ``scan_out[2]``      1,912.8 ps, ``scan_out[2]``
+   shift  FF      input setup   2,499.6 ps, ``scan_in[5]``       2,500.9 ps, ``scan_in[5]``
+   shift  FF      output setup  2,405.6 ps, ``scan_out[4]``      2,389.0 ps, ``scan_out[4]``
+   =====  ======  ============  ===============================  ===============================
+
+The outputs read less slack in the view than in the block, for the reason
+given in section 7.4. The flow's routed timing counts an output's budget
+from the late arrival of the budget register, without the clock credit,
+so its output setup slacks read higher than the block column
+(``scan_out[2]`` in ``shift`` at SS: 1,985.6 ps against 1,937.9 ps).
+
+7.4 Timing the block from its views
 -----------------------------------
 
 A chip that times the block as its Liberty view sees no register inside,
@@ -246,14 +303,15 @@ the early arrival and a minimum output delay the budget less the late
 arrival. The view must be timed with the SDC's derates (5% early and
 late): its clock-to-output arcs carry no derate, while its setup and hold
 arcs do. Without them its outputs read about 30 ps more setup slack at SS
-than the block's own timing.
+than the block's own timing (views of run ``top_final``, not measured
+again).
 
 Timed so, the view is pessimistic against the block's own timing, because
 it cannot credit the clock path that an output's register shares with the
-budget-zero register. The difference reached 64.8 ps in ``func`` and
-69.1 ps in ``shift`` at SS, on ``axil_rdata[30]`` and ``scan_out[12]``,
-and 44.6 ps at FF (run ``top_final``). The block's own port slacks are
-those of the flow's routed timing.
+budget-zero register. The difference reached 69.9 ps at SS in both modes,
+on the hold of ``axil_bvalid``, and 38.5 ps in ``func`` and 41.7 ps in
+``shift`` at FF, on ``scan_out[19]`` (run ``top_release``, views of commit
+``41cebea``).
 
 8 Scan
 ======
@@ -264,9 +322,9 @@ runs through chain *c* of tile *t*, then through a share of the top's
 ``clk`` flops, and leaves at ``scan_out[3t + c]``. Tiles 0 to 7 are
 ``u_tile_w0`` to ``u_tile_w7`` and tiles 8 to 15 ``u_tile_e0`` to
 ``u_tile_e7``. The chains of the hand-off netlist are listed below, as
-traced by ``flow/checks/scan_shift.py`` (run ``top_final``, to be renewed).
-Every flop is an ``SDFH`` whose ``QN`` feeds the chain, so a chain
-inverts when it holds an odd number of inversions.
+traced by ``flow/checks/scan_shift.py`` (run ``top_release``, netlist of
+commit ``2b15f86``). Every flop is an ``SDFH`` whose ``QN`` feeds the
+chain, so a chain inverts when it holds an odd number of inversions.
 
 .. table:: Scan chains
 
@@ -276,11 +334,11 @@ inverts when it holds an odd number of inversions.
    0, 3 ... 21         ``clk``       236        1,978       as shifted in
    1, 4 ... 22         ``clk``       236        1,978       as shifted in
    2, 5 ... 20         ``clk``       236        1,977       inverted
-   23                  ``clk``       219        1,960       as shifted in
+   23                  ``clk``       224        1,965       inverted
    24, 27 ... 45       ``clk``       222        1,964       as shifted in
    25, 28 ... 46       ``clk``       222        1,964       as shifted in
    26, 29 ... 44       ``clk``       222        1,963       inverted
-   47                  ``clk``       210        1,951       inverted
+   47                  ``clk``       205        1,946       as shifted in
    48                  ``axil_clk``  97         97          inverted
    ==================  ============  =========  ==========  ==========
 
@@ -290,7 +348,8 @@ held at 1 and both clocks run at 5 ns with their rising edges aligned.
 ``scan_out`` is read before the next rising edge. The clock gates pass
 their clock while ``scan_en`` is 1, and the shift path bypasses the
 synchronous resets, so the reset inputs may stay asserted. A full load
-takes 1,978 cycles.
+takes 1,978 cycles. The shift simulation of the same netlist passed a
+pattern through every chain in 3,972 cycles (run ``top_release``).
 
 9 Views
 =======
@@ -315,9 +374,8 @@ listed below, under ``build/trf_top/``.
 ``trf_top_hier.v`` instantiates ``fakeram_256x128`` as the kit's macro,
 without a body. Each timing view is written in a session of its own
 corner, with the shift constraints and ``scan_en`` left free, so that it
-holds the arcs of both modes. The views of run ``top_final`` lack the setup
-arcs on the 49 ``scan_in`` pins, since they were written with the ``func``
-constraints, and views written again from that layout hold them.
+holds the arcs of both modes. The release views of commit ``41cebea``
+hold the setup arcs of all 49 ``scan_in`` pins at SS, TT and FF.
 
 ``make views-check`` reads the views back in sessions of their own and
 prints one line an item. It fails on any item that fails and on any file
@@ -343,46 +401,122 @@ below. The four timing items run in each mode at SS and at FF.
    ==============  ===========================================================================
 
 In the ``liberty`` item the wrapper drives and loads the view as the SDC
-does, with the budgets moved to the clock's source (section 7.3), and each
+does, with the budgets moved to the clock's source (section 7.4), and each
 port's setup and hold slack is compared with the block's own, timed from
 the netlist and SPEF without the clock credit that a view cannot give. The
 tolerance of a port is the move of its clock pin plus 1.5 ps. The view
 takes each clock net as a lumped pin load, so the driving cell reaches the
 view's pin later than the extracted port, and every register of that
-clock moves alike. The check measures that move for each clock: at SS it
-is 4.43 ps for ``clk`` and 0.01 ps for ``axil_clk`` (run ``top_final``).
-The 1.5 ps covers what differs port by port: interpolation in the view's
-tables and the lumped load of each data pin. The most seen was 1.0 ps, on
-the AXI4-Lite outputs at SS. The largest difference was 4.61 ps (a
-``scan_out`` setup at SS, against 5.93 ps).
+clock moves alike. The check measures that move for each clock. On the
+release views it is 2.08 ps for ``clk`` and 0.01 ps for ``axil_clk`` at
+SS, and 2.13 ps and 0.01 ps at FF (run ``top_release``, views of commit
+``41cebea``). The 1.5 ps covers what differs port by port: interpolation
+in the view's tables and the lumped load of each data pin. The largest
+difference was 3.30 ps, on the setup of ``scan_out[9]`` in ``shift`` at
+SS, against a tolerance of 3.58 ps. Among the ``axil_clk`` ports it was
+1.17 ps against 1.51 ps (``axil_rdata[14]`` setup, ``func`` at SS).
 
-10 SRAMs
+On the release views every item passes except ``spef`` in ``shift``, at
+SS and at FF. The views give a worst setup of 1,937.9 ps at SS and
+2,402.5 ps at FF, where the flow's routed timing gives 1,985.6 ps and
+2,431.6 ps. In ``shift`` the worst setup path ends at an output
+(``scan_out[2]`` at SS, ``scan_out[4]`` at FF). The flow's routed timing
+counts an output's budget from the late arrival of the budget register,
+without the clock credit (section 7.3). The block's SDC counts it from
+that register's clock pin at the capturing edge, which takes the early
+arrival and gives the credit, so the views read 47.7 ps less at SS and
+29.1 ps less at FF. The other items, ``spef`` in ``func`` among them,
+pass. The read-back is recorded in ``runs/top_views.rst``.
+
+10 Sign-off
+===========
+
+Run ``top_release`` signed off the tile and then the top with the
+installed sign-off command, and both gave SIGNOFF PASS. Their figures are
+below (run ``top_release``, layout of commit ``2b15f86``).
+
+.. table:: Sign-off figures
+
+   =========================  ==============================  ======================================
+   Figure                     ``trf_tile``                    ``trf_top``
+   =========================  ==============================  ======================================
+   Verdict                    SIGNOFF PASS, 26 checks         SIGNOFF PASS, 28 checks
+   Worst setup, SS            +26.3 ps                        +4.7 ps
+   Worst hold, FF             +9.7 ps                         +10.1 ps
+   Static drop, VDD and VSS   0.62% and 0.79%                 1.81% and 1.06% (estimate)
+   Power, workload at TT      5.4 mW                          154.2 mW (estimate)
+   DRC                        0 markers beyond stock rules    0 markers beyond stock rules
+   DRC windows checked        36 of 54                        238 of 1,190
+   LVS                        pass                            pass, tiles and SRAMs at their pins
+   =========================  ==============================  ======================================
+
+The DRC deck runs on a sample of windows, and markers of the rules that
+stock blocks break too are not judged. The kit has no LVS deck, so LVS
+traces the metal and vias of the GDS to the cells' pins and extracts no
+device. The top's power and drop rest on the SRAMs' typical-only view.
+
+The project's own checks ran after the sign-off, in the order below, and
+stopped at the first that failed.
+
+.. table:: Project checks of run top_release
+
+   ==============================  ========  ===============================================
+   Check                           Result    Figures
+   ==============================  ========  ===============================================
+   Four-state reset check          pass
+   Scan shift, tile                pass      3 chains, 5,225 flops
+   Scan shift, top                 pass      49 chains, 94,660 flops
+   Routed results, tile            pass      0 router violations, 0 overflow
+   Routed results, top             pass      0 router violations, 4 tracks overflow, listed
+   SLVT share                      pass      6.18% of the top's cells, 5.73% of all
+   Flat timing                     pass      setup +22.6 ps into the tiles at SS
+   Accumulator group               pass      +40.9 ps setup at SS in every tile
+   Clock report                    fail      tiles ``u_tile_w6`` and ``u_tile_e6`` (section 12)
+   Equivalence proofs              not run   tile and top, after the clock report
+   ==============================  ========  ===============================================
+
+The block is therefore not yet signed off, because the clock report fails
+and both equivalence proofs are still to run on this layout.
+
+11 SRAMs
 ========
 
 The kit's ``fakeram_256x128`` has a typical Liberty view only, which the
 block uses at every corner with 10% derate, and no layout. Timing that
-rests on it is an estimate: no port path passes an SRAM, so the port
-timing does not, while the block's worst SRAM paths (41.8 ps setup and
-41.7 ps hold at SS, 12.5 ps hold at FF, run ``top_final``) do. The GDS
-holds each SRAM as an empty cell of that name, which the chip's GDS must
-fill with the memory's own layout before its DRC and LVS. The static drop
-counts each SRAM at 3 mW.
+rests on it is an estimate. No port path passes an SRAM, so the port
+timing does not rest on it, while the block's worst SRAM paths do: 62.7 ps
+setup and 70.0 ps hold at SS, and 21.0 ps hold at FF (run ``top_release``,
+views of commit ``41cebea``). The GDS holds each SRAM as an empty cell of
+that name, which the chip's GDS must fill with the memory's own layout
+before its DRC and LVS. The static drop and the power count each SRAM at
+3 mW.
 
-11 Open items
+12 Open items
 =============
 
-The items below are open at the time of these notes.
+The items below are open on the layout of run ``top_release``.
 
-- The layout with the new grid's via stacks is being rebuilt, and every
-  figure of run ``top_final`` here is to be renewed from its views.
-- The GDS of run ``top_final`` is not signed off: the deck finds the pads
-  of the grid's via stacks too wide on M6 and M7, which the new grid
-  addresses.
+- The clock report fails at tiles ``u_tile_w6`` and ``u_tile_e6`` at SS.
+  The spine registers on their ports are clocked 37.8 ps and 36.8 ps
+  after the tile's mean register arrival, against a limit of 35.5 ps
+  (the first return stage beside ``w6`` and the fourth broadcast stage).
+  The other fourteen tiles are within 28.9 ps, and every tile is within
+  23.7 ps at FF. Flat timing through the tiles' pins passes, with setup
+  +22.6 ps at SS and hold +21.0 ps at FF.
+- The global route uses 4 tracks of the tenth of each layer that it holds
+  in reserve, on 4 gcell edges over the west SRAM column. Three of them
+  lie at its pin edge where two macros meet (y 250 and 335 um). The
+  detailed route is clean, with no router violation and no unrouted net.
+- The equivalence proofs of the tile and the top were not run on this
+  layout, since ``make signoff`` stopped at the clock report.
+- The read-back check fails on its ``spef`` item in ``shift``, because
+  the flow's routed timing and the block's SDC count output budgets
+  differently (section 9).
 - The hand-off SDC counts its budgets from registers chosen at SS, which
-  moves the FF budgets by up to 5.5 ps against the block's own timing
+  moves the FF port slacks by up to 3.1 ps against the block's own timing
   (section 7.2).
-- The timing view is up to 69.1 ps pessimistic at the outputs whose
+- The timing view is up to 69.9 ps pessimistic at the ports whose
   registers share little clock path with the budget-zero register
-  (section 7.3).
+  (section 7.4).
 - The SRAMs' layout, DRC and LVS rest on the memory's own views, which the
   kit does not have.
