@@ -51,16 +51,17 @@ VIEWS_BLOCK_INPUTS := $(VIEWS_TOP)/final/trf_top.v \
 views_mode   = $(word 1,$(subst _, ,$*))
 views_corner = $(word 2,$(subst _, ,$*))
 
-# $(call views_block,SDC): the netlist and SPEF views timed with an SDC
+# $(call views_block,SDC,VARIABLES): the netlist and SPEF views timed with
+# an SDC
 define views_block
 	$(call layout,flow/views/block_timing.tcl,$(@D)/timing.log, \
 	  FLOW_OUT=$(@D) SIGNOFF_MODE=$(views_mode) VIEWS_CORNER=$(views_corner) \
 	  TILE_LIB=$(VIEWS_TILE)/abstract/trf_tile_ss.lib VIEWS_NETLIST=$(VIEWS_TOP)/final/trf_top.v \
-	  VIEWS_SPEF=$(VIEWS_TOP)/abstract/trf_top_$(views_corner).spef VIEWS_SDC=$(1))
+	  VIEWS_SPEF=$(VIEWS_TOP)/abstract/trf_top_$(views_corner).spef VIEWS_SDC=$(1) $(2))
 endef
 
-$(VIEWS)/own/%/ports.txt: $(VIEWS_BLOCK_INPUTS) $(TOP_SDC) FORCE
-	$(call views_block,$(TOP_SDC))
+$(VIEWS)/own/%/ports.txt: $(VIEWS_BLOCK_INPUTS) $(TOP_SDC) flow/common/report.tcl FORCE
+	$(call views_block,$(TOP_SDC),VIEWS_FLOW_READING=1)
 
 $(VIEWS)/block/%/ports.txt: $(VIEWS_BLOCK_INPUTS) FORCE
 	$(call views_block,$(VIEWS_TOP)/abstract/trf_top_$(views_mode).sdc)

@@ -620,14 +620,18 @@ def check_timing(args, report, mode, corner):
     problems = []
     if int(own["unannotated_drivers"]) > 0:
         problems.append("%s loaded drivers without parasitics" % own["unannotated_drivers"])
+    # The flow reads outputs against their budget register's late and early
+    # arrival, which the session gives as flow_worst_*
     for kind in ("setup", "hold"):
-        view = float(own["worst_%s_ps" % kind])
+        if "flow_worst_%s_ps" % kind not in own:
+            raise Unparsed("%s: no flow_worst_%s_ps" % (os.path.join(flow_dir, "block.txt"), kind))
+        view = float(own["flow_worst_%s_ps" % kind])
         reported = float(flow["worst_%s_ps" % kind])
         if abs(view - reported) > FLOW_ROUNDING_PS:
             problems.append("worst %s %.2f ps from the views, %.1f ps in the flow" % (kind, view, reported))
     report.item("spef %s" % session, not problems,
                 "netlist and SPEF: worst setup %+.1f, hold %+.1f ps as the flow's; SRAM paths %s and %s ps (estimates)"
-                % (float(own["worst_setup_ps"]), float(own["worst_hold_ps"]),
+                % (float(own["flow_worst_setup_ps"]), float(own["flow_worst_hold_ps"]),
                    own["sram_setup_ps"], own["sram_hold_ps"]), problems)
 
     # Hand-off SDC against the block's own: the port budgets count from

@@ -141,3 +141,21 @@ foreach port $ports {
         {*}[dict get $slacks $name] [ps [get_property $port slack_max]] [ps [get_property $port slack_min]]]
 }
 close $table
+
+# ---------------------------------------------------------------------------
+# Worst slack as the flow's routed timing reads it
+# ---------------------------------------------------------------------------
+# The flow times an output whose budget counts from a register against that
+# register's late arrival for setup and early one for hold, with no clock
+# credit. The session of the block's own SDC gives its worst slack that way
+# too, for the comparison with the flow, after the port table above and
+# with the clock credit that the table left out.
+if {[info exists ::env(VIEWS_FLOW_READING)]} {
+    set sta_crpr_enabled 1
+    source flow/common/report.tcl
+    time_outputs_at_reference $out
+    set block [open $out/block.txt a]
+    puts $block [format "%-24s %s" flow_worst_setup_ps [ps [expr {[sta::worst_slack_cmd max] * 1e12}]]]
+    puts $block [format "%-24s %s" flow_worst_hold_ps [ps [expr {[sta::worst_slack_cmd min] * 1e12}]]]
+    close $block
+}
