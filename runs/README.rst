@@ -54,6 +54,9 @@ not reached.
    top_clock_trunk       eco         0 (+8.1)    0           +11.7  10        0      9,497
    top_clock_sram_feed   eco         0 (+8.7)    0           +13.3  21        0      9,038
    top_south             eco         0 (+11.1)   0           +12.0  7         0      9,149
+   top_release           eco         0 (+9.8)    0           +9.9   4         0      9,122
+   tile_signoff_5        sign-off    0 (+26.3)   0           +9.7   --        0      3,538
+   top_signoff_3         sign-off    0 (+4.7)    0           +10.1  --        0      9,122
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -66,7 +69,11 @@ The sign-off runs of the routed tile, ``tile_signoff_1`` to
 is that of the deck, and ``tile_signoff_3`` and ``tile_signoff_4`` gave
 SIGNOFF PASS.
 The area of a top run is the top's own cell area, without the tiles and
-SRAMs. Runs ``top_grid`` and ``top_south`` are recorded in ``top_grid.rst``. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
+SRAMs. Runs ``top_grid`` and ``top_south`` are recorded in ``top_grid.rst``,
+with the deck's other draws. Run ``top_release`` and its sign-off runs
+``tile_signoff_5`` and ``top_signoff_3`` (SIGNOFF PASS at both levels)
+come from one ``make signoff`` in a clean clone of ``2b15f86`` and are
+recorded in ``release.rst``. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
 are recorded in ``top_guide_place.rst``. Runs ``top_guide_route`` and ``top_guide_route_ctl`` are recorded in
 ``top_guide_route.rst``; its overflow is the count of tracks over the tenth

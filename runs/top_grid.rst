@@ -109,9 +109,31 @@ tracks, 22 of the 40 reported at the east column's pin edge and 17 at the west o
 overflow moves between runs with the placement near the pins (7, 20 and
 43 tracks in these three runs), and it stays listed.
 
-5 Not checked here
+5 Other draws of the deck
+========================
+
+The deck runs on a fifth of the die's 10 um windows, drawn by a seed. On
+the layout of ``top_south`` two other draws were run, each alone
+(``signoff run signoff/trf_top.toml --only drc --seed N``, outputs
+``so-drc-7`` and ``so-drc-19``):
+
+.. table:: Deck draws on top_south
+
+   ====  =======  ==============  ========================  =======
+   Seed  Windows  Beyond stock    Markers in stock rules    Verdict
+   ====  =======  ==============  ========================  =======
+   7     238      0               162,964                   PASS
+   19    238      0               158,253                   PASS
+   ====  =======  ==============  ========================  =======
+
+Neither found a class beyond the stock blocks' rules, so sign-off counted
+none of the classes that run ``top_signoff`` had shown over the SRAM
+columns. The default draw ran in the whole sign-off of the release layout
+(``runs/release.rst``) and passed too.
+
+6 Not checked here
 ==================
 
-The deck was not run on ``top_grid`` or ``top_south`` in this record; it
-runs in the whole sign-off of the layout. The drop was not read on
+The deck's default draw was not run on ``top_grid`` or ``top_south``; it
+ran in the whole sign-off of the release layout. The drop was not read on
 ``top_south``, whose grid is the same as ``top_grid``'s.
