@@ -70,9 +70,11 @@ failed:
    clock_report: FAIL
 
 ``make`` stopped there, so the equivalence proofs of both levels did not
-run in this command. The same layout was built by CI at ``41cebea``,
-whose equivalence proofs of the routed tile and the repaired top passed,
-and the top's equivalence check of sign-off passed here (6 of 6 items).
+run in this command. They were run next on the same build, at commit
+``f861468`` (``make clock-report equiv-tile equiv-top``): both proofs
+passed (routed tile in 13 s, repaired top in 15 s), and the clock report,
+now listed, read OPEN. The top's equivalence check of sign-off passed in
+the run itself (6 of 6 items).
 The clock report now stands in ``signoff/pending`` with its figures: the
 SRAM buffers fed apart from the leaves (``runs/top_clock_trunk.rst``)
 brought the eight failing tiles of ``top_south`` down to these two, 1.3
@@ -95,6 +97,8 @@ documents and pictures. On the same build:
 - ``make views views-check`` at ``871d5f1`` on the views written again:
   every item passes (outline, pins, netlist and SPEF against the flow,
   hand-off SDC against the block's, Liberty at SS and FF in both modes);
+- ``make views-check-fault`` failed as it must, on its two planted
+  faults (pin places, and the Liberty items at SS);
 - CI (``.ci/run``) passed from a clean clone at ``41cebea`` with an empty
   HOME in 50 minutes, run beside this one.
 

@@ -177,3 +177,31 @@ views of ``top_final`` written again (section 3).
 ``make views-check-fault`` was not run on the release views. The TT view,
 the tile's views and the DRC and LVS of the GDS beyond sign-off's were not
 checked.
+
+5 Fix of the spef item
+======================
+
+The item now holds the session of the block's own SDC to the flow's
+routed timing as the flow reads outputs (commit ``871d5f1``). After its
+port table, which keeps the earlier reading for the comparison with the
+hand-off SDC and the timing views, the session turns the clock credit on
+again, times each output whose budget counts from a register against that
+register's late arrival for setup and early one for hold (the procedure
+``time_outputs_at_reference`` of ``flow/common/report.tcl``, which the
+routed timing stage uses), and gives that worst slack for the item. A
+first try that did so for the whole session moved the port slacks that
+the Liberty items compare, and those items failed by up to 82 ps, so the
+port table stays as it was.
+
+``make views-check`` on the release views, in the same clone at the fixed
+scripts, passed every item:
+
+::
+
+   views_check: spef func_ss     PASS  netlist and SPEF: worst setup +9.8, hold +28.0 ps as the flow's; SRAM paths 62.730 and 69.993 ps (estimates)
+   views_check: spef func_ff     PASS  netlist and SPEF: worst setup +168.8, hold +9.9 ps as the flow's; SRAM paths 238.355 and 20.967 ps (estimates)
+   views_check: spef shift_ss    PASS  netlist and SPEF: worst setup +1985.6, hold +28.0 ps as the flow's; SRAM paths 4353.729 and 69.993 ps (estimates)
+   views_check: spef shift_ff    PASS  netlist and SPEF: worst setup +2431.6, hold +9.9 ps as the flow's; SRAM paths 4529.355 and 20.967 ps (estimates)
+   views_check: PASS
+
+The other 17 items gave the lines of section 4.

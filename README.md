@@ -47,8 +47,8 @@ own items stay open and are listed in `signoff/pending`, so
 `signoff run --release` was not run and the release is not free of open
 items: the clock report at tiles `w6` and `e6`, and 4 tracks of the
 global route's reserve (below). The project's own checks of that run
-stopped at the clock report, before the equivalence proofs, which CI ran
-and passed on the same layout at `41cebea`. The commits after `2b15f86`
+stopped at the clock report, before the equivalence proofs, which were
+then run on the same build and passed. The commits after `2b15f86`
 change no layout input: they add tests, the lane monitor, a coverage
 exclusion, the read-back of the views (with the top's timing views written
 in shift mode), documents and pictures, and their checks were run on the
@@ -97,7 +97,7 @@ with 5% OCV, FF the fast one.
 | Line and branch coverage | at least 90% | 99.8%, 99.3% | so-func-final | 41cebea |
 | Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | so-func-final; tile_signoff_5 | 41cebea; 2b15f86 |
 | Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_release | 2b15f86 |
-| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | CI | 41cebea |
+| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | top_release, `make equiv-tile equiv-top` | f861468 |
 | Hand-off views read back | every item | 21 of 21 items pass | `make views-check` on top_release | 871d5f1 |
 | CI from a clean clone, empty HOME | passes | passes, 50 minutes beside other runs | `.ci/run` | 41cebea |
 
