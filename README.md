@@ -20,12 +20,12 @@ ports and registers are in `doc/interface.rst`, the floorplan in
 `doc/integration.rst`.
 
 ![Routed trf_tile, 56 x 84 um](doc/images/trf_tile.png)
-![Routed trf_top, 161 x 693 um, supply nets hidden](doc/images/trf_top.png)
+![Routed trf_top, 161 x 693 um, nets hidden](doc/images/trf_top.png)
 ![Cells of the top's units and the global route's overflow](doc/images/trf_top_map.png)
 
-The middle picture is the routed top of release 1.0 with its supply nets
-hidden: the tiles in two columns, the SRAM block of two columns with the
-strip between their pin edges, and the spine's routing. The right one is
+The middle picture is the routed top of release 1.0 with every net
+hidden: the tiles in two columns beside the spine, and the SRAM block of
+two columns with the strip between their pin edges. The right one is
 drawn by `flow/common/congestion_map.py` from the same layout: each unit's
 named cells in its colour (input and sorters blue, register file purple,
 union orange, broadcast and delay stages teal, return stages red, ring
@@ -53,8 +53,8 @@ change no layout input: they add tests, the lane monitor, a coverage
 exclusion, the read-back of the views (with the top's timing views written
 in shift mode), documents and pictures, and their checks were run on the
 release build (`runs/release.rst`, section 4). The figures below are of
-the release unless a row names another run. README figures come from
-commit `871d5f1` and the runs it names.
+the release unless a row names another run, and each row gives the
+commit of its inputs.
 
 ## RTL freeze
 
