@@ -81,7 +81,7 @@ with 5% OCV, FF the fast one.
 | Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 79.9% routed | tile_signoff_5 | 2b15f86 |
 | Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top_signoff_3 | 2b15f86 |
 | Top setup at SS / hold at FF, routed and repaired | no negative slack | +4.7 ps / +10.1 ps at sign-off (flow +9.8 / +9.9) | top_signoff_3 | 2b15f86 |
-| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | top_signoff_3; top_south | 2b15f86; c7b5198 |
+| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | top_signoff_3; top_south | 2b15f86; da7050c |
 | Top router DRC, unrouted nets | 0 | 0, 0 | top_release | 2b15f86 |
 | Top global-route overflow | 0 | 4 tracks of the reserve over the west SRAM column (open) | top_release | 2b15f86 |
 | Top static IR drop | at most 2% | 1.81% (VDD), 1.06% (VSS), estimates | top_signoff_3 | 2b15f86 |
@@ -89,8 +89,8 @@ with 5% OCV, FF the fast one.
 | Flat timing, top with its tiles | no negative slack | setup +10.8 ps (SS), hold +9.9 ps (FF) | top_release, `make levels` | 2b15f86 |
 | Accumulator group in each tile instance | no negative slack | +40.9 ps setup (SS), +9.9 ps hold (FF) in all 16, as the tile alone | top_release, `make levels` | 2b15f86 |
 | Clock report, spine registers on tile ports | within 35.5 ps of the tile | 14 of 16 tiles; w6 +37.8 ps and e6 +36.8 ps at SS (open) | top_release, `make levels` | 2b15f86 |
-| Throughput, mean crossing spacing | at most 35 cycles | 35 | bench `test=workload` | 0d29827 |
-| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | bench `test=workload` | 0d29827 |
+| Throughput, mean crossing spacing | at most 35 cycles | 35 | bench `test=workload`, `make bench` | 41cebea |
+| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | bench `test=workload`, `make bench` | 41cebea |
 | Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | `make bench` | 41cebea |
 | SLVT share | at most 28% | tile 5.6%, top 6.2%, design 5.7% (routed) | top_release, vt_share | 2b15f86 |
 | Placed cells in all | about 340,000 | 16 x 21,326 + 63,897 = 405,113 routed; 16 x 17,999 + 54,252 = 342,236 placed in top_final | top_release; top_final | 2b15f86; 7ccbe7e |
