@@ -167,6 +167,13 @@ at 28,036 endpoints).
 
 Crosstalk is not timed. The session files also hold hold slack at SS and
 setup slack at FF, which the table leaves out. No path of the group touches
-an SRAM, so no figure rests on the SRAM's typical-only view. The top's
-later layout, with the changed via stacks of its power grid, has not been
-timed here. Rerunning ``make flat-timing`` on it gives the new figures.
+an SRAM, so no figure rests on the SRAM's typical-only view. 
+
+6 Release layout
+================
+
+``make signoff`` at commit ``2b15f86`` (run ``top_release``) ran the same
+table on the release layout, and the check passed. Every instance gave
+the figures of section 3 again in both modes: setup +40.9 ps at SS and
+hold +9.9 ps at FF, equal to the routed tile alone, with the same worst
+paths (depth 13, 597.3 ps of cells and 8.4 ps of wire for setup).
