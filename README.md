@@ -99,7 +99,7 @@ with 5% OCV, FF the fast one.
 | Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_release | 2b15f86 |
 | Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | top_release, `make equiv-tile equiv-top` | f861468 |
 | Hand-off views read back | every item | 21 of 21 items pass | `make views-check` on top_release | 871d5f1 |
-| CI from a clean clone, empty HOME | passes | passes, 50 minutes beside other runs | `.ci/run` | 41cebea |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 29 minutes | `.ci/run` | 235f74b |
 
 ## Closed and open
 
@@ -120,7 +120,7 @@ bad input; the integration notes (`doc/integration.rst`). The top's clock
 tree was judged against a trunk with a tap at each tile row, which gave
 no lower latency and 86 ps more once routed, so the tree builder's own
 tree is kept (`runs/top_clock_trunk.rst`). CI runs its function checks
-and the layout side by side.
+and the layout side by side, in 29 minutes from a clean clone.
 
 Open, each listed in `signoff/pending` with its figure:
 
