@@ -430,7 +430,10 @@ buffer that drives the leaf, placed beside it on the same net, so that the
 leaf keeps the load that the tree was balanced with. Hung on the leaf's
 input net itself, two SRAM buffers loaded a ``BUFx4`` that had driven one
 leaf, and the spine stages on that leaf, which feed the tiles of rows 4
-to 7, were clocked late enough after routing to fail the clock report.
+to 7, were clocked late enough after routing to fail the clock report at
+eight tiles. With the copy, the routed top of run ``top_release`` still
+misses the report's 35.5 ps at the two tiles of row 6, by 2.3 ps at
+``u_tile_w6`` and 1.3 ps at ``u_tile_e6`` at SS.
 
 The ``clk`` tree can also be built as a trunk up the spine
 (``clock_tree_style trunk`` in ``flow/top/settings.tcl``, script
