@@ -134,8 +134,12 @@ Open, each listed in `signoff/pending` with its figure:
   route is clean. Three changes were tried (`runs/top_grid.rst`).
 
 Known weaknesses, not failures: the tile's routed utilization is 79.9%,
-with about 3,000 hold cells on scan links, and the margin that they give
-was not reduced; the flow still reads some SS setup paths up to 10 ps
+with 3,027 hold cells, 2,275 of them on scan links between clock leaves,
+and the margin that they give was not reduced. An analysis of the release
+tile estimates that a margin given only where the reports show a need,
+and chains stitched leaf by leaf, would remove about 2,570 of them and
+bring the tile to about 76.4% (`runs/tile_hold_cells.rst`, nothing
+rebuilt); the flow still reads some SS setup paths up to 10 ps
 better than sign-off, which the repair's 5 ps setup margin does not
 cover (top sign-off +4.7 ps against +9.8 ps in the flow); the deck runs
 on a fifth of the top's windows in each draw; the lane monitor runs on
