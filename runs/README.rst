@@ -73,7 +73,9 @@ SRAMs. Runs ``top_grid`` and ``top_south`` are recorded in ``top_grid.rst``,
 with the deck's other draws. Run ``top_release`` and its sign-off runs
 ``tile_signoff_5`` and ``top_signoff_3`` (SIGNOFF PASS at both levels)
 come from one ``make signoff`` in a clean clone of ``2b15f86`` and are
-recorded in ``release.rst``. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
+recorded in ``release.rst``. The hold cells of that run's tile are counted
+by endpoint class in ``tile_hold_cells.rst``, an analysis with nothing
+rebuilt. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
 are recorded in ``top_guide_place.rst``. Runs ``top_guide_route`` and ``top_guide_route_ctl`` are recorded in
 ``top_guide_route.rst``; its overflow is the count of tracks over the tenth
