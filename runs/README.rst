@@ -57,6 +57,10 @@ not reached.
    top_release           eco         0 (+9.8)    0           +9.9   4         0      9,122
    tile_signoff_5        sign-off    0 (+26.3)   0           +9.7   --        0      3,538
    top_signoff_3         sign-off    0 (+4.7)    0           +10.1  --        0      9,122
+   tile_hold_pad         route       0 (+24.9)   0           +7.6   0         0      3,423
+   tile_hold_flat4       route       0 (+25.7)   0           -1.0   0         0      3,377
+   tile_hold_margin      route       0 (+25.5)   0           +2.3   0         0      3,381
+   tile_hold_margin_so   sign-off    0 (+29.1)   0           +2.0   --        0      3,381
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -75,7 +79,11 @@ with the deck's other draws. Run ``top_release`` and its sign-off runs
 come from one ``make signoff`` in a clean clone of ``2b15f86`` and are
 recorded in ``release.rst``. The hold cells of that run's tile are counted
 by endpoint class in ``tile_hold_cells.rst``, an analysis with nothing
-rebuilt. The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
+rebuilt. The runs ``tile_hold_pad`` to ``tile_hold_margin``, which repair
+hold by need and order the scan chains by clock leaf, and the sign-off
+items run on the last of them (``tile_hold_margin_so``, no whole run) are
+recorded in ``tile_hold_margin.rst``.
+The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
 are recorded in ``top_guide_place.rst``. Runs ``top_guide_route`` and ``top_guide_route_ctl`` are recorded in
 ``top_guide_route.rst``; its overflow is the count of tracks over the tenth
