@@ -191,8 +191,10 @@ set setup_margin     10
 set hold_margin      12
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Repair on the routed layout, on extracted wires
-set eco_setup_margin 5
+# Repair on the routed layout, on extracted wires. Setup at SS read 5.1 and
+# 7.4 ps worse in sign-off than after this repair on two layouts (runs
+# top_release and top_tile_clock), so the setup margin covers that gap.
+set eco_setup_margin 12
 set eco_hold_margin  5
 set eco_rounds       3
 
