@@ -61,6 +61,11 @@ not reached.
    tile_hold_flat4       route       0 (+25.7)   0           -1.0   0         0      3,377
    tile_hold_margin      route       0 (+25.5)   0           +2.3   0         0      3,381
    tile_hold_margin_so   sign-off    0 (+29.1)   0           +2.0   --        0      3,381
+   top_tile_clock        eco         0 (+5.8)    0           +10.0  4         0      9,127
+   top_tile_clock_slack  sign-off    -1.6        -1.6        +10.4  --        --     9,127
+   top_margin            eco         0 (+13.6)   0           +10.1  4         0      9,128
+   top_margin_slack      sign-off    0 (+6.5)    0           +10.3  --        --     9,128
+   top_tile_hold         eco         -39.7       -218.3      +11.2  --        0      9,098
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -82,7 +87,12 @@ by endpoint class in ``tile_hold_cells.rst``, an analysis with nothing
 rebuilt. The runs ``tile_hold_pad`` to ``tile_hold_margin``, which repair
 hold by need and order the scan chains by clock leaf, and the sign-off
 items run on the last of them (``tile_hold_margin_so``, no whole run) are
-recorded in ``tile_hold_margin.rst``.
+recorded in ``tile_hold_margin.rst``. The runs ``top_tile_clock`` and
+``top_margin``, which size the leaf buffers on the tiles' clock pins on
+the routed top and raise the routed repair's setup margin, their slack
+items of sign-off (``--only slack``, no whole run), and ``top_tile_hold``,
+the top rebuilt with the tile of ``tile_hold_margin``, are recorded in
+``top_tile_clock.rst``.
 The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
 are recorded in ``top_guide_place.rst``. Runs ``top_guide_route`` and ``top_guide_route_ctl`` are recorded in

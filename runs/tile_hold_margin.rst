@@ -20,7 +20,7 @@ needed a cell.
 2 Change
 ========
 
-The flow now differs from the release in three ways.
+The change differed from the release flow in three ways.
 
 - Hold is repaired 4 ps past the uncertainty. The 150 registers whose
   ``D`` or ``SI`` an input port reaches keep 12 ps, given during the
@@ -177,7 +177,20 @@ comments of the changed files were final, ``make`` rebuilt the tile from
 the floorplan again, and its routed DEF, netlist, GDS, LEF and SS Liberty
 came out equal in content to those that the sign-off items had read.
 
-5 Not checked
+5 The top with this tile
+========================
+
+The top was rebuilt from synthesis with this tile (run ``top_tile_hold``,
+``top_tile_clock.rst`` section 4). Its routed repair ended at -39.7 ps
+of setup at SS, on paths between stages in the strip beside the SRAM
+block, which have no placement region and were placed far from their
+sites in that run. No path of the miss enters a tile. The flow change of
+this record was therefore taken back out of the flow (commits
+``5c801c1`` and ``2dfe475``), and the release keeps the tile of 12 ps hold
+margin everywhere, with its 3,027 hold cells. The two scripts of the
+change remain in commit ``fdf4fcc``.
+
+6 Not checked
 =============
 
 The following was not run or not checked:
@@ -186,8 +199,9 @@ The following was not run or not checked:
   mutants, gate simulation) and ``rtl``, ``size``, ``crossings`` and
   ``record`` were not run on this tile, and ``runs/signoff.csv`` still
   holds the release figures.
-- The top was not rebuilt with the new tile, so the flat timing of the
-  top, its scan shift and its own sign-off are not known for this tile.
+- The top with the new tile did not close setup (section 5), so the flat
+  timing of the top, its scan shift and its own sign-off are not known
+  for this tile.
 - The port-facing registers were not read in the flat top, where the
   release gave them at least 1.1 ps more than the tile alone.
 - The order by leaf was not compared with a stitch by leaf from the start,
