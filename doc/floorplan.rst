@@ -432,8 +432,21 @@ input net itself, two SRAM buffers loaded a ``BUFx4`` that had driven one
 leaf, and the spine stages on that leaf, which feed the tiles of rows 4
 to 7, were clocked late enough after routing to fail the clock report at
 eight tiles. With the copy, the routed top of run ``top_release`` still
-misses the report's 35.5 ps at the two tiles of row 6, by 2.3 ps at
+missed the report's 35.5 ps at the two tiles of row 6, by 2.3 ps at
 ``u_tile_w6`` and 1.3 ps at ``u_tile_e6`` at SS.
+
+Each pair of tiles in a row hangs on a leaf buffer that drives only their
+two clock pins. The routed repair stage sizes that buffer before its
+rounds. On extracted wires it reads the spine registers on the tiles'
+ports against the tile pin's arrival plus 154 ps of insertion, midway
+between early and late at SS, and a pair that comes within 5 ps of the
+report's limit gets the clock buffer that centres it best. The estimates
+before routing are of no use for this, since on the release layout they
+put the late end of ``u_tile_w6`` at -2.4 ps after the tree and +58.6 ps
+on the global routes, against +37.5 ps routed. On that layout the row 6
+buffer went from ``BUFx12f`` to ``BUFx8`` and every tile met the report,
+with a late end of 29.4 ps at most (run ``top_margin``,
+``runs/top_tile_clock.rst``).
 
 The ``clk`` tree can also be built as a trunk up the spine
 (``clock_tree_style trunk`` in ``flow/top/settings.tcl``, script

@@ -251,7 +251,9 @@ endpoint (``u_wr_stage_0.data_out[384]``) reads +8.2 ps in the flow and
   (``u_wr_stage_0.data_out[407]``, ``u_req_stage_1`` from
   ``u_req_stage_0``), all with 25 ps or more at sign-off. The ECO's setup
   margin of 5 ps was left as it was, so a path at that margin could read
-  down to -5 ps at sign-off.
+  down to -5 ps at sign-off. That happened on a later layout (run
+  ``top_tile_clock``: -1.6 ps at sign-off against +5.8 ps in the flow),
+  and the margin is now 12 ps (``top_tile_clock.rst``).
 - With sign-off's SPEF, the flow's timer still reads some setup paths at
   SS up to 16 ps worse than sign-off (``u_union.last_overflow``,
   ``u_readout.packet_good``). The cause was not looked into.
