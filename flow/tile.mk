@@ -77,7 +77,7 @@ $(TILE)/place/trf_tile.def: $(TILE)/place/inputs.sha
 TILE_CORNERS := FLOW_CORNERS="ss ff"
 
 $(TILE)/cts/inputs.sha: $(TILE)/place/trf_tile.def FORCE
-	$(call stamp,$< flow/tile/cts.tcl flow/common/report.tcl $(TILE_LAYOUT_COMMON),$(DONT_USE) $(FF_LIBS))
+	$(call stamp,$< flow/tile/cts.tcl flow/common/report.tcl flow/common/scan_order.tcl flow/common/hold_margin.tcl $(FLOW_HOOKS) $(TILE_LAYOUT_COMMON),$(DONT_USE) $(FF_LIBS))
 
 $(TILE)/cts/trf_tile.def: $(TILE)/cts/inputs.sha
 	$(call layout,flow/tile/cts.tcl,$(@D)/cts.log, \
@@ -85,7 +85,7 @@ $(TILE)/cts/trf_tile.def: $(TILE)/cts/inputs.sha
 	@cat $(@D)/metrics.txt
 
 $(TILE)/grt/inputs.sha: $(TILE)/cts/trf_tile.def FORCE
-	$(call stamp,$< flow/tile/grt.tcl flow/common/report.tcl $(TILE_LAYOUT_COMMON),$(DONT_USE) $(FF_LIBS))
+	$(call stamp,$< flow/tile/grt.tcl flow/common/report.tcl flow/common/hold_margin.tcl $(FLOW_HOOKS) $(TILE_LAYOUT_COMMON),$(DONT_USE) $(FF_LIBS))
 
 $(TILE)/grt/trf_tile.def: $(TILE)/grt/inputs.sha
 	$(call layout,flow/tile/grt.tcl,$(@D)/grt.log, \

@@ -4,6 +4,9 @@
 
 source flow/common/platform.tcl
 source flow/common/report.tcl
+source flow/common/scan_order.tcl
+source flow/common/hold_margin.tcl
+source $::env(FLOW_HOOKS)
 source flow/tile/settings.tcl
 
 read_db $::env(FLOW_IN)
@@ -25,6 +28,9 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
 
+# Scan links within a leaf
+order_scan_chains_by_leaf
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -39,7 +45,7 @@ repair_timing -setup -setup_margin $setup_margin
 # The delay cells, barred with the other weak cells, are freed for hold
 # alone. Each does the work of two or three buffers on the scan links.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_by_endpoint clk $hold_margin $port_hold_margin $::env(FLOW_OUT)
 set_dont_use $hold_cells
 
 # ---------------------------------------------------------------------------

@@ -4,6 +4,8 @@
 
 source flow/common/platform.tcl
 source flow/common/report.tcl
+source flow/common/hold_margin.tcl
+source $::env(FLOW_HOOKS)
 source flow/tile/settings.tcl
 
 read_db $::env(FLOW_IN)
@@ -29,7 +31,7 @@ report_stage $::env(FLOW_OUT)/before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_by_endpoint clk $hold_margin $port_hold_margin $::env(FLOW_OUT)
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

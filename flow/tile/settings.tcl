@@ -51,11 +51,14 @@ set clock_max_slew   50
 # ---------------------------------------------------------------------------
 # Timing repair (ps)
 # ---------------------------------------------------------------------------
-# Hold is padded 12 ps past the SDC. Routing takes about 3 ps of it, and
-# flat timing of the top reads hold inside a tile 4 to 6 ps worse than the
-# tile alone.
+# Hold is repaired 4 ps past the SDC, which covers the 1.7 ps that routing
+# took from the worst end and the 1.0 ps by which sign-off read worse than
+# the flow. Flat timing of the top reads hold inside the tile as the tile
+# does, and better at its ports. The registers behind input ports keep
+# 12 ps, since routing took 4.7 ps from the first flop of a chain.
 set setup_margin     10
-set hold_margin      12
+set hold_margin      4
+set port_hold_margin 12
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------------------
