@@ -399,7 +399,11 @@ set requests [dict create]
 dict for {name members} $groups {
     set y [lindex [dict get $sites $name] 0]
     set lane [guide_lane_of $lanes $y]
-    if {$lane ni $guide_lanes} continue
+    set guided [expr {$lane in $guide_lanes}]
+    foreach pattern $guide_strip_groups {
+        if {$lane eq "strip" && [string match $pattern $name]} { set guided 1 }
+    }
+    if {!$guided} continue
     lassign [dict get $lanes $lane] - y0 - y1
     set y [expr {min(max($y, $y0), $y1)}]
     set fill [lindex [dict get $sites $name] 2]

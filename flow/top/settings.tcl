@@ -129,6 +129,14 @@ set union_fill       0.32
 # against 6% without), so its stages are left to timing-driven placement.
 set guide_lanes      {north south}
 
+# The strip's return stages get regions all the same. Each forms a chain
+# from a tile row to the union, which costs the same wire length wherever
+# its stages sit, and left to the placer, the last return stages of row 7
+# sat 300 um short of their sites and missed setup by 40 ps. Regions for
+# the pair stages too crowded the strip: its SRAM read paths read -165 ps
+# and the global route 68 tracks over, against -106 ps and 8 tracks.
+set guide_strip_groups {return_*}
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
