@@ -104,30 +104,37 @@ at SS, so that it stays under 60 ps at TT. The 70 clock gates are kept
 and balanced against the free branches. The SDC is then read again, so
 that the budgets count from the built tree.
 
+Once the tree is built, each scan chain is ordered again so that the
+flops of one clock leaf follow each other, keeping its first and last
+flop. A link within a leaf needs no hold cell, and the three chains now
+change leaf 273 times in place of 2,862.
+
 Setup and hold are repaired at SS and FF together, after the tree and
-again on the global routes. Hold is padded 12 ps past the SDC's 8 ps of
-uncertainty. About 3 ps of that is lost in routing, and flat timing of
-the top reads hold inside a tile 4 to 6 ps worse than the tile alone. The
-``HB`` delay cells, barred elsewhere, serve the hold repair, which is
-mostly on scan links.
+again on the global routes. Hold is repaired 4 ps past the SDC's 8 ps of
+uncertainty, which covers the slack lost in routing and the gap of at
+most 1.0 ps between the flow and sign-off. The 150 registers behind input
+ports are repaired to 12 ps, because routing took up to 4.7 ps from their
+paths. The ``HB`` delay cells, barred elsewhere, serve the hold repair.
 
 Signals are routed on M2 to M6 and the clock on M4 to M6, with 25% of
 each layer held back at global routing. Fill cells of both threshold
 flavors go in before detailed routing. The figures of the first routed
-run (``tile_rtl_route``) are below.
+run (``tile_rtl_route``) and of the run with the present hold margins and
+chain order (``tile_hold_margin``) are below.
 
 .. table:: Routed tile
 
-   ================================  ==================
-   Figure                            Value
-   ================================  ==================
-   Clock buffers                     264
-   Clock latency at SS               174 to 184 ps
-   Cells, without taps and fill      21,326
-   Utilization after routing         79.9%
-   Worst setup slack, SS             +19.3 ps
-   Worst hold slack, FF              +9.9 ps
-   ================================  ==================
+   ================================  ==================  ==================
+   Figure                            tile_rtl_route      tile_hold_margin
+   ================================  ==================  ==================
+   Clock buffers                     264                 264
+   Clock latency at SS               174 to 184 ps       --
+   Hold cells                        3,027               449
+   Cells, without taps and fill      21,326              18,657
+   Utilization after routing         79.9%               76.3%
+   Worst setup slack, SS             +19.3 ps            +25.5 ps
+   Worst hold slack, FF              +9.9 ps             +2.3 ps
+   ================================  ==================  ==================
 
 2 Tile port budgets
 ===================
@@ -405,12 +412,17 @@ edge, and the wires between them left a row of gcell edges across the
 spine over capacity (run ``top_grid``: 20 tracks of overflow, 12 of them
 on that row; one region: 7 tracks, none there).
 
-The stages in the strip beside the SRAM block (read, write, command,
-orbit, request, response and accept stages, the SRAM wrappers, and the
-spine stages of rows 4 to 7) get no region. Bands there pinched the buses
-that pass the strip: 27% of the die was over capacity in global routing,
-against 7% without them. Timing-driven placement keeps these stages
-between their ends. The regions are dropped once global placement is done,
+The transport stages in the strip beside the SRAM block (read, write,
+command, orbit, request, response and accept stages), the SRAM wrappers
+and the chain and delay stages of rows 4 to 7 get no region. Bands for
+all of them pinched the buses that pass the strip: 27% of the die was
+over capacity in global routing, against 7% without them. Timing-driven
+placement keeps these stages between their ends. The return stages in the
+strip do get regions, each a band of a few rows. A return chain costs the
+same wire length wherever its stages sit between the tile and the union,
+and without regions the placer once left the last two stages of row 7
+beside their tile, 300 um short of their sites, where the last hop missed
+setup by 40 ps (``runs/top_tile_clock.rst``). The regions are dropped once global placement is done,
 because repair adds its buffers to the group of their driver and the
 legalizer keeps every other cell out of a region.
 
