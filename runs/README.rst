@@ -66,6 +66,8 @@ not reached.
    top_margin            eco         0 (+13.6)   0           +10.1  4         0      9,128
    top_margin_slack      sign-off    0 (+6.5)    0           +10.3  --        --     9,128
    top_tile_hold         eco         -39.7       -218.3      +11.2  --        0      9,098
+   top_strip             eco         0 (+33.2)   0           +9.7   8         0      9,133
+   top_strip_slack       sign-off    0 (+28.6)   0           +11.3  --        --     9,133
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -91,8 +93,9 @@ recorded in ``tile_hold_margin.rst``. The runs ``top_tile_clock`` and
 ``top_margin``, which size the leaf buffers on the tiles' clock pins on
 the routed top and raise the routed repair's setup margin, their slack
 items of sign-off (``--only slack``, no whole run), and ``top_tile_hold``,
-the top rebuilt with the tile of ``tile_hold_margin``, are recorded in
-``top_tile_clock.rst``.
+the top rebuilt with the tile of ``tile_hold_margin``, and ``top_strip``,
+which adds placement regions for the strip's return stages, are recorded
+in ``top_tile_clock.rst``.
 The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
 are recorded in ``top_guide_place.rst``. Runs ``top_guide_route`` and ``top_guide_route_ctl`` are recorded in

@@ -2,9 +2,9 @@
 .. top_tile_clock.rst : tile clock pins against their port stages
 .. ===========================================================================
 
-===========================================
-Runs top_tile_clock, top_margin, top_tile_hold
-===========================================
+=========================================================
+Runs top_tile_clock, top_margin, top_tile_hold, top_strip
+=========================================================
 
 1 Cause
 =======
@@ -128,10 +128,45 @@ same wire length wherever its stages sit between its ends. In this run
 the placer left return stages 2 and 3 of ``u_tile_w7`` at y = 73 and
 80 um, beside their tile, where ``top_release`` had them at 234 and 288
 um, so the last hop to the union crosses about 400 um. The tile's flow
-change was therefore taken back out (commits ``5c801c1`` and
-``2dfe475``), and the release keeps the tile of 12 ps hold margin.
+change was taken back out for a while (commits ``5c801c1`` and
+``2dfe475``).
 
-5 Not checked
+5 Regions for the strip's return stages
+=======================================
+
+A return chain runs from a tile row to the union, and its buses cost the
+same wire length wherever its stages sit between the two, so only timing
+holds the stages apart, and weakly. The return stages in the strip now get
+placement regions at their sites, as those in the north and south bands
+always had (``guide_strip_groups`` in ``flow/top/settings.tcl``). Each is
+a band of 9 or 10 rows across the strip, 2.4 to 2.7 um high. The chain and
+delay stages of the strip stay without regions, because with them too the
+strip crowded at global route.
+
+.. table:: Global route with the tile of reduced hold repair (ps, tracks)
+
+   =============================  ===========  ==========  ========
+   Strip regions                  Worst setup  TNS         Overflow
+   =============================  ===========  ==========  ========
+   Return and pair stages         -165.5       -11,823.2   68
+   Return stages                  -106.4       -7,486.6    8
+   =============================  ===========  ==========  ========
+
+Timing on global routes reads far worse than routed on this top
+(``top_release``: -71.8 ps there, +4.7 ps routed), so the variant with
+return stages only was taken through the detailed route and the routed
+repair as run ``top_strip`` (commit ``148af13``, tile of
+``tile_hold_margin``). Its flow figures are setup +33.2 ps at SS and hold
++9.7 ps at FF, with 0 unrouted nets, 0 wiring faults and 8 tracks of the
+global route's reserve used (``make route-check-top``, listed). Flat
+timing passed with setup +25.4 ps at SS and hold +2.3 ps at FF, the
+latter inside the tiles as in the tile alone, and the clock report passed
+at every tile with a late end of 26.0 ps at most at SS (``make levels``).
+Sign-off's slack items (run ``top_strip_slack``) passed 36 of 36, with
+setup +28.6 ps at SS and hold +11.3 ps at FF. The tile's change was then
+put back into the flow.
+
+6 Not checked
 =============
 
 - The limit of the step (5 ps under the clock report's) and the tile
@@ -140,5 +175,5 @@ change was therefore taken back out (commits ``5c801c1`` and
 - The step resizes the leaf buffer only. A tile pair whose window is
   wider than the limit, or whose best size still breaks it, is left as it
   is, and the clock report then fails.
-- Placement regions for the strip's stages were not tried again on this
-  layout, so ``top_tile_hold`` is not closed.
+- Regions for the strip's transport stages alone were not tried, and
+  the regions' height (the common fill of 0.65) was not varied.
