@@ -109,6 +109,17 @@ tracks, 22 of the 40 reported at the east column's pin edge and 17 at the west o
 overflow moves between runs with the placement near the pins (7, 20 and
 43 tracks in these three runs), and it stays listed.
 
+On the layout of run ``top_strip`` the global route uses 8 tracks of the
+reserve. Seven of the eight edges lie in the column of gcells that holds
+an SRAM column's pin edge, four of them where two macros meet. The gcells
+are 0.57 um wide from the die's origin, and the pin edges fall inside
+them: the west column's at x = 74.538 um in the gcell from 74.10 to 74.67
+um, the east column's at 86.544 um in the gcell from 86.07 to 86.64 um.
+Most of the west gcell lies under the macro, which probably leaves it few
+horizontal tracks in the router's count, while every pin's wire must pass
+through it. This was reasoned from the report and not tested: columns
+placed with their pin edges on gcell boundaries were not tried.
+
 5 Other draws of the deck
 ========================
 
