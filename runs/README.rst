@@ -68,6 +68,8 @@ not reached.
    top_tile_hold         eco         -39.7       -218.3      +11.2  --        0      9,098
    top_strip             eco         0 (+33.2)   0           +9.7   8         0      9,133
    top_strip_slack       sign-off    0 (+28.6)   0           +11.3  --        --     9,133
+   top_gcell_align       grt         -124.2      -5,384      -49.2  14        --     8,679
+   top_gap_block         grt         -106.4      -7,487      -39.9  8         --     8,899
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -96,6 +98,11 @@ items of sign-off (``--only slack``, no whole run), and ``top_tile_hold``,
 the top rebuilt with the tile of ``tile_hold_margin``, and ``top_strip``,
 which adds placement regions for the strip's return stages, are recorded
 in ``top_tile_clock.rst``.
+The runs ``top_gcell_align`` and ``top_gap_block``, two changes to the
+SRAM columns' pin edges taken to global route, are recorded in
+``top_grid.rst``; their slack and hold are the global route's estimates
+ahead of the routed repair, which ``top_strip`` reads as -106.4 ps and
+-39.9 ps at the same stage.
 The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are
 recorded in ``top_rtl_place.rst``. The runs ``top_pipe_free_scan`` to ``top_guide_place``
 are recorded in ``top_guide_place.rst``. Runs ``top_guide_route`` and ``top_guide_route_ctl`` are recorded in

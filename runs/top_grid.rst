@@ -118,7 +118,31 @@ um, the east column's at 86.544 um in the gcell from 86.07 to 86.64 um.
 Most of the west gcell lies under the macro, which probably leaves it few
 horizontal tracks in the router's count, while every pin's wire must pass
 through it. This was reasoned from the report and not tested: columns
-placed with their pin edges on gcell boundaries were not tried.
+placed with their pin edges on gcell boundaries were not tried then.
+
+Two more changes were then taken from the layout of ``top_strip``
+(rebuilt at commit ``21cbe3f`` by run ``top_release_2``) to global route
+at four threads in scratch builds, each with the tiles and the top's
+netlist of that run. Neither was kept:
+
+- ``top_gcell_align``: both columns moved east so that their pin edges
+  lie on gcell boundaries (west 74.538 to 74.670 um, east 86.544 to
+  86.640 um; the strip 11.97 um). The global route used 14 tracks of the
+  reserve on 14 gcell edges (0 edges short of tracks) against 8, and its
+  setup estimate at SS read -124.2 ps against -106.4 ps. Six of the
+  edges now lie in the strip's gcell beside the east pin edge, which holds
+  no part of a macro, so the partly covered gcell was not the cause.
+- ``top_gap_block``: the global route's capacity on M2 to M4 taken away
+  over the 0.48 um gaps between the macros of a column (six regions,
+  ``set_global_routing_region_adjustment`` at 1.0), to test whether wires
+  cross the SRAM columns through the gaps and meet the pin wires at the
+  junctions. The route was the same as without the regions, edge for edge
+  (8 tracks, the same 8 gcells), so no route used the gaps.
+
+What is left, as reasoned from the congestion report and not measured
+by net, is the horizontal capacity of the gcells beside the pin edges: 8
+to 11 tracks after the reserve, where the pin wires, the M5 strap
+pairs' stacks and the wires from the tiles over the SRAMs on M6 all pass.
 
 5 Other draws of the deck
 ========================
