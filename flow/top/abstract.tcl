@@ -49,8 +49,11 @@ if {$dropped == 0} {
 # The scan arcs stay in the view, so that the chip can time shift too.
 # The view is timed with the shift constraints and scan_en then left free:
 # the func constraints make the setup from scan_in a false path, which left
-# the view without setup arcs on those 49 pins. Every other arc is the same
-# in both modes (within 0.001 ps).
+# the view without setup arcs on those 49 pins. Where scan_en selects a
+# scan flop's input, an arc is then the worse of the two modes. On the
+# layout of commit 47224af the setup of scan_in[48] at SS reads 6.8 ps
+# more than in shift with scan_en held, and no other port slack moves by
+# 0.1 ps, so the read-back check times the block with scan_en free.
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc $view_sdc

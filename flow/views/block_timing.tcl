@@ -143,6 +143,24 @@ foreach port $ports {
 close $table
 
 # ---------------------------------------------------------------------------
+# Port slacks with scan_en free (ps)
+# ---------------------------------------------------------------------------
+# The timing view is written with scan_en free (flow/top/abstract.tcl), so
+# that one view holds the arcs of both modes: where scan_en selects a scan
+# flop's input, each arc is the worse of the two. The view is read back
+# against these slacks, without the clock credit, and the mode's own ones
+# above give what that costs in each mode.
+set held [expr {$::env(SIGNOFF_MODE) eq "shift" ? 1 : 0}]
+unset_case_analysis [get_ports scan_en]
+set table [open $out/ports_free.txt w]
+foreach port $ports {
+    puts $table [format "%-20s %-6s %10s %10s" [get_full_name $port] [get_property $port direction] \
+        [ps [get_property $port slack_max]] [ps [get_property $port slack_min]]]
+}
+close $table
+set_case_analysis $held [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
 # Worst slack as the flow's routed timing reads it
 # ---------------------------------------------------------------------------
 # The flow times an output whose budget counts from a register against that
