@@ -68,6 +68,9 @@ not reached.
    top_tile_hold         eco         -39.7       -218.3      +11.2  --        0      9,098
    top_strip             eco         0 (+33.2)   0           +9.7   8         0      9,133
    top_strip_slack       sign-off    0 (+28.6)   0           +11.3  --        --     9,133
+   top_release_2         eco         0 (+33.2)   0           +9.7   8         0      9,133
+   tile_signoff_6        sign-off    0 (+29.1)   0           +2.0   --        0      3,381
+   top_signoff_4         sign-off    0 (+28.6)   0           +11.3  --        0      9,133
    top_gcell_align       grt         -124.2      -5,384      -49.2  14        --     8,679
    top_gap_block         grt         -106.4      -7,487      -39.9  8         --     8,899
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
@@ -98,6 +101,10 @@ items of sign-off (``--only slack``, no whole run), and ``top_tile_hold``,
 the top rebuilt with the tile of ``tile_hold_margin``, and ``top_strip``,
 which adds placement regions for the strip's return stages, are recorded
 in ``top_tile_clock.rst``.
+Run ``top_release_2`` and its sign-off runs ``tile_signoff_6`` and
+``top_signoff_4`` (SIGNOFF PASS at both levels) come from one ``make
+signoff`` in a clean clone of ``21cbe3f``, whose layout is that of
+``top_strip``, and are recorded in ``release_1_1.rst``.
 The runs ``top_gcell_align`` and ``top_gap_block``, two changes to the
 SRAM columns' pin edges taken to global route, are recorded in
 ``top_grid.rst``; their slack and hold are the global route's estimates
