@@ -422,9 +422,10 @@ strip do get regions, each a band of a few rows. A return chain costs the
 same wire length wherever its stages sit between the tile and the union,
 and without regions the placer once left the last two stages of row 7
 beside their tile, 300 um short of their sites, where the last hop missed
-setup by 40 ps (``runs/top_tile_clock.rst``). The regions are dropped once global placement is done,
-because repair adds its buffers to the group of their driver and the
-legalizer keeps every other cell out of a region.
+setup by 40 ps (``runs/top_tile_clock.rst``). The regions are dropped
+once global placement is done, because repair adds its buffers to the
+group of their driver and the legalizer keeps every other cell out of a
+region.
 
 3.9 Clock trees
 ---------------
@@ -458,7 +459,8 @@ put the late end of ``u_tile_w6`` at -2.4 ps after the tree and +58.6 ps
 on the global routes, against +37.5 ps routed. On that layout the row 6
 buffer went from ``BUFx12f`` to ``BUFx8`` and every tile met the report,
 with a late end of 29.4 ps at most (run ``top_margin``,
-``runs/top_tile_clock.rst``).
+``runs/top_tile_clock.rst``). On the layout of release 1.1 the late end
+is 26.0 ps at most, at ``u_tile_e3`` (run ``top_release_2``).
 
 The ``clk`` tree can also be built as a trunk up the spine
 (``clock_tree_style trunk`` in ``flow/top/settings.tcl``, script

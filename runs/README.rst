@@ -104,7 +104,8 @@ in ``top_tile_clock.rst``.
 Run ``top_release_2`` and its sign-off runs ``tile_signoff_6`` and
 ``top_signoff_4`` (SIGNOFF PASS at both levels) come from one ``make
 signoff`` in a clean clone of ``21cbe3f``, whose layout is that of
-``top_strip``, and are recorded in ``release_1_1.rst``.
+``top_strip``, and are recorded in ``release_1_1.rst``, with the repeat
+``top_release_3`` at ``ccf0fe3``, which gave the same figures.
 The runs ``top_gcell_align`` and ``top_gap_block``, two changes to the
 SRAM columns' pin edges taken to global route, are recorded in
 ``top_grid.rst``; their slack and hold are the global route's estimates

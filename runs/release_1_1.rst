@@ -149,7 +149,26 @@ in the whole sign-off.
    19       238      0               166,102                   PASS     2,922
    =======  =======  ==============  ========================  =======  ========
 
-5 Not run
+5 Repeat with the corrected check
+=================================
+
+``make signoff THREADS=8 SO_CORES=8`` then ran once more as one command
+in a fresh clone of commit ``ccf0fe3`` with an empty build folder, from
+14:59 to 16:16 UTC (76 minutes, the deck's draws beside it for its first
+ten minutes). This run is named ``top_release_3``. Its commit adds the
+corrected read-back check and a comment in the view script to the
+inputs of ``top_release_2``. It ended with exit 0: both levels gave
+SIGNOFF PASS with the same verdict lines, its figures line and
+``runs/signoff.csv`` equal those of ``top_release_2`` to the last digit,
+and every own check passed, the read-back of the views included:
+
+::
+
+   views_check: liberty func_ss  PASS  1146 slacks of 628 ports; nearest the tolerance -1.52 of 2.00 ps at axil_awvalid setup
+   views_check: liberty shift_ss PASS  1244 slacks of 628 ports; nearest the tolerance -1.52 of 2.00 ps at axil_awvalid setup
+   views_check: PASS
+
+6 Not run
 =========
 
 ``signoff run --release`` was not run, since ``signoff/pending`` still

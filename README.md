@@ -23,38 +23,41 @@ ports and registers are in `doc/interface.rst`, the floorplan in
 ![Routed trf_top, 161 x 693 um, nets hidden](doc/images/trf_top.png)
 ![Cells of the top's units and the global route's overflow](doc/images/trf_top_map.png)
 
-The middle picture is the routed top of release 1.0 with every net
+The middle picture is the routed top of release 1.1 with every net
 hidden: the tiles in two columns beside the spine, and the SRAM block of
 two columns with the strip between their pin edges. The right one is
 drawn by `flow/common/congestion_map.py` from the same layout: each unit's
 named cells in its colour (input and sorters blue, register file purple,
 union orange, broadcast and delay stages teal, return stages red, ring
 green, readout and AXI4-Lite light green, buffers and the rest grey) and
-the gcell edges over the global route's capacity as red and black marks.
-The same layout with its M8 and M9 mesh is `doc/images/trf_top_mesh.png`.
+the 8 gcell edges over the global route's capacity as red marks, all at
+the SRAM columns' pin edges. The same layout with its M8 and M9 mesh is
+`doc/images/trf_top_mesh.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of commit `2b15f86`, built and signed off by
-one `make signoff` in a clean clone with an empty build folder (run
-`top_release`, `runs/release.rst`):
+Release 1.1 is the layout of commit `47224af`, built and signed off by
+one `make signoff` in a clean clone of `21cbe3f` with an empty build
+folder (run `top_release_2`, `runs/release_1_1.rst`):
 
     SIGNOFF PASS trf_tile: 26 passed
     SIGNOFF PASS trf_top: 28 passed
 
-Both levels are signed off by the sign-off command. Two of the project's
-own items stay open and are listed in `signoff/pending`, so
-`signoff run --release` was not run and the release is not free of open
-items: the clock report at tiles `w6` and `e6`, and 4 tracks of the
-global route's reserve (below). The project's own checks of that run
-stopped at the clock report, before the equivalence proofs, which were
-then run on the same build and passed. The commits after `2b15f86`
-change no layout input: they add tests, the lane monitor, a coverage
-exclusion, the read-back of the views (with the top's timing views written
-in shift mode), documents and pictures, and their checks were run on the
-release build (`runs/release.rst`, section 4). The figures below are of
-the release unless a row names another run, and each row gives the
-commit of its inputs.
+The tile is signed off. The top passes the sign-off command, but one of
+the project's own items stays open and is listed in `signoff/pending`: 8
+tracks of the global route's reserve at the SRAM pin edges (below). By
+the project's own bar the top is therefore not signed off, and
+`signoff run --release` was not run. The project's own checks of that run passed up to the read-back
+of the views, whose Liberty items failed, because the check compared a
+view written with `scan_en` free against the block timed with it held.
+The check was corrected in `ccf0fe3`, and it still fails on its planted
+faults. A second `make signoff` in a clean clone of `ccf0fe3` (run
+`top_release_3`) ended with exit 0: the same verdict lines and figures,
+and every own check passing. The commits after `21cbe3f` change no
+layout input, apart from a comment in the view script, and the figures
+below are of the release unless a row names another run. Each
+row gives the commit of its inputs. Release 1.0, the layout of commit
+`2b15f86`, is recorded in `runs/release.rst`.
 
 ## RTL freeze
 
@@ -75,31 +78,31 @@ with 5% OCV, FF the fast one.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_5 | 2b15f86 |
-| Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +26.3 ps / +9.7 ps | tile_signoff_5 | 2b15f86 |
-| Tile static IR drop | at most 1% | 0.79% | tile_signoff_5 | 2b15f86 |
-| Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 79.9% routed | tile_signoff_5 | 2b15f86 |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top_signoff_3 | 2b15f86 |
-| Top setup at SS / hold at FF, routed and repaired | no negative slack | +4.7 ps / +10.1 ps at sign-off (flow +9.8 / +9.9) | top_signoff_3 | 2b15f86 |
-| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | top_signoff_3; top_south | 2b15f86; da7050c |
-| Top router DRC, unrouted nets | 0 | 0, 0 | top_release | 2b15f86 |
-| Top global-route overflow | 0 | 4 tracks of the reserve over the west SRAM column (open) | top_release | 2b15f86 |
-| Top static IR drop | at most 2% | 1.81% (VDD), 1.06% (VSS), estimates | top_signoff_3 | 2b15f86 |
-| Top power on the workload | (no limit) | 154.2 mW at TT, estimate | top_signoff_3 | 2b15f86 |
-| Flat timing, top with its tiles | no negative slack | setup +10.8 ps (SS), hold +9.9 ps (FF) | top_release, `make levels` | 2b15f86 |
-| Accumulator group in each tile instance | no negative slack | +40.9 ps setup (SS), +9.9 ps hold (FF) in all 16, as the tile alone | top_release, `make levels` | 2b15f86 |
-| Clock report, spine registers on tile ports | within 35.5 ps of the tile | 14 of 16 tiles; w6 +37.8 ps and e6 +36.8 ps at SS (open) | top_release, `make levels` | 2b15f86 |
-| Throughput, mean crossing spacing | at most 35 cycles | 35 | bench `test=workload`, `make bench` | 41cebea |
-| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | bench `test=workload`, `make bench` | 41cebea |
+| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_6 | 47224af |
+| Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +29.1 ps / +2.0 ps | tile_signoff_6 | 47224af |
+| Tile static IR drop | at most 1% | 0.81% (VSS), 0.62% (VDD) | tile_signoff_6 | 47224af |
+| Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 76.3% routed with 449 hold cells | tile_signoff_6 | 47224af |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top_signoff_4 | 47224af |
+| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | top_signoff_4 | 47224af |
+| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | top_signoff_4 | 47224af |
+| Top router DRC, unrouted nets | 0 | 0, 0 | top_release_2 | 47224af |
+| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | top_release_2 | 47224af |
+| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | top_signoff_4 | 47224af |
+| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | top_signoff_4 | 47224af |
+| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | top_release_2, `make levels` | 47224af |
+| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | top_release_2, `make levels` | 47224af |
+| Clock report, spine registers on tile ports | within 35.5 ps of the tile | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | top_release_2, `make levels` | 47224af |
+| Throughput, mean crossing spacing | at most 35 cycles | 35 | top_signoff_4 (bench check) | 47224af |
+| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | top_signoff_4 (bench check) | 47224af |
 | Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | `make bench` | 41cebea |
-| SLVT share | at most 28% | tile 5.6%, top 6.2%, design 5.7% (routed) | top_release, vt_share | 2b15f86 |
-| Placed cells in all | about 340,000 | 16 x 21,326 + 63,897 = 405,113 routed; 16 x 17,999 + 54,252 = 342,236 placed in top_final | top_release; top_final | 2b15f86; 7ccbe7e |
-| Line and branch coverage | at least 90% | 99.8%, 99.3% | so-func-final | 41cebea |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | so-func-final; tile_signoff_5 | 41cebea; 2b15f86 |
-| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_release | 2b15f86 |
-| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | top_release, `make equiv-tile equiv-top` | f861468 |
-| Hand-off views read back | every item | 21 of 21 items pass | `make views-check` on top_release | 871d5f1 |
-| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 29 minutes | `.ci/run` | 235f74b |
+| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top_release_2, vt_share | 47224af |
+| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | top_release_2 | 47224af |
+| Line and branch coverage | at least 90% | 99.8%, 99.3% | top_signoff_4 | 47224af |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | top_signoff_4; tile_signoff_6 | 47224af |
+| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_release_2 | 47224af |
+| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | top_release_2 | 47224af |
+| Hand-off views read back | every item | 21 of 21 items pass | top_release_3 (`make views-check`) | ccf0fe3 |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 32 minutes | `.ci/run` | 47224af |
 
 ## Closed and open
 
@@ -112,43 +115,41 @@ check; both levels from synthesis to GDS and hand-off views, each signed
 off by one `make signoff` from a clean checkout; the top's power grid,
 whose via stacks keep to the deck's width rules, joined to every tile and
 SRAM with the drop within its limit from the chip's bumps; the routed
-repair stage, whose timing now reads outputs and the `axil_clk` to `clk`
-crossing as sign-off does (`runs/flow_signoff_gap.rst`); scan shift
-through every chain of both routed levels; the layout, route, SLVT, flat
-timing, accumulator group, clock and view checks, each seen to fail on a
-bad input; the integration notes (`doc/integration.rst`). The top's clock
-tree was judged against a trunk with a tap at each tile row, which gave
-no lower latency and 86 ps more once routed, so the tree builder's own
-tree is kept (`runs/top_clock_trunk.rst`). CI runs its function checks
-and the layout side by side, in 29 minutes from a clean clone.
+repair stage, whose timing reads outputs and the `axil_clk` to `clk`
+crossing as sign-off does, with a setup margin of 12 ps that covers the
+flow's lead over sign-off (`runs/flow_signoff_gap.rst`); the clock
+report at every tile, after the leaf buffers on the tiles' clock pins
+are sized on the routed top (`runs/top_tile_clock.rst`); the tile's hold
+repair, given only where the reports show a need, with its scan chains
+ordered by clock leaf (449 hold cells in place of 3,027,
+`runs/tile_hold_margin.rst`); scan shift through every chain of both
+routed levels; the layout, route, SLVT, flat timing, accumulator group,
+clock and view checks, each seen to fail on a bad input; the integration
+notes (`doc/integration.rst`). The top's clock tree was judged against a
+trunk with a tap at each tile row, which gave no lower latency and 86 ps
+more once routed, so the tree builder's own tree is kept
+(`runs/top_clock_trunk.rst`).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, listed in `signoff/pending` with its figure: the top's global
+route uses 8 tracks of the tenth of each layer held in reserve, on gcell
+edges beside the SRAM columns' pin edges. The detailed route is clean
+(0 router violations, 0 unrouted nets). Five changes were tried, and
+the last two, the pin edges moved onto gcell boundaries and the gaps
+between macros closed to the global route, gave no gain
+(`runs/top_grid.rst`).
 
-- the clock report at SS: the spine registers on the ports of `u_tile_w6`
-  and `u_tile_e6` are clocked 37.8 and 36.8 ps after the tile's mean
-  register arrival, against 35.5 ps. The other fourteen tiles are within
-  28.9 ps, every tile is within 23.7 ps at FF, and flat timing through the
-  tiles' pins passes. Three clock structures were tried;
-- the top's global route uses 4 tracks of the tenth of each layer held in
-  reserve, over the west SRAM column where two macros meet. The detailed
-  route is clean. Three changes were tried (`runs/top_grid.rst`).
-
-Known weaknesses, not failures: the tile's routed utilization is 79.9%,
-with 3,027 hold cells, 2,275 of them on scan links between clock leaves,
-and the margin that they give was not reduced. An analysis of the release
-tile estimates that a margin given only where the reports show a need,
-and chains stitched leaf by leaf, would remove about 2,570 of them and
-bring the tile to about 76.4% (`runs/tile_hold_cells.rst`, nothing
-rebuilt); the flow still reads some SS setup paths up to 10 ps
-better than sign-off, which the repair's 5 ps setup margin does not
-cover (top sign-off +4.7 ps against +9.8 ps in the flow); the deck runs
-on a fifth of the top's windows in each draw; the lane monitor runs on
-the RTL only; a new `ORBIT_LENGTH` takes up to 8 cycles to act (the
-specification says so, and the bench avoids that window); the tile bench
-runs in Verilator only, which sets `LANES` by parameter. The kit has no
-layout for `fakeram_256x128`, so the top's GDS holds each SRAM as an
-empty cell, sign-off takes it as a black box, and the power and drop
-rest on its typical-only Liberty.
+Known weaknesses, not failures: the tile's hold at FF is +2.0 ps at
+sign-off and +2.3 ps in flat timing, a thin margin that the repair by
+need leaves; the top's timing view holds both modes, so a chip that times
+it in shift mode sees the setup of `scan_in[48]` 6.8 ps worse than the
+block's own (`doc/integration.rst`); the deck runs on a fifth of the
+top's windows in each draw; the lane monitor runs on the RTL only; a new
+`ORBIT_LENGTH` takes up to 8 cycles to act (the specification says so,
+and the bench avoids that window); the tile bench runs in Verilator only,
+which sets `LANES` by parameter. The kit has no layout for
+`fakeram_256x128`, so the top's GDS holds each SRAM as an empty cell,
+sign-off takes it as a black box, and the power and drop rest on its
+typical-only Liberty.
 
 ## Running
 
