@@ -136,6 +136,9 @@ These were run on the same build after the command ended:
 - ``make picture-tile picture-top``, which drew the pictures in
   ``doc/images``.
 
+CI (``.ci/run``) then passed from a clean clone of ``fd4661d`` with an
+empty HOME in 17 minutes, alone on the machine.
+
 The deck's draws on this layout are given below. The default draw ran
 in the whole sign-off.
 

@@ -30,15 +30,15 @@ drawn by `flow/common/congestion_map.py` from the same layout: each unit's
 named cells in its colour (input and sorters blue, register file purple,
 union orange, broadcast and delay stages teal, return stages red, ring
 green, readout and AXI4-Lite light green, buffers and the rest grey) and
-the 8 gcell edges over the global route's capacity as red marks, all at
-the SRAM columns' pin edges. The same layout with its M8 and M9 mesh is
+the 8 gcell edges over the global route's capacity as red marks, seven of
+them at the SRAM columns' pin edges. The same layout with its M8 and M9 mesh is
 `doc/images/trf_top_mesh.png`.
 
 ## Release 1.1
 
-Release 1.1 is the layout of commit `47224af`, built and signed off by
-one `make signoff` in a clean clone of `21cbe3f` with an empty build
-folder (run `top_release_2`, `runs/release_1_1.rst`):
+Release 1.1 is the layout of commit `47224af`, built and taken through both
+sign-offs by one `make signoff` in a clean clone of `21cbe3f` with an empty
+build folder (run `top_release_2`, `runs/release_1_1.rst`):
 
     SIGNOFF PASS trf_tile: 26 passed
     SIGNOFF PASS trf_top: 28 passed
@@ -47,16 +47,18 @@ The tile is signed off. The top passes the sign-off command, but one of
 the project's own items stays open and is listed in `signoff/pending`: 8
 tracks of the global route's reserve at the SRAM pin edges (below). By
 the project's own bar the top is therefore not signed off, and
-`signoff run --release` was not run. The project's own checks of that run passed up to the read-back
-of the views, whose Liberty items failed, because the check compared a
-view written with `scan_en` free against the block timed with it held.
-The check was corrected in `ccf0fe3`, and it still fails on its planted
+`signoff run --release` was not run.
+
+The project's own checks of that run passed up to the read-back of the
+views, whose Liberty items failed, because the check compared a view
+written with `scan_en` free against the block timed with it held. The
+check was corrected in `ccf0fe3`, and it still fails on its planted
 faults. A second `make signoff` in a clean clone of `ccf0fe3` (run
-`top_release_3`) ended with exit 0: the same verdict lines and figures,
-and every own check passing. The commits after `21cbe3f` change no
-layout input, apart from a comment in the view script, and the figures
-below are of the release unless a row names another run. Each
-row gives the commit of its inputs. Release 1.0, the layout of commit
+`top_release_3`) ended with exit 0, with the same verdict lines and
+figures and every own check passing. The commits after `21cbe3f` change
+no layout input, apart from a comment in the view script. The figures
+below are of the release unless a row names another run, and each row
+gives the commit of its inputs. Release 1.0, the layout of commit
 `2b15f86`, is recorded in `runs/release.rst`.
 
 ## RTL freeze
@@ -102,7 +104,7 @@ with 5% OCV, FF the fast one.
 | Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_release_2 | 47224af |
 | Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | top_release_2 | 47224af |
 | Hand-off views read back | every item | 21 of 21 items pass | top_release_3 (`make views-check`) | ccf0fe3 |
-| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 32 minutes | `.ci/run` | 47224af |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 17 minutes, alone on the machine | `.ci/run` | fd4661d |
 
 ## Closed and open
 
