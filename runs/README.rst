@@ -73,6 +73,7 @@ not reached.
    top_signoff_4         sign-off    0 (+28.6)   0           +11.3  --        0      9,133
    top_gcell_align       grt         -124.2      -5,384      -49.2  14        --     8,679
    top_gap_block         grt         -106.4      -7,487      -39.9  8         --     8,899
+   top_gap_obstruct      grt         -154.9      -12,565     -34.3  8         --     8,824
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -106,9 +107,9 @@ Run ``top_release_2`` and its sign-off runs ``tile_signoff_6`` and
 signoff`` in a clean clone of ``21cbe3f``, whose layout is that of
 ``top_strip``, and are recorded in ``release_1_1.rst``, with the repeat
 ``top_release_3`` at ``ccf0fe3``, which gave the same figures.
-The runs ``top_gcell_align`` and ``top_gap_block``, two changes to the
-SRAM columns' pin edges taken to global route, are recorded in
-``top_grid.rst``; their slack and hold are the global route's estimates
+The runs ``top_gcell_align``, ``top_gap_block`` and ``top_gap_obstruct``,
+three changes at the SRAM columns' pin edges and gaps taken to global
+route, are recorded in ``top_grid.rst``; their slack and hold are the global route's estimates
 ahead of the routed repair, which ``top_strip`` reads as -106.4 ps and
 -39.9 ps at the same stage.
 The runs ``top_rtl_place_d60`` to ``top_rtl_place_w100`` are

@@ -171,10 +171,41 @@ and every own check passed, the read-back of the views included:
    views_check: liberty shift_ss PASS  1244 slacks of 628 ports; nearest the tolerance -1.52 of 2.00 ps at axil_awvalid setup
    views_check: PASS
 
-6 Not run
+6 Release runs
+==============
+
+After the repeat, ``signoff run signoff/NAME.toml --release`` ran on the
+build of ``top_release_3`` in its clone, one level at a time and nothing
+else beside the top's run, each with its own output folder (tile 17:24 to
+17:37 UTC, top 17:41 to 18:05 UTC, on 21 December):
+
+::
+
+   SIGNOFF PASS trf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures lines equal those of the whole runs above (top setup +28.6 ps
+at SS, hold +11.3 ps at FF, 154.63 mW; tile +29.1 ps and +2.0 ps). A
+release passed two checks that the whole runs of ``top_release_3`` had
+marked not applicable: the lock comparison, which a clone without the lock
+beside it cannot make, and the record check (16 of 16 items at each
+level). No [[fault]] or [[rebuilt]] entry is listed, so those checks are
+not applicable. The
+command does not read the project's own row in ``signoff/pending``, so by
+the project's own bar the top stays not signed off while the global
+route's 8 reserve tracks are listed (``runs/top_grid.rst``).
+
+The timing views of both levels are written one corner a session
+(``flow/tile/abstract.tcl``, ``flow/top/abstract.tcl``), so that a fast
+view carries no slow delay. Read from the views of ``top_release_3``,
+the first clock-to-output entry of ``ret_last`` in the tile's views is
+223.75 ps at SS, 164.30 ps at TT and 129.94 ps at FF, and that of
+``rdo_last`` in the top's views 656.25, 492.25 and 398.91 ps.
+
+7 Not run
 =========
 
-``signoff run --release`` was not run, since ``signoff/pending`` still
-lists the global route's 8 reserve tracks, a project item. The layout of
-this run is the one that ``top_strip`` built, and it was not changed
-after the run.
+The layout of this run is the one that ``top_strip`` built, and it was not
+changed after the run. The deck's draws ran on the layout of
+``top_release_2``, the same layout, and not again in the release runs
+beyond the default draw.

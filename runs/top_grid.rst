@@ -144,6 +144,61 @@ by net, is the horizontal capacity of the gcells beside the pin edges: 8
 to 11 tracks after the reserve, where the pin wires, the M5 strap
 pairs' stacks and the wires from the tiles over the SRAMs on M6 all pass.
 
+The global route of ``top_release_3`` (``make signoff`` in a clean clone
+of ``ccf0fe3``, the release layout) was then read by net: a scratch query
+of the routing guides of every net listed at the eight edges, and of
+every guide that crosses a gcell edge, not kept in the project. It
+corrects the record of ``top_gap_block`` above: wires do cross the
+columns in the gaps. 21 guides on M2 to M4 cross the middle of an SRAM
+column between y = 82 and 420 um, all in the gcell rows of the three gaps
+(y = 165.9, 250.2 to 251.4 and 335.2 um), and three of the eight edges lie
+in those rows. The region adjustment of ``top_gap_block`` did not act on
+gcells that a 0.48 um gap only partly covers, so that run tested nothing.
+
+A sixth change took those wires off the gaps:
+
+- ``top_gap_obstruct``: routing obstructions on M1 to M4 over each of the
+  six gaps, from the column's outer edge to 1.5 um short of its pin edge,
+  so that the wires to the lowest pins keep their access (24
+  obstructions, added in the floorplan). Taken from the floorplan to
+  global route at four threads in a scratch build of ``98c396c`` with the
+  tiles of ``top_release_3``. No guide on M1 to M4 crosses a column's
+  middle any more, but the global route again used 8 tracks of the reserve
+  on 8 gcell edges (2 edges short of tracks). The congestion report
+  lists seven of them: four at the west column's pin edge (two at the
+  gap of y = 335 um, where wires now come down on M5 over the macro's
+  edge and leave on M2 through the open 1.5 um), one at the east pin
+  edge, and two on M6 over the west column (y = 191 and 370 um). Its setup estimate at SS read -154.9 ps against -106.4 ps. It
+  was not kept.
+
+The guides show the cause beneath the hops. Counted over 33 gcell rows
+from y = 100 to 415 um, the mean number of wires that cross a gcell's
+upper edge in the vertical layers is:
+
+.. table:: Vertical wires per gcell column, global route of top_release_3
+
+   =====  =========================  =========================  ============================
+   Layer  Strip (x 74.7 to 86.1 um)  Over the macros, 3.5 um    Free tracks a gcell after
+                                     beside each pin edge       the reserve
+   =====  =========================  =========================  ============================
+   M3     11.4 to 12.9               0 (blocked by the macro)   14.2
+   M5     7.3 to 9.6                 5.9 to 8.5                 10.7
+   M7     6.6 to 7.7                 5.4 to 7.6                 8.0
+   =====  =========================  =========================  ============================
+
+The gcells of the strip's two M5 strap pairs (x = 75.8 and 80.9 um) carry
+1.5 and 3.6 wires on M5. Outside them, the strip's vertical layers run at
+about 85 to 95% of the tracks left after the reserve, and the router moves
+the rest onto M5 and M7 over the macros within a few microns of each pin
+edge. Each such wire must cross the pin edge again to reach its cells in
+the strip, and those crossings on M2, M4 and M6 meet the pin wires in the
+gcells at the pin edges, where the macro blocks M1 to M4. The vertical
+demand is the strip's buses (the 512-bit packet from the ring to the write
+stages, the write data across to both columns, the 128-bit read chain, and
+the tiles' broadcast and return stages of rows 3 to 7), which the frozen
+RTL and the frozen outline (the strip is 12 um between the pin edges) both
+fix. The overflow stays listed with this cause.
+
 5 Other draws of the deck
 ========================
 

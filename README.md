@@ -46,8 +46,15 @@ build folder (run `top_release_2`, `runs/release_1_1.rst`):
 The tile is signed off. The top passes the sign-off command, but one of
 the project's own items stays open and is listed in `signoff/pending`: 8
 tracks of the global route's reserve at the SRAM pin edges (below). By
-the project's own bar the top is therefore not signed off, and
-`signoff run --release` was not run.
+the project's own bar the top is therefore not signed off. The release
+bars were then run on the build of the repeat run `top_release_3`
+(`signoff run --release`, one level at a time):
+
+    SIGNOFF PASS trf_tile: 28 passed
+    SIGNOFF PASS trf_top: 30 passed
+
+The command does not read the project's own pending row, so the top's
+release verdict does not sign it off by the project's bar either.
 
 The project's own checks of that run passed up to the read-back of the
 views, whose Liberty items failed, because the check compared a view
@@ -135,10 +142,15 @@ more once routed, so the tree builder's own tree is kept
 Open, listed in `signoff/pending` with its figure: the top's global
 route uses 8 tracks of the tenth of each layer held in reserve, on gcell
 edges beside the SRAM columns' pin edges. The detailed route is clean
-(0 router violations, 0 unrouted nets). Five changes were tried, and
-the last two, the pin edges moved onto gcell boundaries and the gaps
-between macros closed to the global route, gave no gain
-(`runs/top_grid.rst`).
+(0 router violations, 0 unrouted nets). Six changes were tried, and
+the last three, the pin edges moved onto gcell boundaries, a region
+adjustment over the gaps between macros and routing obstructions over
+those gaps, gave no gain. The cause, read from the global route's guides:
+the strip's vertical layers run at 85 to 95% of the tracks left after the
+reserve, the router moves the rest onto M5 and M7 over the macros beside
+the pin edges, and those wires cross back at the pin edges, where the
+macros block M1 to M4. The frozen RTL's buses and the frozen outline fix
+that demand and the strip's 12 um (`runs/top_grid.rst`).
 
 Known weaknesses, not failures: the tile's hold at FF is +2.0 ps at
 sign-off and +2.3 ps in flat timing, a thin margin that the repair by
