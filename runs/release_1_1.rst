@@ -137,7 +137,8 @@ These were run on the same build after the command ended:
   ``doc/images``.
 
 CI (``.ci/run``) then passed from a clean clone of ``fd4661d`` with an
-empty HOME in 17 minutes, alone on the machine.
+empty HOME in 17 minutes, alone on the machine, and again from a clean
+clone of ``64f8037`` (after the release runs of section 6) in 18 minutes.
 
 The deck's draws on this layout are given below. The default draw ran
 in the whole sign-off.

@@ -111,7 +111,7 @@ with 5% OCV, FF the fast one.
 | Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_release_2 | 47224af |
 | Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | top_release_2 | 47224af |
 | Hand-off views read back | every item | 21 of 21 items pass | top_release_3 (`make views-check`) | ccf0fe3 |
-| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 17 minutes, alone on the machine | `.ci/run` | fd4661d |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | `.ci/run` | 64f8037 |
 
 ## Closed and open
 
