@@ -107,8 +107,9 @@ bench:
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci ci-function ci-layout
-CI_FUNCTION := model-test cases-check bench tile-test function-top function-tile xcheck
-CI_LAYOUT   := ci-tile ci-top equiv-tile equiv-top vt-share
+CI_FUNCTION := model-test cases-check bench tile-test function-top function-tile xcheck \
+               model-test-eco1 function-eco1
+CI_LAYOUT   := ci-tile ci-top eco1-timed equiv-tile equiv-top vt-share
 
 # The function checks and the layout share no file, so they run side by
 # side, each in its listed order. The layout takes THREADS cores and the
