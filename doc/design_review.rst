@@ -93,3 +93,47 @@ model's tests were written, and changed the pair schedule of the plan.
          overflow of the specification can never
          occur.
    ====  ============================================  ==========  ============================================  ==========================
+
+2 ECO 1 hazards
+===============
+
+ECO 1 adds the fired-bit mask to the released top as a patch on its
+routed database (section 13 of the specification). Its hazards and the
+runs that cover them are listed below. Make targets are named by their
+target, and sign-off checks of the ECO's configuration
+(``signoff/trf_top_eco1.toml``) by their check.
+
+.. table:: ECO 1 hazards
+
+   ====  ============================================  ============================================  ==========================
+   ID    Hazard                                        Fix                                           Covered by
+   ====  ============================================  ============================================  ==========================
+   E1    The release's runs ``axil``, ``reset_core``   The ECO's bench and generator are patched     ``make function-eco1``
+         and ``reset_axil`` expect ``ID`` 0x54524601   in a copy (``eco/fire_mask.patch``), and      (bench), ``make
+         and SLVERR at 0x030, so they fail on the      the copy's bench reads every run from the     function-top``, ``make
+         ECO. Editing them would break the release's   copy's cases. ``tests/cases`` stays what      cases-check``
+         own bench.                                    the release's generator writes.
+   E2    The fired bits and the read data cross the    Each change is made upstream of the buffers   ``flow/eco1/patch_report.py``
+         strip, whose global route already uses 8      that feed a changed input alone, and a new    (3 strip nets rerouted,
+         reserve tracks. A patch at the stage inputs   gate takes the place of the driver it         none longer), ``make
+         would replace the drivers of those long       replaces. The new nets stay north of the      grt-eco1``
+         nets and reroute them there.                  SRAM block.
+   E3    Cells swept under a frozen placement, or      Only gates whose outputs drive nothing after  ``frozen`` (placement),
+         moved by legalisation or repair, break the    the patch are swept, and they are listed      ``make route-check-eco1``
+         release's placement.                          under ``[frozen] except``. Every start cell
+                                                       is locked while the new cells and the repair
+                                                       cells are legalised.
+   E4    Repair on the patched layout reaches paths    Repair runs with every start cell and         ``goals`` (cells added,
+         outside the patch, and the patch grows        untouched net held by ``dont_touch``. The     removed and resized, nets
+         without a bound.                              patch's own goals bound its cells and         rerouted)
+                                                       rerouted nets.
+   E5    Sign-off's mutants are drawn over the whole   Four faults of the patch are planted: the     ``faults``
+         top and seldom hit the ECO's few lines.       AND dropped on bit 5, a reset value of
+                                                       0x7F, the mask one cycle early, and the
+                                                       read-back in the wrong byte.
+   E6    A net of the layout taken for a net of the    Every match and every replacing gate is       ``make patch-eco1``,
+         new synthesis by simulation alone can differ  proved by an SMT solver before the layout     ``make equiv-eco1``,
+         on inputs that random words seldom set. The   takes it. The patched layout is proved        ``equiv``, ``rtl``
+         first patch missed the change of the          against the patched RTL.
+         response error and took two wrong matches.
+   ====  ============================================  ============================================  ==========================

@@ -145,3 +145,14 @@ valid and ready at 1 in the same cycle, but its beat is discarded too. A
 master that counts that beat as taken will wait for a response that never
 comes. The testbench keeps to the protocol, so this case is left out of
 the coverage count of sign-off (``signoff/trf_top.toml``).
+
+5 Revision ECO 1
+================
+
+The top built by ECO 1 has the ports, pin places and timing budgets of
+release 1.1, with every port of section 2 unchanged. Its register map
+adds ``FIRE_MASK`` at 0x030 and reads ``ID`` as 0x54524602 (section 13 of
+the specification). In release 1.1, a read or write of 0x030 is answered
+SLVERR, so software that finds ``ID`` at 0x54524601 must not write it. A
+master of ECO 1 that never writes ``FIRE_MASK`` sees the fired bits of
+release 1.1, since the mask resets to 0xFF.

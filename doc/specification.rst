@@ -508,3 +508,63 @@ without taps and fill.
 The design holds 16 x 17,999 + 54,252 = 342,236 placed cells, against the
 plan's 340,000 (runs ``tile_signoff_4`` and ``top_final``). The tile's
 utilization at the floorplan is 71.5%.
+
+13 Revision ECO 1: fired-bit mask
+=================================
+
+ECO 1 is the first change to the released design, made as a functional
+patch on the routed top (section 12 and the integration document). The
+sections above describe release 1.1 and stay valid for it. This section
+gives what ECO 1 changes, and holds for the top built by the ECO. The
+tile is not changed.
+
+13.1 Fired-bit mask
+-------------------
+
+A register ``FIRE_MASK`` holds one bit for each algorithm window. In
+every crossing, ``fire_bits[k]`` is the result of window ``k`` (section 6)
+ANDed with bit ``k`` of the mask. ``fire_valid`` and ``fire_bcid`` do not
+depend on the mask, so a crossing whose bits are all masked still gives
+``fire_valid``, with ``fire_bits`` at 0. The bitmap, the readout packet,
+the counters and ``COMMIT_PENDING`` are not changed by the mask. An
+algorithm under study can so be kept out of the global decision while its
+boxes are still read out, without a disable and a commit.
+
+13.2 Register map
+-----------------
+
+ECO 1 adds one register to the map of section 9.2 and changes the value
+of ``ID``, so that software can tell the revisions apart. Both are given
+in the table below. Every other register and the access rules of
+section 9.1 are as released. Addresses from 0x034 to 0x0FC stay unmapped.
+
+.. table:: Registers changed by ECO 1
+
+   ================  =================  ======  ==========  ====================================================
+   Address           Name               Access  Reset       Content
+   ================  =================  ======  ==========  ====================================================
+   0x000             ``ID``             RO      0x54524602  block identifier (release 1.1: 0x54524601)
+   0x030             ``FIRE_MASK``      RW      0xFF        [7:0] mask of ``fire_bits``, one bit per window
+   ================  =================  ======  ==========  ====================================================
+
+Bits ``[31:8]`` of ``FIRE_MASK`` read as 0 and ignore writes. Byte
+strobes apply as to every read-write register, so a write with
+``axil_wstrb[0]`` at 0 keeps the mask. A write is never refused, and
+``COMMIT_PENDING`` does not hold it off.
+
+13.3 Cycle of action
+--------------------
+
+Let ``T`` be the first cycle in which ``axil_bvalid`` of a ``FIRE_MASK``
+write is sampled high (section 9.4). Every ``fire_valid`` sampled in
+cycle ``T`` or later uses the new mask, and every ``fire_valid`` sampled
+before ``T`` uses the old one. The write is performed three cycles after
+its handshake and the mask acts on the union's output, four register
+stages ahead of ``fire_valid``, which gives this boundary.
+
+13.4 Resets
+-----------
+
+``rst_n`` alone returns ``FIRE_MASK`` to 0xFF, with every other register
+of the core domain (section 8). ``axil_rst_n`` alone keeps the mask, like
+every write that the core has performed, and traffic goes on.

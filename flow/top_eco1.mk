@@ -277,3 +277,13 @@ report-eco1: $(ECO1)/eco/nets.txt
 
 $(ECO1)/eco/nets.txt: $(ECO1)/eco/trf_top.def flow/eco1/patch_report.py
 	python3 flow/eco1/patch_report.py $(TOP)/eco/trf_top.def $< --box $(ECO1_STRIP) --out $@
+
+# The committed picture of the patch: the spine from the SRAM block up,
+# the patch's cells in red, the removed cells' places in blue and the
+# global route's overflow in black
+.PHONY: picture-eco1
+picture-eco1: $(ECO1)/eco/trf_top.def $(ECO1)/grt/grt.log
+	@mkdir -p doc/images
+	$(PYTHON_EXE) flow/eco1/patch_map.py --start $(TOP)/eco/trf_top.def --final $< \
+	  --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) --report $(ECO1)/grt/congestion.rpt \
+	  --window 50 200 110 693 --height 2200 --out doc/images/trf_top_eco1_patch.png

@@ -406,6 +406,69 @@ if {[llength $scan_new]} {
 }
 
 # ---------------------------------------------------------------------------
+# Buffering of the patch's nets
+# ---------------------------------------------------------------------------
+
+# The mask registers drive nets of about 250 um, from the register block to
+# the fire stage and the read-back. The nets that new cells drive are
+# buffered and their drivers sized on estimated wires, with every other
+# cell and net held.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(FLOW_DONT_USE)
+estimate_parasitics -placement
+
+set patch_cells [dict create]
+set patch_driven [dict create]
+foreach inst $eco_added {
+    dict set patch_cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set patch_driven [[$iterm getNet] getName] 1 }
+    }
+}
+set before_buffering [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    dict set before_buffering [$inst getName] 1
+    if {![dict exists $patch_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $patch_driven [$net getName]]} { $net setDoNotTouch 1 }
+}
+
+repair_design -max_wire_length $max_wire_length
+
+set buffer_count 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_buffering [$inst getName]]} continue
+    incr buffer_count
+    puts "eco: buffering added [$inst getName] ([[$inst getMaster] getName])"
+    $inst rename "eco1_buffer$buffer_count"
+    lappend eco_added $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { touch $net }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+global_connect
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
