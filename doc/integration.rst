@@ -517,3 +517,45 @@ The items below are open on the layout of run ``top_release_2``.
   (section 7.4).
 - The SRAMs' layout, DRC and LVS rest on the memory's own views, which the
   kit does not have.
+
+13 Revision ECO 1
+=================
+
+ECO 1 adds the fired-bit mask (``FIRE_MASK`` at 0x030) and makes ``ID``
+read 0x54524602, as a patch on the routed and repaired top of release
+1.1 (specification section 13). Its top is ``trf_top`` still, built by
+``make views-eco1`` into ``build/trf_top_eco1/`` with the files of
+section 9 under the same names. The tile and its views are those of
+release 1.1.
+
+Nothing changes at the ports. Sign-off's ``frozen`` check holds the
+ports, pin shapes, pin order, outline and the place of every cell that
+the patch keeps to the release (0 changes). The budgets, clocks, resets,
+scan ports and grid of sections 3 to 8 stand as they are. The nine new
+registers join scan chain 5 (section 8), which grows from 239 to 248 top
+flops, and the chain count and the SDC are unchanged. The abstract LEF
+written from the patched layout equals the release's byte for byte, so a
+chip that integrated release 1.1 takes ECO 1 with new timing views,
+netlist, SPEF and GDS and the same LEF. Software tells the two apart by ``ID``,
+and writes ``FIRE_MASK`` only where ``ID`` reads 0x54524602.
+
+The sign-off figures of ECO 1 are given below beside the release's (runs
+``top_signoff_4`` and ``top_eco1_signoff_2``, runs/top_eco1.rst).
+
+.. table:: Sign-off figures of ECO 1
+
+   =========================  ==============================  ==============================
+   Figure                     Release 1.1                     ECO 1
+   =========================  ==============================  ==============================
+   Verdict                    SIGNOFF PASS, 28 checks         SIGNOFF PASS, 31 checks
+   Worst setup, SS            +28.6 ps                        +26.7 ps
+   Worst hold, FF             +11.3 ps                        +11.3 ps
+   Static drop, VDD and VSS   1.81% and 1.09% (estimate)      1.81% and 1.09% (estimate)
+   Power, workload at TT      154.6 mW (estimate)             154.7 mW (estimate)
+   Cells added / removed      --                              91 / 31, none moved or resized
+   =========================  ==============================  ==============================
+
+The global route of the patched placement uses 18 tracks of its reserve
+in the strip between the SRAM columns, against 11 for the same route of
+the release's placement (section 12), and none on a net of the patch.
+The detailed route is clean. This stays open in ``signoff/pending``.

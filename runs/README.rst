@@ -74,6 +74,10 @@ not reached.
    top_gcell_align       grt         -124.2      -5,384      -49.2  14        --     8,679
    top_gap_block         grt         -106.4      -7,487      -39.9  8         --     8,899
    top_gap_obstruct      grt         -154.9      -12,565     -34.3  8         --     8,824
+   top_eco1_dev          eco1        0 (+17.4)   0           +9.7   27        0      9,139.8
+   top_eco1_signoff_1    sign-off    0 (+11.6)   0           +11.3  --        0      9,139.8
+   top_eco1              eco1        0 (+33.2)   0           +9.7   18        0      9,141.4
+   top_eco1_signoff_2    sign-off    0 (+26.7)   0           +11.3  --        0      9,141.4
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -154,3 +158,12 @@ The runs ``top_gap`` and ``top_gap_slack`` repeat the repair stage of
 result with sign-off's slack check alone. They are recorded in
 ``flow_signoff_gap.rst``. The area of ``top_gap`` is its cell area less
 that of the tiles in ``top_final``.
+
+The runs of ECO 1 (stage ``eco1``, the functional patch of the fired-bit
+mask on the repaired top of release 1.1) are recorded in
+``top_eco1.rst``. Their overflow is that of ``make grt-eco1``, the global
+route of the patched placement from scratch, which gives 11 on the
+release's placement. Run ``top_eco1_dev`` is the patch before its nets
+were buffered, and its sign-off run ``top_eco1_signoff_1`` failed only the
+``electrical`` check. Run ``top_eco1`` is the buffered patch, and
+``top_eco1_signoff_2`` gave SIGNOFF PASS.

@@ -19,9 +19,18 @@ ports and registers are in `doc/interface.rst`, the floorplan in
 `doc/floorplan.rst`, and what chip integration needs in
 `doc/integration.rst`.
 
+Release 1.2 adds ECO 1, a fired-bit mask (`FIRE_MASK` at 0x030), to the
+top as a functional patch on the routed and repaired top of release 1.1.
+The RTL under `rtl/` stays that of release 1.1, and `make` still
+rebuilds release 1.1 exactly. The patch is `eco/fire_mask.patch`, applied
+to a copy in `build/trf_top_eco1/src`, and the specification gives it in
+its section 13.
+
 ![Routed trf_tile, 56 x 84 um](doc/images/trf_tile.png)
 ![Routed trf_top, 161 x 693 um, nets hidden](doc/images/trf_top.png)
 ![Cells of the top's units and the global route's overflow](doc/images/trf_top_map.png)
+
+![ECO 1 on the spine: patch cells red, removed cells blue, reserve tracks black](doc/images/trf_top_eco1_patch.png)
 
 The middle picture is the routed top of release 1.1 with every net
 hidden: the tiles in two columns beside the spine, and the SRAM block of
@@ -32,7 +41,12 @@ union orange, broadcast and delay stages teal, return stages red, ring
 green, readout and AXI4-Lite light green, buffers and the rest grey) and
 the 8 gcell edges over the global route's capacity as red marks, seven of
 them at the SRAM columns' pin edges. The same layout with its M8 and M9 mesh is
-`doc/images/trf_top_mesh.png`.
+`doc/images/trf_top_mesh.png`. The last picture, drawn by
+`flow/eco1/patch_map.py` (`make picture-eco1`), is the spine of the ECO 1
+top from the SRAM block up: the patch's 91 cells in red, the places of
+the 31 cells that it removed as blue frames, and the 16 gcell edges of
+its global route over capacity in black, all in the strip below the
+patch.
 
 ## Release 1.1
 
@@ -85,33 +99,36 @@ the plan's floorplan figures. Each result names the run that made it
 (records in `runs/`) and the commit of its inputs. SS is the slow corner
 with 5% OCV, FF the fast one.
 
-| Target | Limit | Result | Run | Commit |
-|---|---|---|---|---|
-| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_6 | 47224af |
-| Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +29.1 ps / +2.0 ps | tile_signoff_6 | 47224af |
-| Tile static IR drop | at most 1% | 0.81% (VSS), 0.62% (VDD) | tile_signoff_6 | 47224af |
-| Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 76.3% routed with 449 hold cells | tile_signoff_6 | 47224af |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top_signoff_4 | 47224af |
-| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | top_signoff_4 | 47224af |
-| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | top_signoff_4 | 47224af |
-| Top router DRC, unrouted nets | 0 | 0, 0 | top_release_2 | 47224af |
-| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | top_release_2 | 47224af |
-| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | top_signoff_4 | 47224af |
-| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | top_signoff_4 | 47224af |
-| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | top_release_2, `make levels` | 47224af |
-| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | top_release_2, `make levels` | 47224af |
-| Clock report, spine registers on tile ports | within 35.5 ps of the tile | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | top_release_2, `make levels` | 47224af |
-| Throughput, mean crossing spacing | at most 35 cycles | 35 | top_signoff_4 (bench check) | 47224af |
-| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | top_signoff_4 (bench check) | 47224af |
-| Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | `make bench` | 41cebea |
-| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top_release_2, vt_share | 47224af |
-| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | top_release_2 | 47224af |
-| Line and branch coverage | at least 90% | 99.8%, 99.3% | top_signoff_4 | 47224af |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | top_signoff_4; tile_signoff_6 | 47224af |
-| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | top_release_2 | 47224af |
-| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | top_release_2 | 47224af |
-| Hand-off views read back | every item | 21 of 21 items pass | top_release_3 (`make views-check`) | ccf0fe3 |
-| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | `.ci/run` | 64f8037 |
+| Target | Limit | Release 1.1 | ECO 1 (release 1.2) | Runs | Commits |
+|---|---|---|---|---|---|
+| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | the same tile | tile_signoff_6 | 47224af |
+| Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +29.1 ps / +2.0 ps | the same tile | tile_signoff_6 | 47224af |
+| Tile static IR drop | at most 1% | 0.81% (VSS), 0.62% (VDD) | the same tile | tile_signoff_6 | 47224af |
+| Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 76.3% routed with 449 hold cells | the same tile | tile_signoff_6 | 47224af |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 31 checks | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
+| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +26.7 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
+| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | 0 in the default draw | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
+| Top router DRC, unrouted nets | 0 | 0, 0 | 0, 0 | top_release_2; top_eco1 | 47224af; ba6daab |
+| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | 18 tracks in the same strip, no net of the patch among them (open) | top_release_2; top_eco1 (`make grt-eco1`) | 47224af; ba6daab |
+| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | 1.81% (VDD), 1.09% (VSS), estimates | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
+| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | 154.7 mW at TT, estimate | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
+| ECO frozen release: ports, pins, pin order, outline, placement | no change | -- | 0 changes, 31 listed removals | top_eco1_signoff_2 | ba6daab |
+| ECO cells added / removed / resized, nets rerouted | 116 / 31 / 0 / 485 at most | -- | 91 / 31 / 0 / 450 | top_eco1_signoff_2 | ba6daab |
+| ECO faults planted in the patch | each caught | -- | 4 of 4 caught by the bench | top_eco1_signoff_2 | ba6daab |
+| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | top_release_2; top_eco1, `make levels-eco1` | 47224af; ba6daab |
+| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16 | top_release_2; top_eco1, `make levels-eco1` | 47224af; ba6daab |
+| Clock report, spine registers on tile ports | within 35.5 ps of the tile | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | top_release_2; top_eco1, `make levels-eco1` | 47224af; ba6daab |
+| Throughput, mean crossing spacing | at most 35 cycles | 35 | 35 | top_signoff_4; top_eco1_signoff_2 (bench check) | 47224af; ba6daab |
+| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | 72 | top_signoff_4; top_eco1_signoff_2 (bench check) | 47224af; ba6daab |
+| Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | not run on the patched copy | `make bench` | 41cebea |
+| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top 4.50%, design 7.07% (`make vt-share-eco1`) | top_release_2, vt_share; top_eco1 | 47224af; ba6daab |
+| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | 16 x 18,657 + 65,800 = 364,312 routed | top_release_2; top_eco1_signoff_2 | 47224af; ba6daab |
+| Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | 100% / 100% | top_signoff_4; tile_signoff_6; top_eco1_signoff_2 | 47224af; ba6daab |
+| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | top_release_2; top_eco1 | 47224af; ba6daab |
+| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | top_release_2; top_eco1 | 47224af; ba6daab |
+| Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | top_release_3 (`make views-check`); top_eco1 (`make views-check-eco1`) | ccf0fe3; ba6daab |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 17 minutes, the patch's part 199 s, beside a sign-off run | `.ci/run` | 64f8037; fc5f345 |
 
 ## Closed and open
 
@@ -139,6 +156,20 @@ trunk with a tap at each tile row, which gave no lower latency and 86 ps
 more once routed, so the tree builder's own tree is kept
 (`runs/top_clock_trunk.rst`).
 
+ECO 1 closed: the change in the patched copy's RTL, model (47 unit
+tests pass against the release's 35), case generator and bench, whose twelve runs cover the mask at the
+boundary of its cycle of action, every single-bit mask, byte strobes, and
+both resets; four faults of the patch planted and caught; the patch
+computed from the new synthesis and proved by an SMT solver
+(`flow/eco/cone_patch.py`); the layout patch on the repaired release top
+with no start cell moved or resized (`flow/eco1/eco.tcl`); its hand-off
+views, read back; scan shift, flat timing, clock report and route checks
+on the patched top; its equivalence to the patched RTL in two proved
+steps; its own sign-off configuration with the frozen release, the
+patch's goals and faults (`signoff/trf_top_eco1.toml`); the revision in
+the specification, interface, review table and integration notes; and
+the run record `runs/top_eco1.rst`.
+
 Open, listed in `signoff/pending` with its figure: the top's global
 route uses 8 tracks of the tenth of each layer held in reserve, on gcell
 edges beside the SRAM columns' pin edges. The detailed route is clean
@@ -150,7 +181,12 @@ the strip's vertical layers run at 85 to 95% of the tracks left after the
 reserve, the router moves the rest onto M5 and M7 over the macros beside
 the pin edges, and those wires cross back at the pin edges, where the
 macros block M1 to M4. The frozen RTL's buses and the frozen outline fix
-that demand and the strip's 12 um (`runs/top_grid.rst`).
+that demand and the strip's 12 um (`runs/top_grid.rst`). The ECO 1 top
+has a row of its own: the same global route of its placement uses 18
+tracks of the reserve, on 16 gcell edges in the same strip, against 11
+for that route of the release's placement. No net of the patch is among
+theirs, since the patch's nets stay north of the SRAM block, and the
+detailed route is clean (`runs/top_eco1.rst`).
 
 Known weaknesses, not failures: the tile's hold at FF is +2.0 ps at
 sign-off and +2.3 ps in flat timing, a thin margin that the repair by
@@ -164,6 +200,18 @@ which sets `LANES` by parameter. The kit has no layout for
 `fakeram_256x128`, so the top's GDS holds each SRAM as an empty cell,
 sign-off takes it as a black box, and the power and drop rest on its
 typical-only Liberty.
+
+Known weaknesses of ECO 1: its layout netlist is proved equal to the
+patched RTL through the patched synthesis, since the proof in one step
+found no pairing of the registers in its time budget; the patch's
+bounds were refined once after a trial of the whole patch, not of its
+global route alone; sign-off's `frozen` check does not take the new
+cells' names under `except`, so only the removed cells are listed there;
+the lane monitor was not run on the patched copy. The release's run
+`reset_core` queues its register reads meant for the first cycle after a
+reset behind window writes, so that the first access after each reset is
+a write. The ECO's bench adds a `FIRE_MASK` read and a write in that
+cycle, but the release's run is left as it is.
 
 ## Running
 
@@ -187,8 +235,19 @@ from the committed files into `build/`. `make views` builds the top's
 hand-off views and `make views-check` reads them back. `make levels` runs
 flat timing, the accumulator group table and the clock report on the
 repaired top. `make picture-top` draws the pictures above. `make signoff`
-rebuilds both levels to GDS and views, runs both whole sign-offs, the
-tile's first, each with `--record`, then the project's own checks.
+rebuilds both levels to GDS and views, then ECO 1, runs the three whole
+sign-offs (tile, release top, ECO 1 top), each with `--record`, then the
+project's own checks on both tops.
+
+ECO 1 has targets of its own, which build in `build/trf_top_eco1`:
+`eco1-src` (the patched copy and its cases), `synth-eco1`, `patch-eco1`
+(the proved patch), `eco1` (the layout patch), `timing-eco1`, `gds-eco1`,
+`views-eco1`, `grt-eco1`, `report-eco1`, `picture-eco1`, and the checks
+`checks-eco1` (model tests, reset check, scan shift, route check, flat
+timing and clock report, equivalence, views read back) and
+`function-eco1`. CI builds the patch from the repaired release top
+through detailed routing and its equivalence proof (`eco1-timed`), and
+runs the patched copy's model tests and bench.
 
 ## Layout of the repository
 
