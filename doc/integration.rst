@@ -540,7 +540,10 @@ netlist, SPEF and GDS and the same LEF. Software tells the two apart by ``ID``,
 and writes ``FIRE_MASK`` only where ``ID`` reads 0x54524602.
 
 The sign-off figures of ECO 1 are given below beside the release's (runs
-``top_signoff_4`` and ``top_eco1_signoff_2``, runs/top_eco1.rst).
+``top_signoff_4`` and ``top_eco1_signoff_3``, the latter of the
+``make signoff`` of release 1.2, ``runs/release_1_2.rst``). The hand-off
+SDC of the ECO 1 top moves the FF port slacks by up to 4.58 ps against
+the block's own timing (section 7.2 gives 2.75 ps for release 1.1).
 
 .. table:: Sign-off figures of ECO 1
 

@@ -78,6 +78,10 @@ not reached.
    top_eco1_signoff_1    sign-off    0 (+11.6)   0           +11.3  --        0      9,139.8
    top_eco1              eco1        0 (+33.2)   0           +9.7   18        0      9,141.4
    top_eco1_signoff_2    sign-off    0 (+26.7)   0           +11.3  --        0      9,141.4
+   top_release_4         eco1        0 (+33.2)   0           +9.7   18        0      9,141.4
+   tile_signoff_7        sign-off    0 (+29.1)   0           +2.0   --        0      3,381
+   top_signoff_5         sign-off    0 (+28.6)   0           +11.3  --        0      9,133
+   top_eco1_signoff_3    sign-off    0 (+26.7)   0           +11.3  --        0      9,141.4
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -167,3 +171,9 @@ release's placement. Run ``top_eco1_dev`` is the patch before its nets
 were buffered, and its sign-off run ``top_eco1_signoff_1`` failed only the
 ``electrical`` check. Run ``top_eco1`` is the buffered patch, and
 ``top_eco1_signoff_2`` gave SIGNOFF PASS.
+Run ``top_release_4`` is one ``make signoff`` in a clean clone of
+``fc5f345``, which rebuilt the tile, the release top and ECO 1 and signed
+off all three (``tile_signoff_7``, ``top_signoff_5``,
+``top_eco1_signoff_3``, SIGNOFF PASS each). It is recorded in
+``release_1_2.rst``. Its tile and release top equal those of
+``top_release_2``, and its ECO 1 top that of ``top_eco1``.

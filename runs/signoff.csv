@@ -27,3 +27,17 @@ trf_top,setup_slack_ns,0.028555
 trf_top,synth_cells,38162
 trf_top,timed_endpoints,51782
 trf_top,wire_length_um,1.21752e+06
+trf_top_eco1,bench_crossing_cycles,35
+trf_top_eco1,bench_latency_cycles,72
+trf_top_eco1,cell_area_um2,9141.41
+trf_top_eco1,core_area_um2,31476
+trf_top_eco1,die_area_um2,111644
+trf_top_eco1,excepted_endpoints,98
+trf_top_eco1,exceptions,4
+trf_top_eco1,hold_slack_ns,0.011269
+trf_top_eco1,period_ns,0.709
+trf_top_eco1,power_mw,154.654
+trf_top_eco1,setup_slack_ns,0.026674
+trf_top_eco1,synth_cells,37866
+trf_top_eco1,timed_endpoints,51818
+trf_top_eco1,wire_length_um,1.22077e+06

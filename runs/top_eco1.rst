@@ -27,6 +27,40 @@ layout patch starts from the release's routed and repaired database
 (``build/trf_top/eco``), which ``make`` rebuilds from the frozen inputs,
 and the tile is not touched.
 
+1.1 Tests
+---------
+
+The patch also changes the copy's model, case generator and bench, and
+adds ``model/tests/test_fire_mask.py`` (47 unit tests pass in the copy,
+35 in the release). The bench holds twelve runs at most, and the
+release's twelve are all kept, so the new cases are added to four of
+them. The copy's bench reads every run from the copy's cases, which its
+own generator writes. ``tests/cases`` stays the release's.
+
+.. table:: Cases of ECO 1 in the copy's bench
+
+   ===========================  =================================================================
+   Run                          New cases
+   ===========================  =================================================================
+   ``test=workload``            11 mask writes in traffic, 6 with a fire in cycle ``T`` and 5 in
+                                ``T - 1``, each where the old and new masks give other bits; every
+                                single-bit mask, 0x00, 0xFF and 0x5A seen on fires; still 35 and
+                                72 cycles
+   ``test=axil``                8 byte-strobed writes of ``FIRE_MASK``, each read back; 0x034
+                                answered SLVERR
+   ``test=reset_core``          ``rst_n`` alone with the mask at 0x00 (it reads 0xFF after, and
+                                every fired bit passes), and a ``FIRE_MASK`` read and a write in the
+                                first cycle that section 8 allows after the reset
+   ``test=reset_axil``          the mask at 0x6B kept through the 17 slave resets of the run, and 6
+                                more resets with a ``FIRE_MASK`` write outstanding
+   ===========================  =================================================================
+
+The four planted faults (``tests/cases/faults``) are caught by the bench
+in sign-off's ``faults`` check: the AND dropped on bit 5 and the reset
+value 0x7F by ``test=workload``, the mask acting a cycle early by
+``test=workload`` at its five fires in ``T - 1``, and the read-back in
+byte 1 by ``test=reset_core``.
+
 2 Bounds of the patch
 =====================
 

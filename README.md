@@ -48,6 +48,32 @@ the 31 cells that it removed as blue frames, and the 16 gcell edges of
 its global route over capacity in black, all in the strip below the
 patch.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with ECO 1, the fired-bit mask, patched into
+the routed top. One `make signoff` in a clean clone of `fc5f345` with an
+empty build folder rebuilt the tile, the release top and the ECO 1 top to
+GDS and views and signed off all three (run `top_release_4`, 90 minutes,
+`runs/release_1_2.rst`):
+
+    SIGNOFF PASS trf_tile: 27 passed
+    SIGNOFF PASS trf_top: 29 passed
+    SIGNOFF PASS trf_top_eco1: 31 passed
+
+The project's own checks then passed on both tops and the tile, and the
+command ended with exit 0. The release top and its tile rebuilt exactly
+as in release 1.1 (the same routed DEF), and the ECO 1 top keeps the
+release's ports, pins, outline, LEF and the place of every cell that it
+does not remove. `rtl/` equals its locked copy, and `signoff run
+--only lock` passes for all three configurations.
+
+ECO 1's top is signed off by the command. As for release 1.1, one item of
+the project's own stays open in `signoff/pending`: its global route uses
+18 tracks of the reserve in the strip between the SRAM columns, none on a
+net of the patch (against 11 for the same route of the release's
+placement). By the project's own bar the ECO 1 top is therefore not
+signed off either. ECO 1 is recorded in `runs/top_eco1.rst`.
+
 ## Release 1.1
 
 Release 1.1 is the layout of commit `47224af`, built and taken through both
@@ -105,29 +131,29 @@ with 5% OCV, FF the fast one.
 | Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +29.1 ps / +2.0 ps | the same tile | tile_signoff_6 | 47224af |
 | Tile static IR drop | at most 1% | 0.81% (VSS), 0.62% (VDD) | the same tile | tile_signoff_6 | 47224af |
 | Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 76.3% routed with 449 hold cells | the same tile | tile_signoff_6 | 47224af |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 31 checks | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
-| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +26.7 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
-| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | 0 in the default draw | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
-| Top router DRC, unrouted nets | 0 | 0, 0 | 0, 0 | top_release_2; top_eco1 | 47224af; ba6daab |
-| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | 18 tracks in the same strip, no net of the patch among them (open) | top_release_2; top_eco1 (`make grt-eco1`) | 47224af; ba6daab |
-| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | 1.81% (VDD), 1.09% (VSS), estimates | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
-| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | 154.7 mW at TT, estimate | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
-| ECO frozen release: ports, pins, pin order, outline, placement | no change | -- | 0 changes, 31 listed removals | top_eco1_signoff_2 | ba6daab |
-| ECO cells added / removed / resized, nets rerouted | 116 / 31 / 0 / 485 at most | -- | 91 / 31 / 0 / 450 | top_eco1_signoff_2 | ba6daab |
-| ECO faults planted in the patch | each caught | -- | 4 of 4 caught by the bench | top_eco1_signoff_2 | ba6daab |
-| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | top_release_2; top_eco1, `make levels-eco1` | 47224af; ba6daab |
-| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16 | top_release_2; top_eco1, `make levels-eco1` | 47224af; ba6daab |
-| Clock report, spine registers on tile ports | within 35.5 ps of the tile | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | top_release_2; top_eco1, `make levels-eco1` | 47224af; ba6daab |
-| Throughput, mean crossing spacing | at most 35 cycles | 35 | 35 | top_signoff_4; top_eco1_signoff_2 (bench check) | 47224af; ba6daab |
-| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | 72 | top_signoff_4; top_eco1_signoff_2 (bench check) | 47224af; ba6daab |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 31 checks | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
+| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +26.7 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
+| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | 0 in the default draw | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
+| Top router DRC, unrouted nets | 0 | 0, 0 | 0, 0 | top_release_2; top_release_4 | 47224af; fc5f345 |
+| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | 18 tracks in the same strip, no net of the patch among them (open) | top_release_2; top_release_4 (`make grt-eco1`) | 47224af; fc5f345 |
+| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | 1.81% (VDD), 1.09% (VSS), estimates | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
+| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | 154.7 mW at TT, estimate | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
+| ECO frozen release: ports, pins, pin order, outline, placement | no change | -- | 0 changes, 31 listed removals | top_eco1_signoff_3 | fc5f345 |
+| ECO cells added / removed / resized, nets rerouted | 116 / 31 / 0 / 485 at most | -- | 91 / 31 / 0 / 450 | top_eco1_signoff_3 | fc5f345 |
+| ECO faults planted in the patch | each caught | -- | 4 of 4 caught by the bench | top_eco1_signoff_3 | fc5f345 |
+| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | top_release_2; top_release_4, `make levels-eco1` | 47224af; fc5f345 |
+| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16 | top_release_2; top_release_4, `make levels-eco1` | 47224af; fc5f345 |
+| Clock report, spine registers on tile ports | within 35.5 ps of the tile | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | top_release_2; top_release_4, `make levels-eco1` | 47224af; fc5f345 |
+| Throughput, mean crossing spacing | at most 35 cycles | 35 | 35 | top_signoff_4; top_eco1_signoff_3 (bench check) | 47224af; fc5f345 |
+| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | 72 | top_signoff_4; top_eco1_signoff_3 (bench check) | 47224af; fc5f345 |
 | Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | not run on the patched copy | `make bench` | 41cebea |
-| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top 4.50%, design 7.07% (`make vt-share-eco1`) | top_release_2, vt_share; top_eco1 | 47224af; ba6daab |
-| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | 16 x 18,657 + 65,800 = 364,312 routed | top_release_2; top_eco1_signoff_2 | 47224af; ba6daab |
-| Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | top_signoff_4; top_eco1_signoff_2 | 47224af; ba6daab |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | 100% / 100% | top_signoff_4; tile_signoff_6; top_eco1_signoff_2 | 47224af; ba6daab |
-| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | top_release_2; top_eco1 | 47224af; ba6daab |
-| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | top_release_2; top_eco1 | 47224af; ba6daab |
-| Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | top_release_3 (`make views-check`); top_eco1 (`make views-check-eco1`) | ccf0fe3; ba6daab |
+| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top 4.50%, design 7.07% (`make vt-share-eco1`) | top_release_2, vt_share; top_release_4 | 47224af; fc5f345 |
+| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | 16 x 18,657 + 65,800 = 364,312 routed | top_release_2; top_eco1_signoff_3 | 47224af; fc5f345 |
+| Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | 100% / 100% | top_signoff_4; tile_signoff_6; top_eco1_signoff_3 | 47224af; fc5f345 |
+| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | top_release_2; top_release_4 | 47224af; fc5f345 |
+| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | top_release_2; top_release_4 | 47224af; fc5f345 |
+| Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | top_release_3 (`make views-check`); top_release_4 (`make views-check-eco1`) | ccf0fe3; fc5f345 |
 | CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 17 minutes, the patch's part 199 s, beside a sign-off run | `.ci/run` | 64f8037; fc5f345 |
 
 ## Closed and open
