@@ -68,8 +68,10 @@ The goals of ``signoff/trf_top_eco1.toml`` were derived from the proved
 patch (``flow/eco/cone_patch.py``, section 3), and written into the
 configuration before the first sign-off run of the patched top. Two
 development runs of the layout patch had been made by then, on which the
-patch's cell counts below were read. No trial at global route was used to
-refine them, and they were not changed after.
+patch's cell counts below were read. The bounds were refined once, after
+the mask nets were buffered (section 6), from a trial of the whole
+buffered patch rather than of its global route alone, and were not
+changed after.
 
 .. table:: Goals of ECO 1
 
@@ -88,6 +90,20 @@ refine them, and they were not changed after.
                            moves of neighbouring wires
    ===============  =====  ==================================================================
 
+The refinement changed two bounds, with the reasons below. The other two
+stayed.
+
+.. table:: Refined goals of ECO 1
+
+   ===============  =====  ==================================================================
+   Figure           Bound  Reason
+   ===============  =====  ==================================================================
+   cells_added      116    the 24 buffers of the 8 mask nets (one per 100 um) added to the
+                           92 above
+   nets_rerouted    485    194 nets of the buffered patch, and 1.5 neighbours moved for each,
+                           where the trial moved 256, 1.3 for each
+   ===============  =====  ==================================================================
+
 3 Patch
 =======
 
@@ -96,8 +112,9 @@ It simulates the new synthesis and the routed netlist on the same random
 words, with registers (by name), ports and macro pins as the shared
 inputs, and proves by an SMT solver (z3) every endpoint whose words agree
 unless both sides are one register or port behind buffers. 13,941 such
-endpoints were proved unchanged, 17 changed, and 9 registers are new. For each changed input, a gate or two over the new
-registers and the nets next to the old driver are tried first, then the
+endpoints were proved unchanged, 17 changed, and 9 registers are new.
+For each changed input, a gate or two over the new registers and the
+nets next to the old driver are tried first, then the
 new synthesis's cone is copied, and every net taken from the layout for a
 net of the new synthesis is proved equal to it. A failed proof blocks that
 match and the copy is made again.
@@ -117,7 +134,8 @@ match and the copy is made again.
 
 Two matches were disproved and blocked. An early version that matched by
 words alone missed the change of the response error (the decode of one
-write address among 1,024, which random words seldom set) and rewrote the mask's next
+write address among 1,024, which random words seldom set) and rewrote
+the mask's next
 state as a NAND2 without its data, so every match and rewrite is now
 proved before the layout takes it.
 
@@ -151,6 +169,9 @@ The patched layout of run ``top_eco1`` (layout inputs of commit
 database) is compared below with the release's (run ``top_release_2``).
 Sign-off figures are of the whole sign-off runs ``top_signoff_4`` and
 ``top_eco1_signoff_2``, flow figures of the routed timing of each layout.
+The ``make signoff`` of release 1.2 (run ``top_release_4``) rebuilt this
+layout byte for byte from a clean clone, and its sign-off run
+``top_eco1_signoff_3`` gave the same figures.
 
 .. table:: Release top and ECO 1
 
@@ -159,6 +180,8 @@ Sign-off figures are of the whole sign-off runs ``top_signoff_4`` and
    ==================================  ==================  ==================
    Sign-off verdict                    PASS, 28 checks     PASS, 31 checks
    Setup, func, SS (ps)                +28.6               +26.7
+   Setup, func, FF (ps)                +174.1              +174.0
+   Hold, func, SS (ps)                 +22.1               +22.1
    Hold, func, FF (ps)                 +11.3               +11.3
    Flow setup SS / hold FF (ps)        +33.2 / +9.7        +33.2 / +9.7
    Power, workload at TT (mW)          154.63              154.65
@@ -171,10 +194,13 @@ Sign-off figures are of the whole sign-off runs ``top_signoff_4`` and
    Scan chain 5, top flops             239                 248
    ==================================  ==================  ==================
 
-The worst setup path of ECO 1 at SS is a request data bit
-(``u_req_stage_0.data_out[1]`` to ``u_req_stage_1.data_out[1]``), whose
-net now also feeds the mask's input gate. The worst paths through the new
-logic, in the flow's routed timing of both corners, are below. The path
+The worst setup path at SS is the same in both, from request stage 0 to
+stage 1 across the strip (``u_req_stage_0.data_out[1]`` to
+``u_req_stage_1.data_out[1]``, a write strobe bit), and has 1.9 ps less
+slack in ECO 1. The net at its endpoint and the endpoint's clock net are
+not among the nets that the patch changed, and the cause of the 1.9 ps
+was not traced. The worst paths through the new logic, in the flow's
+routed timing of both corners, are below. The path
 into ``u_rsp_stage_0.data_out[1]`` (``ID`` bit 1 through the copied cone)
 was the only one that missed, by 20.5 ps, before repair, which sized one
 of the patch's gates up.
@@ -291,5 +317,7 @@ hand-off views back, 21 of 21 items passing.
 From the repaired release database, ``make eco1-timed`` builds the copy,
 synthesizes it, computes and proves the patch, patches the layout
 through detailed routing and repair, and proves it equal in two steps.
-It took 199 s in CI (``.ci/run`` in a clean clone of ``fc5f345``, with a
-whole sign-off running beside it), against an aim of 30 minutes.
+It took 217 s in CI (``.ci/run`` with an empty HOME in a clean clone of
+``bb7e057``, alone on the machine), against an aim of 30 minutes, and the
+whole CI run passed in 885 s. An earlier CI run of ``fc5f345``, beside a
+whole sign-off, took 199 s for it and 17 minutes in all.

@@ -154,7 +154,7 @@ with 5% OCV, FF the fast one.
 | Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | top_release_2; top_release_4 | 47224af; fc5f345 |
 | Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | top_release_2; top_release_4 | 47224af; fc5f345 |
 | Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | top_release_3 (`make views-check`); top_release_4 (`make views-check-eco1`) | ccf0fe3; fc5f345 |
-| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 17 minutes, the patch's part 199 s, beside a sign-off run | `.ci/run` | 64f8037; fc5f345 |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 15 minutes (885 s) alone on the machine, the patch's part (`eco1-timed`) in 217 s | `.ci/run` | 64f8037; bb7e057 |
 
 ## Closed and open
 
