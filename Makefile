@@ -64,5 +64,16 @@ export FLOW_TT_LIBS   := $(TT_LIBS)
 export FLOW_FF_LIBS   := $(FF_LIBS)
 export FLOW_DONT_USE  := $(DONT_USE)
 
+# ---------------------------------------------------------------------------
+# Speed grades
+# ---------------------------------------------------------------------------
+# make GRADE=1500 TARGET builds a level at the 1.50 GHz grade, with its own
+# constraints (constraints/NAME_1500.sdc), settings (flow/LEVEL/settings_1500.tcl)
+# and build folders (build/trf_tile_1500, build/trf_top_1500). Without
+# GRADE, every target is the release's.
+GRADE ?=
+G     := $(if $(GRADE),_$(GRADE))
+export FLOW_GRADE := $(GRADE)
+
 include tools/tools.mk
 -include flow/*.mk

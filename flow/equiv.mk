@@ -2,7 +2,7 @@
 # equiv.mk : last netlist of each level against its RTL
 # ===========================================================================
 
-EQUIV := $(BUILD)/equiv
+EQUIV := $(BUILD)/equiv$(G)
 
 # Scan is held off: scan_en at 0 and the scan outputs left out of both
 # sides, since the RTL ties them off and the layout stitches the chains.
@@ -20,7 +20,7 @@ equiv-top:  $(EQUIV)/top/pass.txt
 # ---------------------------------------------------------------------------
 # Paths in rule lines name the level folders, since this file is read
 # before the level makefiles.
-EQUIV_TILE_NETLIST := $(BUILD)/trf_tile/final/trf_tile.v
+EQUIV_TILE_NETLIST := $(BUILD)/trf_tile$(G)/final/trf_tile.v
 EQUIV_TILE_LIBS     = $(SS_LIBS)
 
 $(EQUIV)/tile/inputs.sha: $(EQUIV_TILE_NETLIST) FORCE
@@ -38,7 +38,7 @@ $(EQUIV)/tile/pass.txt: $(EQUIV)/tile/inputs.sha
 # Top: the netlist of its last stage, tiles and SRAMs compared at their pins
 # ---------------------------------------------------------------------------
 TOP_LAST_STAGE  ?= eco
-EQUIV_TOP_DB    := $(BUILD)/trf_top/$(TOP_LAST_STAGE)/trf_top
+EQUIV_TOP_DB    := $(BUILD)/trf_top$(G)/$(TOP_LAST_STAGE)/trf_top
 EQUIV_TOP_LIBS   = $(SS_LIBS) $(SRAM_LIB) $(TILE_LIB)
 
 $(EQUIV)/top/inputs.sha: $(EQUIV_TOP_DB).def FORCE

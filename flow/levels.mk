@@ -2,12 +2,12 @@
 # levels.mk : checks across the tile and the top
 # ===========================================================================
 
-LEVELS := $(BUILD)/levels
+LEVELS := $(BUILD)/levels$(G)
 
 # Paths in rule lines name the level folders, since this file is read
 # before the level makefiles.
-LEVELS_TILE_NETLIST := $(BUILD)/trf_tile/final/trf_tile.v
-LEVELS_TILE_VIEWS   := $(BUILD)/trf_tile/abstract
+LEVELS_TILE_NETLIST := $(BUILD)/trf_tile$(G)/final/trf_tile.v
+LEVELS_TILE_VIEWS   := $(BUILD)/trf_tile$(G)/abstract
 LEVELS_MODES        := func shift
 LEVELS_CORNERS      := ss ff
 
@@ -16,7 +16,7 @@ LEVELS_CORNERS      := ss ff
 # estimated from the global routes or the placement, and every report
 # says so.
 LEVELS_TOP_STAGE      ?= eco
-LEVELS_TOP_DB         := $(BUILD)/trf_top/$(LEVELS_TOP_STAGE)/trf_top
+LEVELS_TOP_DB         := $(BUILD)/trf_top$(G)/$(LEVELS_TOP_STAGE)/trf_top
 LEVELS_TOP_PARASITICS := $(or $(if $(filter route eco,$(LEVELS_TOP_STAGE)),extracted), \
                               $(if $(filter grt,$(LEVELS_TOP_STAGE)),global_routes),placement)
 
@@ -47,12 +47,12 @@ VT_SHARE_MAX     := 28
 LEVELS_NETLISTS  := $(LEVELS)/netlists
 LEVELS_TOP_FINAL := $(LEVELS_NETLISTS)/trf_top_$(TOP_LAST_STAGE).v
 
-$(LEVELS_NETLISTS)/top_$(TOP_LAST_STAGE).sha: $(BUILD)/trf_top/$(TOP_LAST_STAGE)/trf_top.def FORCE
+$(LEVELS_NETLISTS)/top_$(TOP_LAST_STAGE).sha: $(BUILD)/trf_top$(G)/$(TOP_LAST_STAGE)/trf_top.def FORCE
 	$(call stamp,$< flow/common/write_netlist.tcl,)
 
 $(LEVELS_TOP_FINAL): $(LEVELS_NETLISTS)/top_$(TOP_LAST_STAGE).sha
 	$(call layout,flow/common/write_netlist.tcl,$(@D)/trf_top_$(TOP_LAST_STAGE).log, \
-	  FLOW_IN=$(BUILD)/trf_top/$(TOP_LAST_STAGE)/trf_top.odb FLOW_NETLIST=$@)
+	  FLOW_IN=$(BUILD)/trf_top$(G)/$(TOP_LAST_STAGE)/trf_top.odb FLOW_NETLIST=$@)
 
 vt-share: $(LEVELS_TILE_NETLIST) $(LEVELS_TOP_FINAL)
 	$(call keep_report,$(LEVELS_NETLISTS)/vt_share.txt,python3 flow/checks/vt_share.py \
@@ -90,19 +90,19 @@ LEVELS_FLAT_SESSIONS := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS
 LEVELS_GROUP           := accumulator
 LEVELS_GROUP_REGISTERS := *u_acc*
 LEVELS_GROUP_SETTINGS   = LEVELS_GROUP=$(LEVELS_GROUP) LEVELS_GROUP_REGISTERS='$(LEVELS_GROUP_REGISTERS)'
-LEVELS_TILE_TIMING     := $(BUILD)/trf_tile/timing
+LEVELS_TILE_TIMING     := $(BUILD)/trf_tile$(G)/timing
 LEVELS_TILE_REPORTS    := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS), \
                             $(LEVELS_TILE_TIMING)/$(mode)_$(corner)/metrics.txt))
 
 $(LEVELS_FLAT)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_NETLIST) \
                            $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
 	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.v $(LEVELS_TILE_NETLIST) \
-	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top.sdc flow/levels/flat_timing.tcl tools/tools.mk, \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top$(G).sdc flow/levels/flat_timing.tcl tools/tools.mk, \
 	  $(SS_LIBS) $(FF_LIBS) $(SRAM_LIB) $(LEVELS_GROUP) $(LEVELS_GROUP_REGISTERS))
 
 $(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha
 	$(call layout,flow/levels/flat_timing.tcl,$(@D)/timing.log, \
-	  FLOW_OUT=$(@D) FLOW_SDC=constraints/trf_top.sdc \
+	  FLOW_OUT=$(@D) FLOW_SDC=constraints/trf_top$(G).sdc \
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) LEVELS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
 	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \
@@ -121,26 +121,26 @@ flat-timing: $(LEVELS_FLAT_SESSIONS) $(LEVELS_TILE_REPORTS)
 # Clock arrivals at each level, and at the tiles' pins
 # ---------------------------------------------------------------------------
 LEVELS_CLOCK          := $(LEVELS)/clock_$(LEVELS_RUN)
-LEVELS_TILE_DB        := $(BUILD)/trf_tile/route/trf_tile
+LEVELS_TILE_DB        := $(BUILD)/trf_tile$(G)/route/trf_tile
 LEVELS_CLOCK_SESSIONS := $(foreach level,trf_tile trf_top,$(foreach corner,$(LEVELS_CORNERS), \
                            $(LEVELS_CLOCK)/$(level)_$(corner)/arrivals.txt))
 
 $(LEVELS_CLOCK)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_DB).def \
                             $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
 	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.odb $(LEVELS_TILE_DB).odb \
-	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef $(LEVELS_TILE_VIEWS)/trf_tile_*.lib constraints/trf_tile.sdc \
-	  constraints/trf_top.sdc flow/levels/clock_report.tcl flow/common/platform.tcl flow/top/views.tcl \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef $(LEVELS_TILE_VIEWS)/trf_tile_*.lib constraints/trf_tile$(G).sdc \
+	  constraints/trf_top$(G).sdc flow/levels/clock_report.tcl flow/common/platform.tcl flow/top/views.tcl \
 	  tools/tools.mk,$(SS_LIBS) $(FF_LIBS) $(SRAM_LIB))
 
 $(LEVELS_CLOCK)/trf_tile_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
 	$(call layout,flow/levels/clock_report.tcl,$(@D)/clock.log, \
 	  FLOW_IN=$(LEVELS_TILE_DB).odb LEVELS_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_$*.spef \
-	  FLOW_SDC=constraints/trf_tile.sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_tile)
+	  FLOW_SDC=constraints/trf_tile$(G).sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_tile)
 
 $(LEVELS_CLOCK)/trf_top_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
 	$(call layout,flow/levels/clock_report.tcl,$(@D)/clock.log, \
 	  FLOW_IN=$(LEVELS_TOP)/trf_top.odb LEVELS_SPEF=$(LEVELS_TOP)/trf_top.spef \
-	  FLOW_SDC=constraints/trf_top.sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_top)
+	  FLOW_SDC=constraints/trf_top$(G).sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_top)
 
 clock-report: $(LEVELS_CLOCK_SESSIONS)
 	$(call keep_report,$(LEVELS_CLOCK)/clock_report.txt,python3 flow/checks/clock_report.py $(LEVELS_CLOCK) \
@@ -174,7 +174,7 @@ vt-share-fault: $(LEVELS_TILE_NETLIST) $(LEVELS_TOP_FINAL)
 flat-timing-fault: $(LEVELS_FLAT_SESSIONS)
 	@mkdir -p $(LEVELS_FAULT)/flat
 	cp -r $(LEVELS_FLAT)/func_ff $(LEVELS_FLAT)/shift_ss $(LEVELS_FLAT)/shift_ff $(LEVELS_FAULT)/flat/
-	{ cat constraints/trf_top.sdc; echo "set_clock_uncertainty -setup 300 [get_clocks clk]"; } \
+	{ cat constraints/trf_top$(G).sdc; echo "set_clock_uncertainty -setup 300 [get_clocks clk]"; } \
 	  > $(LEVELS_FAULT)/trf_top.sdc
 	$(call layout,flow/levels/flat_timing.tcl,$(LEVELS_FAULT)/flat/func_ss/timing.log, \
 	  FLOW_OUT=$(LEVELS_FAULT)/flat/func_ss FLOW_SDC=$(LEVELS_FAULT)/trf_top.sdc \
@@ -190,7 +190,7 @@ accumulator-group-fault: $(LEVELS_FLAT_SESSIONS) $(LEVELS_TILE_REPORTS)
 	@mkdir -p $(LEVELS_FAULT)/group
 	cp -r $(LEVELS_FLAT)/func_ff $(LEVELS_FLAT)/shift_ss $(LEVELS_FLAT)/shift_ff $(LEVELS_FAULT)/group/
 	$(call layout,flow/levels/flat_timing.tcl,$(LEVELS_FAULT)/group/func_ss/timing.log, \
-	  FLOW_OUT=$(LEVELS_FAULT)/group/func_ss FLOW_SDC=constraints/trf_top.sdc \
+	  FLOW_OUT=$(LEVELS_FAULT)/group/func_ss FLOW_SDC=constraints/trf_top$(G).sdc \
 	  SIGNOFF_MODE=func LEVELS_CORNER=ss \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
 	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \

@@ -2,8 +2,8 @@
 # top.mk : trf_top stages, synthesis to GDS and views
 # ===========================================================================
 
-TOP      := $(BUILD)/trf_top
-TOP_SDC  := constraints/trf_top.sdc
+TOP      := $(BUILD)/trf_top$(G)
+TOP_SDC  := constraints/trf_top$(G).sdc
 TOP_STUB := $(TOP)/stub/trf_top_stub.sv
 
 # The top's own RTL is every module that the tile does not use alone. The
@@ -13,11 +13,18 @@ TOP_TILE_ONLY  := $(addprefix rtl/,$(addsuffix .sv,$(filter-out trf_clock_gate t
 TOP_RTL_FILES  := $(filter-out $(TOP_TILE_ONLY),$(wildcard rtl/*.sv))
 TOP_RTL        := $(if $(wildcard rtl/trf_top.sv),$(TOP_RTL_FILES),$(TOP_STUB))
 
+# A speed grade's top is the function of release 1.2: the RTL with ECO 1's
+# patch applied to a copy (make eco1-src), synthesized afresh.
+ifneq ($(G),)
+TOP_SRC_STAMP := $(BUILD)/trf_top_eco1/src/stamp
+TOP_RTL       := $(addprefix $(BUILD)/trf_top_eco1/src/,$(TOP_RTL_FILES))
+endif
+
 # Macro views
 SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB ?= $(LIB_DIR)/fakeram_256x128.lib
-TILE_LEF ?= $(BUILD)/trf_tile/abstract/trf_tile.lef
-TILE_LIB ?= $(BUILD)/trf_tile/abstract/trf_tile_ss.lib
+TILE_LEF ?= $(BUILD)/trf_tile$(G)/abstract/trf_tile.lef
+TILE_LIB ?= $(BUILD)/trf_tile$(G)/abstract/trf_tile_ss.lib
 TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
 export SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB
 
@@ -37,7 +44,7 @@ TOP_SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(DONT_USE) $(SS_LIBS)
 
 # The tile's views (LEF, Liberty at every corner, netlist, GDS) come from the
 # tile flow, so a clean build makes them all before the top's first stage.
-$(TOP)/synth/inputs.sha: $(TILE_VIEWS) FORCE
+$(TOP)/synth/inputs.sha: $(TILE_VIEWS) $(TOP_SRC_STAMP) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(SRAM_LIB) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_SETTINGS))
 
 # Macro views come last, since the first library sets the units. They are
@@ -51,8 +58,8 @@ $(TOP)/synth/trf_top.v: $(TOP)/synth/inputs.sha
 # ---------------------------------------------------------------------------
 # Layout stages
 # ---------------------------------------------------------------------------
-TOP_LAYOUT_COMMON := flow/common/platform.tcl flow/top/settings.tcl flow/top/views.tcl \
-                     $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk
+TOP_LAYOUT_COMMON := flow/common/platform.tcl flow/top/settings.tcl $(if $(G),flow/top/settings$(G).tcl) \
+                     flow/top/views.tcl $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/trf_top.v FORCE
 	$(call stamp,$< flow/top/floorplan.tcl $(TOP_LAYOUT_COMMON),$(DONT_USE))
@@ -137,7 +144,7 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 # The routed top is shifted with every tile instance as the tile's own
 # routed netlist and the SRAMs as the testbench's model.
 SCAN_TOP_NETLIST := $(TOP)/eco/trf_top.v
-SCAN_TOP_TILE    := $(BUILD)/trf_tile/route/trf_tile.v
+SCAN_TOP_TILE    := $(BUILD)/trf_tile$(G)/route/trf_tile.v
 SCAN_TOP_INPUTS  := --top trf_top --block trf_tile=$(SCAN_TOP_TILE) --model tb/models/fakeram_256x128.v
 SCAN_TOP_CUT     ?= 25
 
@@ -232,7 +239,7 @@ $(TOP_SDCS): $(TOP)/abstract/trf_top_%.sdc: $(TOP)/abstract/inputs.sha
 ci-top: check-top check-top-faults route-check-top early-top scan-top scan-top-fault
 
 route-check-top: $(TOP_TIMING)
-	python3 flow/checks/route_check.py trf_top --build $(TOP) --stage eco
+	python3 flow/checks/route_check.py trf_top$(G) --build $(TOP) --stage eco
 
 check-top: $(TOP)/place/trf_top.def
 	python3 flow/checks/layout_check.py trf_top
@@ -241,7 +248,7 @@ check-top-faults: $(TOP)/place/trf_top.def
 	python3 flow/checks/layout_check_faults.py trf_top
 
 early-top: $(TOP)/place/trf_top.def
-	signoff run signoff/trf_top.toml --early $<
+	signoff run signoff/trf_top$(G).toml --early $<
 
 # The small pictures in doc/images are made by this target and committed:
 # the layout with the supply nets hidden, the same with the mesh, and a map
@@ -253,8 +260,8 @@ picture-top: $(TOP)/eco/trf_top.def $(TOP)/grt/trf_top.def
 	@mkdir -p doc/images
 	@rm -f $(TOP)/eco/picture.log
 	$(call top_picture,PICTURE_PNG=$(abspath $(TOP)/eco/trf_top.png))
-	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top.png) PICTURE_RESOLUTION=0.6 \
+	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top$(G).png) PICTURE_RESOLUTION=0.6 \
 	  PICTURE_HIDDEN="Nets/Power Nets/Ground Nets/Signal Nets/Clock")
-	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top_mesh.png) PICTURE_RESOLUTION=0.6)
+	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top_mesh$(G).png) PICTURE_RESOLUTION=0.6)
 	$(PYTHON_EXE) flow/common/congestion_map.py --def $(TOP)/grt/trf_top.def --lef $(TILE_LEF) $(SRAM_LEF) $(CELL_LEFS) \
-	  --report $(TOP)/grt/congestion.rpt --out doc/images/trf_top_map.png --height 1200
+	  --report $(TOP)/grt/congestion.rpt --out doc/images/trf_top_map$(G).png --height 1200

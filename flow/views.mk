@@ -31,7 +31,7 @@ VIEWS_TILE ?= $(TILE)
 # (block). The context sessions time its Liberty view in a wrapper with the
 # hand-off SDC. Each mode and corner has a session of its own, and every
 # session runs at each call.
-VIEWS          := $(BUILD)/views
+VIEWS          := $(BUILD)/views$(G)
 VIEWS_MODES    := func shift
 VIEWS_CORNERS  := ss ff
 VIEWS_SESSIONS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))

@@ -115,6 +115,19 @@ proc raise_hold_uncertainty {out from to extra} {
     return [expr {$own + $extra}]
 }
 
+# The worst setup endpoints, one line each: slack (ps), startpoint and
+# endpoint, which flow/checks/path_classes.py sorts into path classes
+proc report_endpoints {file count} {
+    set record [open $file w]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        puts $record [format "%.1f %s %s" [get_property $path slack] \
+                          [get_full_name $start] [get_full_name $end]]
+    }
+    close $record
+}
+
 proc report_stage {out} {
     file mkdir $out
     set block [ord::get_db_block]
@@ -177,6 +190,7 @@ proc report_stage {out} {
     }
     close $metrics
 
+    report_endpoints $out/endpoints.txt 5000
     report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/setup.rpt
     report_checks -path_delay min -group_path_count 3 -digits 1 > $out/hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

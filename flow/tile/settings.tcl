@@ -66,3 +66,12 @@ set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # ---------------------------------------------------------------------------
 set layer_adjustment 0.25
 set fill_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+# A grade's settings (make GRADE=N) stand in settings_N.tcl beside this file,
+# each with its reason, and override those above.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source [file join flow tile settings_$::env(FLOW_GRADE).tcl]
+}

@@ -225,3 +225,12 @@ set eco_hold_allowance      4
 set clock_layers     M4-M7
 set layer_adjustment 0.10
 set fill_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+# A grade's settings (make GRADE=N) stand in settings_N.tcl beside this file,
+# each with its reason, and override those above.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source [file join flow top settings_$::env(FLOW_GRADE).tcl]
+}
