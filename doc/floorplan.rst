@@ -483,3 +483,164 @@ side, where the two domains meet. After the tree the SDC is read again
 with ``::clock_tree_built`` set, so that the port budgets count from the
 trees' mean arrivals, and setup and hold are repaired at SS and FF in one
 session, hold with a margin of 12 ps.
+
+4 The 1.50 GHz grade
+====================
+
+The grade closes the function of release 1.2 at 666 ps (1.50 GHz) on the
+released outline, ports and pins, with the same modes, scan and clock
+gating. Its constraints are ``constraints/trf_tile_1500.sdc`` and
+``constraints/trf_top_1500.sdc``: the release's, with ``clk`` at 666 ps
+and ``axil_clk`` at 1,332 ps in ``func``. Its settings stand in
+``flow/tile/settings_1500.tcl`` and ``flow/top/settings_1500.tcl``, each
+with its reason, and its builds in ``build/trf_tile_1500`` and
+``build/trf_top_1500`` (``make GRADE=1500 TARGET``). This section is the
+plan, written before the first run of the grade; the runs and what they
+changed are in ``runs/grade_1500.rst``.
+
+4.1 Budget by path class
+------------------------
+
+The table gives each path class's worst setup slack at SS in the flow's
+routed timing of the release (run ``top_release_4``'s layouts: the tile's
+routed timing and the top's repaired one, ``func`` at SS), what the same
+paths leave at 666 ps, which is that slack less 43 ps, and the lever
+chosen for the class. The classes are those of
+``flow/checks/path_classes.py``, which sorts the worst endpoints of each
+stage (``endpoints.txt``) by startpoint and endpoint.
+
+.. table:: Grade budget by path class (ps)
+
+   ===============================  ========  ========  ==============================================
+   Class                            709 ps    666 ps    Lever
+   ===============================  ========  ========  ==============================================
+   Tile lanes                       +25.5     -17.5     synthesis at 666 ps, sizing and SLVT in repair
+   Accumulator loop (tile)          +46.7     +3.7      as the lanes; no lever of its own
+   Tile port registers              +75.8     +32.8     none: the tile takes the 43 ps (4.3)
+   Tile buffer and drain            +96.7     +53.7     none
+   Candidate and accept inputs      +33.5     -9.5      SLVT and sizing in the repairs
+   Broadcast and delay stages       +33.9     -9.1      SLVT and sizing in the repairs
+   Tile ports, inputs (spine side)  +44.9     +1.9      as the broadcast stages
+   Return stages in the strip       +34.7     -8.3      SLVT and stronger drivers, no more repeaters
+   SRAM read stages                 +33.2     -9.8      SLVT and sizing in the repairs
+   SRAM block (write side)          +34.7     -8.3      SLVT and sizing in the repairs
+   Fire and response stages         +34.9     -8.1      SLVT and sizing in the repairs
+   AXI4-Lite                        +50.8     +7.8      none: 40% of a period that shrinks too
+   ===============================  ========  ========  ==============================================
+
+Every class of the top reads 33 to 35 ps at 709 ps, because the routed
+repair stops at its margin (12 ps, ``eco_setup_margin``) and routing then
+gave back about 20 ps: these figures show where the repair stopped, not
+how far a path could go. The grade asks every repair for 43 ps more. The
+tile's lanes are the only class of the tile that falls short; its
+utilization after routing was 76.3%, which leaves room for larger cells
+in the fixed core.
+
+Vt is the main lever. Synthesis maps against 666 ps and takes the SLVT
+twin of a cell where its leak price (``SYNTH_LEAK_PRICE``, 0.04) is paid
+back in time. The repairs after the tree, on the global routes (tile) and
+on the routed top then size cells and swap them to SLVT as a path needs
+it, and add buffers last. Flops, clock gates and clock buffers stay LVT
+(``DONT_USE`` bars the SLVT sequential cells; the tree's buffer lists are
+LVT), so the clock and the hold of short paths do not move with the
+share. In the strip between the SRAM columns, whose vertical layers
+already run at 85 to 95% of the free tracks, a repeater costs tracks and a
+stronger driver or an SLVT twin costs none, so the routed repair there
+takes sizing and Vt first; the record gives the strip's overflow at each
+global route against the release's 8 reserve tracks.
+
+The share of SLVT was 7.07% of the design's cells in release 1.2 (run
+``top_release_4``, ``vt-share``). The grade's estimate is under 15%,
+since only the paths within 43 ps of the clock swap; the cap is 28% of the
+cells of each level and of the design, measured by ``make vt-share``.
+
+4.2 Clock latency under variation
+---------------------------------
+
+The top's ``clk`` tree reaches its registers 270 to 530 ps after the port
+at SS, about 490 ps at the tiles' registers with their own insertion of
+about 155 ps. The 5% derates lengthen the launch and shorten the capture
+on the part of the two clock paths that they do not share. For registers
+whose clocks part at the root, that is up to 10% of 490 ps, 49 ps; for
+neighbours on one leaf, a few ps. The cost does not shrink with the
+period, so at 666 ps it takes up to 7.4% of the cycle against 6.9% at
+709 ps. The tree is the release's: the grade moves no clock buffer to
+SLVT and adds no skew target, since the flow's repairs already count the
+derated tree.
+
+4.3 Tile port budgets
+---------------------
+
+The reasoning of section 2 holds with 666 ps. Of the period, 21 ps go to
+setup uncertainty, which leaves 645 ps for each path from a spine register
+to a tile register and back. The top's part is the same wire across the
+same outline, about 245 ps; the tile's part about 110 ps. The spine's
+wires do not get shorter and the top is the harder level, so its side
+keeps the release's 425 ps, and its 180 ps of margin, and the tile takes
+the 43 ps: 645 - 425 = 220 ps for its 110 ps, a margin of 110 ps in place
+of 153 ps. The scan ports keep 40% of the period, 266.4 ps in ``func``
+and 2,000 ps in ``shift``.
+
+.. table:: Tile port budgets of the grade in ``func``
+
+   ====================================  =========  =========  =========
+   Ports                                 Kind       Max (ps)   Min (ps)
+   ====================================  =========  =========  =========
+   ``rst_n``, ``tile_id``, ``bc_*``,     input      425        0
+   ``cfg_*``
+   ``ret_*``                             output     425        0
+   ``scan_en``, ``scan_in``              input      266.4      0
+   ``scan_out``                          output     266.4      0
+   ====================================  =========  =========  =========
+
+4.4 Clock report, margins and hold
+----------------------------------
+
+The clock report's bound on the tiles' port registers is 5% of the period
+or 30 ps, whichever is wider: 33.3 ps at 666 ps, against 35.5 ps at
+709 ps. On the layout of release 1.1 the late end was 26.0 ps at most.
+
+The repair margins are figures of the flow's error against sign-off, not
+shares of the period, so they stay: setup 10 ps in both levels' repairs
+and 12 ps in the top's routed repair; hold 4 ps in the tile (12 ps behind
+its input ports) and 12 ps in the top. Hold at FF was +2.0 ps in the
+released tile (sign-off) with 449 hold cells and 76.3% utilization after
+routing. SLVT speeds a path at FF as at SS, but the swaps fall on paths
+within 43 ps of the clock, which are far from hold; the short paths (scan
+links between leaves, port registers) keep their LVT cells. The record
+gives the grade's hold cells and routed utilization against the
+release's.
+
+4.5 Routing gate and drop
+-------------------------
+
+A top is routed when its global route uses no more reserve tracks than
+the release's (8, listed as ``route_overflow_trf_top``) and its timing on
+the global routes is no worse than the release's reading at that stage
+less 43 ps, class by class; its timing is then judged on the routed and
+repaired top. The release's global-route readings by class (``make
+grt-top``, run ``top_release_4``'s layout) are:
+
+.. table:: Release top on global routes, worst setup at SS (ps)
+
+   ===============================  ===========  ===============
+   Class                            709 ps       Gate at 666 ps
+   ===============================  ===========  ===============
+   SRAM read stages                 -106.4       -149.4
+   AXI4-Lite                        -85.9        -128.9
+   Broadcast and delay stages       -54.6        -97.6
+   Fire and response stages         -54.2        -97.2
+   SRAM block (write side)          -45.9        -88.9
+   Tile ports, inputs               -28.6        -71.6
+   Return stages in the strip       -18.4        -61.4
+   Candidate and accept inputs      +19.1        -23.9
+   ===============================  ===========  ===============
+
+``route_overflow_trf_top_1500`` stands in ``signoff/pending`` from the
+first run with its measured figure.
+
+Only dynamic power scales with the clock. From the release's static drop
+of 1.81% at the top and 0.81% in the tile, the grade's estimate is about
+1.91% and 0.86%, within the shares of 2% and 1%. The grid keeps the
+release's straps; it may change at M7 and below only, and the estimate
+asks for no change.
