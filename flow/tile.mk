@@ -51,12 +51,21 @@ $(TILE)/synth/trf_tile.v: $(TILE)/synth/inputs.sha
 TILE_LAYOUT_COMMON := flow/common/platform.tcl flow/tile/settings.tcl $(if $(G),flow/tile/settings$(G).tcl) \
                       $(TILE_SDC) tools/tools.mk
 
-$(TILE)/floorplan/inputs.sha: $(TILE)/synth/trf_tile.v FORCE
-	$(call stamp,$< flow/tile/floorplan.tcl flow/common/scan_swap.tcl $(TILE_LAYOUT_COMMON),$(DONT_USE))
+# A grade's tile is a drop-in for the released one and takes its pins from
+# the released tile's floorplan, which a release build makes.
+ifneq ($(G),)
+TILE_PIN_DEF := $(BUILD)/trf_tile/floorplan/trf_tile.def
+$(TILE_PIN_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE= floorplan-tile
+endif
+
+$(TILE)/floorplan/inputs.sha: $(TILE)/synth/trf_tile.v $(TILE_PIN_DEF) FORCE
+	$(call stamp,$< $(TILE_PIN_DEF) flow/tile/floorplan.tcl flow/common/scan_swap.tcl \
+	  $(if $(G),flow/common/pins_from_def.tcl) $(TILE_LAYOUT_COMMON),$(DONT_USE))
 
 $(TILE)/floorplan/trf_tile.def: $(TILE)/floorplan/inputs.sha
 	$(call layout,flow/tile/floorplan.tcl,$(@D)/floorplan.log, \
-	  FLOW_NETLIST=$(TILE)/synth/trf_tile.v FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(@D))
+	  FLOW_NETLIST=$(TILE)/synth/trf_tile.v FLOW_SDC=$(TILE_SDC) FLOW_OUT=$(@D) FLOW_PIN_DEF=$(TILE_PIN_DEF))
 
 $(TILE)/stitch/inputs.sha: $(TILE)/floorplan/trf_tile.def FORCE
 	$(call stamp,$< flow/tile/stitch.tcl flow/common/scan_stitch.tcl $(TILE_LAYOUT_COMMON),$(DONT_USE))

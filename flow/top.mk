@@ -61,12 +61,22 @@ $(TOP)/synth/trf_top.v: $(TOP)/synth/inputs.sha
 TOP_LAYOUT_COMMON := flow/common/platform.tcl flow/top/settings.tcl $(if $(G),flow/top/settings$(G).tcl) \
                      flow/top/views.tcl $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk
 
-$(TOP)/floorplan/inputs.sha: $(TOP)/synth/trf_top.v FORCE
-	$(call stamp,$< flow/top/floorplan.tcl $(TOP_LAYOUT_COMMON),$(DONT_USE))
+# A grade's top is a drop-in for the released one and takes its pins from
+# the released top's floorplan, which a release build makes. ECO 1 moved no
+# pin of it.
+ifneq ($(G),)
+TOP_PIN_DEF := $(BUILD)/trf_top/floorplan/trf_top.def
+$(TOP_PIN_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE= floorplan-top
+endif
+
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/trf_top.v $(TOP_PIN_DEF) FORCE
+	$(call stamp,$< $(TOP_PIN_DEF) flow/top/floorplan.tcl $(if $(G),flow/common/pins_from_def.tcl) \
+	  $(TOP_LAYOUT_COMMON),$(DONT_USE))
 
 $(TOP)/floorplan/trf_top.def: $(TOP)/floorplan/inputs.sha
 	$(call layout,flow/top/floorplan.tcl,$(@D)/floorplan.log, \
-	  FLOW_NETLIST=$(TOP)/synth/trf_top.v FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D))
+	  FLOW_NETLIST=$(TOP)/synth/trf_top.v FLOW_SDC=$(TOP_SDC) FLOW_OUT=$(@D) FLOW_PIN_DEF=$(TOP_PIN_DEF))
 
 $(TOP)/pdn/inputs.sha: $(TOP)/floorplan/trf_top.def FORCE
 	$(call stamp,$< flow/top/pdn.tcl $(TOP_LAYOUT_COMMON),)

@@ -30,10 +30,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Width in sites, height in pairs of rows so that both rails close the core
+# Width in sites, height in pairs of rows so that both rails close the core.
+# A core_size setting ({width height} in um) fixes the core instead, as a
+# drop-in for a released tile needs.
 set core_area   [expr {$cell_area / $utilization}]
 set core_width  [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect / (2 * $row_height)) * 2 * $row_height}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
@@ -103,7 +108,14 @@ foreach {name patterns} $interfaces {
     set_io_pin_constraint -pin_names $names -group -order
     set top $bottom
 }
-place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 0.192
+# A drop-in for a released tile (FLOW_PIN_DEF, a DEF of it) takes its pins
+# as they are.
+if {[info exists ::env(FLOW_PIN_DEF)] && $::env(FLOW_PIN_DEF) ne ""} {
+    source flow/common/pins_from_def.tcl
+    place_pins_from_def $::env(FLOW_PIN_DEF)
+} else {
+    place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 0.192
+}
 
 # ---------------------------------------------------------------------------
 # Scan flops

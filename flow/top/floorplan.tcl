@@ -203,11 +203,18 @@ for {set x [expr {$m5_offset - $m5_width / 2}]} {$x < $die_width} {set x [expr {
     set x1 [expr {min($die_width, $x + $pair_width + $pin_strap_clearance)}]
     lappend pair_keepout -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
 }
-place_pins -hor_layers M4 -ver_layers $pin_layers \
-    -exclude left:* -exclude right:* \
-    -exclude top:0-$spine_left -exclude top:$spine_right-$die_width \
-    -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width \
-    {*}$pair_keepout
+# A drop-in for a released top (FLOW_PIN_DEF, a DEF of it) takes its pins
+# as they are.
+if {[info exists ::env(FLOW_PIN_DEF)] && $::env(FLOW_PIN_DEF) ne ""} {
+    source flow/common/pins_from_def.tcl
+    place_pins_from_def $::env(FLOW_PIN_DEF)
+} else {
+    place_pins -hor_layers M4 -ver_layers $pin_layers \
+        -exclude left:* -exclude right:* \
+        -exclude top:0-$spine_left -exclude top:$spine_right-$die_width \
+        -exclude bottom:0-$spine_left -exclude bottom:$spine_right-$die_width \
+        {*}$pair_keepout
+}
 
 set_routing_layers -signal $routing_layers
 
