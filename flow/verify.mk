@@ -4,7 +4,7 @@
 
 SIGNOFF   ?= signoff
 SO_CORES  ?= 8
-VERIFY    := $(BUILD)/verify
+VERIFY    := $(BUILD)/verify$(G)
 
 # ---------------------------------------------------------------------------
 # Reference model and bench cases
@@ -88,17 +88,22 @@ tile-test-%: tile-cases-check
 # ---------------------------------------------------------------------------
 # Top-level testbench in the four-state simulator, every run
 # ---------------------------------------------------------------------------
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/trf_top.json'))['bench']['plusargs']))")
+# A grade runs its own design's bench (the function of release 1.2, from
+# ECO 1's patched copy) at its own period.
+BENCH_DESIGN := designs/trf_top$(G).json
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
+BENCH_SOURCE := $(if $(G),$(BUILD)/trf_top_eco1/src/stamp)
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 
 # The RTL runs also bind the lane monitor, which prints each lane's
 # back-to-back merges; the sign-off bench, which runs on netlists too,
 # leaves it out.
 .PHONY: bench
-bench:
+bench: $(BENCH_SOURCE)
 	@mkdir -p $(VERIFY)/bench
-	@python3 -c "import json; d = json.load(open('designs/trf_top.json')); b = d['bench']['files']; print('\n'.join(d['files'] + ['tb/models/ICGx1_ASAP7_75t_L.v', 'tb/models/fakeram_256x128.v'] + b[:-1] + ['tb/trf_merge_monitor.sv'] + b[-1:]))" > $(VERIFY)/bench/files.f
+	@python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); b = d['bench']['files']; print('\n'.join(d['files'] + ['tb/models/ICGx1_ASAP7_75t_L.v', 'tb/models/fakeram_256x128.v'] + b[:-1] + ['tb/trf_merge_monitor.sv'] + b[-1:]))" > $(VERIFY)/bench/files.f
 	@for run in $(BENCH_RUNS); do \
-	  $(call simulate_rtl,$(VERIFY)/bench/files.f,trf_tb) +test=$$run +period_ns=0.709 > $(VERIFY)/bench/$$run.log 2>&1; \
+	  $(call simulate_rtl,$(VERIFY)/bench/files.f,trf_tb) +test=$$run +period_ns=$(BENCH_PERIOD) > $(VERIFY)/bench/$$run.log 2>&1; \
 	  printf '%-12s %s\n' $$run "$$(grep -h 'BENCH\|FIGURE' $(VERIFY)/bench/$$run.log | tr '\n' ' ')"; \
 	  tail -1 $(VERIFY)/bench/$$run.log | grep -q '^BENCH PASS' || exit 1; \
 	done
@@ -106,10 +111,18 @@ bench:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-1500
 CI_FUNCTION := model-test cases-check bench tile-test function-top function-tile xcheck \
                model-test-eco1 function-eco1
-CI_LAYOUT   := ci-tile ci-top eco1-timed equiv-tile equiv-top vt-share
+CI_LAYOUT   := ci-tile ci-top eco1-timed equiv-tile equiv-top vt-share ci-1500
+
+# The 1.50 GHz grade's tile and top, built as the release's are, through
+# the routed repair and detailed route, with the route check (which fails
+# on negative slack that signoff/pending does not list), the early sign-off
+# of each placement, both equivalence proofs and the SLVT share
+ci-1500:
+	$(MAKE) --no-print-directory GRADE=1500 route-check-tile early-tile route-check-top early-top \
+	  equiv-tile equiv-top vt-share
 
 # The function checks and the layout share no file, so they run side by
 # side, each in its listed order. The layout takes THREADS cores and the
