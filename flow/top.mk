@@ -23,8 +23,11 @@ endif
 # Macro views
 SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB ?= $(LIB_DIR)/fakeram_256x128.lib
-TILE_LEF ?= $(BUILD)/trf_tile$(G)/abstract/trf_tile.lef
-TILE_LIB ?= $(BUILD)/trf_tile$(G)/abstract/trf_tile_ss.lib
+# The tile's views follow the grade, and are set here rather than taken from
+# the environment, where a grade's make leaves its own for the release's
+# make that it calls.
+TILE_LEF := $(BUILD)/trf_tile$(G)/abstract/trf_tile.lef
+TILE_LIB := $(BUILD)/trf_tile$(G)/abstract/trf_tile_ss.lib
 TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
 export SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB
 
@@ -62,12 +65,13 @@ TOP_LAYOUT_COMMON := flow/common/platform.tcl flow/top/settings.tcl $(if $(G),fl
                      flow/top/views.tcl $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk
 
 # A grade's top is a drop-in for the released one and takes its pins from
-# the released top's floorplan, which a release build makes. ECO 1 moved no
-# pin of it.
+# the released top's placement, which a release build makes: global
+# placement moves the pins of the release's floorplan, and ECO 1 moved none
+# of the placed ones.
 ifneq ($(G),)
-TOP_PIN_DEF := $(BUILD)/trf_top/floorplan/trf_top.def
+TOP_PIN_DEF := $(BUILD)/trf_top/place/trf_top.def
 $(TOP_PIN_DEF): FORCE
-	$(MAKE) --no-print-directory GRADE= floorplan-top
+	$(MAKE) --no-print-directory GRADE= place-top
 endif
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/trf_top.v $(TOP_PIN_DEF) FORCE
