@@ -3,7 +3,7 @@
 # ===========================================================================
 # The release's constraints (trf_tile.sdc) with clk at 666 ps in func. The
 # spine budgets keep the release's 425 ps on the top's side, so the tile
-# takes the 43 ps (doc/floorplan.rst, section 4). Nothing else differs.
+# takes the 43 ps (doc/floorplan.rst, section 4.3). Nothing else differs.
 
 # The mode comes from SIGNOFF_MODE, else from a Tcl variable mode, else func.
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {

@@ -35,7 +35,7 @@ name = "shift"
 sdc  = ["constraints/trf_tile_1500.sdc"]
 
 # ---------------------------------------------------------------------------
-# Port budgets, derived for 666 ps in doc/floorplan.rst (section 4): the
+# Port budgets, derived for 666 ps in doc/floorplan.rst (section 4.3): the
 # top's side keeps the release's 425 ps
 # ---------------------------------------------------------------------------
 [[timing.port]]

@@ -7,3 +7,10 @@
 # axil_clk at 1,332 ps; synthesis and every repair then aim at them, and the
 # repairs choose SLVT where sizing does not reach (doc/floorplan.rst,
 # section 4).
+#
+# No setting of the release is replaced (run top_1500_5). Regions for the
+# strip's long-hop transport stages (run top_1500_4) mended their hops on
+# the global routes, but raised the global route's overflow from 15 to 43
+# reserve tracks at the SRAM columns' pin edges, and the routed and
+# repaired top came out at +10.0 ps against +15.5 ps without them
+# (runs/grade_1500.rst).
