@@ -46,8 +46,10 @@ signoff-checks: signoff-top-1500
 
 # The same checks on the grade: scan shift at both levels, routed results,
 # flat timing with the accumulator group in every tile, the clock report,
-# the SLVT share, both equivalence proofs, the views read back, and the
-# lane monitor's back-to-back merges in every lane of the bench at 666 ps
+# the SLVT share, both equivalence proofs, the views read back, the lane
+# monitor's back-to-back merges in every lane of the bench at 666 ps, and
+# the supply pins and top straps against the released levels, which the
+# sign-off command's frozen check leaves out
 signoff-checks-1500: signoff-checks
 	$(MAKE) GRADE=1500 scan-tile scan-top route-check-tile route-check-top levels equiv-tile equiv-top \
-	  views-check bench
+	  views-check bench supply-pins supply-pins-fault

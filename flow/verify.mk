@@ -119,10 +119,11 @@ CI_LAYOUT   := ci-tile ci-top eco1-timed equiv-tile equiv-top vt-share ci-1500
 # The 1.50 GHz grade's tile and top, built as the release's are, through
 # the routed repair and detailed route, with the route check (which fails
 # on negative slack that signoff/pending does not list), the early sign-off
-# of each placement, both equivalence proofs and the SLVT share
+# of each placement, both equivalence proofs, the SLVT share and the
+# supply pins against the released levels
 ci-1500:
 	$(MAKE) --no-print-directory GRADE=1500 route-check-tile early-tile route-check-top early-top \
-	  equiv-tile equiv-top vt-share
+	  equiv-tile equiv-top vt-share supply-pins
 
 # The function checks and the layout share no file, so they run side by
 # side, each in its listed order. The layout takes THREADS cores and the

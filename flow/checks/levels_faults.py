@@ -50,6 +50,29 @@ def late_view(source, target, delay):
         sys.exit(1)
 
 
+def move_supply(source, target, layer, dbu):
+    """The first supply wire on LAYER, and the first shape of the first
+    supply pin, moved by DBU in y"""
+    with open(source) as handle:
+        text = handle.read()
+    wire = re.compile(r"(NEW %s \d+ \+ SHAPE STRIPE \( -?\d+ )(-?\d+)( \) \( -?\d+ )(-?\d+)( \))" % layer)
+    found = wire.search(text)
+    pins = text.index("\nPINS ")
+    pin = re.compile(r"(- VDD \+ NET VDD[^;]*?\+ LAYER \S+ \( -?\d+ )(-?\d+)( \) \( -?\d+ )(-?\d+)( \))")
+    shape = pin.search(text, pins)
+    if not found or not shape:
+        print("move-supply: no %s stripe or no VDD pin shape in %s" % (layer, source))
+        sys.exit(1)
+    def move(match):
+        return "%s%d%s%d%s" % (match.group(1), int(match.group(2)) + dbu, match.group(3),
+                               int(match.group(4)) + dbu, match.group(5))
+    text = text[:found.start()] + move(found) + text[found.end():]
+    shape = pin.search(text, text.index("\nPINS "))
+    text = text[:shape.start()] + move(shape) + text[shape.end():]
+    with open(target, "w") as handle:
+        handle.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -61,9 +84,16 @@ def main():
     view.add_argument("source")
     view.add_argument("target")
     view.add_argument("--delay-ps", type=float, default=60.0)
+    supply = commands.add_parser("move-supply")
+    supply.add_argument("source")
+    supply.add_argument("target")
+    supply.add_argument("--layer", default="M9")
+    supply.add_argument("--dbu", type=int, default=1000)
     args = parser.parse_args()
 
-    if args.command == "slvt-netlist":
+    if args.command == "move-supply":
+        move_supply(args.source, args.target, args.layer, args.dbu)
+    elif args.command == "slvt-netlist":
         slvt_netlist(args.source, args.target, args.every)
     else:
         late_view(args.source, args.target, args.delay_ps)
