@@ -101,6 +101,23 @@ proc time_outputs_at_reference {out} {
 
 # Hold uncertainty between two clocks, raised by extra over the capture
 # clock's own, which the constraints written by time_outputs_at_reference give
+# Setup uncertainty between two clocks, raised by extra over the capture
+# clock's own, as read from the constraints that time_outputs_at_reference
+# wrote
+proc raise_setup_uncertainty {out from to extra} {
+    set own ""
+    set file [open $out/constraints_read.sdc]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^set_clock_uncertainty -setup ([0-9.]+) (\S+)$} $line -> value clock] && $clock eq $to} {
+            set own $value
+        }
+    }
+    close $file
+    if {$own eq ""} { error "raise_setup_uncertainty: no setup uncertainty of $to" }
+    set_clock_uncertainty -setup [expr {$own + $extra}] -from [get_clocks $from] -to [get_clocks $to]
+    return [expr {$own + $extra}]
+}
+
 proc raise_hold_uncertainty {out from to extra} {
     set own ""
     set file [open $out/constraints_read.sdc]

@@ -143,6 +143,13 @@ if {[llength $tile_clock_resized]} {
 time_outputs_at_reference $::env(FLOW_OUT)
 raise_hold_uncertainty $::env(FLOW_OUT) axil_clk clk $crossing_hold_allowance
 
+# A grade may give the repair more setup uncertainty on the paths from clk
+# into axil_clk, which share no clock path with their capture clock, where
+# sign-off reads them worse than the flow (settings of the grade).
+if {[info exists crossing_setup_allowance] && $crossing_setup_allowance > 0} {
+    raise_setup_uncertainty $::env(FLOW_OUT) clk axil_clk $crossing_setup_allowance
+}
+
 # ---------------------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------------------

@@ -14,3 +14,16 @@
 # reserve tracks at the SRAM columns' pin edges, and the routed and
 # repaired top came out at +10.0 ps against +15.5 ps without them
 # (runs/grade_1500.rst).
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+# Sign-off read the crossing from u_rsp_stage_1 (clk) into the AXI4-Lite
+# slave's read data (axil_clk) 33.5 ps worse than the flow's routed timing
+# in run top_1500_5 (-10.1 ps against +23.4 ps at SS): 9.2 ps at the clk
+# port, 8 ps more along the launch clock's tree and 14 ps in the data path.
+# The two clocks share no clock path, so no reconvergence credit offsets
+# that, as it does on clk paths. The routed repair gives these paths this
+# much more setup uncertainty, rounded up from the gap; the timing reports
+# keep the plain reading.
+set crossing_setup_allowance 35
