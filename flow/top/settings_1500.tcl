@@ -8,12 +8,12 @@
 # repairs choose SLVT where sizing does not reach (doc/floorplan.rst,
 # section 4).
 #
-# No setting of the release is replaced (run top_1500_5). Regions for the
-# strip's long-hop transport stages (run top_1500_4) mended their hops on
-# the global routes, but raised the global route's overflow from 15 to 43
-# reserve tracks at the SRAM columns' pin edges, and the routed and
-# repaired top came out at +10.0 ps against +15.5 ps without them
-# (runs/grade_1500.rst).
+# The placement keeps the release's settings (runs top_1500_5 and 6).
+# Regions for the strip's long-hop transport stages (run top_1500_4)
+# mended their hops on the global routes, but raised the global route's
+# overflow from 15 to 43 reserve tracks at the SRAM columns' pin edges,
+# and the routed and repaired top came out at +10.0 ps against +15.5 ps
+# without them (runs/grade_1500.rst).
 
 # ---------------------------------------------------------------------------
 # Timing repair
@@ -25,5 +25,6 @@
 # The two clocks share no clock path, so no reconvergence credit offsets
 # that, as it does on clk paths. The routed repair gives these paths this
 # much more setup uncertainty, rounded up from the gap; the timing reports
-# keep the plain reading.
+# keep the plain reading. In run top_1500_6 the crossing read +93.4 ps in
+# the flow and sign-off's worst setup +18.9 ps.
 set crossing_setup_allowance 35
