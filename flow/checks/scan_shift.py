@@ -70,6 +70,11 @@ class Netlist:
         for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
             self.aliases.setdefault(source, []).append(target)
 
+    # Buffers and inverters followed on one link at most. A scan input runs
+    # up to 650 um to its tile, and the routed repair of the 1.50 GHz top
+    # strung 17 buffers on scan_in[6], past the 16 that this once allowed.
+    MAX_DEPTH = 64
+
     def reach(self, net, blocks, depth=0):
         """Scan ends that a net reaches through buffers and inverters, each
         with the inversions on its way."""
@@ -77,7 +82,7 @@ class Netlist:
         if net.startswith("scan_out["):
             found.append(("port", net, 0))
         for alias in self.aliases.get(net, []):
-            if depth < 16:
+            if depth < self.MAX_DEPTH:
                 found.extend(self.reach(alias, blocks, depth + 1))
         for name, pin in self.loads.get(net, []):
             master, pins = self.instances[name]
@@ -85,7 +90,7 @@ class Netlist:
                 found.append(("flop", name, 0))
             elif master in blocks and pin.startswith("scan_in["):
                 found.append(("block", (name, pin), 0))
-            elif pin == "A" and depth < 16 and PASS_THROUGH.match(master):
+            elif pin == "A" and depth < self.MAX_DEPTH and PASS_THROUGH.match(master):
                 inverted = 1 if INVERTING.match(master) else 0
                 for kind, where, inversions in self.reach(pins["Y"], blocks, depth + 1):
                     found.append((kind, where, inversions + inverted))
