@@ -97,7 +97,8 @@ LEVELS_TILE_REPORTS    := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVE
 $(LEVELS_FLAT)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_NETLIST) \
                            $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
 	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.v $(LEVELS_TILE_NETLIST) \
-	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top$(G).sdc flow/levels/flat_timing.tcl tools/tools.mk, \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top$(G).sdc flow/levels/flat_timing.tcl \
+	  flow/common/report.tcl tools/tools.mk, \
 	  $(SS_LIBS) $(FF_LIBS) $(SRAM_LIB) $(LEVELS_GROUP) $(LEVELS_GROUP_REGISTERS))
 
 $(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha

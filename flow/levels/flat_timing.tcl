@@ -40,6 +40,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Outputs whose budget counts from a register are timed against that
+# register's late arrival for setup and its early one for hold, as sign-off
+# and the flow's routed timing read them. Left as a reference pin, the timer
+# takes that register's clock as a capture clock, early for setup, which
+# read rdo_valid 64.7 ps worse than sign-off on the 1.50 GHz top.
+source flow/common/report.tcl
+time_outputs_at_reference $out
+
 # The tile's SDC is not read here, so its accumulator group is made again
 # from the same registers in every tile instance.
 set group   $::env(LEVELS_GROUP)
