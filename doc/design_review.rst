@@ -94,7 +94,7 @@ model's tests were written, and changed the pair schedule of the plan.
          occur.
    ====  ============================================  ==========  ============================================  ==========================
 
-2 ECO 1 hazards
+3 ECO 1 hazards
 ===============
 
 ECO 1 adds the fired-bit mask to the released top as a patch on its
@@ -136,4 +136,59 @@ target, and sign-off checks of the ECO's configuration
          on inputs that random words seldom set. The   takes it. The patched layout is proved        ``equiv``, ``rtl``
          first patch missed the change of the          against the patched RTL.
          response error and took two wrong matches.
+   ====  ============================================  ============================================  ==========================
+
+4 The 1.50 GHz grade
+====================
+
+The grade closes the function of release 1.2 at 666 ps on the released
+outline (section 4 of the floorplan document). Its hazards and the runs
+that cover them are listed below. Runs are those of
+``runs/grade_1500.rst``, make targets are named by their target (with
+``GRADE=1500``), and sign-off checks of the grade's configurations
+(``signoff/trf_tile_1500.toml``, ``signoff/trf_top_1500.toml``) by their
+check.
+
+.. table:: Grade hazards
+
+   ====  ============================================  ============================================  ==========================
+   ID    Hazard                                        Fix                                           Covered by
+   ====  ============================================  ============================================  ==========================
+   G1    On this top the global routes read far        The gate compares each class with the         runs ``top_1500_1`` to
+         worse than the routed and repaired layout     release's reading at the same stage less      ``top_1500_5`` (class
+         (release: -106.4 ps against +33.2 ps), and    43 ps, and the overflow with the release's;   tables at both stages);
+         the readings move by 30 to 50 ps a class      the timing is judged on the routed and        ``route-check-top``
+         between runs that differ only in the tile's   repaired top, class by class. A gate missed   (overflow listed, slack);
+         views, which the top's synthesis reads. A     after three changes is listed with its best   ``slack``
+         gate at that stage alone could stop a top     figure, and the top routed on the run
+         that routes clean and meets timing, or pass   closest to it.
+         one that does not.
+   G2    CI that stops a grade short of the detailed   CI builds both grade levels as the            ``make ci`` (``ci-1500``),
+         route misses what only the routed and         release's: through the routed repair and      its time in the README
+         repaired layout shows, and two more builds    detailed route, with the route check
+         may take CI past its 30-minute aim.           (negative slack that ``signoff/pending``
+                                                       does not list fails), the early sign-off of
+                                                       each placement, both equivalence proofs, the
+                                                       SLVT share and the supply pins.
+   G3    The drop-in promise breaks unseen: a core     The tile's core is fixed to the release's     ``frozen`` (ports, pins,
+         sized from the grade's own netlist came one   (``core_size``); both levels copy every       pin order, outline) in
+         site wider (``tile_1500_1``), the pin         signal pin, dbu for dbu, from the released    both configurations;
+         placer put the pins elsewhere, the top's      DEF (the top's from its placement); a         ``supply-pins`` and
+         pins move in global placement, and the        change to the grid above M7 is not allowed.   ``supply-pins-fault``; the
+         frozen check compares signal pins only, so                                                  LEFs of both levels equal
+         a moved supply pin or M8/M9 strap would                                                    the release's byte for
+         pass it.                                                                                    byte
+   G4    A top configuration copied from               The grade top's ``trf_tile`` macro names the  ``levels`` of
+         ``trf_top.toml`` finds the 709 ps tile's      grade tile's views and ``report =             ``trf_top_1500``
+         passing run, and sign-off's ``levels``        build/signoff/trf_tile_1500/report.json``,
+         check then signs the grade off on the         and ``make signoff`` signs the grade tile off
+         release tile's views.                         ahead of the grade top.
+   G5    A grade's make that calls the release's       The top's make sets the tile's views with     ``top_release_5``: the
+         make (for the released pins) hands it its     ``:=`` (commit ``081f765``), and the          release's tile and top
+         own exported tile views, which rebuilt the    release is rebuilt from scratch in the        rebuilt to the same
+         release top on the grade's tile once.         release run.                                  routed DEF
+   G6    SLVT on paths within 43 ps of the clock       Flops, clock gates and clock buffers stay     hold at FF in ``slack``
+         also speeds them at FF, and the tile's hold   LVT; the swaps fall on long paths. The        and ``make levels``; hold
+         was +2.0 ps in the release.                   record gives the hold cells and               cells in
+                                                       utilization against the release's.            ``runs/grade_1500.rst``
    ====  ============================================  ============================================  ==========================

@@ -644,3 +644,29 @@ of 1.81% at the top and 0.81% in the tile, the grade's estimate is about
 1.91% and 0.86%, within the shares of 2% and 1%. The grid keeps the
 release's straps; it may change at M7 and below only, and the estimate
 asks for no change.
+
+4.6 Outcome
+-----------
+
+The runs are recorded in ``runs/grade_1500.rst``; what they changed
+against this plan is, in short:
+
+- The tile's core is fixed to the released one (``core_size``), since a
+  core sized from the grade's netlist came out one site wider, and both
+  levels copy every signal pin from the released layouts (the top's from
+  its placement, where global placement moves the floorplan's pins).
+- The tile's budgets stand as planned (425 ps). A trial at 470 ps on the
+  inputs shortened the tile's input paths but left its port registers at
+  +1.1 ps, and the top's tile-port class moved more with its placement.
+- The top keeps the release's placement settings. Regions for the
+  strip's long-hop transport stages mended their hops on the global
+  routes but raised the overflow from 15 to 43 tracks.
+- The routed repair gives the paths from ``clk`` into ``axil_clk`` 35 ps
+  more setup uncertainty, since sign-off read that crossing 33.5 ps worse
+  than the flow. No other margin changed.
+- The routing gate was not met: the overflow is 15 tracks against 8, and
+  one class (AXI4-Lite) read 2.6 ps under its gate on the global routes.
+  The routed top meets timing in every class.
+- SLVT came out at 7.34% of the design (estimate under 15%). The tile's
+  VSS drop is 0.99% against the estimate of 0.86%, and the top's 1.87%
+  against 1.91%; both are within their shares.

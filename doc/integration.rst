@@ -562,3 +562,61 @@ The global route of the patched placement uses 18 tracks of its reserve
 in the strip between the SRAM columns, against 11 for the same route of
 the release's placement (section 12), and none on a net of the patch.
 The detailed route is clean. This stays open in ``signoff/pending``.
+
+14 Speed grade 1.50 GHz
+=======================
+
+The 1.50 GHz grade is the function of release 1.2 (the ECO 1 top, with
+``FIRE_MASK`` and ``ID`` 0x54524602) closed at 666 ps, and a drop-in for
+the 1.41 GHz part. It is built by ``make GRADE=1500 views`` into
+``build/trf_top_1500/`` and ``build/trf_tile_1500/``, with the files of
+section 9 under the same names. Its top was synthesized afresh from ECO
+1's patched RTL, not patched on a database.
+
+What stays the same: the die, ports, signal pins, pin order, supply pins
+and the M8 and M9 straps. Sign-off's ``frozen`` check holds the ports,
+pin shapes, pin order and outline to the routed ECO 1 top and the tile's
+to the released tile, and ``make GRADE=1500 supply-pins`` holds every
+supply pin shape, and every supply wire and via of the top on M8 and M9,
+to the same starts (section 12 and ``signoff/pending`` give why the
+second check is the project's own). The abstract LEF of the top, and that
+of the tile, equal the released ones byte for byte. The budgets, resets,
+scan ports and chain count of sections 3 to 8 stand, with the clocks
+below. The AXI4-Lite, reset and scan budgets stay 40% of a period that is
+now shorter.
+
+What differs: the clocks, the timing views, the netlist, SPEF and GDS,
+the power and the drop. ``clk`` is 666 ps and ``axil_clk`` 1,332 ps in
+``func``; ``shift`` stays at 5 ns. The ``clk`` budgets at the ports stay
+in ps as released (candidates 355 ps, Level-1 accept 320 ps in, fired
+bits 390 ps out, readout 285 ps in and out). The figures below come from
+the development build of the grade's layout (runs ``top_1500_6`` and
+``tile_1500_2``, ``runs/grade_1500.rst``), and stand beside release 1.2's.
+
+.. table:: The 1.50 GHz grade against the 1.41 GHz part
+
+   =========================  ==============================  ==============================
+   Figure                     1.41 GHz (release 1.2)          1.50 GHz
+   =========================  ==============================  ==============================
+   ``clk`` / ``axil_clk``     709 ps / 1,418 ps               666 ps / 1,332 ps
+   Top, worst setup at SS     +26.7 ps                        +18.9 ps
+   Top, worst hold at FF      +11.3 ps                        +8.8 ps
+   Top, static drop VDD/VSS   1.81% / 1.09%                   1.87% / 1.23%
+   Top, power on workload     154.7 mW at TT                  156.9 mW at TT
+   Tile, worst setup at SS    +29.1 ps                        +23.6 ps
+   Tile, worst hold at FF     +2.0 ps                         +3.8 ps
+   Tile, static drop VDD/VSS  0.62% / 0.81%                   0.63% / 0.99%
+   Tile, power on workload    5.4 mW                          5.4 mW
+   SLVT share, design         7.07%                           7.34% (top 4.86%, tile 7.85%)
+   =========================  ==============================  ==============================
+
+A chip that integrated release 1.2 takes the grade with new timing views
+(SS, TT, FF), netlist, SPEF, GDS and SDC, and the same LEF. Its timing
+views give the tile clock pins' insertion and the ports' arcs at 666 ps.
+The power and drop rest on the SRAMs' typical-only view, as before.
+Software tells the grade from release 1.2 by nothing in ``ID``: both
+carry the same function and read 0x54524602.
+
+The grade's global route uses 15 tracks of its reserve at the SRAM pin
+edges (8 for the 1.41 GHz part), and its detailed route is clean; the
+item stays open in ``signoff/pending``.
