@@ -589,9 +589,11 @@ What differs: the clocks, the timing views, the netlist, SPEF and GDS,
 the power and the drop. ``clk`` is 666 ps and ``axil_clk`` 1,332 ps in
 ``func``; ``shift`` stays at 5 ns. The ``clk`` budgets at the ports stay
 in ps as released (candidates 355 ps, Level-1 accept 320 ps in, fired
-bits 390 ps out, readout 285 ps in and out). The figures below come from
-the development build of the grade's layout (runs ``top_1500_6`` and
-``tile_1500_2``, ``runs/grade_1500.rst``), and stand beside release 1.2's.
+bits 390 ps out, readout 285 ps in and out). The figures below are those
+of the grade's sign-off runs ``tile_1500_signoff_3`` and
+``top_1500_signoff_3`` in run ``top_release_5`` (``runs/release_1_3.rst``;
+layouts of runs ``tile_1500_2`` and ``top_1500_6``), beside release 1.2's
+(run ``top_release_4``).
 
 .. table:: The 1.50 GHz grade against the 1.41 GHz part
 

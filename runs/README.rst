@@ -82,6 +82,21 @@ not reached.
    tile_signoff_7        sign-off    0 (+29.1)   0           +2.0   --        0      3,381
    top_signoff_5         sign-off    0 (+28.6)   0           +11.3  --        0      9,133
    top_eco1_signoff_3    sign-off    0 (+26.7)   0           +11.3  --        0      9,141.4
+   tile_1500_1           route       0 (+20.3)   0           +2.1   0         0      3,375
+   tile_1500_2           route       0 (+20.1)   0           +4.2   0         0      3,374
+   tile_1500_3           route       0 (+1.1)    0           +2.1   0         0      --
+   tile_1500_signoff_1   sign-off    0 (+3.8)    0           +1.7   --        0      3,381
+   tile_1500_signoff_2   sign-off    0 (+23.6)   0           +3.8   --        0      3,374
+   top_1500_0a           grt         -95.6       --          -44.1  17        --     --
+   top_1500_0b           grt         -140.5      -6,423      -55.2  31        --     --
+   top_1500_1            grt         -143.9      -5,733      -15.6  12        --     8,543
+   top_1500_2            grt         -132.4      -8,760      -60.3  18        --     8,486
+   top_1500_3            eco         0 (+13.0)   0           +9.1   27        0      --
+   top_1500_4            eco         0 (+10.0)   0           +9.3   43        0      --
+   top_1500_5            eco         0 (+15.5)   0           +11.5  15        0      8,718
+   top_1500_signoff_1    sign-off    -10.1       -10.1       --     --        --     8,718
+   top_1500_6            eco         0 (+16.5)   0           +11.0  15        0      8,781
+   top_1500_signoff_2    sign-off    0 (+18.9)   0           +8.8   --        0      8,781
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -177,3 +192,24 @@ off all three (``tile_signoff_7``, ``top_signoff_5``,
 ``top_eco1_signoff_3``, SIGNOFF PASS each). It is recorded in
 ``release_1_2.rst``. Its tile and release top equal those of
 ``top_release_2``, and its ECO 1 top that of ``top_eco1``.
+
+The runs of the 1.50 GHz grade (666 ps, ``make GRADE=1500``) are
+recorded in ``runs/grade_1500.rst``. Their slack is at 666 ps. The tile
+runs ``tile_1500_1`` to ``3`` and their sign-off runs (``so-tile1500-a``
+on ``tile_1500_3``, without ``--record``, and the recorded run on
+``tile_1500_2``) come first; ``tile_1500_2`` is the grade's tile. The top
+runs ``top_1500_0a`` and ``0b`` stand on the wider tile of
+``tile_1500_1``, and ``top_1500_1`` to ``3`` on pins taken from the
+released top's floorplan rather than its placement, so none of them is a
+drop-in; their figures are readings. ``top_1500_signoff_1`` is the
+sign-off run of ``top_1500_5``, stopped after its slack check had failed
+on one crossing, and ``top_1500_6``, the same layout with that crossing
+repaired, is the grade's top; ``top_1500_signoff_2`` gathers the whole
+sign-off run of it in the development build (SIGNOFF FAIL on ``record``
+alone, since it ran without ``--record``) and its slack, power and drop
+run.
+The overflow of ``top_1500_0a`` is the router's count of tracks over on
+its last iteration (its congestion table was not kept); every other is
+the total of the global route's final congestion table. Areas of the top
+runs are the top's own cells without the tiles and SRAMs, left out where
+the tile's area differed or the figure was overwritten.

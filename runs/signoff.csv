@@ -13,6 +13,20 @@ trf_tile,setup_slack_ns,0.029135
 trf_tile,synth_cells,17203
 trf_tile,timed_endpoints,21096
 trf_tile,wire_length_um,92117.2
+trf_tile_1500,bench_crossing_cycles,35
+trf_tile_1500,bench_latency_cycles,72
+trf_tile_1500,cell_area_um2,3374.19
+trf_tile_1500,core_area_um2,4463.35
+trf_tile_1500,die_area_um2,4762.76
+trf_tile_1500,excepted_endpoints,0
+trf_tile_1500,exceptions,2
+trf_tile_1500,hold_slack_ns,0.003755
+trf_tile_1500,period_ns,0.666
+trf_tile_1500,power_mw,5.42419
+trf_tile_1500,setup_slack_ns,0.023554
+trf_tile_1500,synth_cells,17297
+trf_tile_1500,timed_endpoints,21096
+trf_tile_1500,wire_length_um,87015.3
 trf_top,bench_crossing_cycles,35
 trf_top,bench_latency_cycles,72
 trf_top,cell_area_um2,9132.78
@@ -27,6 +41,20 @@ trf_top,setup_slack_ns,0.028555
 trf_top,synth_cells,38162
 trf_top,timed_endpoints,51782
 trf_top,wire_length_um,1.21752e+06
+trf_top_1500,bench_crossing_cycles,35
+trf_top_1500,bench_latency_cycles,72
+trf_top_1500,cell_area_um2,8781.46
+trf_top_1500,core_area_um2,31476
+trf_top_1500,die_area_um2,111644
+trf_top_1500,excepted_endpoints,98
+trf_top_1500,exceptions,4
+trf_top_1500,hold_slack_ns,0.008828
+trf_top_1500,period_ns,0.666
+trf_top_1500,power_mw,156.903
+trf_top_1500,setup_slack_ns,0.018946
+trf_top_1500,synth_cells,37861
+trf_top_1500,timed_endpoints,51818
+trf_top_1500,wire_length_um,1.00063e+06
 trf_top_eco1,bench_crossing_cycles,35
 trf_top_eco1,bench_latency_cycles,72
 trf_top_eco1,cell_area_um2,9141.41

@@ -19,6 +19,14 @@ ports and registers are in `doc/interface.rst`, the floorplan in
 `doc/floorplan.rst`, and what chip integration needs in
 `doc/integration.rst`.
 
+Release 1.3 adds a faster grade of the same block: the function of
+release 1.2 closed at 666 ps (1.50 GHz) on the released outline, ports,
+pins and supply straps, as a drop-in for the 1.41 GHz part, which stays
+buildable and signed off beside it. The grade's plan is section 4 of
+`doc/floorplan.rst`, its runs are recorded in `runs/grade_1500.rst`, and
+`make GRADE=1500 TARGET` builds any target of it in folders of its own
+(`build/trf_tile_1500`, `build/trf_top_1500`).
+
 Release 1.2 adds ECO 1, a fired-bit mask (`FIRE_MASK` at 0x030), to the
 top as a functional patch on the routed and repaired top of release 1.1.
 The RTL under `rtl/` stays that of release 1.1, and `make` still
@@ -31,6 +39,9 @@ its section 13.
 ![Cells of the top's units and the global route's overflow](doc/images/trf_top_map.png)
 
 ![ECO 1 on the spine: patch cells red, removed cells blue, reserve tracks black](doc/images/trf_top_eco1_patch.png)
+
+![Routed trf_top of the 1.50 GHz grade, nets hidden](doc/images/trf_top_1500.png)
+![Cells of the grade top's units and its global route's overflow](doc/images/trf_top_map_1500.png)
 
 The middle picture is the routed top of release 1.1 with every net
 hidden: the tiles in two columns beside the spine, and the SRAM block of
@@ -46,7 +57,65 @@ them at the SRAM columns' pin edges. The same layout with its M8 and M9 mesh is
 top from the SRAM block up: the patch's 91 cells in red, the places of
 the 31 cells that it removed as blue frames, and the 16 gcell edges of
 its global route over capacity in black, all in the strip below the
-patch.
+patch. The last two pictures are the grade's routed top and its map,
+drawn the same way (`make GRADE=1500 picture-top`), with the 12 gcell
+edges over the global route's capacity at the SRAM columns' pin edges.
+The grade's tile is `doc/images/trf_tile_1500.png` and its mesh
+`doc/images/trf_top_mesh_1500.png`.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with the 1.50 GHz grade beside it. `make
+signoff` ran in a clean clone of `3c68b25` with an empty build folder
+(moved on to `6dbd292`, which corrects two of the project's checks and no
+layout input, before any check that those commits change had run). It
+rebuilt every level to GDS and views, the release's tile and top, ECO 1,
+and the grade's tile and top. The ECO 1 sign-off stopped when the
+machine's disk filled; after old scratch builds were deleted, the run was
+taken up in the same clone with the ECO 1 sign-off's own command and
+`make signoff -o signoff-tile -o signoff-top -o signoff-eco1`, which ran
+the rest in `make signoff`'s order (run `top_release_5`,
+`runs/release_1_3.rst`). The five sign-offs, each with `--record`, gave:
+
+    SIGNOFF PASS trf_tile: 27 passed
+    SIGNOFF PASS trf_top: 29 passed
+    SIGNOFF PASS trf_top_eco1: 31 passed
+    SIGNOFF PASS trf_tile_1500: 28 passed
+    SIGNOFF PASS trf_top_1500: 30 passed
+
+The project's own checks on the release, ECO 1 and the grade then ran in
+the same clone (`runs/release_1_3.rst` gives their results); on the
+grade's layouts in the development build every one of them passed (scan
+shift, routed results, flat timing, accumulator group, clock report,
+SLVT share, equivalence, views read back, the lane monitor at 666 ps,
+supply pins). The release's tile and top
+rebuilt to the same routed DEF as in release 1.2, and every recorded
+sign-off figure of the tile, the release top and the ECO 1 top came out
+as release 1.2's (`runs/signoff.csv` unchanged for them). `rtl/`, `tb/`, `eco/fire_mask.patch` and
+the four limits files equal their locked copies, and `signoff run --only
+lock` passes for all five configurations.
+
+The grade is the tile of `rtl/` and the top of ECO 1's patched RTL,
+synthesized afresh, both at 666 ps with the release's scripts; its own
+settings (`flow/tile/settings_1500.tcl`, `flow/top/settings_1500.tcl`)
+fix the tile's core to the released one and give the top's routed repair
+35 ps more setup uncertainty on the crossing from `clk` into `axil_clk`,
+which sign-off read 33.5 ps worse than the flow. Both levels take every
+signal pin from the released layouts, and their LEFs equal the released
+ones byte for byte. Sign-off's `frozen` check holds the grade's ports,
+pins, pin order and outline to the released tile and the ECO 1 top; it
+compares signal pins only, so the project's `make GRADE=1500 supply-pins`
+holds the supply pins and the top's M8 and M9 straps, and that item stays
+listed in `signoff/pending` with a reason that starts with `tool:`.
+
+Open for the grade, in `signoff/pending`: its global route uses 15 tracks
+of the reserve at the SRAM pin edges, against 8 for the release. The
+routing gate of the plan (overflow no worse than the release's, and each
+class on the global routes no worse than the release's reading less
+43 ps) was not met in three changes tried; the top was routed on the run
+closest to it, and its detailed route is clean and meets timing. By the
+project's own bar the grade's top is therefore not signed off, as for
+the release's and ECO 1's tops.
 
 ## Release 1.2
 
@@ -123,38 +192,41 @@ after the freeze.
 The targets are the specification's limits in `signoff/*.limits.toml` and
 the plan's floorplan figures. Each result names the run that made it
 (records in `runs/`) and the commit of its inputs. SS is the slow corner
-with 5% OCV, FF the fast one.
+with 5% OCV, FF the fast one. The grade's limits are those of release
+1.2 at 666 ps (`signoff/*_1500.limits.toml`); its sign-off and check
+figures come from run `top_release_5` (`runs/release_1_3.rst`) unless a
+row names another.
 
-| Target | Limit | Release 1.1 | ECO 1 (release 1.2) | Runs | Commits |
-|---|---|---|---|---|---|
-| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | the same tile | tile_signoff_6 | 47224af |
-| Tile setup at SS / hold at FF, routed | 709 ps, no negative slack | +29.1 ps / +2.0 ps | the same tile | tile_signoff_6 | 47224af |
-| Tile static IR drop | at most 1% | 0.81% (VSS), 0.62% (VDD) | the same tile | tile_signoff_6 | 47224af |
-| Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 76.3% routed with 449 hold cells | the same tile | tile_signoff_6 | 47224af |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 31 checks | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
-| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +26.7 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
-| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | 0 in the default draw | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
-| Top router DRC, unrouted nets | 0 | 0, 0 | 0, 0 | top_release_2; top_release_4 | 47224af; fc5f345 |
-| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | 18 tracks in the same strip, no net of the patch among them (open) | top_release_2; top_release_4 (`make grt-eco1`) | 47224af; fc5f345 |
-| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | 1.81% (VDD), 1.09% (VSS), estimates | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
-| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | 154.7 mW at TT, estimate | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
-| ECO frozen release: ports, pins, pin order, outline, placement | no change | -- | 0 changes, 31 listed removals | top_eco1_signoff_3 | fc5f345 |
-| ECO cells added / removed / resized, nets rerouted | 116 / 31 / 0 / 485 at most | -- | 91 / 31 / 0 / 450 | top_eco1_signoff_3 | fc5f345 |
-| ECO faults planted in the patch | each caught | -- | 4 of 4 caught by the bench | top_eco1_signoff_3 | fc5f345 |
-| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | top_release_2; top_release_4, `make levels-eco1` | 47224af; fc5f345 |
-| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16 | top_release_2; top_release_4, `make levels-eco1` | 47224af; fc5f345 |
-| Clock report, spine registers on tile ports | within 35.5 ps of the tile | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | top_release_2; top_release_4, `make levels-eco1` | 47224af; fc5f345 |
-| Throughput, mean crossing spacing | at most 35 cycles | 35 | 35 | top_signoff_4; top_eco1_signoff_3 (bench check) | 47224af; fc5f345 |
-| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | 72 | top_signoff_4; top_eco1_signoff_3 (bench check) | 47224af; fc5f345 |
-| Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | not run on the patched copy | `make bench` | 41cebea |
-| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top 4.50%, design 7.07% (`make vt-share-eco1`) | top_release_2, vt_share; top_release_4 | 47224af; fc5f345 |
-| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | 16 x 18,657 + 65,800 = 364,312 routed | top_release_2; top_eco1_signoff_3 | 47224af; fc5f345 |
-| Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | top_signoff_4; top_eco1_signoff_3 | 47224af; fc5f345 |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | 100% / 100% | top_signoff_4; tile_signoff_6; top_eco1_signoff_3 | 47224af; fc5f345 |
-| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | top_release_2; top_release_4 | 47224af; fc5f345 |
-| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | top_release_2; top_release_4 | 47224af; fc5f345 |
-| Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | top_release_3 (`make views-check`); top_release_4 (`make views-check-eco1`) | ccf0fe3; fc5f345 |
-| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 15 minutes (885 s) alone on the machine, the patch's part (`eco1-timed`) in 217 s | `.ci/run` | 64f8037; bb7e057 |
+| Target | Limit | Release 1.1 | ECO 1 (release 1.2) | 1.50 GHz grade (release 1.3) | Runs | Commits |
+| --- | --- | --- | --- | --- | --- | --- |
+| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | the same tile | SIGNOFF PASS, 28 checks (666 ps) | tile_signoff_6; tile_1500_signoff_3 | 47224af; 3c68b25 |
+| Tile setup at SS / hold at FF, routed | 709 ps (666 ps for the grade), no negative slack | +29.1 ps / +2.0 ps | the same tile | +23.6 ps / +3.8 ps at 666 ps | tile_signoff_6; tile_1500_signoff_3 | 47224af; 3c68b25 |
+| Tile static IR drop | at most 1% | 0.81% (VSS), 0.62% (VDD) | the same tile | 0.99% (VSS), 0.63% (VDD) | tile_signoff_6; tile_1500_signoff_3 | 47224af; 3c68b25 |
+| Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 76.3% routed with 449 hold cells | the same tile | the release's core and die, 76.2% routed with 301 hold cells (445 in the release's routed netlist, counted alike) | tile_signoff_6; tile_1500_2 | 47224af; 3c68b25 |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (666 ps) | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +26.7 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +18.9 ps / +8.8 ps at sign-off (flow +17.5 / +11.0) | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | 0 in the default draw | 0 in the default draw | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Top router DRC, unrouted nets | 0 | 0, 0 | 0, 0 | 0, 0 | top_release_2; top_release_4; top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | 18 tracks in the same strip, no net of the patch among them (open) | 15 tracks of the reserve at the SRAM pin edges (open) | top_release_2; top_release_4 (`make grt-eco1`); top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | 1.81% (VDD), 1.09% (VSS), estimates | 1.87% (VDD), 1.23% (VSS), estimates | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | 154.7 mW at TT, estimate | 156.9 mW at TT, estimate | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| ECO frozen release: ports, pins, pin order, outline, placement | no change | -- | 0 changes, 31 listed removals | ports, pins, pin order, outline: 0 changes against the ECO 1 top and the release tile; supply pins and M8/M9 straps equal (`make GRADE=1500 supply-pins`) | top_eco1_signoff_3; top_1500_signoff_3 | fc5f345; 3c68b25 |
+| ECO cells added / removed / resized, nets rerouted | 116 / 31 / 0 / 485 at most | -- | 91 / 31 / 0 / 450 | -- | top_eco1_signoff_3 | fc5f345 |
+| ECO faults planted in the patch | each caught | -- | 4 of 4 caught by the bench | -- | top_eco1_signoff_3 | fc5f345 |
+| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +20.1 ps (SS), hold +4.2 ps (FF) | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16 | +23.1 ps setup (SS), +7.9 ps hold (FF) in all 16, as in the tile alone | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Clock report, spine registers on tile ports | within 35.5 ps of the tile (33.3 ps at 666 ps) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +32.2 ps (`u_tile_w7`, SS) against 33.3 ps | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Throughput, mean crossing spacing | at most 35 cycles | 35 | 35 | 35 | top_signoff_4; top_eco1_signoff_3 (bench check); top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | 72 | 72 | top_signoff_4; top_eco1_signoff_3 (bench check); top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | not run on the patched copy | 32 of 32, lane monitor on the patched copy at 666 ps (`make GRADE=1500 bench`) | `make bench`; top_release_5 | 41cebea; 3c68b25 |
+| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top 4.50%, design 7.07% (`make vt-share-eco1`) | tile 7.85%, top 4.86%, design 7.34% | top_release_2, vt_share; top_release_4; top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | 16 x 18,657 + 65,800 = 364,312 routed | 16 x 18,601 + 60,834 = 358,450 routed | top_release_2; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | 99.8%, 99.3% | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | 100% / 100% | 100% / 100% (top), 96.7% / 95.0% (tile) | top_signoff_4; tile_signoff_6; top_eco1_signoff_3; top_1500_signoff_3; tile_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
+| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | tile 3 of 3, top 49 of 49, 94,669 flops | top_release_2; top_release_4; top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | routed tile and repaired top proved against their RTL (the top's the patched copy) | top_release_2; top_release_4; top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | 21 of 21 items pass, LEF equal to the release's | top_release_3 (`make views-check`); top_release_4 (`make views-check-eco1`); top_release_5 | ccf0fe3; fc5f345; 3c68b25 |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 15 minutes (885 s) alone on the machine, the patch's part (`eco1-timed`) in 217 s | passes in 48 minutes (2,859 s), niced beside the release run on a loaded machine; not yet timed alone | `.ci/run` | 64f8037; bb7e057; 6dbd292 |
 
 ## Closed and open
 
@@ -214,6 +286,38 @@ for that route of the release's placement. No net of the patch is among
 theirs, since the patch's nets stay north of the SRAM block, and the
 detailed route is clean (`runs/top_eco1.rst`).
 
+The 1.50 GHz grade closed: its plan before the first run (floorplan
+section 4); its constraints, settings and sign-off configurations, each
+held by a frozen table to the released level; both levels at 666 ps with
+the release's scripts, the tile on the released core and both with the
+released pins, so that their LEFs equal the released ones; the routed
+repair's allowance on the crossing from `clk` into `axil_clk`, where
+sign-off read 33.5 ps worse than the flow; its hand-off views, read back;
+scan shift, flat timing, accumulator group, clock report, SLVT share,
+equivalence, the lane monitor at 666 ps and the supply pins, on its
+levels; its review rows (G1 to G6), integration notes (section 14) and
+run record (`runs/grade_1500.rst`); CI through its detailed routes.
+
+Open for the grade, listed in `signoff/pending`: its global route uses 15
+tracks of the reserve, all at or beside the SRAM columns' pin edges
+(`route_overflow_trf_top_1500`), against the release's 8; the plan's
+routing gate was not met in three changes, and the top was routed on the
+run closest to it. Sign-off's `frozen` check cannot hold supply pins
+(`frozen_supply_pins`, a `tool:` row), and `make GRADE=1500
+supply-pins` stands in. By the project's own bar the grade's top is not
+signed off, as neither release top is.
+
+Known weaknesses of the grade: the clock report's worst tile (`u_tile_w7`
+at SS) comes within 1.1 ps of its 33.3 ps bound; the tile's VSS drop is
+0.99% against 1% (an input buffer at the pin edge, farthest from the M6
+sources), where the plan estimated 0.86%; the allowance on the
+`clk`-to-`axil_clk` crossing was derived from one path's gap; the
+global-route readings move by 30 to 50 ps a class between runs that
+differ only in the tile's views, so the gate compares noisy figures;
+the scan shift check's buffer limit and flat timing's reading of outputs
+were corrected while run `top_release_5` was building (its clone was
+moved to the correcting commit before any check that they change ran).
+
 Known weaknesses, not failures: the tile's hold at FF is +2.0 ps at
 sign-off and +2.3 ps in flat timing, a thin margin that the repair by
 need leaves; the top's timing view holds both modes, so a chip that times
@@ -255,15 +359,32 @@ check, sign-off's `lock`, `design`, `bench` and `mutants` checks, and,
 side by side with these, both levels' flows at full size through the
 repair of the routed top with the layout, route and scan checks and
 `signoff run --early`, the equivalence proofs of the last netlists, and
-the SLVT check. A stage of either level (`route-tile`, `views-tile`,
+the SLVT check, then the same for the 1.50 GHz grade's tile and top
+(route check, `signoff run --early`, equivalence, SLVT share and supply
+pins). A stage of either level (`route-tile`, `views-tile`,
 `place-top`, `route-top`, `eco-top`, `gds-top`, `views-top`) rebuilds
 from the committed files into `build/`. `make views` builds the top's
 hand-off views and `make views-check` reads them back. `make levels` runs
 flat timing, the accumulator group table and the clock report on the
 repaired top. `make picture-top` draws the pictures above. `make signoff`
-rebuilds both levels to GDS and views, then ECO 1, runs the three whole
-sign-offs (tile, release top, ECO 1 top), each with `--record`, then the
-project's own checks on both tops.
+rebuilds both levels to GDS and views, then ECO 1, then the grade's tile
+and top, runs the five whole sign-offs (tile, release top, ECO 1 top,
+grade tile, grade top), each with `--record`, then the project's own
+checks on the release, ECO 1 and the grade.
+
+The 1.50 GHz grade builds with `make GRADE=1500 TARGET`, where TARGET is
+any target above (`views-tile`, `eco-top`, `views-top`, `levels`,
+`views-check`, `bench`, `picture-top`, ...), into `build/trf_tile_1500`,
+`build/trf_top_1500` and grade folders of the checks. It reads
+`constraints/NAME_1500.sdc` and `flow/LEVEL/settings_1500.tcl`, and takes
+its pins from the release's floorplan and placement, which it builds
+first. `make GRADE=1500 supply-pins` holds its supply pins and the top's
+M8 and M9 straps to the released levels, and `supply-pins-fault` shows
+that check failing on a moved strap. `make signoff` now signs off five
+configurations: the tile, the release top, ECO 1, and the grade's tile
+and top, then runs the project's checks on the release, ECO 1 and the
+grade. CI builds the grade's tile and top through their routed repair and
+detailed route (`ci-1500`).
 
 ECO 1 has targets of its own, which build in `build/trf_top_eco1`:
 `eco1-src` (the patched copy and its cases), `synth-eco1`, `patch-eco1`
