@@ -97,6 +97,12 @@ not reached.
    top_1500_signoff_1    sign-off    -10.1       -10.1       --     --        --     8,718
    top_1500_6            eco         0 (+16.5)   0           +11.0  15        0      8,781
    top_1500_signoff_2    sign-off    0 (+18.9)   0           +8.8   --        0      8,781
+   top_release_5         eco         0 (+33.2)   0           +9.7   8         0      9,133
+   tile_signoff_8        sign-off    0 (+29.1)   0           +2.0   --        0      3,381
+   top_signoff_6         sign-off    0 (+28.6)   0           +11.3  --        0      9,133
+   top_eco1_signoff_4    sign-off    0 (+26.7)   0           +11.3  --        0      9,141.4
+   tile_1500_signoff_3   sign-off    0 (+23.6)   0           +3.8   --        0      3,374
+   top_1500_signoff_3    sign-off    0 (+18.9)   0           +8.8   --        0      8,781
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -213,3 +219,12 @@ its last iteration (its congestion table was not kept); every other is
 the total of the global route's final congestion table. Areas of the top
 runs are the top's own cells without the tiles and SRAMs, left out where
 the tile's area differed or the figure was overwritten.
+
+Run ``top_release_5`` is the ``make signoff`` of release 1.3 in a clean
+clone of ``3c68b25`` (moved on to ``6dbd292`` before its checks ran),
+taken up once in the same clone after the disk filled during the ECO 1
+sign-off. Its row gives the release top; its sign-off runs are
+``tile_signoff_8``, ``top_signoff_6``, ``top_eco1_signoff_4`` (the run
+again after the stop), ``tile_1500_signoff_3`` and
+``top_1500_signoff_3``, SIGNOFF PASS each. It is recorded in
+``release_1_3.rst``.

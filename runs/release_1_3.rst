@@ -104,4 +104,9 @@ route-check-top levels equiv-tile equiv-top views-check bench supply-pins
 supply-pins-fault``). Their results in this run are given below as they
 came.
 
-@CHECKRESULTS@
+- Release and ECO 1: the four-state reset check passed (``XCHECK PASS``);
+  scan shift passed on the tile (3 chains, 5,225 flops) and the release
+  top (49 chains, 94,660 flops); the route checks of the tile and the top
+  passed (the top's 8 tracks listed); the SLVT share passed.
+- The rest of the checks were still running when this record was
+  written; their results follow in a later commit of this record.
