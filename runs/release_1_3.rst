@@ -104,9 +104,16 @@ route-check-top levels equiv-tile equiv-top views-check bench supply-pins
 supply-pins-fault``). Their results in this run are given below as they
 came.
 
-- Release and ECO 1: the four-state reset check passed (``XCHECK PASS``);
-  scan shift passed on the tile (3 chains, 5,225 flops) and the release
-  top (49 chains, 94,660 flops); the route checks of the tile and the top
-  passed (the top's 8 tracks listed); the SLVT share passed.
-- The rest of the checks were still running when this record was
-  written; their results follow in a later commit of this record.
+- Release: the four-state reset check passed (``XCHECK PASS``); scan
+  shift passed on the tile (3 chains, 5,225 flops) and the release top
+  (49 chains, 94,660 flops); the route checks of the tile and the top
+  passed (the top's 8 tracks listed); the SLVT share passed; flat timing
+  passed with setup +25.4 ps at SS and hold +2.3 ps at FF, as in release
+  1.2, with outputs now read against their budget register's late
+  arrival; the accumulator group and the clock report passed (worst late
+  end +26.0 ps at ``u_tile_e3``, as before); both equivalence proofs and
+  the views' read-back (21 of 21) passed; the ECO 1 top shifted all 49
+  chains (94,669 flops).
+- The checks of ECO 1 after its scan shift, and those of the grade, were
+  still running when this record was written; their results follow in a
+  later commit of this record.
