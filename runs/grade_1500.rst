@@ -200,7 +200,7 @@ checks of that run).
    =========================  ==============================  ==============================
    Figure                     ``trf_tile_1500``               ``trf_top_1500``
    =========================  ==============================  ==============================
-   Verdict                    @TILEV@                         @TOPV@
+   Verdict                    SIGNOFF PASS, 28 checks         SIGNOFF PASS, 30 checks
    Worst setup, SS            +23.6 ps                        +18.9 ps
    Worst hold, FF             +3.8 ps                         +8.8 ps
    Static drop, VDD and VSS   0.63% and 0.99%                 1.87% and 1.23% (estimate)
