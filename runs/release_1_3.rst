@@ -114,6 +114,11 @@ came.
   end +26.0 ps at ``u_tile_e3``, as before); both equivalence proofs and
   the views' read-back (21 of 21) passed; the ECO 1 top shifted all 49
   chains (94,669 flops).
-- The checks of ECO 1 after its scan shift, and those of the grade, were
-  still running when this record was written; their results follow in a
-  later commit of this record.
+- ECO 1 (``checks-eco1``): flat timing, the accumulator group and the
+  clock report passed on the patched top; its two-step equivalence passed
+  (patched RTL to its synthesis in 7 s, synthesis to layout in 41 s); its
+  views' read-back passed.
+- The grade: scan shift passed on its tile (3 chains, 5,225 flops) and
+  top (49 chains, 94,669 flops, 3,984 cycles). Its other checks were still
+  running when this record was written; their results follow in a later
+  commit of this record.
