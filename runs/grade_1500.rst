@@ -228,7 +228,7 @@ strap and one VDD pin shape moved by 1 um (``supply-pins-fault``).
    Routed results                  0 router violations; tile overflow 0, top 15 (listed)
    Flat timing                     setup +20.1 ps (SS), hold +4.2 ps (FF)
    Accumulator group               +23.1 ps setup (SS), +7.9 ps hold (FF) in all 16
-   Clock report                    16 of 16 tiles, worst +32.2 ps (``u_tile_w7``), bound
+   Clock report                    16 of 16 tiles, worst +32.3 ps (``u_tile_e7``), bound
                                    33.3 ps
    SLVT share                      tile 7.85%, top 4.86%, design 7.34%
    Equivalence                     routed tile and repaired top to their RTL
@@ -252,7 +252,7 @@ now fail on their bad inputs as before (``scan-top-fault``,
 - The global-route readings move by 30 to 50 ps per class between runs
   whose inputs differ only in the tile's views, since the top's synthesis
   reads them; the classes were judged routed.
-- The clock report's worst tile is within 1.1 ps of its bound, and the
+- The clock report's worst tile is within 1.0 ps of its bound, and the
   tile's VSS drop within 0.01 points of its share.
 - The crossing allowance rests on the gap of one path; the other paths
   from ``clk`` into ``axil_clk`` got the same allowance, not a measured

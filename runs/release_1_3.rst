@@ -119,6 +119,17 @@ came.
   (patched RTL to its synthesis in 7 s, synthesis to layout in 41 s); its
   views' read-back passed.
 - The grade: scan shift passed on its tile (3 chains, 5,225 flops) and
-  top (49 chains, 94,669 flops, 3,984 cycles). Its other checks were still
-  running when this record was written; their results follow in a later
-  commit of this record.
+  top (49 chains, 94,669 flops, 3,984 cycles); the route checks of its
+  tile (overflow 0) and top (15 tracks, listed) passed; the SLVT share
+  passed (tile 7.85%, top 4.86%, design 7.34%); flat timing passed with
+  setup +20.1 ps at SS and hold +4.2 ps at FF; the accumulator group
+  passed in every tile instance (+23.1 ps setup at SS, +7.9 ps hold at
+  FF, as the tile alone); the clock report passed at its bound of 33.3 ps
+  (worst late end +32.3 ps at ``u_tile_e7``); both equivalence proofs
+  passed (the top against ECO 1's patched RTL); the views' read-back
+  passed (21 of 21 items); the bench on the patched copy at 666 ps passed
+  all twelve runs with the lane monitor showing all 32 lanes; the supply
+  pins of the tile and top equal the released levels', and the check
+  failed on the moved strap and pin as it should.
+
+The run ended at 06:31 UTC with exit 0.

@@ -83,12 +83,11 @@ the rest in `make signoff`'s order (run `top_release_5`,
     SIGNOFF PASS trf_tile_1500: 28 passed
     SIGNOFF PASS trf_top_1500: 30 passed
 
-The project's own checks on the release, ECO 1 and the grade then ran in
-the same clone (`runs/release_1_3.rst` gives their results); on the
-grade's layouts in the development build every one of them passed (scan
-shift, routed results, flat timing, accumulator group, clock report,
-SLVT share, equivalence, views read back, the lane monitor at 666 ps,
-supply pins). The release's tile and top
+The project's own checks then passed on the release, ECO 1 and the grade
+(on the grade: scan shift, routed results, flat timing, accumulator
+group, clock report, SLVT share, equivalence, views read back, the lane
+monitor at 666 ps, supply pins), and the command ended with exit 0. The
+release's tile and top
 rebuilt to the same routed DEF as in release 1.2, and every recorded
 sign-off figure of the tile, the release top and the ECO 1 top came out
 as release 1.2's (`runs/signoff.csv` unchanged for them). `rtl/`, `tb/`, `eco/fire_mask.patch` and
@@ -215,7 +214,7 @@ row names another.
 | ECO faults planted in the patch | each caught | -- | 4 of 4 caught by the bench | -- | top_eco1_signoff_3 | fc5f345 |
 | Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +20.1 ps (SS), hold +4.2 ps (FF) | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
 | Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16 | +23.1 ps setup (SS), +7.9 ps hold (FF) in all 16, as in the tile alone | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Clock report, spine registers on tile ports | within 35.5 ps of the tile (33.3 ps at 666 ps) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +32.2 ps (`u_tile_w7`, SS) against 33.3 ps | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
+| Clock report, spine registers on tile ports | within 35.5 ps of the tile (33.3 ps at 666 ps) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +32.3 ps (`u_tile_e7`, SS) against 33.3 ps | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
 | Throughput, mean crossing spacing | at most 35 cycles | 35 | 35 | 35 | top_signoff_4; top_eco1_signoff_3 (bench check); top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
 | Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | 72 | 72 | top_signoff_4; top_eco1_signoff_3 (bench check); top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
 | Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | not run on the patched copy | 32 of 32, lane monitor on the patched copy at 666 ps (`make GRADE=1500 bench`) | `make bench`; top_release_5 | 41cebea; 3c68b25 |
@@ -307,8 +306,8 @@ run closest to it. Sign-off's `frozen` check cannot hold supply pins
 supply-pins` stands in. By the project's own bar the grade's top is not
 signed off, as neither release top is.
 
-Known weaknesses of the grade: the clock report's worst tile (`u_tile_w7`
-at SS) comes within 1.1 ps of its 33.3 ps bound; the tile's VSS drop is
+Known weaknesses of the grade: the clock report's worst tile (`u_tile_e7`
+at SS) comes within 1.0 ps of its 33.3 ps bound; the tile's VSS drop is
 0.99% against 1% (an input buffer at the pin edge, farthest from the M6
 sources), where the plan estimated 0.86%; the allowance on the
 `clk`-to-`axil_clk` crossing was derived from one path's gap; the
@@ -337,7 +336,8 @@ found no pairing of the registers in its time budget; the patch's
 bounds were refined once after a trial of the whole patch, not of its
 global route alone; sign-off's `frozen` check does not take the new
 cells' names under `except`, so only the removed cells are listed there;
-the lane monitor was not run on the patched copy. The release's run
+the lane monitor was not run on the patched copy at 709 ps (the 1.50 GHz
+grade runs it on that copy at 666 ps, all 32 lanes). The release's run
 `reset_core` queues its register reads meant for the first cycle after a
 reset behind window writes, so that the first access after each reset is
 a write. The ECO's bench adds a `FIRE_MASK` read and a write in that
