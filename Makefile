@@ -71,9 +71,17 @@ export FLOW_DONT_USE  := $(DONT_USE)
 # constraints (constraints/NAME_1500.sdc), settings (flow/LEVEL/settings_1500.tcl)
 # and build folders (build/trf_tile_1500, build/trf_top_1500). Without
 # GRADE, every target is the release's.
-GRADE ?=
-G     := $(if $(GRADE),_$(GRADE))
-export FLOW_GRADE := $(GRADE)
+#
+# make VARIANT=spare TARGET builds the top's spare-cell base
+# (build/trf_top_spare), with the release's constraints and tile and the
+# settings of flow/top/settings_spare.tcl. G is the top's suffix, GT the
+# tile's and the constraints'.
+GRADE   ?=
+VARIANT ?=
+G       := $(if $(GRADE),_$(GRADE))$(if $(VARIANT),_$(VARIANT))
+GT      := $(if $(GRADE),_$(GRADE))
+export FLOW_GRADE   := $(GRADE)
+export FLOW_VARIANT := $(VARIANT)
 
 include tools/tools.mk
 -include flow/*.mk

@@ -670,3 +670,159 @@ against this plan is, in short:
 - SLVT came out at 7.34% of the design (estimate under 15%). The tile's
   VSS drop is 0.99% against the estimate of 0.86%, and the top's 1.87%
   against 1.91%; both are within their shares.
+
+5 The spare-cell base
+=====================
+
+The released tops carry no spare cells, so a change after tape-out could
+only be made with new cells and new masks for every layer. The spare-cell
+base (``trf_top_spare``) is the 1.41 GHz top of release 1.2's function
+(the RTL with ECO 1's patch, synthesized afresh) with groups of spare
+cells placed in the spine before global placement, so that later changes
+can be made in the metal layers alone. Its constraints, tile, floorplan,
+pins and grid are the release's; its settings stand in
+``flow/top/settings_spare.tcl`` and its build in ``build/trf_top_spare``
+(``make VARIANT=spare TARGET``). This section is the plan, written before
+the first run of the base; its outcome is in section 5.7 and the runs in
+``runs/spare_base.rst``.
+
+5.1 Mix and count
+-----------------
+
+ECO 1 took 9 registers, 57 gates and 24 buffers (``runs/top_eco1.rst``).
+By kind its gates were 10 inverters, 8 NOR2, 8 AO221, 6 OR2, 6 NAND3 and
+19 other gates (wide AND and OR, and OA and AO gates), which two-level
+NAND, NOR and AOI/OAI gates rebuild. Each group holds the same mix:
+
+.. table:: Spare group
+
+   ==========================  =====  ==========================================
+   Cell                        Count  Use
+   ==========================  =====  ==========================================
+   ``SDFHx1``                  1      a register (scan flop, out of the chains)
+   ``INVx1``                   2      inversions, polarity of a tapped net
+   ``NAND2x1``                 1      two-level logic
+   ``NOR2x1``                  2      ECO 1's gate at the fire stage
+   ``AOI21x1``, ``OAI21x1``    1, 1   a term joined into an existing AND or OR
+   ``AO221x1``                 1      ECO 1's register next state
+   ``NAND3x1``, ``OR2x2``      1, 1   decodes and read-back
+   ``BUFx4``                   2      a leg that a change lengthens
+   ``TIELOx1``, ``TIEHIx1``    1, 1   the group's ties
+   ==========================  =====  ==========================================
+
+A group is 15 cells, 6.048 um of one row (1.633 um2). The grid below gives
+72 groups: 72 registers, 720 gates and 144 buffers. The lower 190 um of
+the north band, which holds the register file, the union and fire stage 0,
+has 39 groups, 39 registers, 390 gates and 78 buffers, twice ECO 1's 9,
+57 and 24 and more, so that two changes of ECO 1's size fit there without
+new cells; the south band adds 15 groups for the ring, the readout and the
+AXI4-Lite slave.
+
+5.2 Pattern and pitch
+---------------------
+
+A metal-only change that puts a gate in series with an existing net makes
+two legs: the existing driver to the spare, which the change cannot
+resize, and the spare to the old sink, driven by the spare as placed. The
+cost is the spare's delay and the extra wire on both legs, the round
+trip. ``flow/top/spare_pitch.py`` gives each leg's delay and slew at SS
+from the kit's slow Liberty and the flow's wire estimates (``make
+spare-pitch``):
+
+.. table:: Legs of an x1 driver into one pin, SS, 40 ps input slew
+
+   =========  ================  ==============  ==============  ============
+   Leg (um)   ``INVx1`` (ps)    ``NAND2x1``     ``AOI21x1``     Slew (ps)
+   =========  ================  ==============  ==============  ============
+   10         26.4              31.4            25.2            37 to 42
+   20         35.9              40.5            34.2            55 to 61
+   40         53.5              58.0            51.2            93 to 100
+   80         88.4              93.1            84.8            173 to 182
+   150        150.0             154.7           143.7           334 to 348
+   =========  ================  ==============  ==============  ============
+
+An x1 leg costs about 0.9 ps a micron and reaches the kit's 320 ps slew
+limit near 140 um, so a spare taken at a detour of *d* um costs about
+26 + 1.8 *d* ps. ECO 1's unbuffered mask nets (242 to 257 um, 0.95 ns of
+slew) are the case to avoid. The likely endpoints had, in the ECO 1 top,
++65.7 ps at the fire stage 0 D pins and +49.7 to +70.2 ps at the response
+stage's bits 0 and 1 after repair. A detour of at most 15 um (about
+53 ps, 50 ps of slew) fits those slacks; a spare ``BUFx4`` drives 60 um
+in 52 ps at 47 ps of slew, and restores a leg that must be longer.
+
+The groups stand on a grid of rows across each lane of the spine, with
+columns at equal shares of the lane's width:
+
+.. table:: Spare grid
+
+   ================================  =====  =======  ======  ===============
+   Zone                              Pitch  Columns  Groups  Worst detour
+   ================================  =====  =======  ======  ===============
+   North band, lowest 190 um         14 um  3        39      7 + 8 = 15 um
+   North band, rest (inputs)         28 um  2        4       14 + 12 = 26 um
+   Strip between the SRAM columns    24 um  1        14      12 + 5 = 17 um
+   South band                        14 um  3        15      7 + 8 = 15 um
+   ================================  =====  =======  ======  ===============
+
+A spare buffer may also be used in place, as a repeater on a long new net
+(one every 24 um in the strip).
+
+5.3 Ties, clocks and scan
+-------------------------
+
+Every input of a group is tied through the group's own ties: the NAND and
+OAI inputs to ``TIEHIx1``, the others and the flop's D, SI and SE to
+``TIELOx1``, so each tie drives about a dozen pins within 6 um. Outputs
+are left open. A change cuts a tie connection and wires the pin in.
+
+The spare flop's clock pin is on a clock-tree leaf: ``clk`` in every
+group but the middle column of the south band, whose flops take
+``axil_clk`` beside the AXI4-Lite slave. Clock pins joined to the tree
+before it is built are balanced with the other sinks, whereas a flop
+whose clock a metal-only change wires in later hangs unbalanced on a
+leaf. The flop has no reset, as no scan flop of the kit has; a change
+that needs one takes the reset term into D. The spare flops are left out
+of the scan chains, since a chain through them would change the chains'
+lengths and the scan shift of the base. A spare flop that a change takes
+is so not scanned, unless the same change stitches it in (its SI and SE
+are tied, and can be cut and wired to a chain's neighbour and
+``scan_en``). In the base, the spares drive nothing, so they take no
+coverage of the function; their own faults are untestable by design.
+
+5.4 How they are kept
+---------------------
+
+``flow/top/spares.tcl`` places the groups after the scan swap and before
+global placement, each in the first free run of sites of the row nearest
+its grid point, clear of taps and hard blockages, and marks every cell
+FIXED, so that no placer or legalizer moves it. Every instance and tie
+net is named ``spare_g``\ *NNN*\ ``_``\ *kind*\ *i*, and
+``set_dont_touch`` holds them from repair, sizing and removal. The scan
+stitch skips cells named ``spare_*``. The placement stage writes
+``spares.txt`` (each spare's master, place and status), and the routed
+repair stops if any spare differs from it.
+
+5.5 Cost
+--------
+
+.. table:: Cost of the spares (estimates from the kit's views)
+
+   ==================================  ======================================
+   Figure                              Estimate
+   ==================================  ======================================
+   Cell area                           117.6 um2, 72 x 1.633 um2, about 1.3%
+                                       of the top's 9,141 um2 of cells
+   Cells                               1,080, against the 70,000 of the
+                                       specification's cell count
+   Leakage at TT                       0.61 uW, state-averaged from the
+                                       Liberty (the top's total is about
+                                       155 mW)
+   Clock load                          72 flop clock pins on the trees
+   Routing                             two tie nets of about a dozen pins in
+                                       6 um per group (M1, M2), one clock pin
+   ==================================  ======================================
+
+The strip's reserve overflow in the release was 8 tracks at global route
+(at the SRAM columns' pin edges). The strip's 14 groups take 84.7 um of
+its rows' length and add one clock pin each; their share of the base's
+overflow is measured at global route against the release.

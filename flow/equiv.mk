@@ -20,7 +20,7 @@ equiv-top:  $(EQUIV)/top/pass.txt
 # ---------------------------------------------------------------------------
 # Paths in rule lines name the level folders, since this file is read
 # before the level makefiles.
-EQUIV_TILE_NETLIST := $(BUILD)/trf_tile$(G)/final/trf_tile.v
+EQUIV_TILE_NETLIST := $(BUILD)/trf_tile$(GT)/final/trf_tile.v
 EQUIV_TILE_LIBS     = $(SS_LIBS)
 
 $(EQUIV)/tile/inputs.sha: $(EQUIV_TILE_NETLIST) FORCE

@@ -10,7 +10,7 @@
 # folders, since this file is read before the level makefiles.
 SUPPLY             := $(BUILD)/supply$(G)
 SUPPLY_TILE_START  := $(BUILD)/trf_tile/route/trf_tile.def
-SUPPLY_TILE_FINAL  := $(BUILD)/trf_tile$(G)/route/trf_tile.def
+SUPPLY_TILE_FINAL  := $(BUILD)/trf_tile$(GT)/route/trf_tile.def
 SUPPLY_TOP_START   := $(BUILD)/trf_top_eco1/eco/trf_top.def
 SUPPLY_TOP_FINAL   := $(BUILD)/trf_top$(G)/eco/trf_top.def
 SUPPLY_TOP_LAYERS  := M8 M9

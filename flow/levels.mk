@@ -6,8 +6,8 @@ LEVELS := $(BUILD)/levels$(G)
 
 # Paths in rule lines name the level folders, since this file is read
 # before the level makefiles.
-LEVELS_TILE_NETLIST := $(BUILD)/trf_tile$(G)/final/trf_tile.v
-LEVELS_TILE_VIEWS   := $(BUILD)/trf_tile$(G)/abstract
+LEVELS_TILE_NETLIST := $(BUILD)/trf_tile$(GT)/final/trf_tile.v
+LEVELS_TILE_VIEWS   := $(BUILD)/trf_tile$(GT)/abstract
 LEVELS_MODES        := func shift
 LEVELS_CORNERS      := ss ff
 
@@ -90,20 +90,20 @@ LEVELS_FLAT_SESSIONS := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS
 LEVELS_GROUP           := accumulator
 LEVELS_GROUP_REGISTERS := *u_acc*
 LEVELS_GROUP_SETTINGS   = LEVELS_GROUP=$(LEVELS_GROUP) LEVELS_GROUP_REGISTERS='$(LEVELS_GROUP_REGISTERS)'
-LEVELS_TILE_TIMING     := $(BUILD)/trf_tile$(G)/timing
+LEVELS_TILE_TIMING     := $(BUILD)/trf_tile$(GT)/timing
 LEVELS_TILE_REPORTS    := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVELS_CORNERS), \
                             $(LEVELS_TILE_TIMING)/$(mode)_$(corner)/metrics.txt))
 
 $(LEVELS_FLAT)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_NETLIST) \
                            $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
 	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.v $(LEVELS_TILE_NETLIST) \
-	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top$(G).sdc flow/levels/flat_timing.tcl \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top$(GT).sdc flow/levels/flat_timing.tcl \
 	  flow/common/report.tcl tools/tools.mk, \
 	  $(SS_LIBS) $(FF_LIBS) $(SRAM_LIB) $(LEVELS_GROUP) $(LEVELS_GROUP_REGISTERS))
 
 $(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha
 	$(call layout,flow/levels/flat_timing.tcl,$(@D)/timing.log, \
-	  FLOW_OUT=$(@D) FLOW_SDC=constraints/trf_top$(G).sdc \
+	  FLOW_OUT=$(@D) FLOW_SDC=constraints/trf_top$(GT).sdc \
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) LEVELS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
 	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \
@@ -122,26 +122,26 @@ flat-timing: $(LEVELS_FLAT_SESSIONS) $(LEVELS_TILE_REPORTS)
 # Clock arrivals at each level, and at the tiles' pins
 # ---------------------------------------------------------------------------
 LEVELS_CLOCK          := $(LEVELS)/clock_$(LEVELS_RUN)
-LEVELS_TILE_DB        := $(BUILD)/trf_tile$(G)/route/trf_tile
+LEVELS_TILE_DB        := $(BUILD)/trf_tile$(GT)/route/trf_tile
 LEVELS_CLOCK_SESSIONS := $(foreach level,trf_tile trf_top,$(foreach corner,$(LEVELS_CORNERS), \
                            $(LEVELS_CLOCK)/$(level)_$(corner)/arrivals.txt))
 
 $(LEVELS_CLOCK)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_DB).def \
                             $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
 	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.odb $(LEVELS_TILE_DB).odb \
-	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef $(LEVELS_TILE_VIEWS)/trf_tile_*.lib constraints/trf_tile$(G).sdc \
-	  constraints/trf_top$(G).sdc flow/levels/clock_report.tcl flow/common/platform.tcl flow/top/views.tcl \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef $(LEVELS_TILE_VIEWS)/trf_tile_*.lib constraints/trf_tile$(GT).sdc \
+	  constraints/trf_top$(GT).sdc flow/levels/clock_report.tcl flow/common/platform.tcl flow/top/views.tcl \
 	  tools/tools.mk,$(SS_LIBS) $(FF_LIBS) $(SRAM_LIB))
 
 $(LEVELS_CLOCK)/trf_tile_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
 	$(call layout,flow/levels/clock_report.tcl,$(@D)/clock.log, \
 	  FLOW_IN=$(LEVELS_TILE_DB).odb LEVELS_SPEF=$(LEVELS_TILE_VIEWS)/trf_tile_$*.spef \
-	  FLOW_SDC=constraints/trf_tile$(G).sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_tile)
+	  FLOW_SDC=constraints/trf_tile$(GT).sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_tile)
 
 $(LEVELS_CLOCK)/trf_top_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
 	$(call layout,flow/levels/clock_report.tcl,$(@D)/clock.log, \
 	  FLOW_IN=$(LEVELS_TOP)/trf_top.odb LEVELS_SPEF=$(LEVELS_TOP)/trf_top.spef \
-	  FLOW_SDC=constraints/trf_top$(G).sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_top)
+	  FLOW_SDC=constraints/trf_top$(GT).sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_top)
 
 clock-report: $(LEVELS_CLOCK_SESSIONS)
 	$(call keep_report,$(LEVELS_CLOCK)/clock_report.txt,python3 flow/checks/clock_report.py $(LEVELS_CLOCK) \
@@ -175,7 +175,7 @@ vt-share-fault: $(LEVELS_TILE_NETLIST) $(LEVELS_TOP_FINAL)
 flat-timing-fault: $(LEVELS_FLAT_SESSIONS)
 	@mkdir -p $(LEVELS_FAULT)/flat
 	cp -r $(LEVELS_FLAT)/func_ff $(LEVELS_FLAT)/shift_ss $(LEVELS_FLAT)/shift_ff $(LEVELS_FAULT)/flat/
-	{ cat constraints/trf_top$(G).sdc; echo "set_clock_uncertainty -setup 300 [get_clocks clk]"; } \
+	{ cat constraints/trf_top$(GT).sdc; echo "set_clock_uncertainty -setup 300 [get_clocks clk]"; } \
 	  > $(LEVELS_FAULT)/trf_top.sdc
 	$(call layout,flow/levels/flat_timing.tcl,$(LEVELS_FAULT)/flat/func_ss/timing.log, \
 	  FLOW_OUT=$(LEVELS_FAULT)/flat/func_ss FLOW_SDC=$(LEVELS_FAULT)/trf_top.sdc \
@@ -191,7 +191,7 @@ accumulator-group-fault: $(LEVELS_FLAT_SESSIONS) $(LEVELS_TILE_REPORTS)
 	@mkdir -p $(LEVELS_FAULT)/group
 	cp -r $(LEVELS_FLAT)/func_ff $(LEVELS_FLAT)/shift_ss $(LEVELS_FLAT)/shift_ff $(LEVELS_FAULT)/group/
 	$(call layout,flow/levels/flat_timing.tcl,$(LEVELS_FAULT)/group/func_ss/timing.log, \
-	  FLOW_OUT=$(LEVELS_FAULT)/group/func_ss FLOW_SDC=constraints/trf_top$(G).sdc \
+	  FLOW_OUT=$(LEVELS_FAULT)/group/func_ss FLOW_SDC=constraints/trf_top$(GT).sdc \
 	  SIGNOFF_MODE=func LEVELS_CORNER=ss \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
 	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \

@@ -2,8 +2,8 @@
 # tile.mk : trf_tile stages, synthesis to GDS and views
 # ===========================================================================
 
-TILE       := $(BUILD)/trf_tile$(G)
-TILE_SDC   := constraints/trf_tile$(G).sdc
+TILE       := $(BUILD)/trf_tile$(GT)
+TILE_SDC   := constraints/trf_tile$(GT).sdc
 TILE_STUB  := $(TILE)/stub/trf_tile_stub.sv
 TILE_LANES ?= 2
 
@@ -48,20 +48,20 @@ $(TILE)/synth/trf_tile.v: $(TILE)/synth/inputs.sha
 # ---------------------------------------------------------------------------
 # Layout stages
 # ---------------------------------------------------------------------------
-TILE_LAYOUT_COMMON := flow/common/platform.tcl flow/tile/settings.tcl $(if $(G),flow/tile/settings$(G).tcl) \
+TILE_LAYOUT_COMMON := flow/common/platform.tcl flow/tile/settings.tcl $(if $(GT),flow/tile/settings$(GT).tcl) \
                       $(TILE_SDC) tools/tools.mk
 
 # A grade's tile is a drop-in for the released one and takes its pins from
 # the released tile's floorplan, which a release build makes.
-ifneq ($(G),)
+ifneq ($(GT),)
 TILE_PIN_DEF := $(BUILD)/trf_tile/floorplan/trf_tile.def
 $(TILE_PIN_DEF): FORCE
-	$(MAKE) --no-print-directory GRADE= floorplan-tile
+	$(MAKE) --no-print-directory GRADE= VARIANT= floorplan-tile
 endif
 
 $(TILE)/floorplan/inputs.sha: $(TILE)/synth/trf_tile.v $(TILE_PIN_DEF) FORCE
 	$(call stamp,$< $(TILE_PIN_DEF) flow/tile/floorplan.tcl flow/common/scan_swap.tcl \
-	  $(if $(G),flow/common/pins_from_def.tcl) $(TILE_LAYOUT_COMMON),$(DONT_USE))
+	  $(if $(GT),flow/common/pins_from_def.tcl) $(TILE_LAYOUT_COMMON),$(DONT_USE))
 
 $(TILE)/floorplan/trf_tile.def: $(TILE)/floorplan/inputs.sha
 	$(call layout,flow/tile/floorplan.tcl,$(@D)/floorplan.log, \
@@ -186,7 +186,7 @@ ci-tile: check-tile check-tile-faults route-check-tile route-check-tile-faults \
          scan-tile scan-tile-fault early-tile
 
 route-check-tile: $(TILE_TIMING)
-	python3 flow/checks/route_check.py trf_tile$(G) --build $(TILE)
+	python3 flow/checks/route_check.py trf_tile$(GT) --build $(TILE)
 
 route-check-tile-faults: $(TILE_TIMING)
 	python3 flow/checks/route_check_faults.py
@@ -198,12 +198,12 @@ check-tile-faults: $(TILE)/place/trf_tile.def
 	python3 flow/checks/layout_check_faults.py trf_tile
 
 early-tile: $(TILE)/place/trf_tile.def
-	signoff run signoff/trf_tile$(G).toml --early $<
+	signoff run signoff/trf_tile$(GT).toml --early $<
 
 # The small picture in doc/images is made by this target and committed.
 picture-tile: $(TILE)/route/trf_tile.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TILE)/route/trf_tile.png \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(TILE)/route/picture.log 2>&1
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/trf_tile$(G).png PICTURE_RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/trf_tile$(GT).png PICTURE_RESOLUTION=0.2 \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl >> $(TILE)/route/picture.log 2>&1

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 TOP      := $(BUILD)/trf_top$(G)
-TOP_SDC  := constraints/trf_top$(G).sdc
+TOP_SDC  := constraints/trf_top$(GT).sdc
 TOP_STUB := $(TOP)/stub/trf_top_stub.sv
 
 # The top's own RTL is every module that the tile does not use alone. The
@@ -26,8 +26,8 @@ SRAM_LIB ?= $(LIB_DIR)/fakeram_256x128.lib
 # The tile's views follow the grade, and are set here rather than taken from
 # the environment, where a grade's make leaves its own for the release's
 # make that it calls.
-TILE_LEF := $(BUILD)/trf_tile$(G)/abstract/trf_tile.lef
-TILE_LIB := $(BUILD)/trf_tile$(G)/abstract/trf_tile_ss.lib
+TILE_LEF := $(BUILD)/trf_tile$(GT)/abstract/trf_tile.lef
+TILE_LIB := $(BUILD)/trf_tile$(GT)/abstract/trf_tile_ss.lib
 TOP_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
 export SRAM_LEF SRAM_LIB TILE_LEF TILE_LIB
 
@@ -61,7 +61,7 @@ $(TOP)/synth/trf_top.v: $(TOP)/synth/inputs.sha
 # ---------------------------------------------------------------------------
 # Layout stages
 # ---------------------------------------------------------------------------
-TOP_LAYOUT_COMMON := flow/common/platform.tcl flow/top/settings.tcl $(if $(G),flow/top/settings$(G).tcl) \
+TOP_LAYOUT_COMMON := flow/common/platform.tcl flow/top/settings.tcl $(if $(GRADE),flow/top/settings_$(GRADE).tcl) $(if $(VARIANT),flow/top/settings_$(VARIANT).tcl) \
                      flow/top/views.tcl $(TOP_SDC) $(TOP_VIEWS) tools/tools.mk
 
 # A grade's top is a drop-in for the released one and takes its pins from
@@ -71,7 +71,7 @@ TOP_LAYOUT_COMMON := flow/common/platform.tcl flow/top/settings.tcl $(if $(G),fl
 ifneq ($(G),)
 TOP_PIN_DEF := $(BUILD)/trf_top/place/trf_top.def
 $(TOP_PIN_DEF): FORCE
-	$(MAKE) --no-print-directory GRADE= place-top
+	$(MAKE) --no-print-directory GRADE= VARIANT= place-top
 endif
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/trf_top.v $(TOP_PIN_DEF) FORCE
@@ -158,7 +158,7 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 # The routed top is shifted with every tile instance as the tile's own
 # routed netlist and the SRAMs as the testbench's model.
 SCAN_TOP_NETLIST := $(TOP)/eco/trf_top.v
-SCAN_TOP_TILE    := $(BUILD)/trf_tile$(G)/route/trf_tile.v
+SCAN_TOP_TILE    := $(BUILD)/trf_tile$(GT)/route/trf_tile.v
 SCAN_TOP_INPUTS  := --top trf_top --block trf_tile=$(SCAN_TOP_TILE) --model tb/models/fakeram_256x128.v
 SCAN_TOP_CUT     ?= 25
 
@@ -279,3 +279,11 @@ picture-top: $(TOP)/eco/trf_top.def $(TOP)/grt/trf_top.def
 	$(call top_picture,PICTURE_PNG=$(abspath doc/images/trf_top_mesh$(G).png) PICTURE_RESOLUTION=0.6)
 	$(PYTHON_EXE) flow/common/congestion_map.py --def $(TOP)/grt/trf_top.def --lef $(TILE_LEF) $(SRAM_LEF) $(CELL_LEFS) \
 	  --report $(TOP)/grt/congestion.rpt --out doc/images/trf_top_map$(G).png --height 1200
+
+# ---------------------------------------------------------------------------
+# Spare pitch: leg delays and slews of a spare's detour at SS
+# ---------------------------------------------------------------------------
+.PHONY: spare-pitch
+spare-pitch:
+	python3 flow/top/spare_pitch.py $(filter %SIMPLE_LVT_SS_nldm_211120.lib.gz %INVBUF_LVT_SS_nldm_220122.lib.gz \
+	  %AO_LVT_SS_nldm_211120.lib.gz %SEQ_LVT_SS_nldm_220123.lib,$(SS_LIBS))

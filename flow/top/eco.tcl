@@ -192,6 +192,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# The spare cells as placed (spare base)
+if {[info exists spare_zones]} {
+    source flow/top/spares.tcl
+    spare_check [file join [file dirname $::env(FLOW_IN)] .. place spares.txt] $::env(FLOW_OUT)/spares.txt
+}
+
 save_stage $::env(FLOW_OUT) trf_top
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(FLOW_OUT)/trf_top.v
 set summary [open $::env(FLOW_OUT)/route.txt w]

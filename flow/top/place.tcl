@@ -34,6 +34,14 @@ swap_scan_flops $scan_flop_pattern $scan_flop_master
 
 source flow/top/guide.tcl
 
+# Spare-cell groups, placed and fixed ahead of the free cells (spare base)
+if {[info exists spare_zones]} {
+    source flow/top/spares.tcl
+    place_spares
+    global_connect
+    spare_list $reports/spares.txt
+}
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------

@@ -17,6 +17,8 @@ proc stitch_top_chains {tiles_per_column chains_per_tile} {
     set axil {}
     foreach inst [$block getInsts] {
         if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+        # Spare flops stay out of the chains, with their scan pins tied
+        if {[string match spare_* [$inst getName]]} continue
         set root [scan_clock_root [$inst findITerm CLK]]
         lassign [$inst getLocation] x y
         switch -- $root {

@@ -234,3 +234,9 @@ set fill_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_7
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
     source [file join flow top settings_$::env(FLOW_GRADE).tcl]
 }
+
+# A variant's settings (make VARIANT=spare) stand in settings_spare.tcl, read
+# last.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join flow top settings_$::env(FLOW_VARIANT).tcl]
+}
