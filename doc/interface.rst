@@ -156,3 +156,30 @@ the specification). In release 1.1, a read or write of 0x030 is answered
 SLVERR, so software that finds ``ID`` at 0x54524601 must not write it. A
 master of ECO 1 that never writes ``FIRE_MASK`` sees the fired bits of
 release 1.1, since the mask resets to 0xFF.
+
+6 Revision ECO 2
+================
+
+The top built by ECO 2 keeps every port of section 2 and the register map
+of ECO 1, and reads ``ID`` as 0x54524603. In a crossing whose bitmap is
+sent as the whole detector, ``fire_bits`` carries every bit that
+``FIRE_MASK`` enables, whatever the windows gave. Every other crossing
+gives the fired bits of ECO 1, and ``fire_valid`` and ``fire_bcid`` are
+unchanged (section 14 of the specification).
+
+Software tells the revisions apart by ``ID``, as listed in the table
+below.
+
+.. table:: Fired bits by revision
+
+   =====================  ==========  ===========================================================
+   Revision               ``ID``      ``fire_bits`` of a crossing
+   =====================  ==========  ===========================================================
+   Release 1.1            0x54524601  window results
+   Release 1.2 (ECO 1)    0x54524602  window results ANDed with ``FIRE_MASK``
+   ECO 2                  0x54524603  as ECO 1, but ``FIRE_MASK`` itself if the crossing overflowed
+   =====================  ==========  ===========================================================
+
+A ``FIRE_MASK`` at 0x00 still holds ``fire_bits`` at 0 in every crossing,
+overflowed or not, and ``OVERFLOWS`` counts the overflowed crossings as in
+the earlier revisions.

@@ -568,3 +568,81 @@ stages ahead of ``fire_valid``, which gives this boundary.
 ``rst_n`` alone returns ``FIRE_MASK`` to 0xFF, with every other register
 of the core domain (section 8). ``axil_rst_n`` alone keeps the mask, like
 every write that the core has performed, and traffic goes on.
+
+14 Revision ECO 2: overflowed crossings fire the enabled bits
+=============================================================
+
+ECO 2 is the second change to the released design and is made on top of
+ECO 1. Sections 1 to 12 describe release 1.1 and section 13 describes
+ECO 1 (release 1.2), and both stay valid for those revisions. This section
+gives what ECO 2 changes. It holds for the top built by ECO 2, together
+with section 13, whose rule for ``fire_bits`` in section 13.1 it
+replaces. The tile is not changed.
+
+14.1 Fired bits of an overflowed crossing
+-----------------------------------------
+
+A crossing whose bitmap is sent as the whole detector (section 6) sets
+every fired bit that ``FIRE_MASK`` enables. For a crossing with close
+``C``, let ``R`` be its eight window results of section 6, ``V`` be 1 if
+any lane of any tile overflowed in the crossing (the condition under which
+section 6 makes its bitmap all ones) and 0 otherwise, and ``M`` be the
+value of ``FIRE_MASK`` that acts on its ``fire_valid`` (section 13.3).
+The fired bits of the crossing are then:
+
+.. code-block:: text
+
+   fire_bits    = (R | {8{V}}) & M
+   fire_bits[k] = (R[k] | V) & M[k]      for k = 0 to 7
+
+With ``V`` at 1, ``fire_bits`` equals ``M`` whatever the windows, also
+for a window that is disabled or that no pair of the crossing passed.
+With ``V`` at 0, the bits are those of ECO 1. The crossings that give
+``fire_valid`` are those of ECO 1, and ``fire_bcid``, the bitmap, the
+readout packet, the counters and ``COMMIT_PENDING`` do not change.
+``OVERFLOWS`` still counts each crossing with ``V`` at 1 at its bitmap
+write.
+
+14.2 Cycle
+----------
+
+``V`` is taken from the same last return beats as ``R`` (section 5.2) and
+joins ``R`` at the output of the union, in the same cycle and ahead of
+the mask. The bits therefore leave with the crossing's ``fire_valid`` in
+cycle ``C + L_FIRE`` (section 10), and the cycle of action of
+``FIRE_MASK`` in section 13.3 applies unchanged. The change is
+combinational and adds no register, no port and no latency.
+
+14.3 Register map
+-----------------
+
+ECO 2 changes only the value of ``ID``, given in the table below, so that
+software can tell the revisions apart. ``FIRE_MASK`` and every other
+register are as in section 13.2.
+
+.. table:: Registers changed by ECO 2
+
+   ================  =================  ======  ==========  ====================================================
+   Address           Name               Access  Reset       Content
+   ================  =================  ======  ==========  ====================================================
+   0x000             ``ID``             RO      0x54524603  block identifier (release 1.2: 0x54524602)
+   ================  =================  ======  ==========  ====================================================
+
+14.4 Resets
+-----------
+
+A crossing lost to a reset stays lost. ``rst_n`` alone acts as in
+sections 8 and 13.4. Every crossing in flight loses its fired bits and
+bitmap and gives no ``fire_valid``, whether or not it overflowed, and
+``FIRE_MASK`` returns to 0xFF. Because ``V`` comes from the same return
+beats as ``R``, a crossing that gives ``fire_valid`` after the reset takes
+both from its own last beats, and the lanes clear their overflow flags at
+the start of each crossing (section 5.1). ``axil_rst_n`` alone acts as in
+sections 8 and 13.4. It does not touch the fired bits, the overflow
+condition or the mask, and traffic goes on.
+
+Inside the union, ``V`` is taken as it enters the register that holds
+the crossing's overflow for the bitmap, that is ANDed with the union's
+own reset. While the union is held in reset no fire leaves, so this
+gating is not seen at the ports; it lets the change be made in the metal
+layers on a layout whose only net for ``V`` is that register's input.
