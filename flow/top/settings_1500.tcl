@@ -18,13 +18,19 @@
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-# Sign-off read the crossing from u_rsp_stage_1 (clk) into the AXI4-Lite
-# slave's read data (axil_clk) 33.5 ps worse than the flow's routed timing
-# in run top_1500_5 (-10.1 ps against +23.4 ps at SS): 9.2 ps at the clk
-# port, 8 ps more along the launch clock's tree and 14 ps in the data path.
-# The two clocks share no clock path, so no reconvergence credit offsets
-# that, as it does on clk paths. The routed repair gives these paths this
-# much more setup uncertainty, rounded up from the gap; the timing reports
-# keep the plain reading. In run top_1500_6 the crossing read +93.4 ps in
-# the flow and sign-off's worst setup +18.9 ps.
+# Sign-off reads the paths from u_rsp_stage_1 (clk) into the AXI4-Lite
+# slave's read data (axil_clk) 5 to 35 ps worse than the flow's routed
+# timing (runs/crossing_gap.rst, on the layout of run top_1500_6). The
+# cause is sign-off's extraction, which builds one resistor for each
+# straight wire and hangs all of that wire's coupling capacitance on its far
+# end. The flow's extraction spreads it along the wire, so each long wire
+# on the launch side (the gated tree of u_rsp_stage_1 at the north end and
+# the data wires back to the south band) reads later in sign-off by about
+# half its resistance times its coupling capacitance. On sign-off's
+# parasitics the flow's timer reads these paths within 0.7 ps of sign-off,
+# and no option of the flow's extraction places the coupling that way.
+# Paths within clk get the tree's part of it back as reconvergence credit,
+# but these share no clock path. The routed repair therefore gives them
+# this much more setup uncertainty, the largest gap measured; the timing
+# reports keep the flow's own reading.
 set crossing_setup_allowance 35
