@@ -50,3 +50,14 @@ set spare_zones {
 # Strip groups keep this far (um) from the heights where two SRAMs meet,
 # whose pin edges hold the strip's reserve overflow (run spare_base_1)
 set spare_joint_clearance 6.0
+
+# ---------------------------------------------------------------------------
+# Routed repair
+# ---------------------------------------------------------------------------
+# Sign-off's extraction hangs a straight wire's coupling at its far end,
+# so it reads long wires later than the flow does: up to 25.6 ps on the
+# transport stages that cross the die (runs/crossing_gap.rst). The first
+# base missed setup in sign-off by 0.6 ps from u_orbit_stage_1 to
+# u_ring.next_down[11], which the flow read at +23.5 ps (run spare_base_2),
+# so the routed repair aims this much above zero.
+set eco_setup_margin 30
