@@ -176,13 +176,13 @@ check.
          placer put the pins elsewhere, the top's      DEF (the top's from its placement); a         ``supply-pins`` and
          pins move in global placement, and the        change to the grid above M7 is not allowed.   ``supply-pins-fault``; the
          frozen check compares signal pins only, so                                                  LEFs of both levels equal
-         a moved supply pin or M8/M9 strap would                                                    the release's byte for
+         a moved supply pin or M8/M9 strap would                                                     the release's byte for
          pass it.                                                                                    byte
    G4    A top configuration copied from               The grade top's ``trf_tile`` macro names the  ``levels`` of
          ``trf_top.toml`` finds the 709 ps tile's      grade tile's views and ``report =             ``trf_top_1500``
          passing run, and sign-off's ``levels``        build/signoff/trf_tile_1500/report.json``,
-         check then signs the grade off on the         and ``make signoff`` signs the grade tile off
-         release tile's views.                         ahead of the grade top.
+         check then signs the grade off on the         and ``make signoff`` signs the grade tile
+         release tile's views.                         off ahead of the grade top.
    G5    A grade's make that calls the release's       The top's make sets the tile's views with     ``top_release_5``: the
          make (for the released pins) hands it its     ``:=`` (commit ``081f765``), and the          release's tile and top
          own exported tile views, which rebuilt the    release is rebuilt from scratch in the        rebuilt to the same
@@ -191,4 +191,49 @@ check.
          also speeds them at FF, and the tile's hold   LVT; the swaps fall on long paths. The        and ``make levels``; hold
          was +2.0 ps in the release.                   record gives the hold cells and               cells in
                                                        utilization against the release's.            ``runs/grade_1500.rst``
+   ====  ============================================  ============================================  ==========================
+
+5 The spare-cell base and ECO 2
+===============================
+
+The base puts groups of spare cells into the 1.41 GHz top (section 5 of
+the floorplan document), and ECO 2 is made on its routed database in the
+metal layers alone. Their hazards and the runs that cover them are listed
+below. Runs are those of ``runs/spare_base.rst``, ``runs/top_eco2.rst``
+and ``runs/release_1_4.rst``.
+
+.. table:: Spare base and ECO 2 hazards
+
+   ====  ============================================  ============================================  ==========================
+   ID    Hazard                                        Fix                                           Covered by
+   ====  ============================================  ============================================  ==========================
+   S1    A whole ``make signoff`` of five levels       The run checks free disk against its          ``make signoff`` (run
+         filled the disk once (release 1.3, in ECO     measured need before it starts, runs the      ``release_1_4``): its
+         1's ``faults`` check, whose planted copies    levels side by side where memory allows,      length and peak disk in
+         each take space) and took about 4 h with a    keeps any two ``faults`` checks apart, and    the README;
+         restart.                                      deletes a finished run's large scratch.       the disk check's fault run
+   S2    The overflow term joined after fire stage 0   The term joins the fired bits ahead of fire   ``equiv`` and ``frozen``
+         changes that stage's next state, which the    stage 0 in their own cycle. The base has no   of ``trf_top_eco2``;
+         equivalence proof compares from any           net for ``overflow_any`` alone (synthesis     ``make equiv-eco2``
+         matching state; and a patch written to a      merged it with the union's reset into
+         term that the base lacks cannot be made in    ``last_overflow``'s next state), so the
+         metal.                                        patch is written to that term,
+                                                       ``rst_n && overflow_any``, which the
+                                                       base carries as ``_39182_`` and its
+                                                       complement ``_39181_``.
+   S3    A spare too far from a likely endpoint        The pitch is derived from the legs of a       ``spare_pitch`` (floorplan
+         makes a series gate miss timing or the kit's  series gate (floorplan 5.2): 15 um worst      document 5.2); run
+         slew limit, and no metal-only change can      detour in the dense zones. ECO 2 took eight   ``top_eco2_3``: the worst
+         resize the existing driver.                   OAI21 from eight groups up to 32 um away      path of the change +17.7
+                                                       and a spare buffer on the term.               ps in sign-off; listed in
+                                                                                                     the README
+   S4    A frozen start without the fill (the DEF of   The start is the base's final DEF, repaired   ``frozen`` of
+         detailed route) makes ``base_layers`` fail    and filled (``build/trf_top_spare/eco``).     ``trf_top_eco2``
+         on every filler.                              ECO 2 keeps the fillers and taps, and
+                                                       ``metal-only-eco2`` compares every
+                                                       component.
+   S5    Sign-off meets spare cells for the first      A trial of structure, equiv, rtl and frozen   runs ``spare_base_1``
+         time: open outputs, tied inputs, registers    on a placed base, and of the timing checks    (trial), ``spare_base_3``
+         that only the layout holds, flops that no     after routing, before the whole run.          and the whole run of the
+         chain holds, possibly unclocked flops.                                                      base
    ====  ============================================  ============================================  ==========================

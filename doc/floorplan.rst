@@ -826,3 +826,36 @@ The strip's reserve overflow in the release was 8 tracks at global route
 (at the SRAM columns' pin edges). The strip's 14 groups take 84.7 um of
 its rows' length and add one clock pin each; their share of the base's
 overflow is measured at global route against the release.
+
+5.6 Trial of the checks
+-----------------------
+
+Sign-off's structure, equivalence, RTL and frozen checks were run on the
+first base's placed database, and its structure, constraint, clock and
+slack checks on its routed and repaired one, before any whole run
+(``runs/spare_base.rst``, section 3). Open outputs, tied inputs,
+registers that only the layout holds and the spare flops on clock-tree
+leaves passed as they are, so the configuration has no ``[[allow]]``
+entry for the spares and the flops' clocks stay on the tree.
+
+5.7 Outcome
+-----------
+
+The runs are recorded in ``runs/spare_base.rst``; what they changed
+against this plan is, in short:
+
+- The groups in the strip keep 6 um clear of the heights where two SRAMs
+  of a column meet, since the first base routed a loop into a tie net
+  there, where the strip's reserve overflow lies.
+- The base's routed repair aims at 30 ps instead of 12, since sign-off
+  read a transport stage that crosses the die 24 ps worse than the flow
+  (``runs/crossing_gap.rst``).
+- The base's global route reads 17 reserve tracks against the release's
+  8, all at the SRAM columns' pin edges, with no spare net among them.
+- ECO 2 needed eight gates of one kind beside fire stage 0. The mix holds
+  one OAI21 a group, so the change took eight groups, the farthest 32 um
+  away, and its worst path lost 132 ps of the base's slack; sign-off
+  read it at +17.7 ps (``runs/top_eco2.rst``). The worst detour of 15 um
+  holds for one gate of a kind a change; a change of eight like bits
+  needs a mix with more of that kind, or groups placed at the registers
+  that are likely to change.

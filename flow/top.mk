@@ -159,7 +159,8 @@ $(TOP)/timing/%/metrics.txt: $(TOP)/timing/inputs.sha
 # routed netlist and the SRAMs as the testbench's model.
 SCAN_TOP_NETLIST := $(TOP)/eco/trf_top.v
 SCAN_TOP_TILE    := $(BUILD)/trf_tile$(GT)/route/trf_tile.v
-SCAN_TOP_INPUTS  := --top trf_top --block trf_tile=$(SCAN_TOP_TILE) --model tb/models/fakeram_256x128.v
+SCAN_TOP_INPUTS  := --top trf_top --block trf_tile=$(SCAN_TOP_TILE) --model tb/models/fakeram_256x128.v \
+                    $(if $(filter spare,$(VARIANT)),--outside spare_)
 SCAN_TOP_CUT     ?= 25
 
 $(SCAN_TOP_NETLIST): $(TOP)/eco/trf_top.def

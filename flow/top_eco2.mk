@@ -127,7 +127,7 @@ $(ECO2_SDCS): $(ECO2)/abstract/trf_top_%.sdc: $(ECO2)/abstract/inputs.sha
 .PHONY: scan-eco2
 scan-eco2: $(ECO2)/eco/trf_top.v $(SCAN_TOP_TILE)
 	@mkdir -p $(ECO2)/scan
-	python3 flow/checks/scan_shift.py $< $(ECO2)/scan $(SCAN_TOP_INPUTS) > $(ECO2)/scan/chains.log \
+	python3 flow/checks/scan_shift.py $< $(ECO2)/scan $(SCAN_TOP_INPUTS) --outside spare_ > $(ECO2)/scan/chains.log \
 	  || { cat $(ECO2)/scan/chains.log; exit 1; }
 	@tail -1 $(ECO2)/scan/chains.log
 	$(call simulate_netlist,$(ECO2)/scan/files.f,scan_shift_tb) > $(ECO2)/scan/sim.log 2>&1 \

@@ -242,6 +242,9 @@ def main():
                         help="a hardened block, simulated from its own netlist")
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--cut-chain", type=int)
+    parser.add_argument("--outside", metavar="PREFIX",
+                        help="flops named so stand outside every chain by design (spare flops); "
+                             "they are counted apart, and one in a chain fails")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -265,13 +268,23 @@ def main():
             print("scan_shift: %s chain %d, %d flops, %d inversions" % (module, chain.index, chain.length, chain.inversions))
 
     netlist = Netlist(args.netlist, args.top)
-    flops = len(netlist.flops)
+    outside = [name for name in netlist.flops
+               if args.outside and name.lstrip("\\").startswith(args.outside)]
+    if args.outside and not outside:
+        raise SystemExit("scan_shift: no flop named %s* in %s" % (args.outside, args.netlist))
+    flops = len(netlist.flops) - len(outside)
+    if outside:
+        print("scan_shift: %d flops named %s* stand outside the chains" % (len(outside), args.outside))
     for master, _ in netlist.instances.values():
         flops += block_flops.get(master, 0)
     if not flops:
         raise SystemExit("scan_shift: %s has no scan flops" % args.netlist)
     chains = [netlist.chain(index, blocks) for index in range(netlist.width["scan_in"])]
     for chain in chains:
+        inside = set(chain.flops) & set(outside)
+        if inside:
+            raise SystemExit("scan_shift: chain %d holds %s, named to stand outside the chains"
+                             % (chain.index, ", ".join(sorted(inside))))
         if len(chain.domains) != 1 or not chain.domains <= set(CLOCKS):
             raise SystemExit("scan_shift: chain %d is clocked from %s" % (chain.index, " and ".join(sorted(chain.domains))))
         if chain.length > LONGEST:

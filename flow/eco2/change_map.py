@@ -66,7 +66,7 @@ def main():
     with open(args.patch) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) > 2 and fields[0] in ("buffer", "bit"):
+            if len(fields) > 2 and fields[0] in ("buffer", "bit", "id"):
                 taken.add(fields[1] if fields[0] == "buffer" else fields[2])
     if not taken:
         raise SystemExit("change_map: no spare cell in %s" % args.patch)

@@ -148,6 +148,35 @@ for {set k 0} {$k < 8} {incr k} {
         [[dict get $bit gate] getName] [[dict get $bit mask] getName]]
 }
 
+# ID bit 0: 0x54524602 becomes 0x54524603. The response stage's bit 0
+# takes OR(old next state, read_source[0]), the ID read's select: a spare
+# INV on the old driver's output and a spare NAND2 with the select's QN,
+# NAND(NOT old, NOT select) = old OR select, both nearest to the register,
+# so that the read data's path stays short. The select's register stands
+# 87 um away (run top_eco2_4), so its complement is buffered by the spare
+# buffer nearest to it.
+set id_select [match_one {u_regs.read_source[0]*}]
+set id_select_n [[$id_select findITerm QN] getNet]
+set id_flop [match_one {u_rsp_stage_0.data_out[0]*}]
+set id_d [[$id_flop findITerm D] getNet]
+set id_driver [driver_of $id_d]
+puts "eco2: ID bit 0: D [$id_d getName] from [[$id_driver getInst] getName]\
+      ([[[$id_driver getInst] getMaster] getName]), select complement [$id_select_n getName]"
+
+proc nearest_free {kind insts} {
+    set best ""
+    foreach spare [free_spares $kind] {
+        set d 0
+        foreach inst $insts { incr d [distance $spare $inst] }
+        if {$best eq "" || $d < [lindex $best 1]} { set best [list $spare $d] }
+    }
+    if {$best eq ""} { error "eco2: no free spare $kind" }
+    lindex $best 0
+}
+set id_inv [nearest_free inv [list $id_flop]]
+set id_nand [nearest_free nand2 [list $id_flop]]
+set id_buffer [nearest_free buf [list $id_select]]
+
 # Each bit needs D = NOT(X AND (term' OR mask')), where X is the complement
 # at the old inverter's input: one OAI21 a bit, which keeps the overflow
 # term's path to a single gate after its buffer. The free OAI21 nearest to
@@ -226,6 +255,26 @@ for {set k 0} {$k < 8} {incr k} {
         [$term_net getName] [[dict get $bit mask] getName] [[dict get $bit x] getName] \
         [[dict get $bit d] getName] [[dict get $bit inv] getName]]
 }
+
+# The ID bit: the old driver onto a net of its own, inverted, and NANDed
+# with the select's complement into the register's D
+set id_old [odb::dbNet_create $block eco2_id0_old]
+set id_old_n [odb::dbNet_create $block eco2_id0_old_n]
+set id_select_b [odb::dbNet_create $block eco2_id0_select_n]
+rewire [$id_driver getInst] [[$id_driver getMTerm] getName] $id_old
+rewire $id_inv A $id_old
+rewire $id_inv Y $id_old_n
+rewire $id_buffer A $id_select_n
+rewire $id_buffer Y $id_select_b
+rewire $id_nand A $id_old_n
+rewire $id_nand B $id_select_b
+rewire $id_nand Y $id_d
+foreach inst [list $id_inv $id_nand $id_buffer] {
+    lassign [centre $inst] sx sy
+    puts $patch [format "id 0    %-24s %-22s at %7.2f %7.2f  D %s, old %s, select %s" [$inst getName] \
+        [[$inst getMaster] getName] [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] \
+        [$id_d getName] [[$id_driver getInst] getName] [$id_select_n getName]]
+}
 close $patch
 
 # ---------------------------------------------------------------------------
@@ -286,7 +335,7 @@ puts $summary [format "%-24s %s" unrouted_nets $unrouted]
 puts $summary [format "%-24s %s" wiring_faults $wiring_faults]
 puts $summary [format "%-24s %s" cells_changed $changed]
 puts $summary [format "%-24s %s" nets_rerouted [llength [lsort -unique $rerouted]]]
-puts $summary [format "%-24s %s" spares_used [expr {[dict size $chosen] + 1}]]
+puts $summary [format "%-24s %s" spares_used [expr {[dict size $chosen] + 4}]]
 close $summary
 
 # Routed timing of the changed layout at SS and FF, on extracted wires
