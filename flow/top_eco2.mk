@@ -49,6 +49,18 @@ $(ECO2)/eco/trf_top.def: $(ECO2)/eco/inputs.sha
 
 $(ECO2)/eco/trf_top.v $(ECO2)/eco/trf_top.odb: $(ECO2)/eco/trf_top.def
 
+# The global route of the changed layout from scratch, with the release's
+# settings, as ECO 1's (the reserve tracks in use)
+.PHONY: grt-eco2
+grt-eco2: $(ECO2)/grt/grt.log
+
+$(ECO2)/grt/inputs.sha: $(ECO2)/eco/trf_top.def FORCE
+	$(call stamp,$< flow/eco1/grt_check.tcl $(TOP_LAYOUT_COMMON),)
+
+$(ECO2)/grt/grt.log: $(ECO2)/grt/inputs.sha
+	$(call layout,flow/eco1/grt_check.tcl,$@, \
+	  FLOW_IN=$(ECO2)/eco/trf_top.odb FLOW_OUT=$(@D))
+
 # The change keeps every cell of the base: none added, removed, moved,
 # resized or turned (a check of the two DEFs, apart from the sign-off's)
 .PHONY: metal-only-eco2 metal-only-eco2-fault
@@ -139,7 +151,7 @@ scan-eco2: $(ECO2)/eco/trf_top.v $(SCAN_TOP_TILE)
 # Checks of the routed result
 # ---------------------------------------------------------------------------
 .PHONY: route-check-eco2
-route-check-eco2: $(ECO2_TIMING)
+route-check-eco2: $(ECO2_TIMING) $(ECO2)/grt/grt.log
 	python3 flow/checks/route_check.py trf_top_eco2 --build $(ECO2) --stage eco
 
 # SLVT share of the patched netlist
