@@ -111,10 +111,23 @@ bench: $(BENCH_SOURCE)
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: ci ci-function ci-layout ci-1500
+.PHONY: ci ci-function ci-layout ci-1500 ci-spare ci-eco2
 CI_FUNCTION := model-test cases-check bench tile-test function-top function-tile xcheck \
-               model-test-eco1 function-eco1
-CI_LAYOUT   := ci-tile ci-top eco1-timed equiv-tile equiv-top vt-share ci-1500
+               model-test-eco1 function-eco1 model-test-eco2 function-eco2
+CI_LAYOUT   := ci-tile ci-top ci-spare ci-eco2 eco1-timed equiv-tile equiv-top vt-share ci-1500
+
+# The spare-cell base through the routed repair and detailed route, with
+# the route check, the early sign-off of its placement, its equivalence
+# proof against ECO 1's patched RTL, and its supply pins and straps
+# against the ECO 1 top
+ci-spare:
+	$(MAKE) --no-print-directory VARIANT=spare route-check-top early-top equiv-top supply-pins
+
+# ECO 2 on the base's final layout: the route check, the two-step
+# equivalence proof, and the check that the change kept every cell of the
+# base, with its fault run
+ci-eco2:
+	$(MAKE) --no-print-directory route-check-eco2 equiv-eco2 metal-only-eco2 metal-only-eco2-fault
 
 # The 1.50 GHz grade's tile and top, built as the release's are, through
 # the routed repair and detailed route, with the route check (which fails
@@ -125,12 +138,15 @@ ci-1500:
 	$(MAKE) --no-print-directory GRADE=1500 route-check-tile early-tile route-check-top early-top \
 	  equiv-tile equiv-top vt-share supply-pins
 
-# The function checks and the layout share no file, so they run side by
-# side, each in its listed order. The layout takes THREADS cores and the
-# mutant draw the rest of the machine's 15.
+# The function checks and the layout run side by side, each in its listed
+# order. The layout takes THREADS cores and the mutant draw the rest of
+# the machine's 15. Both lists read the patched copies of ECO 1 and ECO 2,
+# which are made first, so that neither list remakes a copy that the other
+# is reading.
 CI_SO_CORES ?= 7
 
 ci:
+	$(MAKE) --no-print-directory -j 1 eco1-src eco2-src
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function:
