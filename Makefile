@@ -50,10 +50,12 @@ SYNTH_LEAK_PRICE ?= 0.04
 # rewritten only when that hash changes, so a stage reruns on a change of
 # content and never on a touched date.
 # $(call stamp,FILES,SETTINGS)
+# The new hash goes to a file of this shell's own, so that two makes that
+# judge the same stamp at once cannot read each other's half-written file.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -c1-64; printf '%s\n' '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $@"; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	  { sha256sum $(1) | cut -c1-64; printf '%s\n' '$(2)'; } | sha256sum > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stage inputs changed: $@"; fi
 endef
 
 # Environment of every layout script

@@ -34,6 +34,16 @@ $(ECO1_SRC)/stamp: $(ECO1_SRC)/inputs.sha
 	touch $@
 
 # ---------------------------------------------------------------------------
+# The patch is made on the release's top only. A grade's or a variant's
+# make, whose top, constraints and settings are its own, takes ECO 1's
+# final layout (the start of its frozen check) from the release's make.
+# ---------------------------------------------------------------------------
+ifneq ($(G),)
+$(ECO1)/eco/trf_top.def: FORCE
+	$(MAKE) --no-print-directory GRADE= VARIANT= eco1
+else
+
+# ---------------------------------------------------------------------------
 # Synthesis, with the release's script and settings
 # ---------------------------------------------------------------------------
 ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(TOP_RTL_FILES))
@@ -287,3 +297,5 @@ picture-eco1: $(ECO1)/eco/trf_top.def $(ECO1)/grt/grt.log
 	$(PYTHON_EXE) flow/eco1/patch_map.py --start $(TOP)/eco/trf_top.def --final $< \
 	  --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) --report $(ECO1)/grt/congestion.rpt \
 	  --window 50 200 110 693 --height 2200 --out doc/images/trf_top_eco1_patch.png
+
+endif
