@@ -622,3 +622,55 @@ carry the same function and read 0x54524602.
 The grade's global route uses 15 tracks of its reserve at the SRAM pin
 edges (8 for the 1.41 GHz part), and its detailed route is clean; the
 item stays open in ``signoff/pending``.
+
+15 Spare-cell base and ECO 2
+============================
+
+Release 1.4 ships the 1.41 GHz part as ECO 2 made on the spare-cell base,
+and the 1.50 GHz grade as in release 1.3.
+
+.. table:: Function of each part of release 1.4
+
+   ==========================  ======================================  ==========  ===============
+   Part                        Function                                ``ID``      Build
+   ==========================  ======================================  ==========  ===============
+   1.41 GHz, ECO 2             release 1.2 with ECO 2 (specification   0x54524603  ``make eco2``
+                               section 14): overflowed crossings fire
+                               the enabled bits
+   1.41 GHz, spare base        release 1.2 (ECO 1), with spare cells   0x54524602  ``make VARIANT=
+                                                                                   spare views``
+   1.50 GHz grade              release 1.2 (ECO 1)                     0x54524602  ``make GRADE=
+                                                                                   1500 views``
+   ==========================  ======================================  ==========  ===============
+
+What stays the same: the die, ports, signal pins, pin order, supply pins
+and the M8 and M9 straps of the base and of ECO 2 are the released ECO 1
+top's. Sign-off's ``frozen`` check holds ports, pin shapes, pin order and
+outline of the base to the ECO 1 top, and those of ECO 2 to the base,
+with ``base_layers``: every cell, filler and tap of the base stands in
+ECO 2 with the same master and place. ``make VARIANT=spare supply-pins``
+holds the base's supply pins and straps to the ECO 1 top. The budgets,
+resets, scan ports and chain count of sections 3 to 8 stand; the spare
+flops are in no chain. The tile is the released one, unchanged.
+
+What differs: the netlist, SPEF, GDS and timing views of the base and of
+ECO 2 (each its own synthesis or layout), and for ECO 2 the ``fire_bits``
+of an overflowed crossing and ``ID``. A chip that integrated release 1.2
+takes ECO 2 with new timing views (SS, TT, FF), netlist, SPEF, GDS and
+SDC, and the same LEF.
+
+The base holds 72 groups of 15 spare cells in the spine (floorplan
+document, section 5): one scan flop on a clock-tree leaf, two INV, NAND2,
+two NOR2, AOI21, OAI21, AO221, NAND3, OR2, two BUFx4 and a tie of each
+polarity, every input tied, every output open, named ``spare_g``\ *NNN*.
+A metal-only change can take these as placed: cut a tie, wire the pins
+in, and leave the logic it replaces in place with no input open. It
+cannot add, move or resize a cell, so it cannot speed up an existing
+driver, add a register beyond the spare flops, or change the tile, which
+holds no spares (a change inside the tile needs a new tile base). A spare
+flop that a change takes is not scanned unless the same change stitches
+it into a chain. ECO 2 took 12 spares: eight OAI21 beside fire stage 0
+(groups 0 to 5, 7 and 8), two buffers (groups 4 and 37), an INV and a
+NAND2 at the response stage (group 41). 1,068 spare cells are left: 72
+flops, 142 BUFx4, 143 INV, 71 NAND2, 144 NOR2, 72 AOI21, 64
+OAI21, 72 AO221, 72 NAND3, 72 OR2, and the ties.

@@ -69,3 +69,17 @@ trf_top_eco1,setup_slack_ns,0.026674
 trf_top_eco1,synth_cells,37866
 trf_top_eco1,timed_endpoints,51818
 trf_top_eco1,wire_length_um,1.22077e+06
+trf_top_spare,bench_crossing_cycles,35
+trf_top_spare,bench_latency_cycles,72
+trf_top_spare,cell_area_um2,8859.68
+trf_top_spare,core_area_um2,31476
+trf_top_spare,die_area_um2,111644
+trf_top_spare,excepted_endpoints,98
+trf_top_spare,exceptions,4
+trf_top_spare,hold_slack_ns,0.010923
+trf_top_spare,period_ns,0.709
+trf_top_spare,power_mw,153.712
+trf_top_spare,setup_slack_ns,0.017677
+trf_top_spare,synth_cells,37866
+trf_top_spare,timed_endpoints,51818
+trf_top_spare,wire_length_um,1.00885e+06
