@@ -162,6 +162,10 @@ one gate a change, not for eight of one kind.
                     (OR2, NOR2 and INV making the enable), on
                     ``spare_base_3``; not kept
    top_eco2_3       one OAI21 a bit, on ``spare_base_3``             +1.8 to +42.4   35
+   top_eco2_4       and ID bit 0, its INV and NAND2 nearest to both  +1.8 to +42.4;  41
+                    the register and the select (87 um apart)        ID bit -175.4
+   top_eco2_5       and ID bit 0, INV and NAND2 beside the           +1.2 to +42.3;  43
+                    register, a spare buffer on the select           ID bit +132.5
    ===============  ===============================================  ==============  =====
 
 The fire paths' figures are the flow's routed setup slack at SS of the
@@ -175,6 +179,25 @@ bit was kept. On the base the same D pins read +116.9 to +134.0 ps
 (``spare_base_3``), so the change costs up to 132 ps of the term's path,
 most of it in the buffer driving 8 pins over about 30 um (73 ps) and the
 OAI21's leg back to the register (65 ps at 90 ps of slew).
+
+Run ``top_eco2_4`` put the ID bit's INV and NAND2 between the response
+stage and the select's register, 87 um apart; the read data's path then
+ran to the NAND2 and back, and missed by 175.4 ps. In ``top_eco2_5`` both
+stand in the group beside the response stage (group 41, about 14 um
+away) and the select's complement takes a spare buffer beside its
+register (group 37); the ID bit's path reads +132.5 ps. The ECO's layout
+is that of ``top_eco2_5``; its equivalence proof against the copy's
+synthesis passed (``make equiv-eco2``).
+
+.. table:: Spares taken for ID bit 0 (run top_eco2_5)
+
+   =====================  ===============  ==============================================
+   Spare                  Place (um)       Pins
+   =====================  ===============  ==============================================
+   ``spare_g041_inv1``    68.1, 672.4      A the old driver's output, Y its complement
+   ``spare_g041_nand20``  68.4, 672.4      A that complement, B the buffered select', Y D
+   ``spare_g037_buf0``    83.0, 603.6      A ``read_source[0]``'s QN, Y the buffered copy
+   =====================  ===============  ==============================================
 
 Sign-off's slack check on ``top_eco2_3`` (``--only slack``) passed at
 +17.7 ps setup at SS and +10.9 ps hold at FF; its worst setup path is
