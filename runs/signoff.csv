@@ -69,6 +69,20 @@ trf_top_eco1,setup_slack_ns,0.026674
 trf_top_eco1,synth_cells,37866
 trf_top_eco1,timed_endpoints,51818
 trf_top_eco1,wire_length_um,1.22077e+06
+trf_top_eco2,bench_crossing_cycles,35
+trf_top_eco2,bench_latency_cycles,72
+trf_top_eco2,cell_area_um2,8859.68
+trf_top_eco2,core_area_um2,31476
+trf_top_eco2,die_area_um2,111644
+trf_top_eco2,excepted_endpoints,98
+trf_top_eco2,exceptions,4
+trf_top_eco2,hold_slack_ns,0.010923
+trf_top_eco2,period_ns,0.709
+trf_top_eco2,power_mw,153.712
+trf_top_eco2,setup_slack_ns,0.017692
+trf_top_eco2,synth_cells,38130
+trf_top_eco2,timed_endpoints,51818
+trf_top_eco2,wire_length_um,1.00952e+06
 trf_top_spare,bench_crossing_cycles,35
 trf_top_spare,bench_latency_cycles,72
 trf_top_spare,cell_area_um2,8859.68
