@@ -103,6 +103,18 @@ not reached.
    top_eco1_signoff_4    sign-off    0 (+26.7)   0           +11.3  --        0      9,141.4
    tile_1500_signoff_3   sign-off    0 (+23.6)   0           +3.8   --        0      3,374
    top_1500_signoff_3    sign-off    0 (+18.9)   0           +8.8   --        0      8,781
+   crossing_gap          sign-off    --          --          --     --        --     --
+   spare_base_1          eco         0 (+17.1)   0           +11.3  12        0      --
+   spare_base_2          eco         0 (+17.6)   0           +12.1  17        0      --
+   spare_base_3          eco         0 (+31.6)   0           +12.0  17        0      8,860
+   top_eco2_1            eco         0 (+8.4)    0           +12.1  --        0      --
+   top_eco2_2            eco         -14.0       --          +12.0  --        0      --
+   top_eco2_3            eco         0 (+1.8)    0           +12.0  --        0      --
+   top_eco2_4            eco         -175.4      --          +12.0  --        0      --
+   top_eco2_5            eco         0 (+1.2)    0           +12.0  16        0      8,860
+   tile_signoff_9        sign-off    0 (+29.1)   0           +2.0   --        0      3,380
+   spare_signoff_1       sign-off    0 (+17.7)   0           +10.9  --        0      8,860
+   eco2_signoff_1        sign-off    0 (+17.7)   0           +10.9  --        0      8,860
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -228,3 +240,14 @@ sign-off. Its row gives the release top; its sign-off runs are
 again after the stop), ``tile_1500_signoff_3`` and
 ``top_1500_signoff_3``, SIGNOFF PASS each. It is recorded in
 ``release_1_3.rst``.
+
+Run ``crossing_gap`` traced the gap between the flow's and sign-off's
+setup on the crossing from ``clk`` into ``axil_clk`` (``crossing_gap.rst``;
+``--only slack`` runs of the grade's and the release's tops). The runs
+``spare_base_1`` to ``spare_base_3`` are the spare-cell base
+(``spare_base.rst``), and ``top_eco2_1`` to ``top_eco2_5`` ECO 2 on it
+(``top_eco2.rst``); the overflow of an ECO 2 run is that of ``make
+grt-eco2``, and a dash marks a run whose global route was not taken.
+``tile_signoff_9``, ``spare_signoff_1`` and ``eco2_signoff_1`` are whole
+sign-off runs in the development build, the last two with ``--record``
+(``release_1_4.rst``).

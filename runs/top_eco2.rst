@@ -204,6 +204,49 @@ Sign-off's slack check on ``top_eco2_3`` (``--only slack``) passed at
 fire stage 0's bit 0 at +17.7 ps, and bits 4 and 3 follow at +22.4 and
 +24.7 ps. Sign-off reads these paths 16 ps better than the flow.
 
+In the whole sign-off run of ``top_eco2_5`` (``eco2_signoff_1``) the
+fire paths read +21.4 ps (bit 4), +25.8 ps (bit 0) and +26.5 ps (bit 3)
+at SS, and the design's worst setup, +17.7 ps, is the base's own path
+from ``u_req_stage_0`` to ``u_req_stage_1``.
+
 The frozen check (``--only frozen,goals`` on ``top_eco2_3``) passed its
 five items, ``base_layers`` among them, with 0 cells added, removed,
 resized or moved and 80 nets rerouted against the bound of 90.
+
+4 Mask layers of the revision
+=============================
+
+``make layers-eco2`` (``flow/eco2/gds_layers.py``) compares the base's
+GDS with ECO 2's, layer by layer: the top cell's own shapes by XOR, and
+the cells placed in one and not the other. No standard cell, filler, tap,
+tile or SRAM differs; 1,216 via cells differ (``VIA12`` to ``VIA67``).
+
+.. table:: Layers whose shapes changed (base of spare_base_3 against top_eco2_5)
+
+   ==========  ================  ======================================
+   Layer       Wires, XOR (um2)  Via cells placed apart
+   ==========  ================  ======================================
+   M1          0                 yes (``VIA12`` pads)
+   V1          0                 yes
+   M2          1.45              yes
+   V2          0                 yes
+   M3          4.27              yes
+   V3          0                 yes
+   M4          5.13              yes
+   V4          0                 yes
+   M5          7.57              yes
+   V5          0                 yes
+   M6          3.84              yes
+   V6          0                 yes
+   M7          4.47              yes
+   V7, M8, V8  0                 no
+   M9          0                 no
+   ==========  ================  ======================================
+
+The revision's mask set is so M1 to M7 and V1 to V6, 13 layers, of which
+M1 only for the pads of the first vias. The plan (section 2.4) expected
+M2 to M5; the router took M6 and M7 for parts of the rerouted nets
+(the mask copies and ``X[k]`` are rerouted whole, and the longest of
+them run up to the register file). A tighter mask set would need the
+changed nets held to the lower layers in the ECO's routing, which was
+not tried. The supply layers (M8, M9 and V7, V8) do not change.

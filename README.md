@@ -19,6 +19,18 @@ ports and registers are in `doc/interface.rst`, the floorplan in
 `doc/floorplan.rst`, and what chip integration needs in
 `doc/integration.rst`.
 
+Release 1.4 ships the 1.41 GHz part as ECO 2 made in the metal layers
+alone on a new base with spare cells, beside the 1.50 GHz grade of
+release 1.3. The spare-cell base (`trf_top_spare`, `make VARIANT=spare
+TARGET`) is the top of release 1.2's function with 72 groups of 15 spare
+cells fixed in the spine before global placement (section 5 of
+`doc/floorplan.rst`, runs in `runs/spare_base.rst`). ECO 2
+(`eco/overflow_fire.patch`, specification section 14) makes an
+overflowed crossing fire every bit that `FIRE_MASK` enables and sets
+`ID` to 0x54524603; it is made on the base's routed and filled database
+with 12 of its spares and new wires only (`make eco2`, run record
+`runs/top_eco2.rst`).
+
 Release 1.3 adds a faster grade of the same block: the function of
 release 1.2 closed at 666 ps (1.50 GHz) on the released outline, ports,
 pins and supply straps, as a drop-in for the 1.41 GHz part, which stays
@@ -40,6 +52,10 @@ its section 13.
 
 ![ECO 1 on the spine: patch cells red, removed cells blue, reserve tracks black](doc/images/trf_top_eco1_patch.png)
 
+![Routed spare-cell base, nets hidden](doc/images/trf_top_spare.png)
+![Cells of the base's units and its global route's overflow](doc/images/trf_top_map_spare.png)
+![ECO 2 on the spine: spares taken red, free spares green, changed nets blue](doc/images/trf_top_eco2_change.png)
+
 ![Routed trf_top of the 1.50 GHz grade, nets hidden](doc/images/trf_top_1500.png)
 ![Cells of the grade top's units and its global route's overflow](doc/images/trf_top_map_1500.png)
 
@@ -57,11 +73,63 @@ them at the SRAM columns' pin edges. The same layout with its M8 and M9 mesh is
 top from the SRAM block up: the patch's 91 cells in red, the places of
 the 31 cells that it removed as blue frames, and the 16 gcell edges of
 its global route over capacity in black, all in the strip below the
-patch. The last two pictures are the grade's routed top and its map,
-drawn the same way (`make GRADE=1500 picture-top`), with the 12 gcell
-edges over the global route's capacity at the SRAM columns' pin edges.
-The grade's tile is `doc/images/trf_tile_1500.png` and its mesh
+patch. The next two pictures are the spare-cell base and its map, drawn
+the same way (`make VARIANT=spare picture-top`), with its 12 listed
+gcell edges over the global route's capacity at the SRAM columns' pin
+edges; its mesh is `doc/images/trf_top_mesh_spare.png`. The picture
+after them, drawn by `flow/eco2/change_map.py` (`make picture-eco2`), is
+the spine around fire stage 0 in ECO 2: the spares that the change took
+in red, the free spares in green and the 35 changed nets of the fired
+bits as blue lines from each driver to its loads (the mask copies run
+north to the register file). The last two pictures are the grade's
+routed top and its map (`make GRADE=1500 picture-top`), with the 12
+gcell edges over the global route's capacity at the SRAM columns' pin
+edges. The grade's tile is `doc/images/trf_tile_1500.png` and its mesh
 `doc/images/trf_top_mesh_1500.png`.
+
+## Release 1.4
+
+Release 1.4 is not declared at this commit. Its `make signoff` from a
+clean clone is running; until it ends, the base's and ECO 2's figures
+below come from whole sign-off runs of each level in the development
+build (`spare_signoff_1`: SIGNOFF PASS, 30 checks; `eco2_signoff_1`:
+SIGNOFF PASS, 31 checks; `runs/release_1_4.rst`).
+
+The base is the top of release 1.2's function, synthesized afresh from
+ECO 1's patched RTL at 709 ps, on the released tile, with the released
+ports, pins, pin order, outline, supply pins and M8 and M9 straps (its
+`frozen` table holds the first four to the ECO 1 top, and `make
+VARIANT=spare supply-pins` the rest). Its 72 spare groups (1,080 cells,
+117.6 um2, 1.3% of the top's cell area) stand on a grid whose pitch comes
+from the legs of a series gate (`make spare-pitch`), denser by the
+register file, the union and fire stage 0, and the south band; every
+input is tied through the group's own ties, every output is open, the
+flop's clock is on a tree leaf, and no chain holds a spare flop. Before
+the whole base, sign-off's structure, equivalence, RTL and frozen checks
+were tried on a placed base and its timing checks on a routed one; no
+`[[allow]]` entry was needed. The base's routed repair aims at 30 ps
+rather than 12, since sign-off read a transport stage that crosses the
+die 24 ps worse than the flow (`runs/crossing_gap.rst` traced such gaps
+to sign-off's extraction, which hangs a straight wire's coupling at its
+far end).
+
+ECO 2 took eight spare OAI21 beside fire stage 0 (one a bit), a spare
+buffer on the overflow term, and a spare INV, NAND2 and buffer for `ID`
+bit 0 at the response stage. The base has no net for the overflow term
+alone: synthesis merged it with the union's reset into `last_overflow`'s
+next state, so the patch is written to that term (`rst_n &&
+overflow_any`), which the base carries, and no fire leaves in reset. The
+change kept every cell, filler and tap of the base (`base_layers` in its
+`frozen` table, and `make metal-only-eco2`), and rerouted the 43 nets it
+changed. Its worst path is the overflow term's into fire stage 0, whose
+slack fell from +117 ps in the base to +1.2 ps in the flow; sign-off
+reads it at +21.4 ps (bit 4), and the design's worst setup, +17.7 ps, is
+the base's own path between the request stages. The mask set of the revision is the layers
+whose shapes changed between the base's and ECO 2's GDS (`make
+layers-eco2`): M1 to M7 and V1 to V6 (M1 only for the pads of the first
+vias), against the M2 to M5 that the plan expected, since the router took
+M6 and M7 for parts of the rerouted nets; M8, M9 and their vias do not
+change, and no cell, filler or tap differs.
 
 ## Release 1.3
 
@@ -194,38 +262,42 @@ the plan's floorplan figures. Each result names the run that made it
 with 5% OCV, FF the fast one. The grade's limits are those of release
 1.2 at 666 ps (`signoff/*_1500.limits.toml`); its sign-off and check
 figures come from run `top_release_5` (`runs/release_1_3.rst`) unless a
-row names another.
+row names another. The figures of the spare base and ECO 2 come from the
+whole sign-off runs `spare_signoff_1` and `eco2_signoff_1` and the
+project's checks in the development build (`runs/release_1_4.rst`), on the
+layouts of runs `spare_base_3` (inputs of `0326e7d`) and `top_eco2_5`
+(`95ae359`).
 
-| Target | Limit | Release 1.1 | ECO 1 (release 1.2) | 1.50 GHz grade (release 1.3) | Runs | Commits |
-| --- | --- | --- | --- | --- | --- | --- |
-| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | the same tile | SIGNOFF PASS, 28 checks (666 ps) | tile_signoff_6; tile_1500_signoff_3 | 47224af; 3c68b25 |
-| Tile setup at SS / hold at FF, routed | 709 ps (666 ps for the grade), no negative slack | +29.1 ps / +2.0 ps | the same tile | +23.6 ps / +3.8 ps at 666 ps | tile_signoff_6; tile_1500_signoff_3 | 47224af; 3c68b25 |
-| Tile static IR drop | at most 1% | 0.81% (VSS), 0.62% (VDD) | the same tile | 0.99% (VSS), 0.63% (VDD) | tile_signoff_6; tile_1500_signoff_3 | 47224af; 3c68b25 |
-| Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 76.3% routed with 449 hold cells | the same tile | the release's core and die, 76.2% routed with 301 hold cells (445 in the release's routed netlist, counted alike) | tile_signoff_6; tile_1500_2 | 47224af; 3c68b25 |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (666 ps) | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +26.7 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +18.9 ps / +8.8 ps at sign-off (flow +17.5 / +11.0) | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | 0 in the default draw | 0 in the default draw | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Top router DRC, unrouted nets | 0 | 0, 0 | 0, 0 | 0, 0 | top_release_2; top_release_4; top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | 18 tracks in the same strip, no net of the patch among them (open) | 15 tracks of the reserve at the SRAM pin edges (open) | top_release_2; top_release_4 (`make grt-eco1`); top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | 1.81% (VDD), 1.09% (VSS), estimates | 1.87% (VDD), 1.23% (VSS), estimates | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | 154.7 mW at TT, estimate | 156.9 mW at TT, estimate | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| ECO frozen release: ports, pins, pin order, outline, placement | no change | -- | 0 changes, 31 listed removals | ports, pins, pin order, outline: 0 changes against the ECO 1 top and the release tile; supply pins and M8/M9 straps equal (`make GRADE=1500 supply-pins`) | top_eco1_signoff_3; top_1500_signoff_3 | fc5f345; 3c68b25 |
-| ECO cells added / removed / resized, nets rerouted | 116 / 31 / 0 / 485 at most | -- | 91 / 31 / 0 / 450 | -- | top_eco1_signoff_3 | fc5f345 |
-| ECO faults planted in the patch | each caught | -- | 4 of 4 caught by the bench | -- | top_eco1_signoff_3 | fc5f345 |
-| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +20.1 ps (SS), hold +4.2 ps (FF) | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16 | +23.1 ps setup (SS), +7.9 ps hold (FF) in all 16, as in the tile alone | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Clock report, spine registers on tile ports | within 35.5 ps of the tile (33.3 ps at 666 ps) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +32.3 ps (`u_tile_e7`, SS) against 33.3 ps | top_release_2; top_release_4, `make levels-eco1`; top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Throughput, mean crossing spacing | at most 35 cycles | 35 | 35 | 35 | top_signoff_4; top_eco1_signoff_3 (bench check); top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | 72 | 72 | top_signoff_4; top_eco1_signoff_3 (bench check); top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | not run on the patched copy | 32 of 32, lane monitor on the patched copy at 666 ps (`make GRADE=1500 bench`) | `make bench`; top_release_5 | 41cebea; 3c68b25 |
-| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top 4.50%, design 7.07% (`make vt-share-eco1`) | tile 7.85%, top 4.86%, design 7.34% | top_release_2, vt_share; top_release_4; top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | 16 x 18,657 + 65,800 = 364,312 routed | 16 x 18,601 + 60,834 = 358,450 routed | top_release_2; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | 99.8%, 99.3% | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | 100% / 100% | 100% / 100% (top), 96.7% / 95.0% (tile) | top_signoff_4; tile_signoff_6; top_eco1_signoff_3; top_1500_signoff_3; tile_1500_signoff_3 | 47224af; fc5f345; 3c68b25 |
-| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | tile 3 of 3, top 49 of 49, 94,669 flops | top_release_2; top_release_4; top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | routed tile and repaired top proved against their RTL (the top's the patched copy) | top_release_2; top_release_4; top_release_5 | 47224af; fc5f345; 3c68b25 |
-| Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | 21 of 21 items pass, LEF equal to the release's | top_release_3 (`make views-check`); top_release_4 (`make views-check-eco1`); top_release_5 | ccf0fe3; fc5f345; 3c68b25 |
-| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 15 minutes (885 s) alone on the machine, the patch's part (`eco1-timed`) in 217 s | passes in 48 minutes (2,859 s), niced beside the release run on a loaded machine; not yet timed alone | `.ci/run` | 64f8037; bb7e057; 6dbd292 |
+| Target | Limit | Release 1.1 | ECO 1 (release 1.2) | 1.50 GHz grade (release 1.3) | Spare base (release 1.4) | ECO 2 (release 1.4) | Runs | Commits |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS | the same tile | SIGNOFF PASS, 28 checks (666 ps) | the released tile, SIGNOFF PASS again (28 checks, figures as recorded) | the released tile | tile_signoff_6; tile_1500_signoff_3; tile_signoff_9 | 47224af; 3c68b25; 0326e7d; 95ae359 |
+| Tile setup at SS / hold at FF, routed | 709 ps (666 ps for the grade), no negative slack | +29.1 ps / +2.0 ps | the same tile | +23.6 ps / +3.8 ps at 666 ps | the released tile | the released tile | tile_signoff_6; tile_1500_signoff_3; tile_signoff_9 | 47224af; 3c68b25; 0326e7d; 95ae359 |
+| Tile static IR drop | at most 1% | 0.81% (VSS), 0.62% (VDD) | the same tile | 0.99% (VSS), 0.63% (VDD) | the released tile | the released tile | tile_signoff_6; tile_1500_signoff_3; tile_signoff_9 | 47224af; 3c68b25; 0326e7d; 95ae359 |
+| Tile shape and utilization | 1.5:1, 72% | 1.51:1, 71.5% at the floorplan, 76.3% routed with 449 hold cells | the same tile | the release's core and die, 76.2% routed with 301 hold cells (445 in the release's routed netlist, counted alike) | the released tile | the released tile | tile_signoff_6; tile_1500_2 | 47224af; 3c68b25 |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (666 ps) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3; spare_signoff_1; eco2_signoff_1 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Top setup at SS / hold at FF, routed and repaired | no negative slack | +28.6 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +26.7 ps / +11.3 ps at sign-off (flow +33.2 / +9.7) | +18.9 ps / +8.8 ps at sign-off (flow +17.5 / +11.0) | +17.7 ps / +10.9 ps at sign-off (flow +31.6 / +12.0) | +17.7 ps / +10.9 ps at sign-off, fire paths +21.4 ps (flow +1.2 / +12.0) | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3; spare_signoff_1; eco2_signoff_1; spare_base_3; top_eco2_5 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Top DRC (deck, beyond the stock rules) | 0 | 0 in the default draw and in draws 7 and 19 | 0 in the default draw | 0 in the default draw | 0 in the default draw | 0 in the default draw | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3; spare_signoff_1; eco2_signoff_1 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Top router DRC, unrouted nets | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | top_release_2; top_release_4; top_release_5; spare_base_3; top_eco2_5 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Top global-route overflow | 0 | 8 tracks of the reserve at the SRAM pin edges (open) | 18 tracks in the same strip, no net of the patch among them (open) | 15 tracks of the reserve at the SRAM pin edges (open) | 17 tracks of the reserve at the SRAM pin edges, no spare net among them (open) | 16 tracks (`make grt-eco2`), no changed net among them (open) | top_release_2; top_release_4 (`make grt-eco1`); top_release_5; spare_base_3; top_eco2_5 (`make grt-eco2`) | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Top static IR drop | at most 2% | 1.81% (VDD), 1.09% (VSS), estimates | 1.81% (VDD), 1.09% (VSS), estimates | 1.87% (VDD), 1.23% (VSS), estimates | 1.80% (VDD), 1.11% (VSS), estimates | 1.80% (VDD), 1.11% (VSS), estimates | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3; spare_signoff_1; eco2_signoff_1 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Top power on the workload | (no limit) | 154.6 mW at TT, estimate | 154.7 mW at TT, estimate | 156.9 mW at TT, estimate | 153.7 mW at TT, estimate | 153.7 mW at TT, estimate | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3; spare_signoff_1; eco2_signoff_1 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| ECO frozen release: ports, pins, pin order, outline, placement | no change | -- | 0 changes, 31 listed removals | ports, pins, pin order, outline: 0 changes against the ECO 1 top and the release tile; supply pins and M8/M9 straps equal (`make GRADE=1500 supply-pins`) | ports, pins, pin order, outline: 0 changes against the ECO 1 top; supply pins and M8/M9 straps equal (`make VARIANT=spare supply-pins`) | ports, pins, pin order, outline and `base_layers`: 0 changes against the base | top_eco1_signoff_3; top_1500_signoff_3; spare_signoff_1; eco2_signoff_1; `make VARIANT=spare supply-pins` | fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| ECO cells added / removed / resized, nets rerouted | 116 / 31 / 0 / 485 at most | -- | 91 / 31 / 0 / 450 | -- | -- | 0 / 0 / 0 / 93 against 0 / 0 / 0 / 110 (bound refined once, from 90) | top_eco1_signoff_3; eco2_signoff_1 | fc5f345; 0326e7d; 95ae359 |
+| ECO faults planted in the patch | each caught | -- | 4 of 4 caught by the bench | -- | -- | 4 of 4 caught by the bench | top_eco1_signoff_3; eco2_signoff_1 | fc5f345; 0326e7d; 95ae359 |
+| Flat timing, top with its tiles | no negative slack | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +20.1 ps (SS), hold +4.2 ps (FF) | setup +25.4 ps (SS), hold +2.3 ps (FF) | setup +1.2 ps (SS, fire stage 0), hold +2.3 ps (FF) | top_release_2; top_release_4, `make levels-eco1`; top_release_5; `make VARIANT=spare levels`; `make levels-eco2` | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Accumulator group in each tile instance | no negative slack | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16, within 0.1 ps of the tile alone | +46.6 ps setup (SS), +10.7 ps hold (FF) in all 16 | +23.1 ps setup (SS), +7.9 ps hold (FF) in all 16, as in the tile alone | +46.6 ps setup (SS), +10.8 ps hold (FF) in all 16, as in the tile alone | +46.6 ps setup (SS), +10.8 ps hold (FF) in all 16 | top_release_2; top_release_4, `make levels-eco1`; top_release_5; `make VARIANT=spare levels`; `make levels-eco2` | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Clock report, spine registers on tile ports | within 35.5 ps of the tile (33.3 ps at 666 ps) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +26.0 ps (`u_tile_e3`, SS) | 16 of 16 tiles, worst +32.3 ps (`u_tile_e7`, SS) against 33.3 ps | 16 of 16 tiles, worst +29.7 ps (`u_tile_e5`, SS) | 16 of 16 tiles, worst +29.7 ps (`u_tile_e5`, SS) | top_release_2; top_release_4, `make levels-eco1`; top_release_5; `make VARIANT=spare levels`; `make levels-eco2` | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Throughput, mean crossing spacing | at most 35 cycles | 35 | 35 | 35 | 35 | 35 | top_signoff_4; top_eco1_signoff_3 (bench check); top_1500_signoff_3; spare_signoff_1; eco2_signoff_1 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Latency, last beat to fired bits and bitmap | at most 96 cycles | 72 | 72 | 72 | 72 | 72 | top_signoff_4; top_eco1_signoff_3 (bench check); top_1500_signoff_3; spare_signoff_1; eco2_signoff_1 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Back-to-back merges in every lane | all 32 lanes | 32 of 32 (`test=lanes`), lane monitor on the RTL | not run on the patched copy | 32 of 32, lane monitor on the patched copy at 666 ps (`make GRADE=1500 bench`) | 32 of 32 (`make VARIANT=spare bench`, the RTL of release 1.2) | 32 of 32 (`make bench-eco2`, the copy with both patches) | `make bench`; top_release_5; `make VARIANT=spare bench`; `make bench-eco2` | 41cebea; 3c68b25; 0326e7d; 95ae359 |
+| SLVT share | at most 28% | tile 7.64%, top 4.51%, design 7.07% (routed) | top 4.50%, design 7.07% (`make vt-share-eco1`) | tile 7.85%, top 4.86%, design 7.34% | top 3.35%, design 6.90% | top 3.35%, design 6.90% | top_release_2, vt_share; top_release_4; top_release_5; `make VARIANT=spare levels`; `make levels-eco2` | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Placed cells in all | about 340,000 | 16 x 17,999 + 54,446 = 342,430 placed; 16 x 18,657 + 65,740 = 364,252 routed | 16 x 18,657 + 65,800 = 364,312 routed | 16 x 18,601 + 60,834 = 358,450 routed | 16 x 18,657 + 62,264 = 360,776 routed, 1,080 of them spares | the base's cells, 12 spares taken | top_release_2; top_eco1_signoff_3; top_1500_signoff_3; spare_base_3 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | 99.8%, 99.3% | 99.8%, 99.3% | 99.8%, 99.3% | top_signoff_4; top_eco1_signoff_3; top_1500_signoff_3; spare_signoff_1; eco2_signoff_1 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% (top), 96.7% / 95.0% (tile) | 100% / 100% | 100% / 100% (top), 96.7% / 95.0% (tile) | 100% / 100% | 100% / 100% | top_signoff_4; tile_signoff_6; top_eco1_signoff_3; top_1500_signoff_3; tile_1500_signoff_3; spare_signoff_1; eco2_signoff_1 | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | tile 3 of 3, top 49 of 49, 94,669 flops | 49 of 49, 94,669 flops; 72 spare flops outside the chains | 49 of 49, 94,669 flops | top_release_2; top_release_4; top_release_5; `make VARIANT=spare scan-top`; `make scan-eco2` | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | routed tile and repaired top proved against their RTL (the top's the patched copy) | repaired top proved against ECO 1's patched RTL | the copy with both patches to its synthesis to the changed layout, proved | top_release_2; top_release_4; top_release_5; `make VARIANT=spare equiv-top`; `make equiv-eco2` | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | 21 of 21 items pass, LEF equal to the release's | pass (`make VARIANT=spare views-check`) | pass (`make views-check-eco2`) | top_release_3 (`make views-check`); top_release_4 (`make views-check-eco1`); top_release_5; `make VARIANT=spare views-check`; `make views-check-eco2` | ccf0fe3; fc5f345; 3c68b25; 0326e7d; 95ae359 |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 15 minutes (885 s) alone on the machine, the patch's part (`eco1-timed`) in 217 s | passes in 48 minutes (2,859 s), niced beside the release run on a loaded machine; not yet timed alone | not yet run with these levels | not yet run with these levels | `.ci/run`; `.ci/run` | 64f8037; bb7e057; 6dbd292 |
 
 ## Closed and open
 
@@ -306,6 +378,44 @@ run closest to it. Sign-off's `frozen` check cannot hold supply pins
 supply-pins` stands in. By the project's own bar the grade's top is not
 signed off, as neither release top is.
 
+The spare-cell base and ECO 2 closed: the base's plan before its first
+run (floorplan section 5: mix and count from ECO 1's cells, the pitch
+from the legs of a series gate, ties, clocks and scan, how the spares are
+kept, their cost), its trial of sign-off's checks on spare cells, its
+build and sign-off configuration held to the ECO 1 top, its hand-off
+views read back, and the project's checks on it (scan shift with the
+spare flops counted apart, route check, equivalence, flat timing,
+accumulator group, clock report, SLVT share, lane monitor, supply pins);
+ECO 2's patch with its model, bench cases and four planted faults, its
+cone and bounds derived before its first layout run, the metal-only
+change as a scripted stage that finds every object by query, its
+equivalence in two proved steps, the check that it kept every cell of
+the base, with its fault run, its run record and picture, and its
+sign-off configuration with `base_layers`; CI builds both through their
+detailed routes.
+
+Open for the base and ECO 2, listed in `signoff/pending`: the base's
+global route uses 17 tracks of the reserve (12 before its strip groups
+were moved clear of the SRAM joints), and ECO 2's 16, all at the SRAM
+columns' pin edges with no spare's or changed net among them, against the
+release's 8. The tile carries no spare cells, so a change inside the tile
+needs a new tile base; a metal-only change of the top can take only the
+spares as placed, and cannot resize an existing driver or add a register
+beyond the 72 spare flops, which are not scanned unless the change
+stitches them in. One `make signoff` from a clean checkout and `signoff run --release` on
+the five configurations are not yet on record (`runs/release_1_4.rst`).
+
+Known weaknesses of the base and ECO 2: the group mix holds one gate of
+each complex kind, so ECO 2's eight like bits took eight groups up to
+32 um from fire stage 0, and the change's worst path lost 116 ps of the
+base's slack (sign-off still reads +21.4 ps); the base's routed repair
+aims at 30 ps for sign-off's reading of long wires, an allowance taken
+from one path's gap of 24 ps; the spares' share of the base's reserve
+overflow is not separable from the global router's noise; ECO 2's net
+bound was refined once, when its derivation was found to have left out
+`ID` bit 0, which the first equivalence proof of the layout caught; the
+flow reads the change's fire paths 16 to 20 ps worse than sign-off.
+
 Known weaknesses of the grade: the clock report's worst tile (`u_tile_e7`
 at SS) comes within 1.0 ps of its 33.3 ps bound; the tile's VSS drop is
 0.99% against 1% (an input buffer at the pin edge, farthest from the M6
@@ -366,11 +476,19 @@ pins). A stage of either level (`route-tile`, `views-tile`,
 from the committed files into `build/`. `make views` builds the top's
 hand-off views and `make views-check` reads them back. `make levels` runs
 flat timing, the accumulator group table and the clock report on the
-repaired top. `make picture-top` draws the pictures above. `make signoff`
-rebuilds both levels to GDS and views, then ECO 1, then the grade's tile
-and top, runs the five whole sign-offs (tile, release top, ECO 1 top,
-grade tile, grade top), each with `--record`, then the project's own
-checks on the release, ECO 1 and the grade.
+repaired top. `make picture-top` draws the pictures above. `make signoff` first
+checks the free disk of the build folder against its measured need and
+stops with a plain message if it is short; it then builds every level to
+GDS and views, one make at a time (the release's top and ECO 1 only to
+their repaired layouts, which the base's and the grade's frozen checks
+start from), runs the five whole sign-offs of release 1.4 (tile, spare
+base, ECO 2, grade tile, grade top), each with `--record`, with the base,
+ECO 2 and the grade tile side by side and at most two top runs at once,
+deletes each finished run's large scratch, runs the project's own checks
+on each level, and writes the run's length and peak disk to
+`build/signoff_disk.txt`. `make signoff-release-tops` signs off the
+release 1.1 top and ECO 1 with their checks, and `make signoff-release`
+runs `signoff run --release` on the five configurations of the build.
 
 The 1.50 GHz grade builds with `make GRADE=1500 TARGET`, where TARGET is
 any target above (`views-tile`, `eco-top`, `views-top`, `levels`,
@@ -385,6 +503,19 @@ configurations: the tile, the release top, ECO 1, and the grade's tile
 and top, then runs the project's checks on the release, ECO 1 and the
 grade. CI builds the grade's tile and top through their routed repair and
 detailed route (`ci-1500`).
+
+The spare-cell base builds with `make VARIANT=spare TARGET` into
+`build/trf_top_spare` (and check folders of its own), with the release's
+constraints and tile and `flow/top/settings_spare.tcl`; `make spare-pitch`
+prints the legs of a series gate that the pitch comes from. ECO 2 has
+targets of its own, which build in `build/trf_top_eco2`: `eco2-src`,
+`synth-eco2`, `eco2` (the metal-only change on the base's final
+database, which its make builds first), `timing-eco2`, `gds-eco2`,
+`views-eco2`, `grt-eco2`, `layers-eco2` (the mask layers that the change
+touched), `picture-eco2`, `metal-only-eco2` and its fault run, and the
+checks `checks-eco2` and `bench-eco2`. CI builds the base and ECO 2
+through their detailed routes (`ci-spare`, `ci-eco2`) and runs ECO 2's
+model tests and bench.
 
 ECO 1 has targets of its own, which build in `build/trf_top_eco1`:
 `eco1-src` (the patched copy and its cases), `synth-eco1`, `patch-eco1`
