@@ -2,9 +2,9 @@
 .. release_1_4.rst : release 1.4, the spare base, ECO 2 and the grade
 .. ===========================================================================
 
-======================================
-Release 1.4 runs (not yet declared)
-======================================
+=================
+Release 1.4 runs
+=================
 
 1 What release 1.4 ships
 ========================
@@ -20,9 +20,51 @@ signoff-release-tops`` signs them off.
 2 What was run
 ==============
 
-One ``make signoff`` from a clean checkout of the release 1.4 commit has
-not been run. The runs below were made in the development build, each
-level built by its own make target at 8 threads (views, GDS and timing
+Run ``release_1_4`` is ``make signoff`` in a clean clone of ``58e4c62``
+with an empty build folder, from 15:37 to 18:09 UTC (151 minutes, 898
+disk samples every 10 s in ``build/signoff_disk.txt``). The build folder
+started empty and peaked at 22.9 GB (17:43), the planted copies of ECO 2's
+faults check at 2.13 GB in ``/var/tmp``, and the file system rose by
+33.4 GB with every other process on it counted. The free-disk check
+passed at its start against its need of 26 GB and 3 GB of copies.
+
+.. table:: Sign-off runs of run release_1_4
+
+   =================  =========================================  ===================================
+   Configuration      Verdict                                    Own checks after it
+   =================  =========================================  ===================================
+   ``trf_tile``       SIGNOFF PASS, 27 passed                    reset check, scan, route check,
+                                                                 equivalence: pass
+   ``trf_top_spare``  SIGNOFF PASS, 30 passed                    scan, route check, levels,
+                                                                 equivalence, views, lane monitor,
+                                                                 supply pins and fault run: pass
+   ``trf_top_eco2``   SIGNOFF PASS, 31 passed (run again, see    running when this was written
+                      below)
+   ``trf_tile_1500``  SIGNOFF PASS, 28 passed                    as the grade's: pass
+   ``trf_top_1500``   SIGNOFF PASS, 30 passed                    as the grade's: pass
+   =================  =========================================  ===================================
+
+ECO 2's run was stopped 502 s in by the machine's out-of-memory killer
+(10 to 12.5 GB a top run), while the development build's whole sign-offs
+of the base and ECO 2 and a CI run worked beside the release run; the
+base's and the grade's runs and every build went on, and ``make
+signoff`` ended with exit 2 for that run alone. It was run again in the
+same clone with the same command (``signoff run signoff/trf_top_eco2.toml
+-j 5 --record``), which passed, and ECO 2's own checks then ran with
+``make checks-eco2 bench-eco2 supply-pins-eco2``, as ``make signoff``
+runs them. Every recorded figure equals the development build's
+(``runs/signoff.csv`` unchanged).
+
+``signoff run --release`` ran on the tile, the grade's tile and the base
+of that build, each with its own ``--out``: trf_tile SIGNOFF PASS (28),
+trf_tile_1500 SIGNOFF PASS (29), trf_top_spare (running when this was written). A first
+release run of the base beside two other top runs was killed for memory.
+ECO 2's and the grade top's release runs were not made: side by side
+they do not fit the memory, and one after the other they did not fit
+the session.
+
+The runs below were made before, in the development build, each level
+built by its own make target at 8 threads (views, GDS and timing
 sessions at 4), and signed off by its own ``signoff run``.
 
 .. table:: Sign-off runs of release 1.4's new levels
@@ -69,8 +111,11 @@ database; their sign-off is that of run ``top_release_5`` (release 1.3).
                                                                                     resized spare
    ====================================  =========================================  ======================================
 
-3 Open at this commit
-=====================
+3 Open
+======
 
-Filled in as the runs end; see the README's release 1.4 section for the
-figures at its commit.
+- ``signoff run --release`` on ECO 2 and the grade's top.
+- CI timed alone: ``.ci/run`` passed from a clean clone of ``b6134a9`` in
+  4,415 s, niced beside this run and two whole sign-offs, against the
+  30-minute aim and the hour's bound; it was not timed alone.
+- The reserve overflow rows of the base (17 tracks) and ECO 2 (16).

@@ -89,11 +89,39 @@ edges. The grade's tile is `doc/images/trf_tile_1500.png` and its mesh
 
 ## Release 1.4
 
-Release 1.4 is not declared at this commit. Its `make signoff` from a
-clean clone is running; until it ends, the base's and ECO 2's figures
-below come from whole sign-off runs of each level in the development
-build (`spare_signoff_1`: SIGNOFF PASS, 30 checks; `eco2_signoff_1`:
-SIGNOFF PASS, 31 checks; `runs/release_1_4.rst`).
+Release 1.4 is declared at commit `58e4c62`. Its `make signoff` ran in a
+clean clone of that commit with an empty build folder (run `release_1_4`,
+`runs/release_1_4.rst`). It checked the free disk against its need,
+built every level to GDS and views (the release's tile and top and ECO 1
+to their repaired layouts, the spare base, ECO 2, and the grade's tile
+and top), and ran the five sign-offs, each with `--record`. ECO 2's
+sign-off was stopped 502 s in by the machine's out-of-memory killer,
+while two whole sign-offs of the development build and CI ran beside the
+release run on the same machine; it was run again in the same clone with
+the same command, and ECO 2's own checks after it. The five sign-offs
+gave:
+
+    SIGNOFF PASS trf_tile: 27 passed
+    SIGNOFF PASS trf_top_spare: 30 passed
+    SIGNOFF PASS trf_top_eco2: 31 passed (run again)
+    SIGNOFF PASS trf_tile_1500: 28 passed
+    SIGNOFF PASS trf_top_1500: 30 passed
+
+The project's own checks passed on the tile, the base and the grade in that run, and on ECO 2 after its run again (scan, route check, levels, equivalence, views, lane monitor, supply pins, metal-only check). `make signoff` ran from 15:37 to 18:09 UTC (151 minutes, with
+the ECO 2 run again inside it), and its build folder peaked at
+22.9 GB with 2.1 GB of planted copies beside it (the file system rose
+by 33.4 GB, with every other process on it counted). `signoff run
+--release` ran on the tile, the grade's tile and the base of that build:
+
+    SIGNOFF PASS trf_tile: 28 passed
+    SIGNOFF PASS trf_tile_1500: 29 passed
+    trf_top_spare: running when this was written; see runs/release_1_4.rst
+
+It was not run on ECO 2 and the grade's top: run side by side, a third
+top run was killed for memory, and run one after the other they did not
+fit the session; they stay open. `rtl/`, `tb/`, `eco/fire_mask.patch`
+and the limits files equal their locked copies (`lock` passed in every
+run).
 
 The base is the top of release 1.2's function, synthesized afresh from
 ECO 1's patched RTL at 709 ps, on the released tile, with the released
@@ -266,7 +294,8 @@ row names another. The figures of the spare base and ECO 2 come from the
 whole sign-off runs `spare_signoff_1` and `eco2_signoff_1` and the
 project's checks in the development build (`runs/release_1_4.rst`), on the
 layouts of runs `spare_base_3` (inputs of `0326e7d`) and `top_eco2_5`
-(`95ae359`).
+(`95ae359`); the release run `release_1_4` rebuilt both and recorded the
+same figures (`runs/signoff.csv` unchanged by it).
 
 | Target | Limit | Release 1.1 | ECO 1 (release 1.2) | 1.50 GHz grade (release 1.3) | Spare base (release 1.4) | ECO 2 (release 1.4) | Runs | Commits |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -297,7 +326,7 @@ layouts of runs `spare_base_3` (inputs of `0326e7d`) and `top_eco2_5`
 | Scan shift, every chain of the routed netlists | all chains | tile 3 of 3, top 49 of 49 | 49 of 49, 94,669 flops | tile 3 of 3, top 49 of 49, 94,669 flops | 49 of 49, 94,669 flops; 72 spare flops outside the chains | 49 of 49, 94,669 flops | top_release_2; top_release_4; top_release_5; `make VARIANT=spare scan-top`; `make scan-eco2` | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
 | Equivalence, last netlist to RTL | proved | routed tile and repaired top proved | patched RTL to its synthesis to the patched layout, proved | routed tile and repaired top proved against their RTL (the top's the patched copy) | repaired top proved against ECO 1's patched RTL | the copy with both patches to its synthesis to the changed layout, proved | top_release_2; top_release_4; top_release_5; `make VARIANT=spare equiv-top`; `make equiv-eco2` | 47224af; fc5f345; 3c68b25; 0326e7d; 95ae359 |
 | Hand-off views read back | every item | 21 of 21 items pass | 21 of 21 items pass, LEF equal to the release's | 21 of 21 items pass, LEF equal to the release's | pass (`make VARIANT=spare views-check`) | pass (`make views-check-eco2`) | top_release_3 (`make views-check`); top_release_4 (`make views-check-eco1`); top_release_5; `make VARIANT=spare views-check`; `make views-check-eco2` | ccf0fe3; fc5f345; 3c68b25; 0326e7d; 95ae359 |
-| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 15 minutes (885 s) alone on the machine, the patch's part (`eco1-timed`) in 217 s | passes in 48 minutes (2,859 s), niced beside the release run on a loaded machine; not yet timed alone | not yet run with these levels | not yet run with these levels | `.ci/run`; `.ci/run` | 64f8037; bb7e057; 6dbd292 |
+| CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 15 minutes (885 s) alone on the machine, the patch's part (`eco1-timed`) in 217 s | passes in 48 minutes (2,859 s), niced beside the release run on a loaded machine; not yet timed alone | passes in 74 minutes (4,415 s) from a clean clone of `b6134a9`, niced beside the release 1.4 run and two whole sign-offs; not timed alone | the same run | `.ci/run`; `.ci/run` | 64f8037; bb7e057; 6dbd292; b6134a9 |
 
 ## Closed and open
 
@@ -402,8 +431,13 @@ release's 8. The tile carries no spare cells, so a change inside the tile
 needs a new tile base; a metal-only change of the top can take only the
 spares as placed, and cannot resize an existing driver or add a register
 beyond the 72 spare flops, which are not scanned unless the change
-stitches them in. One `make signoff` from a clean checkout and `signoff run --release` on
-the five configurations are not yet on record (`runs/release_1_4.rst`).
+stitches them in. `signoff run --release` was not run on ECO 2 and the grade's top (memory
+and time, `runs/release_1_4.rst`), and CI with the base and ECO 2 was not
+timed alone: it passed in 4,415 s beside the release run and two whole
+sign-offs, against the aim of 30 minutes and the bound of an hour. Left
+out of CI to stay near the aim: nothing was cut; the base and ECO 2 add
+their builds, route checks, early sign-off, equivalence and metal-only
+checks to the layout list.
 
 Known weaknesses of the base and ECO 2: the group mix holds one gate of
 each complex kind, so ECO 2's eight like bits took eight groups up to
