@@ -251,3 +251,7 @@ grt-eco2``, and a dash marks a run whose global route was not taken.
 ``tile_signoff_9``, ``spare_signoff_1`` and ``eco2_signoff_1`` are whole
 sign-off runs in the development build, the last two with ``--record``
 (``release_1_4.rst``).
+Run ``release_1_4`` is the ``make signoff`` of release 1.4 in a clean
+clone of ``58e4c62``; its sign-off runs gave the same figures as those
+above, and ECO 2's was run again in the same clone after the machine's
+memory stopped it (``release_1_4.rst``).

@@ -38,8 +38,11 @@ passed at its start against its need of 26 GB and 3 GB of copies.
    ``trf_top_spare``  SIGNOFF PASS, 30 passed                    scan, route check, levels,
                                                                  equivalence, views, lane monitor,
                                                                  supply pins and fault run: pass
-   ``trf_top_eco2``   SIGNOFF PASS, 31 passed (run again, see    running when this was written
-                      below)
+   ``trf_top_eco2``   SIGNOFF PASS, 31 passed (run again, see    model tests, reset check, scan, route
+                      below)                                     check, levels, equivalence and its
+                                                                 fault run, views, metal-only check
+                                                                 and its fault run, bench (32 of 32
+                                                                 lanes), supply pins: pass (1,332 s)
    ``trf_tile_1500``  SIGNOFF PASS, 28 passed                    as the grade's: pass
    ``trf_top_1500``   SIGNOFF PASS, 30 passed                    as the grade's: pass
    =================  =========================================  ===================================
@@ -57,7 +60,7 @@ runs them. Every recorded figure equals the development build's
 
 ``signoff run --release`` ran on the tile, the grade's tile and the base
 of that build, each with its own ``--out``: trf_tile SIGNOFF PASS (28),
-trf_tile_1500 SIGNOFF PASS (29), trf_top_spare (running when this was written). A first
+trf_tile_1500 SIGNOFF PASS (29), trf_top_spare still running (in its DRC check, all earlier checks passed) when this record was last written. A first
 release run of the base beside two other top runs was killed for memory.
 ECO 2's and the grade top's release runs were not made: side by side
 they do not fit the memory, and one after the other they did not fit
