@@ -60,7 +60,7 @@ runs them. Every recorded figure equals the development build's
 
 ``signoff run --release`` ran on the tile, the grade's tile and the base
 of that build, each with its own ``--out``: trf_tile SIGNOFF PASS (28),
-trf_tile_1500 SIGNOFF PASS (29), trf_top_spare still running (in its DRC check, all earlier checks passed) when this record was last written. A first
+trf_tile_1500 SIGNOFF PASS (29), trf_top_spare SIGNOFF PASS (31). A first
 release run of the base beside two other top runs was killed for memory.
 ECO 2's and the grade top's release runs were not made: side by side
 they do not fit the memory, and one after the other they did not fit

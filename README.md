@@ -115,7 +115,7 @@ by 33.4 GB, with every other process on it counted). `signoff run
 
     SIGNOFF PASS trf_tile: 28 passed
     SIGNOFF PASS trf_tile_1500: 29 passed
-    trf_top_spare: still running (in its DRC check, every earlier check passed) when this was written
+    SIGNOFF PASS trf_top_spare: 31 passed
 
 It was not run on ECO 2 and the grade's top: run side by side, a third
 top run was killed for memory, and run one after the other they did not
