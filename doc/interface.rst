@@ -129,7 +129,8 @@ every output, scan ports aside.
 
 The register interface is an AXI4-Lite slave with the access rules and
 timing of section 9 of the specification. It takes one transaction at a
-time. At an ``axil_clk`` edge at which it is idle and samples
+time and is idle from the edge after the one at which its response is
+taken. At an ``axil_clk`` edge at which it is idle and samples
 ``axil_awvalid`` and ``axil_wvalid`` both at 1, it raises ``axil_awready``
 and ``axil_wready`` together for one cycle. At an idle edge with only
 ``axil_arvalid`` at 1, it raises ``axil_arready`` for one cycle. The

@@ -73,8 +73,8 @@ every beat, without counting it, until it has seen 16 consecutive cycles
 with no beat on any stream, all of them after the reset has ended. The next
 beat then opens a crossing. Because a crossing keeps its streams busy at
 most 16 cycles within 35, 16 idle cycles cannot fall inside a crossing, so
-the first crossing that opens is whole. ``STATUS.INPUT_SYNCED`` shows the
-state.
+the first crossing that opens is whole. ``STATUS.INPUT_SYNCED`` is 1 in a
+read performed in the cycle after the 16th idle cycle or later.
 
 3 Sorting and broadcast
 =======================
@@ -272,7 +272,9 @@ or more. The bitmap goes to slot ``s = (H + k) mod 512``. The slots
 strictly between ``H`` and ``s`` (all slots but ``s`` when ``k >= 512``)
 become unwritten, slot ``s`` becomes written, ``H`` becomes ``s`` and
 ``HB`` becomes the crossing's ``bcid``. A step of 0 writes the head slot
-again.
+again. If ``bcid - HB + L`` is still negative, which can follow a crossing
+with a ``bcid`` above ``L`` or a length lowered below ``HB``, the slot and
+the written bits are undefined until the next core reset.
 
 When 17,920 cycles (512 crossings of 35 cycles) pass after a crossing opens
 without another opening, every slot becomes unwritten in cycle
@@ -283,8 +285,9 @@ without another opening, every slot becomes unwritten in cycle
 
 An accept is a cycle with ``l1a_valid`` at 1 outside reset. Accepts wait in
 a queue of 16, counted from the cycle they are sampled until the last beat
-of their packet is taken. An accept that finds 16 in the queue is lost: it
-is counted in ``ACCEPTS_LOST``, and the next packet's header reports it.
+of their packet is taken. An accept that finds 16 in the queue is lost. It
+is counted in ``ACCEPTS_LOST``, and the header of the packet of the next
+accept that is queued reports it.
 
 Each queued accept is answered with one packet in arrival order. In the
 packet's read cycle ``r`` its status and bitmap are taken together, against
@@ -299,14 +302,18 @@ The read cycle is the first cycle that is at least eight cycles after the
 accept was sampled and at least one cycle after the previous packet's last
 beat was taken, and in which the ring does not write the row of ``s``. A
 STALE accept has no slot and is never delayed. A write to the other row in
-the same cycle does not delay the read, and its effect is not seen. An
-accept for a crossing whose bitmap is not yet written has an age near
-``L`` and is answered STALE. So status and bitmap always belong to one
-state of the ring, however long the accept waited. A new
-``ORBIT_LENGTH`` is used for steps and ages from at most eight cycles
-after the write is performed in the core. A read cycle or bitmap write in
-those eight cycles may use the old or the new length: software changes the
-length only while no crossings arrive and no accepts wait.
+the same cycle does not delay the read, and its effect is not seen. So
+status and bitmap always belong to one state of the ring, however long the
+accept waited.
+
+An accept for a crossing ``d`` steps ahead of the head, whose bitmap is not
+yet written, has age ``L - d``. It is answered STALE if ``L - d`` is 512 or
+more, and otherwise from slot ``(H + d - L) mod 512``, which holds an older
+crossing. A new ``ORBIT_LENGTH`` is used for steps and ages from at most
+eight cycles after the write is performed in the core. A read cycle or
+bitmap write in those eight cycles may use the old or the new length:
+software changes the length only while no crossings arrive and no accepts
+wait.
 
 An accept sampled in the cycle in which a packet's last beat is taken
 still finds that packet in the queue.
@@ -316,9 +323,9 @@ still finds that packet in the queue.
 
 A packet is five beats on ``rdo_data``, the last with ``rdo_last``. A beat
 is taken in a cycle with ``rdo_valid`` and ``rdo_ready`` both at 1. The
-header beat is presented in cycle ``r + 1``. Beat 1 is presented no earlier
-than cycle ``r + 10`` and no earlier than the cycle after the header is
-taken, and each later beat in the cycle after the one before is taken.
+header beat is presented in cycle ``r + 1``. Beat 1 is presented in cycle
+``r + 10``, or in the cycle after the header is taken if that is later.
+Each later beat is presented in the cycle after the one before is taken.
 
 .. table:: Readout packet
 
@@ -359,8 +366,10 @@ is not yet given is answered SLVERR, with read data 0.
 ``axil_rst_n`` alone returns the AXI4-Lite slave to idle. With
 ``axil_rst_n`` sampled low at ``axil_clk`` edge ``n``, a handshake at edge
 ``n + 1`` is still performed but its response is dropped, no ready is given
-from edge ``n + 2``, and waiting responses are dropped. After it is first
-sampled high at edge ``m``, the first handshake can come at edge ``m + 3``.
+from edge ``n + 2``, and waiting responses are dropped. ``axil_bvalid`` and
+``axil_rvalid`` are 0 from edge ``n + 3``. A response can still show at edge
+``n + 2``. After it is first sampled high at edge ``m``, the first handshake
+can come at edge ``m + 3``.
 A write that the core has performed keeps its effect. The core, its registers
 and the windows are not touched, and traffic goes on.
 
@@ -376,8 +385,9 @@ write and a read are both waiting, the write goes first, so the read
 returns the written value. Bits ``[1:0]`` of the address are ignored. Byte
 strobes apply to read-write registers; a cleared strobe keeps that byte.
 Reads of unmapped addresses and writes to read-only or unmapped addresses
-are answered SLVERR (read data 0) and change nothing. A counter returns the
-value it held before any count in the cycle of the read.
+are answered SLVERR (read data 0) and change nothing. A counter read
+performed in the cycle that section 9.4 gives for an event already includes
+it.
 
 9.2 Register map
 ----------------
@@ -413,10 +423,11 @@ window writes. The tiles copy shadow to active for the first crossing whose
 close ``C`` satisfies ``C >= T + K_COMMIT``, where ``T`` is the first cycle
 in which ``axil_bvalid`` of the commit write is sampled high. Every pair of
 that crossing, in every tile and lane, sees the new windows, and no pair of
-an earlier crossing does. ``COMMIT_PENDING`` clears in the cycle of that
-crossing's ``fire_valid``. While it is set, window writes and further
-commits are answered SLVERR and discarded, so the committed set becomes
-active unchanged.
+an earlier crossing does. ``COMMIT_PENDING`` clears one cycle before that
+crossing's ``fire_valid``. A transaction performed in cycle
+``C + L_FIRE - 1`` or later finds it clear. While it is set, window writes
+and further commits are answered SLVERR and discarded, so the committed set
+becomes active unchanged.
 
 9.4 Access timing
 -----------------
