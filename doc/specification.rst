@@ -276,9 +276,14 @@ again. If ``bcid - HB + L`` is still negative, which can follow a crossing
 with a ``bcid`` above ``L`` or a length lowered below ``HB``, the slot and
 the written bits are undefined until the next core reset.
 
-When 17,920 cycles (512 crossings of 35 cycles) pass after a crossing opens
-without another opening, every slot becomes unwritten in cycle
-``O + 17,920``. The head stays.
+The ring is cleared when no crossing has opened for 512 crossing periods.
+Let a crossing open in cycle ``O``. If no crossing opens in cycles
+``O + 1`` to ``O + 17,919`` (17,920 cycles, 512 crossings of 35 cycles,
+counted from ``O``), every slot becomes unwritten in cycle ``O + 17,925``.
+A crossing that opens in cycle ``O + 17,920`` or later does not cancel the
+clear. Its bitmap is written after the clear, and its own time-out counts
+from its opening. The head stays. The five cycles past ``O + 17,920`` are
+those in which the opening reaches the ring and restarts its count.
 
 7.2 Accepts
 -----------
@@ -584,8 +589,9 @@ every write that the core has performed, and traffic goes on.
 =============================================================
 
 ECO 2 is the second change to the released design and is made on top of
-ECO 1. Sections 1 to 12 describe release 1.1 and section 13 describes
-ECO 1 (release 1.2), and both stay valid for those revisions. This section
+ECO 1. Sections 1 to 12 describe release 1.1, but for the idle time-out
+of section 7.1 (section 15), and section 13 describes ECO 1 (release
+1.2), and both stay valid for those revisions. This section
 gives what ECO 2 changes. It holds for the top built by ECO 2, together
 with section 13, whose rule for ``fire_bits`` in section 13.1 it
 replaces. The tile is not changed.
@@ -657,3 +663,42 @@ the crossing's overflow for the bitmap, that is ANDed with the union's
 own reset. While the union is held in reset no fire leaves, so this
 gating is not seen at the ports; it lets the change be made in the metal
 layers on a layout whose only net for ``V`` is that register's input.
+
+15 Revision ECO 3: idle time-out of the ring
+============================================
+
+ECO 3 is the third change to the released design. It is made on both
+parts that ship, on ECO 2 for the 1.41 GHz part and on ECO 1 for the
+1.50 GHz grade, and it holds for the tops built by it. It mends the ring's
+idle time-out, which section 7.1 gives as mended. The tile is not
+changed.
+
+15.1 Time-out before ECO 3
+--------------------------
+
+In release 1.1 and in ECO 1 and ECO 2 without ECO 3, every slot becomes
+unwritten in cycle ``O + 17,920``. A crossing that opens in cycles
+``O + 17,915`` to ``O + 17,919`` reaches the ring in the cycle of that
+clear or after it, so it does not cancel the clear, and the crossing that
+opened in cycle ``O`` is lost to every later accept (status UNWRITTEN,
+bitmap 0). With ECO 3 such a crossing cancels the clear, as every opening
+up to ``O + 17,919`` does.
+
+15.2 Cycle and registers
+------------------------
+
+The clear lands five cycles later than before, in cycle ``O + 17,925``.
+A packet whose read cycle is ``O + 17,925`` or earlier still finds the
+slots written, and a later one finds them unwritten. ECO 3 adds no
+register, port or latency, and no register of section 9 changes. ``ID``
+keeps each part's value (0x54524603 for the 1.41 GHz part, 0x54524602 for
+the grade), so software cannot tell ECO 3 from the revision below it by
+``ID``.
+
+15.3 Resets
+-----------
+
+``rst_n`` stops the time-out as in section 8: the count stops, no clear is
+pending after the reset, and the first crossing that opens after it
+starts the count again. ``axil_rst_n`` does not touch it.
+
