@@ -10,6 +10,7 @@ LEVELS_TILE_NETLIST := $(BUILD)/trf_tile$(GT)/final/trf_tile.v
 LEVELS_TILE_VIEWS   := $(BUILD)/trf_tile$(GT)/abstract
 LEVELS_MODES        := func shift
 LEVELS_CORNERS      := ss ff
+LEVELS_TOP_SDC      ?= constraints/trf_top$(GT).sdc
 
 # Flat timing and the clock report read the routed and repaired top. An earlier stage
 # (cts, grt) may be named while the top is not routed: its wires are then
@@ -97,13 +98,13 @@ LEVELS_TILE_REPORTS    := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(LEVE
 $(LEVELS_FLAT)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_NETLIST) \
                            $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
 	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.v $(LEVELS_TILE_NETLIST) \
-	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef constraints/trf_top$(GT).sdc flow/levels/flat_timing.tcl \
+	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef $(LEVELS_TOP_SDC) flow/levels/flat_timing.tcl \
 	  flow/common/report.tcl tools/tools.mk, \
 	  $(SS_LIBS) $(FF_LIBS) $(SRAM_LIB) $(LEVELS_GROUP) $(LEVELS_GROUP_REGISTERS))
 
 $(LEVELS_FLAT)/%/metrics.txt: $(LEVELS_FLAT)/inputs.sha
 	$(call layout,flow/levels/flat_timing.tcl,$(@D)/timing.log, \
-	  FLOW_OUT=$(@D) FLOW_SDC=constraints/trf_top$(GT).sdc \
+	  FLOW_OUT=$(@D) FLOW_SDC=$(LEVELS_TOP_SDC) \
 	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) LEVELS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  LEVELS_TOP_NETLIST=$(LEVELS_TOP)/trf_top.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/trf_top.spef \
 	  LEVELS_TOP_PARASITICS=$(LEVELS_TOP_PARASITICS) LEVELS_TILE_NETLIST=$(LEVELS_TILE_NETLIST) \
@@ -130,7 +131,7 @@ $(LEVELS_CLOCK)/inputs.sha: $(LEVELS_TOP)/trf_top.spef $(LEVELS_TILE_DB).def \
                             $(foreach corner,$(LEVELS_CORNERS),$(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib) FORCE
 	$(call stamp,$(LEVELS_TOP)/trf_top.spef $(LEVELS_TOP)/trf_top.odb $(LEVELS_TILE_DB).odb \
 	  $(LEVELS_TILE_VIEWS)/trf_tile_*.spef $(LEVELS_TILE_VIEWS)/trf_tile_*.lib constraints/trf_tile$(GT).sdc \
-	  constraints/trf_top$(GT).sdc flow/levels/clock_report.tcl flow/common/platform.tcl flow/top/views.tcl \
+	  $(LEVELS_TOP_SDC) flow/levels/clock_report.tcl flow/common/platform.tcl flow/top/views.tcl \
 	  tools/tools.mk,$(SS_LIBS) $(FF_LIBS) $(SRAM_LIB))
 
 $(LEVELS_CLOCK)/trf_tile_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
@@ -141,7 +142,7 @@ $(LEVELS_CLOCK)/trf_tile_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
 $(LEVELS_CLOCK)/trf_top_%/arrivals.txt: $(LEVELS_CLOCK)/inputs.sha
 	$(call layout,flow/levels/clock_report.tcl,$(@D)/clock.log, \
 	  FLOW_IN=$(LEVELS_TOP)/trf_top.odb LEVELS_SPEF=$(LEVELS_TOP)/trf_top.spef \
-	  FLOW_SDC=constraints/trf_top$(GT).sdc FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_top)
+	  FLOW_SDC=$(LEVELS_TOP_SDC) FLOW_OUT=$(@D) FLOW_CORNERS=$* SIGNOFF_MODE=func LEVELS_LEVEL=trf_top)
 
 clock-report: $(LEVELS_CLOCK_SESSIONS)
 	$(call keep_report,$(LEVELS_CLOCK)/clock_report.txt,python3 flow/checks/clock_report.py $(LEVELS_CLOCK) \
@@ -153,7 +154,7 @@ clock-report: $(LEVELS_CLOCK_SESSIONS)
 LEVELS_FAULT := $(LEVELS)/faults_$(LEVELS_RUN)
 
 .PHONY: levels-faults vt-share-fault flat-timing-fault accumulator-group-fault clock-report-fault
-levels-faults: vt-share-fault flat-timing-fault accumulator-group-fault clock-report-fault
+levels-faults: vt-share-fault flat-timing-fault accumulator-group-fault clock-report-fault levels-figure-faults
 
 # $(call expect_fail,NAME,COMMAND): passes only if COMMAND prints NAME: FAIL
 define expect_fail
@@ -207,3 +208,70 @@ clock-report-fault: $(LEVELS_CLOCK_SESSIONS)
 	  $(LEVELS_TILE_VIEWS)/trf_tile_$(corner).lib $(LEVELS_FAULT)/views/trf_tile_$(corner).lib --delay-ps 60;)
 	$(call expect_fail,clock_report,python3 flow/checks/clock_report.py $(LEVELS_CLOCK) \
 	  --views $(LEVELS_FAULT)/views --parasitics $(LEVELS_TOP)/parasitics.txt)
+
+# ---------------------------------------------------------------------------
+# Figure runs: a listed miss must fail once it passes its row's figure
+# ---------------------------------------------------------------------------
+# Each run writes small sessions with one miss and two pending lists. The
+# check must print OPEN under a row at the miss, and FAIL under a row that
+# the miss exceeds. The sessions need no layout.
+LEVELS_FIGURE := $(LEVELS)/faults_figure
+
+.PHONY: levels-figure-faults flat-timing-figure-fault accumulator-group-figure-fault clock-report-figure-fault \
+        vt-share-figure-fault
+levels-figure-faults: flat-timing-figure-fault accumulator-group-figure-fault clock-report-figure-fault \
+  vt-share-figure-fault
+
+flat-timing-figure-fault accumulator-group-figure-fault clock-report-figure-fault vt-share-figure-fault: \
+  LEVELS_FAULT = $(LEVELS_FIGURE)
+
+# $(call expect_open,NAME,COMMAND): passes only if COMMAND prints NAME: OPEN
+define expect_open
+	@mkdir -p $(LEVELS_FAULT)
+	@if ! $(2) > $(LEVELS_FAULT)/$(1)_open.log 2>&1; then cat $(LEVELS_FAULT)/$(1)_open.log; \
+	  echo "$(1) failed a miss within its row"; exit 1; fi
+	@tail -1 $(LEVELS_FAULT)/$(1)_open.log
+	@grep -q "^$(1): OPEN" $(LEVELS_FAULT)/$(1)_open.log
+endef
+
+# func setup slack of -25 ps against rows of -25 and -10 ps
+flat-timing-figure-fault:
+	python3 flow/checks/levels_faults.py flat-sessions $(LEVELS_FAULT)/flat --slack-ps -25 --row-ps -10
+	$(call expect_open,flat_timing,python3 flow/checks/flat_timing.py $(LEVELS_FAULT)/flat \
+	  --parasitics $(LEVELS_FAULT)/flat/parasitics.txt --pending $(LEVELS_FAULT)/flat/met.pending)
+	$(call expect_fail,flat_timing,python3 flow/checks/flat_timing.py $(LEVELS_FAULT)/flat \
+	  --parasitics $(LEVELS_FAULT)/flat/parasitics.txt --pending $(LEVELS_FAULT)/flat/exceeded.pending)
+	@grep -q "below the -10 ps" $(LEVELS_FAULT)/flat_timing.log
+
+# Accumulator setup slack of -25 ps in one instance against rows of -25 and -10 ps
+accumulator-group-figure-fault:
+	python3 flow/checks/levels_faults.py group-sessions $(LEVELS_FAULT)/group --slack-ps -25 --row-ps -10
+	$(call expect_open,accumulator_group,python3 flow/checks/accumulator_group.py $(LEVELS_FAULT)/group/flat \
+	  --tile-timing $(LEVELS_FAULT)/group/tile --pending $(LEVELS_FAULT)/group/met.pending)
+	$(call expect_fail,accumulator_group,python3 flow/checks/accumulator_group.py $(LEVELS_FAULT)/group/flat \
+	  --tile-timing $(LEVELS_FAULT)/group/tile --pending $(LEVELS_FAULT)/group/exceeded.pending)
+	@grep -q "below the -10 ps" $(LEVELS_FAULT)/accumulator_group.log
+
+# One port register 45 ps from its tile's mean arrival against rows of 45 and 40 ps
+clock-report-figure-fault:
+	python3 flow/checks/levels_faults.py clock-sessions $(LEVELS_FAULT)/clock --offset-ps 45 --row-ps 40
+	$(call expect_open,clock_report,python3 flow/checks/clock_report.py $(LEVELS_FAULT)/clock/arrivals \
+	  --views $(LEVELS_FAULT)/clock/views --parasitics $(LEVELS_FAULT)/clock/parasitics.txt \
+	  --pending $(LEVELS_FAULT)/clock/met.pending)
+	$(call expect_fail,clock_report,python3 flow/checks/clock_report.py $(LEVELS_FAULT)/clock/arrivals \
+	  --views $(LEVELS_FAULT)/clock/views --parasitics $(LEVELS_FAULT)/clock/parasitics.txt \
+	  --pending $(LEVELS_FAULT)/clock/exceeded.pending)
+	@grep -q "beyond the 40 ps" $(LEVELS_FAULT)/clock_report.log
+
+# A third of the tile's LVT cells made SLVT, against rows of 99% and 5%
+vt-share-figure-fault: $(LEVELS_TILE_NETLIST) $(LEVELS_TOP_FINAL)
+	@mkdir -p $(LEVELS_FAULT)
+	python3 flow/checks/levels_faults.py slvt-netlist $(LEVELS_TILE_NETLIST) $(LEVELS_FAULT)/trf_tile.v --every 3
+	@echo "vt_share  99 %. Planted row at a share above the planted tile's" > $(LEVELS_FAULT)/vt_met.pending
+	@echo "vt_share  5 %. Planted row below the planted tile's share" > $(LEVELS_FAULT)/vt_exceeded.pending
+	$(call expect_open,vt_share,python3 flow/checks/vt_share.py --tile $(LEVELS_FAULT)/trf_tile.v \
+	  --top $(LEVELS_TOP_FINAL) --max-pct $(VT_SHARE_MAX) --pending $(LEVELS_FAULT)/vt_met.pending)
+	$(call expect_fail,vt_share,python3 flow/checks/vt_share.py --tile $(LEVELS_FAULT)/trf_tile.v \
+	  --top $(LEVELS_TOP_FINAL) --max-pct $(VT_SHARE_MAX) --pending $(LEVELS_FAULT)/vt_exceeded.pending)
+	@grep -q "above the 5% that" $(LEVELS_FAULT)/vt_share.log
+

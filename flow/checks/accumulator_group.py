@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from pending import pending_reason  # noqa: E402
+from pending import PENDING, PendingError, pending_figure, pending_reason  # noqa: E402
 
 KEY = "accumulator_group"
 MODES = ("func", "shift")
@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--tile-timing", required=True, help="the tile's routed timing folder")
     parser.add_argument("--group", default="accumulator", help="path group of the tile's constraints")
     parser.add_argument("--rst", help="also write the tables as RST to this file")
+    parser.add_argument("--pending", default=PENDING, help="pending list of the project's own rows")
     args = parser.parse_args()
 
     # Flat sessions and the tile's own reports
@@ -239,18 +240,28 @@ def main():
         with open(args.rst, "w") as out:
             out.write(text)
 
-    # Verdict
+    # Verdict. Only negative slack is left to fail here, and a row in the
+    # pending list covers it down to the row's figure.
     for mode, check, corner, instance, row in worst:
         if row["slack"] < 0:
             failures.append("%s %s at %s: %.1f ps in %s" % (mode, check, corner.upper(), row["slack"], instance))
     for failure in failures:
         print("    " + failure)
-    reason = pending_reason(KEY)
-    if failures and reason is not None:
-        print("%s: OPEN (listed in signoff/pending: %s)" % (KEY, reason))
+    try:
+        figure = pending_figure(KEY, "ps", args.pending)
+    except PendingError as error:
+        print("%s: FAIL: %s" % (KEY, error))
+        return 1
+    if failures and figure is not None:
+        mode, check, corner, instance, row = min(worst, key=lambda entry: entry[4]["slack"])
+        if row["slack"] < figure:
+            print("%s: FAIL: %s %s at %s slack %.1f ps in %s is below the %g ps that %s lists for %s" % (
+                KEY, mode, check, corner.upper(), row["slack"], instance, figure, args.pending, KEY))
+            return 1
+        print("%s: OPEN (listed in %s: %s)" % (KEY, args.pending, pending_reason(KEY, args.pending)))
         return 0
-    if not failures and reason is not None:
-        print("%s: FAIL: signoff/pending lists %s, which passes; remove the row" % (KEY, KEY))
+    if not failures and figure is not None:
+        print("%s: FAIL: %s lists %s, which passes; remove the row" % (KEY, args.pending, KEY))
         return 1
     print("%s: %s" % (KEY, "FAIL" if failures else "PASS"))
     return 1 if failures else 0

@@ -5,13 +5,14 @@
 
 import argparse
 import bisect
+import math
 import os
 import re
 import statistics
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from pending import pending_reason  # noqa: E402
+from pending import PENDING, PendingError, pending_figure, pending_reason  # noqa: E402
 
 KEY = "clock_report"
 LEVELS = ("trf_tile", "trf_top")
@@ -119,6 +120,7 @@ def main():
     parser.add_argument("folder", help="folder with one LEVEL_CORNER folder a session")
     parser.add_argument("--views", required=True, help="folder of the tile's timing views")
     parser.add_argument("--parasitics", required=True, help="parasitics.txt of the top")
+    parser.add_argument("--pending", default=PENDING, help="pending list of the project's own rows")
     args = parser.parse_args()
 
     sessions = {}
@@ -141,7 +143,10 @@ def main():
     print("tile wires    extracted from the routed tile")
     print()
 
+    # A row in the pending list covers the offsets from the tiles' mean
+    # arrivals alone, each up to the row's figure.
     failures = []
+    offsets_over = []
 
     # Insertion delay and skew at the registers
     print("Clock arrival at the registers (ps), midway between early and late, func")
@@ -180,6 +185,7 @@ def main():
             worst, register = max(zip(offsets, registers), key=lambda pair: abs(pair[0]))
             verdict = "ok" if abs(worst) <= limit else "FAIL"
             if verdict == "FAIL":
+                offsets_over.append(("%s/%s: %s" % (tile, corner, register), worst))
                 failures.append("%s/%s: %s is %+.1f ps from the tile's mean arrival" % (
                     tile, corner, register, worst))
             print("%-11s %7.1f %7.1f %7.1f %6d %6d %+8.1f %+8.1f  %s" % (
@@ -189,12 +195,25 @@ def main():
 
     for failure in failures:
         print("    " + failure)
-    reason = pending_reason(KEY)
-    if failures and reason is not None:
-        print("clock_report: OPEN (listed in signoff/pending: %s)" % reason)
+    try:
+        figure = pending_figure(KEY, "ps", args.pending)
+    except PendingError as error:
+        print("clock_report: FAIL: %s" % error)
+        return 1
+    if failures and figure is not None:
+        if len(offsets_over) < len(failures):
+            print("clock_report: FAIL: %s lists %s, which covers port skew only" % (args.pending, KEY))
+            return 1
+        beyond = [(item, offset) for item, offset in offsets_over if not abs(offset) <= figure]
+        if beyond:
+            item, offset = max(beyond, key=lambda pair: math.inf if math.isnan(pair[1]) else abs(pair[1]))
+            print("clock_report: FAIL: %s is %+.1f ps from the tile's mean arrival, beyond the %g ps "
+                  "that %s lists for %s" % (item, offset, figure, args.pending, KEY))
+            return 1
+        print("clock_report: OPEN (listed in %s: %s)" % (args.pending, pending_reason(KEY, args.pending)))
         return 0
-    if not failures and reason is not None:
-        print("clock_report: FAIL: signoff/pending lists %s, which passes; remove the row" % KEY)
+    if not failures and figure is not None:
+        print("clock_report: FAIL: %s lists %s, which passes; remove the row" % (args.pending, KEY))
         return 1
     print("clock_report: %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0

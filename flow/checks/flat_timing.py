@@ -4,11 +4,12 @@
 # ===========================================================================
 
 import argparse
+import math
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from pending import pending_reason  # noqa: E402
+from pending import PENDING, PendingError, pending_figure, pending_reason  # noqa: E402
 
 KEY = "flat_timing"
 MODES = ("func", "shift")
@@ -39,6 +40,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="folder with one MODE_CORNER folder a session")
     parser.add_argument("--parasitics", required=True, help="parasitics.txt of the top")
+    parser.add_argument("--pending", default=PENDING, help="pending list of the project's own rows")
     args = parser.parse_args()
 
     sessions = {}
@@ -60,8 +62,10 @@ def main():
     print("tile wires    extracted from the routed tile, read into each instance")
     print()
 
-    # Setup and hold by mode and corner
+    # Setup and hold by mode and corner. A row in the pending list covers
+    # the negative slacks alone, each down to the row's figure.
     failures = []
+    slacks = []
     print("Setup and hold slack (ps); worst is the least slack, WNS the least below 0")
     print("%-6s %-6s %10s %10s %10s %10s %10s %10s" % ("mode", "corner", "setup WNS", "setup TNS",
                                                     "worst", "hold WNS", "hold TNS", "worst"))
@@ -74,7 +78,10 @@ def main():
             float(figures["hold_tns_ps"]), float(figures["hold_worst_ps"])))
         for kind in ("setup", "hold"):
             worst = float(figures["%s_worst_ps" % kind])
-            if worst < 0:
+            if not math.isfinite(worst):
+                failures.append("%s/%s/%s slack is %s" % (kind, mode, corner, figures["%s_worst_ps" % kind]))
+            elif worst < 0:
+                slacks.append(("%s/%s/%s" % (kind, mode, corner), worst))
                 failures.append("%s/%s/%s slack %.1f ps at %s endpoints" % (
                     kind, mode, corner, worst, figures["%s_failing_endpoints" % kind]))
     print()
@@ -91,12 +98,24 @@ def main():
 
     for failure in failures:
         print("    " + failure)
-    reason = pending_reason(KEY)
-    if failures and reason is not None:
-        print("flat_timing: OPEN (listed in signoff/pending: %s)" % reason)
+    try:
+        figure = pending_figure(KEY, "ps", args.pending)
+    except PendingError as error:
+        print("flat_timing: FAIL: %s" % error)
+        return 1
+    if failures and figure is not None:
+        if len(slacks) < len(failures):
+            print("flat_timing: FAIL: %s lists %s, which covers negative slack only" % (args.pending, KEY))
+            return 1
+        item, worst = min(slacks, key=lambda pair: pair[1])
+        if worst < figure:
+            print("flat_timing: FAIL: %s slack %.1f ps is below the %g ps that %s lists for %s" % (
+                item, worst, figure, args.pending, KEY))
+            return 1
+        print("flat_timing: OPEN (listed in %s: %s)" % (args.pending, pending_reason(KEY, args.pending)))
         return 0
-    if not failures and reason is not None:
-        print("flat_timing: FAIL: signoff/pending lists %s, which passes; remove the row" % KEY)
+    if not failures and figure is not None:
+        print("flat_timing: FAIL: %s lists %s, which passes; remove the row" % (args.pending, KEY))
         return 1
     print("flat_timing: %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0

@@ -4,15 +4,13 @@
 # ===========================================================================
 
 import argparse
-import fnmatch
 import glob
 import os
 import re
 import sys
 
-from pending import pending_reason
+from pending import PENDING, pending_figure
 
-PENDING = "signoff/pending"
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 
@@ -28,25 +26,6 @@ def read_metrics(path):
             if len(parts) == 2:
                 figures[parts[0]] = parts[1]
     return figures
-
-
-def pending_keys(name):
-    keys = []
-    if os.path.exists(PENDING):
-        with open(PENDING) as handle:
-            for line in handle:
-                line = line.strip()
-                if line and not line.startswith("#"):
-                    keys.append(line.split()[0])
-    return [key for key in keys if fnmatch.fnmatch(name, key.split(":")[0])]
-
-
-def listed(keys, check, item):
-    for key in keys:
-        parts = key.split(":")
-        if len(parts) >= 2 and parts[1] == check and (len(parts) == 2 or fnmatch.fnmatch(item, parts[2])):
-            return key
-    return None
 
 
 # ---------------------------------------------------------------------------
@@ -68,37 +47,55 @@ def check_routing(build, stage):
         figures.get("unrouted_nets"), figures.get("wiring_faults"), violations)
 
 
-def check_overflow(build, name):
+def check_overflow(build, name, pending):
     text = open(os.path.join(build, "grt/grt.log")).read()
     totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", text, re.M)
     if not totals:
         return ["grt.log has no congestion report"], "no report"
     overflow = int(totals[-1][2])
-    # An open overflow stands in signoff/pending as the project's own row
-    # route_overflow_NAME; a row with no overflow under it is stale.
-    reason = pending_reason("route_overflow_%s" % name)
-    if overflow and reason is None:
-        return ["global route overflow %d, not in %s" % (overflow, PENDING)], "overflow %d" % overflow
-    if not overflow and reason is not None:
-        return ["route_overflow_%s is listed in %s with no overflow" % (name, PENDING)], "overflow 0"
-    return [], "overflow %d%s" % (overflow, " (listed)" if overflow else "")
+
+    # An open overflow stands in the pending list as the project's own row
+    # route_overflow_NAME, whose figure is the most tracks it may reach.
+    key = "route_overflow_%s" % name
+    figure = pending_figure(key, "tracks", pending)
+    summary = "overflow %d" % overflow
+    if figure is None:
+        if overflow:
+            return ["global route overflow %d, not in %s" % (overflow, pending)], summary
+        return [], summary
+    if not overflow:
+        return ["%s is listed in %s with no overflow" % (key, pending)], summary
+    if overflow > figure:
+        return ["global route overflow %d, above the %g tracks that %s lists in %s" % (
+            overflow, figure, key, pending)], summary
+    return [], "%s (listed, %g)" % (summary, figure)
 
 
-def check_slack(build, name):
+def check_slack(build, name, pending):
     problems = []
-    keys = pending_keys(name)
     seen = []
     for mode in MODES:
         for corner in CORNERS:
             figures = read_metrics(os.path.join(build, "timing/%s_%s/metrics.txt" % (mode, corner)))
             for kind in ("setup", "hold"):
                 worst = float(figures["%s_%s_worst_ps" % (kind, corner)])
-                seen.append("%s/%s/%s %+.1f" % (kind, mode, corner, worst))
-                if worst < 0:
-                    item = "%s/%s/%s" % (kind, mode, corner.upper())
-                    key = listed(keys, "slack", item)
-                    if key is None:
-                        problems.append("%s slack %.1f ps, not in %s" % (item, worst, PENDING))
+                item = "%s/%s/%s" % (kind, mode, corner.upper())
+
+                # A negative slack stands in the pending list as the row
+                # slack_NAME_KIND_MODE_CORNER, whose figure is the least slack it may reach.
+                key = "slack_%s_%s_%s_%s" % (name, kind, mode, corner)
+                figure = pending_figure(key, "ps", pending)
+                seen.append("%s/%s/%s %+.1f%s" % (kind, mode, corner, worst,
+                                                  "" if figure is None else " (listed, %g)" % figure))
+                if worst != worst:
+                    problems.append("%s slack is not a number" % item)
+                elif worst < 0 and figure is None:
+                    problems.append("%s slack %.1f ps, not in %s" % (item, worst, pending))
+                elif figure is not None and worst >= 0:
+                    problems.append("%s is listed in %s with slack %+.1f ps" % (key, pending, worst))
+                elif figure is not None and worst < figure:
+                    problems.append("%s slack %.1f ps, below the %g ps that %s lists in %s" % (
+                        item, worst, figure, key, pending))
     return problems, ", ".join(seen)
 
 
@@ -124,12 +121,13 @@ def main():
     parser.add_argument("name", nargs="?", default="trf_tile")
     parser.add_argument("--build", default="build/trf_tile")
     parser.add_argument("--stage", default="route", help="stage folder of the last routed database")
+    parser.add_argument("--pending", default=PENDING, help="pending list of the project's own rows")
     args = parser.parse_args()
 
     rules = [
         ("routing", lambda: check_routing(args.build, args.stage)),
-        ("overflow", lambda: check_overflow(args.build, args.name)),
-        ("slack", lambda: check_slack(args.build, args.name)),
+        ("overflow", lambda: check_overflow(args.build, args.name, args.pending)),
+        ("slack", lambda: check_slack(args.build, args.name, args.pending)),
         ("constraints", lambda: check_constraints(args.build)),
     ]
     failed = 0

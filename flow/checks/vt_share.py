@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from pending import pending_reason  # noqa: E402
+from pending import PENDING, PendingError, pending_figure, pending_reason  # noqa: E402
 
 KEY = "vt_share"
 
@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--tile", required=True, help="final netlist of trf_tile")
     parser.add_argument("--top", required=True, help="final netlist of trf_top")
     parser.add_argument("--max-pct", type=float, required=True)
+    parser.add_argument("--pending", default=PENDING, help="pending list of the project's own rows")
     args = parser.parse_args()
 
     try:
@@ -61,21 +62,33 @@ def main():
         ("design (%d tiles)" % tiles, "", top_cells + tiles * tile_cells, top_slvt + tiles * tile_slvt),
     ]
     failed = []
+    worst = 0.0
     print("%-20s %9s %9s %8s  %s" % ("level", "cells", "slvt", "share", "netlist"))
     for name, path, cells, slvt in rows:
         share = 100.0 * slvt / cells
         verdict = "ok" if share <= args.max_pct else "FAIL"
         if verdict == "FAIL":
             failed.append(name)
+            worst = max(worst, share)
         print("%-20s %9d %9d %7.2f%%  %s %s" % (name, cells, slvt, share, verdict, path))
     print("limit: SLVT at most %.0f%% of cells" % args.max_pct)
 
-    reason = pending_reason(KEY)
+    # A listed row covers a share up to its own figure, in percent
+    reason = pending_reason(KEY, args.pending)
     if failed and reason is not None:
-        print("vt_share: OPEN (%s listed in signoff/pending: %s)" % (", ".join(failed), reason))
+        try:
+            figure = pending_figure(KEY, "%", args.pending)
+        except PendingError as error:
+            print("vt_share: FAIL: %s" % error)
+            return 1
+        if worst > figure:
+            print("vt_share: FAIL: %s SLVT share %.2f%% is above the %g%% that %s lists"
+                  % (", ".join(failed), worst, figure, args.pending))
+            return 1
+        print("vt_share: OPEN (%s listed in %s: %s)" % (", ".join(failed), args.pending, reason))
         return 0
     if not failed and reason is not None:
-        print("vt_share: FAIL: signoff/pending lists %s, which passes; remove the row" % KEY)
+        print("vt_share: FAIL: %s lists %s, which passes; remove the row" % (args.pending, KEY))
         return 1
     print("vt_share: %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
