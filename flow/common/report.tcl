@@ -99,8 +99,12 @@ proc time_outputs_at_reference {out} {
     return [llength $ports]
 }
 
-# Hold uncertainty between two clocks, raised by extra over the capture
-# clock's own, which the constraints written by time_outputs_at_reference give
+# The bound on the skew between the clock pins, where the constraints set
+# one, which crossing paths take on top of their clock's own uncertainty
+proc clock_pin_skew {} {
+    expr {[info exists ::clock_pin_skew] ? $::clock_pin_skew : 0}
+}
+
 # Setup uncertainty between two clocks, raised by extra over the capture
 # clock's own, as read from the constraints that time_outputs_at_reference
 # wrote
@@ -114,10 +118,13 @@ proc raise_setup_uncertainty {out from to extra} {
     }
     close $file
     if {$own eq ""} { error "raise_setup_uncertainty: no setup uncertainty of $to" }
+    set own [expr {$own + [clock_pin_skew]}]
     set_clock_uncertainty -setup [expr {$own + $extra}] -from [get_clocks $from] -to [get_clocks $to]
     return [expr {$own + $extra}]
 }
 
+# Hold uncertainty between two clocks, raised by extra over the capture
+# clock's own, which the constraints written by time_outputs_at_reference give
 proc raise_hold_uncertainty {out from to extra} {
     set own ""
     set file [open $out/constraints_read.sdc]
@@ -128,6 +135,7 @@ proc raise_hold_uncertainty {out from to extra} {
     }
     close $file
     if {$own eq ""} { error "raise_hold_uncertainty: no hold uncertainty of $to" }
+    set own [expr {$own + [clock_pin_skew]}]
     set_clock_uncertainty -hold [expr {$own + $extra}] -from [get_clocks $from] -to [get_clocks $to]
     return [expr {$own + $extra}]
 }

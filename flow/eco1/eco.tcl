@@ -13,6 +13,9 @@ set_flow_wires
 set block [ord::get_db_block]
 set out $::env(FLOW_OUT)
 
+# Names of the cells and nets that the patch adds begin with its prefix
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+
 # Every start cell keeps its place, and the wires of untouched nets stay
 remove_fillers
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -109,7 +112,7 @@ proc eco_register {name cell reference outputs} {
         touch $net
     }
     foreach pin $outputs {
-        set net [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} $name _]$pin"]
+        set net [new_net "${::prefix}_[regsub -all {[^A-Za-z0-9]+} $name _]$pin"]
         dict set ::eco_nets $name/$pin $net
         [$inst findITerm $pin] connect $net
     }
@@ -449,7 +452,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $before_buffering [$inst getName]]} continue
     incr buffer_count
     puts "eco: buffering added [$inst getName] ([[$inst getMaster] getName])"
-    $inst rename "eco1_buffer$buffer_count"
+    $inst rename "${prefix}_buffer$buffer_count"
     lappend eco_added $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -557,7 +560,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $before_repair [$inst getName]]} {
         incr repair_count
         puts "eco: repair added [$inst getName] ([[$inst getMaster] getName])"
-        $inst rename "eco1_repair$repair_count"
+        $inst rename "${prefix}_repair$repair_count"
         lappend eco_added $inst
     }
 }

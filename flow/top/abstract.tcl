@@ -26,10 +26,22 @@ read_spef $::env(FLOW_OUT)/trf_top_$corner.spef
 
 # The view is read from a copy of the SDC without its set_driving_cell
 # line, because a timing model counts the driver's delay into every arc
-# and the chip times its own drivers.
-set sdc_file [open $::env(FLOW_SDC)]
-set sdc_lines [split [read $sdc_file] "\n"]
-close $sdc_file
+# and the chip times its own drivers. A project SDC that it sources is
+# copied in its place.
+proc sdc_lines {path} {
+    set file [open $path]
+    set lines {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> sourced]} {
+            lappend lines {*}[sdc_lines $sourced]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $file
+    return $lines
+}
+set sdc_lines [sdc_lines $::env(FLOW_SDC)]
 
 set view_sdc $::env(FLOW_OUT)/trf_top_view_$corner.sdc
 set view_file [open $view_sdc w]
