@@ -2,13 +2,13 @@
 # signoff.mk : shipped levels rebuilt, signed off and checked
 # ===========================================================================
 
-# make signoff builds and signs off the levels of the release: the tile,
-# the spare-cell base, ECO 2 on the base, and the 1.50 GHz grade's tile and
-# top. The release 1.1 top and ECO 1 are built to their repaired DEFs,
-# which the base and the grade are held to, and are signed off by make
-# signoff-release-tops.
+# make signoff builds and signs off the levels that ship: the tile and ECO 3
+# on the ECO 2 top (the 1.41 GHz part), and the 1.50 GHz grade's tile and
+# ECO 3 on the grade's top. The release 1.1 top, ECO 1, the spare-cell base,
+# ECO 2 and the grade's top are built on the way, each to its final DEF,
+# and are signed off by make signoff-release-tops and make signoff-bases.
 SIGNOFF_RUNS    := $(BUILD)/signoff
-SIGNOFF_SHIPPED := trf_tile trf_top_spare trf_top_eco2 trf_tile_1500 trf_top_1500
+SIGNOFF_SHIPPED := trf_tile trf_top_eco3 trf_tile_1500 trf_top_1500_eco3
 
 # Each run writes its main figures to runs/signoff.csv, whose record check
 # holds the next run to them, so the file is committed after a run that
@@ -19,9 +19,9 @@ SIGNOFF_RECORD ?= --record
 # ---------------------------------------------------------------------------
 # Cores, jobs and locks
 # ---------------------------------------------------------------------------
-# The tile is signed off alone beside the builds. Then the base, ECO 2 and
-# the grade's tile run side by side, and the grade's top follows the base,
-# so that no more than two top runs share the machine's memory.
+# The tile is signed off alone beside the builds, then the grade's tile
+# beside them. The two tops run side by side, and no more than two top
+# runs share the machine's memory.
 SO_SIDE_CORES ?= 5
 SIGNOFF_JOBS  ?= 6
 
@@ -40,18 +40,20 @@ SIGNOFF_FAULTS_LOCK := $(BUILD)/.signoff_faults.lock
 # Disk
 # ---------------------------------------------------------------------------
 # Peak that a whole make signoff adds to an empty build folder, and the
-# planted copies of ECO 2's faults check. The built levels and the own
-# checks come to about 9.5 GB, a whole tile run to 1.6 GB and a whole top
-# run to 4.3 GB at their peaks, and ECO 2's faults add 2 GB to its run and
-# 2.1 GB of copies. The peak, about 20 GB and the copies, comes while the
-# base and ECO 2 run side by side. build/signoff_disk.txt gives the
-# measured peak of each make signoff.
-SIGNOFF_DISK_GB    ?= 26
-SIGNOFF_COPIES_GB  ?= 3
+# planted copies of a faults check. In release 1.4's run the built levels
+# and the own checks came to about 9.5 GB, a whole tile run to 1.6 GB and a
+# whole top run to 4.3 GB at their peaks, and four faults to 2 GB more in
+# their run and 2.1 GB of copies. Each ECO 3 top plants nine faults, one
+# top at a time, and the two ECO 3 levels add about 2 GB of builds. The
+# peak comes while the two tops run side by side. build/signoff_disk.txt
+# gives the measured peak of each make signoff.
+SIGNOFF_DISK_GB    ?= 30
+SIGNOFF_COPIES_GB  ?= 5
 SIGNOFF_DISK       := $(BUILD)/signoff_disk.txt
 SIGNOFF_DISK_FAULT := $(BUILD)/signoff_disk_fault.txt
 SIGNOFF_REUSED      = $(wildcard $(addprefix $(BUILD)/,trf_tile trf_tile_1500 trf_top trf_top_1500 trf_top_spare \
-                        trf_top_eco1 trf_top_eco2) $(addprefix $(SIGNOFF_RUNS)/,$(SIGNOFF_SHIPPED)))
+                        trf_top_eco1 trf_top_eco2 trf_top_eco3 trf_top_1500_eco3) \
+                        $(addprefix $(SIGNOFF_RUNS)/,$(SIGNOFF_SHIPPED)))
 
 # A finished run keeps its report.json, which the levels check of the
 # level above reads, and its logs, scripts and reports. Its simulator
@@ -68,14 +70,16 @@ define signoff_prune
 	    | awk '{ printf "scratch of $(1): %.2f GB deleted, %.3f GB kept\n", ($$1 - $$2) / 1e9, $$2 / 1e9 }'
 endef
 
-# $(call signoff_run,NAME,CORES,LOCK): a recorded run, its output in a log
-# and its large scratch deleted after it
+# $(call signoff_run,NAME,CORES,LOCK,AFTER): a recorded run, its output in a
+# log, the command AFTER on its output, and its large scratch deleted after
+# them
 define signoff_run
 	@mkdir -p $(SIGNOFF_RUNS)
 	@echo "signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_RECORD): output in $(SIGNOFF_RUNS)/$(1).log"
 	@$(3) $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_RECORD) > $(SIGNOFF_RUNS)/$(1).log 2>&1; \
 	  status=$$?; if [ $$status -eq 0 ]; then tail -1 $(SIGNOFF_RUNS)/$(1).log; \
 	  else tail -40 $(SIGNOFF_RUNS)/$(1).log; fi; exit $$status
+	$(4)
 	$(call signoff_prune,$(SIGNOFF_RUNS)/$(1))
 endef
 
@@ -96,7 +100,7 @@ signoff: signoff-disk-need
 	  for name in $(SIGNOFF_SHIPPED); do if [ -f $(SIGNOFF_RUNS)/$$name.log ]; then tail -1 $(SIGNOFF_RUNS)/$$name.log; \
 	    else echo "$$name: not signed off in this run"; fi; done; exit $$status
 
-signoff-shipped: signoff-checks-tile signoff-checks-spare signoff-checks-eco2 signoff-checks-1500
+signoff-shipped: signoff-checks-tile signoff-checks-eco3 signoff-checks-1500
 
 signoff-disk-need:
 	@mkdir -p $(BUILD)
@@ -117,7 +121,7 @@ signoff-disk-need-fault:
 # Builds, one after the other
 # ---------------------------------------------------------------------------
 .PHONY: signoff-build-tile signoff-build-tile-1500 signoff-build-frozen signoff-build-spare \
-        signoff-build-eco2 signoff-build-top-1500
+        signoff-build-eco2 signoff-build-eco3 signoff-build-top-1500 signoff-build-1500-eco3
 signoff-build-tile:
 	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= gds-tile views-tile timing-tile
 
@@ -130,39 +134,43 @@ signoff-build-frozen: signoff-build-tile-1500
 	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= eco-top eco1
 
 signoff-build-spare: signoff-build-frozen
-	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT=spare gds-top views-top timing-top
-	$(call signoff_drop_timing_spef,trf_top_spare)
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT=spare eco-top
 
-# ECO 2 starts from the base's final layout, and its sign-off reads the
-# synthesis of its patched copy too
 signoff-build-eco2: signoff-build-spare
-	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= synth-eco2 gds-eco2 views-eco2 timing-eco2
-	$(call signoff_drop_timing_spef,trf_top_eco2)
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= eco2
 
-signoff-build-top-1500: signoff-build-eco2
-	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE=1500 VARIANT= gds-top views-top timing-top
-	$(call signoff_drop_timing_spef,trf_top_1500)
+# ECO 3 starts from ECO 2's final layout, and its sign-off reads the
+# synthesis of its patched copy too
+signoff-build-eco3: signoff-build-eco2
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= synth-eco3 gds-eco3 views-eco3 timing-eco3 grt-eco3
+	$(call signoff_drop_timing_spef,trf_top_eco3)
+
+signoff-build-top-1500: signoff-build-eco3
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE=1500 VARIANT= eco-top
+
+signoff-build-1500-eco3: signoff-build-top-1500
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE=1500 VARIANT= synth-eco3 gds-eco3 views-eco3 timing-eco3 grt-eco3
+	$(call signoff_drop_timing_spef,trf_top_1500_eco3)
 
 # ---------------------------------------------------------------------------
 # Sign-off runs
 # ---------------------------------------------------------------------------
-# The base and ECO 2 read the tile's report, and the grade's top the grade
-# tile's.
-.PHONY: signoff-tile signoff-spare signoff-eco2 signoff-tile-1500 signoff-top-1500
+# Each top reads its tile's report. The skew between the clock pins that a
+# top tolerates is read on its run's parasitics before they are deleted.
+.PHONY: signoff-tile signoff-eco3 signoff-tile-1500 signoff-1500-eco3
 signoff-tile: signoff-build-tile
 	$(call signoff_run,trf_tile,$(SO_CORES))
 
 signoff-tile-1500: signoff-tile signoff-build-tile-1500
 	$(call signoff_run,trf_tile_1500,$(SO_SIDE_CORES))
 
-signoff-spare: signoff-tile signoff-build-frozen signoff-build-spare
-	$(call signoff_run,trf_top_spare,$(SO_SIDE_CORES))
+signoff-eco3: signoff-tile signoff-build-eco3
+	$(call signoff_run,trf_top_eco3,$(SO_SIDE_CORES),flock $(SIGNOFF_FAULTS_LOCK),\
+	  $(MAKE) --no-print-directory GRADE= VARIANT= clock-skew-eco3)
 
-signoff-eco2: signoff-tile signoff-build-eco2
-	$(call signoff_run,trf_top_eco2,$(SO_SIDE_CORES),flock $(SIGNOFF_FAULTS_LOCK))
-
-signoff-top-1500: signoff-tile-1500 signoff-spare signoff-build-top-1500
-	$(call signoff_run,trf_top_1500,$(SO_CORES))
+signoff-1500-eco3: signoff-tile-1500 signoff-build-1500-eco3
+	$(call signoff_run,trf_top_1500_eco3,$(SO_SIDE_CORES),flock $(SIGNOFF_FAULTS_LOCK),\
+	  $(MAKE) --no-print-directory GRADE=1500 VARIANT= clock-skew-eco3)
 
 # ---------------------------------------------------------------------------
 # The project's own checks of each level
@@ -172,37 +180,30 @@ signoff-top-1500: signoff-tile-1500 signoff-spare signoff-build-top-1500
 #
 # The tile: the four-state reset check, scan shift, routed results and the
 # equivalence proof
-.PHONY: signoff-checks-tile signoff-checks-spare signoff-checks-eco2 signoff-checks-1500 supply-pins-eco2
-signoff-checks-tile: signoff-tile signoff-build-top-1500
+.PHONY: signoff-checks-tile signoff-checks-eco3 signoff-checks-1500 supply-pins-eco3
+signoff-checks-tile: signoff-tile signoff-build-1500-eco3
 	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= xcheck scan-tile route-check-tile equiv-tile
 
-# The base, as the release top was checked: scan shift, routed results,
-# flat timing, accumulator group, clock report and SLVT share, the
-# equivalence proof against ECO 1's patched RTL, the views read back, the
-# bench of that RTL with the lane monitor, and the supply pins and top
-# straps against the ECO 1 top
-signoff-checks-spare: signoff-spare signoff-build-top-1500
-	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT=spare scan-top route-check-top levels \
-	  equiv-top views-check bench supply-pins supply-pins-fault
+# Each part's ECO 3 top: the checks of the changed top (model tests, reset
+# check, scan, route check, levels, both equivalence steps and a fault,
+# views read back, and on the 1.41 GHz part the metal-only check and its
+# fault run), the bench of its copy, the clock-skew check's fault run, and
+# its supply pins and straps against the ECO 1 top
+signoff-checks-eco3: signoff-eco3 signoff-build-1500-eco3
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= checks-eco3 bench-eco3 \
+	  clock-skew-eco3-fault supply-pins-eco3
 
-# ECO 2: the checks of the patched top and its metal-only change, the
-# bench of its copy, and its supply pins and straps against the ECO 1 top
-signoff-checks-eco2: signoff-eco2 signoff-build-top-1500
-	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= checks-eco2 bench-eco2 supply-pins-eco2
+# The grade: scan shift, routed results and equivalence of its tile, then
+# its ECO 3 top as above
+signoff-checks-1500: signoff-1500-eco3
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE=1500 VARIANT= scan-tile route-check-tile equiv-tile \
+	  checks-eco3 bench-eco3 clock-skew-eco3-fault supply-pins-eco3
 
-supply-pins-eco2:
-	$(MAKE) --no-print-directory GRADE= VARIANT= supply-pins SUPPLY=$(BUILD)/supply_eco2 \
-	  SUPPLY_TOP_FINAL=$(BUILD)/trf_top_eco2/eco/trf_top.def
-
-# The grade: scan shift at both levels, routed results, flat timing with
-# the accumulator group in every tile, the clock report, the SLVT share,
-# both equivalence proofs, the views read back, the lane monitor's
-# back-to-back merges in every lane of the bench at 666 ps, and the supply
-# pins and top straps against the released levels, which the sign-off
-# command's frozen check leaves out
-signoff-checks-1500: signoff-top-1500
-	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE=1500 VARIANT= scan-tile scan-top route-check-tile \
-	  route-check-top levels equiv-tile equiv-top views-check bench supply-pins supply-pins-fault
+supply-pins-eco3:
+	$(MAKE) --no-print-directory GRADE=$(GRADE) VARIANT= supply-pins SUPPLY=$(BUILD)/supply$(GT)_eco3 \
+	  SUPPLY_TOP_FINAL=$(BUILD)/trf_top$(GT)_eco3/eco/trf_top.def
+	$(MAKE) --no-print-directory GRADE=$(GRADE) VARIANT= supply-pins-fault SUPPLY=$(BUILD)/supply$(GT)_eco3 \
+	  SUPPLY_TOP_FINAL=$(BUILD)/trf_top$(GT)_eco3/eco/trf_top.def
 
 # ---------------------------------------------------------------------------
 # Release 1.1 top and ECO 1
@@ -224,6 +225,23 @@ signoff-eco1: signoff-top
 signoff-checks-release-tops: signoff-eco1
 	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= scan-top route-check-top levels equiv-top \
 	  views-check checks-eco1
+
+# ---------------------------------------------------------------------------
+# Bases of the shipped tops
+# ---------------------------------------------------------------------------
+# The spare-cell base, ECO 2 on it and the grade's top, as release 1.4
+# shipped them, each with its own checks. make signoff builds all three on
+# the way to ECO 3 and signs them off only here.
+.PHONY: signoff-bases
+signoff-bases: signoff-tile signoff-tile-1500 signoff-build-1500-eco3
+	$(call signoff_run,trf_top_spare,$(SO_CORES))
+	$(call signoff_run,trf_top_eco2,$(SO_CORES),flock $(SIGNOFF_FAULTS_LOCK))
+	$(call signoff_run,trf_top_1500,$(SO_CORES))
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT=spare scan-top route-check-top levels \
+	  equiv-top views-check
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE= VARIANT= checks-eco2
+	$(SIGNOFF_FLOW) $(MAKE) --no-print-directory -j 1 GRADE=1500 VARIANT= scan-top route-check-top levels \
+	  equiv-top views-check
 
 # ---------------------------------------------------------------------------
 # Release bars

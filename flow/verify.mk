@@ -27,12 +27,13 @@ cases-check:
 # Sign-off function checks on the RTL
 # ---------------------------------------------------------------------------
 # The tile is tested where it stands, by the top's bench. Its modules are
-# part of the top's RTL, so the top's mutant draw covers them too; the
-# tile's own draw is left to the full sign-off run, since one draw takes
-# most of an hour.
+# part of each shipped part's RTL, so the coverage and mutant draws of the
+# two ECO 3 copies (ci-function-eco3) cover them too; the tile's own draw
+# is left to the full sign-off run, since one draw takes most of an hour.
+# The release's RTL no longer ships, and keeps the bench alone here.
 .PHONY: function-top function-tile
 function-top:
-	$(SIGNOFF) run signoff/trf_top.toml --only lock,design,bench,mutants -j $(SO_CORES) \
+	$(SIGNOFF) run signoff/trf_top.toml --only lock,design,bench -j $(SO_CORES) \
 	  --out $(BUILD)/signoff/function-top
 
 function-tile:
@@ -111,10 +112,10 @@ bench: $(BENCH_SOURCE)
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: ci ci-function ci-layout ci-1500 ci-spare ci-eco2
+.PHONY: ci ci-function ci-layout ci-1500 ci-spare ci-eco2 ci-eco3 ci-function-eco3
 CI_FUNCTION := model-test cases-check bench tile-test function-top function-tile xcheck \
-               model-test-eco1 function-eco1 model-test-eco2 function-eco2
-CI_LAYOUT   := ci-tile ci-top ci-spare ci-eco2 eco1-timed equiv-tile equiv-top vt-share ci-1500
+               model-test-eco1 model-test-eco2 ci-function-eco3
+CI_LAYOUT   := ci-tile ci-top ci-spare ci-eco2 eco1-timed equiv-tile equiv-top vt-share ci-1500 ci-eco3
 
 # The spare-cell base through the routed repair and detailed route, with
 # the route check, the early sign-off of its placement, its equivalence
@@ -128,6 +129,21 @@ ci-spare:
 # base, with its fault run
 ci-eco2:
 	$(MAKE) --no-print-directory route-check-eco2 equiv-eco2 metal-only-eco2 metal-only-eco2-fault
+
+# ECO 3 on both parts: the route check, the early sign-off of the changed
+# layout, the two-step equivalence proof and its fault, and on the 1.41 GHz
+# part the metal-only check and its fault run
+ci-eco3:
+	$(MAKE) --no-print-directory GRADE= route-check-eco3 early-eco3 equiv-eco3 equiv-eco3-fault \
+	  metal-only-eco3 metal-only-eco3-fault
+	$(MAKE) --no-print-directory GRADE=1500 route-check-eco3 early-eco3 equiv-eco3 equiv-eco3-fault
+
+# The RTL of both parts that ship: model tests, the sign-off bench with
+# coverage and mutants, the simulator's bench with ring_idle, and the runs
+# of ECO 3's planted faults
+ci-function-eco3:
+	$(MAKE) --no-print-directory GRADE= model-test-eco3 function-eco3 bench-eco3 bench-eco3-faults
+	$(MAKE) --no-print-directory GRADE=1500 model-test-eco3 function-eco3 bench-eco3 bench-eco3-faults
 
 # The 1.50 GHz grade's tile and top, built as the release's are, through
 # the routed repair and detailed route, with the route check (which fails
@@ -146,7 +162,7 @@ ci-1500:
 CI_SO_CORES ?= 7
 
 ci:
-	$(MAKE) --no-print-directory -j 1 eco1-src eco2-src
+	$(MAKE) --no-print-directory -j 1 eco1-src eco2-src eco3-src
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function:
