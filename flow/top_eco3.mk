@@ -266,3 +266,23 @@ clock-skew-eco3-fault: $(ECO3_SKEW)/ff.txt
 	    cat $(ECO3_SKEW)/fault_$$fault.log; echo "clock_skew passed the $$fault fault"; exit 1; fi; \
 	  tail -1 $(ECO3_SKEW)/fault_$$fault.log; \
 	done
+
+# ---------------------------------------------------------------------------
+# Pictures of the change
+# ---------------------------------------------------------------------------
+# The 1.41 GHz part: the south band around the ring's idle count, the
+# spares taken in red, the free ones in green and the changed nets in
+# blue. The grade: the same place, the patch's cells in red and the global
+# route's edges over capacity in black.
+.PHONY: picture-eco3
+picture-eco3: $(ECO3)/eco/trf_top.def $(ECO3)/grt/grt.log
+	@mkdir -p doc/images
+ifeq ($(GRADE),)
+	$(PYTHON_EXE) flow/eco2/change_map.py --final $< --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) \
+	  --patch $(ECO3)/eco/patch.txt --nets $(ECO3)/eco/nets.txt \
+	  --window 40 0 110 90 --height 1400 --out doc/images/trf_top_eco3_change.png
+else
+	$(PYTHON_EXE) flow/eco1/patch_map.py --start $(ECO3_START)/eco/trf_top.def --final $< \
+	  --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) --report $(ECO3)/grt/congestion.rpt \
+	  --window 84 48 104 68 --height 1000 --out doc/images/trf_top$(GT)_eco3_patch.png
+endif

@@ -21,7 +21,6 @@ from congestion_map import macro_sizes, read_def, read_overflow  # noqa: E402
 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 MACROS = ("trf_tile", "fakeram_256x128")
-PATCH = ("eco1_", "u_regs.fire_mask", "u_regs.read_source[9]")
 
 
 def main():
@@ -39,6 +38,7 @@ def main():
     _, start = read_def(args.start, sizes)
     die, final = read_def(args.final, sizes)
     final_names = {component[0] for component in final}
+    start_names = {component[0] for component in start}
     removed = [component for component in start
                if component[0] not in final_names and not component[1].startswith(PHYSICAL)]
     overflow = read_overflow(args.report)
@@ -65,7 +65,7 @@ def main():
         box = kdb.DBox(x, y, x + width, y + height)
         if master in MACROS:
             top.shapes(macro_layer).insert(box)
-        elif name.replace("\\", "").startswith(PATCH):
+        elif name not in start_names and not master.startswith(PHYSICAL):
             counts["patch"] += 1
             top.shapes(patch_layer).insert(box)
         elif not master.startswith(PHYSICAL):

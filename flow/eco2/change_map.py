@@ -65,9 +65,9 @@ def main():
     taken = set()
     with open(args.patch) as handle:
         for line in handle:
-            fields = line.split()
-            if len(fields) > 2 and fields[0] in ("buffer", "bit", "id"):
-                taken.add(fields[1] if fields[0] == "buffer" else fields[2])
+            spares = [field for field in line.split()[:3] if field.startswith("spare_g")]
+            if spares:
+                taken.add(spares[0])
     if not taken:
         raise SystemExit("change_map: no spare cell in %s" % args.patch)
     with open(args.nets) as handle:
