@@ -286,3 +286,13 @@ else
 	  --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) --report $(ECO3)/grt/congestion.rpt \
 	  --window 84 48 104 68 --height 1000 --out doc/images/trf_top$(GT)_eco3_patch.png
 endif
+
+# Layers whose shapes the metal-only change touched, from the two GDS: the
+# mask set of the 1.41 GHz part's revision
+.PHONY: layers-eco3
+layers-eco3: $(ECO3)/final/layers.txt
+
+$(ECO3)/final/layers.txt: $(ECO3)/final/trf_top.gds $(ECO3_START)/final/trf_top.gds flow/eco2/gds_layers.py
+	$(PYTHON_EXE) flow/eco2/gds_layers.py --base $(ECO3_START)/final/trf_top.gds --final $< --top trf_top > $@ \
+	  || { cat $@; exit 1; }
+	@cat $@

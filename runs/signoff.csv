@@ -55,6 +55,20 @@ trf_top_1500,setup_slack_ns,0.018946
 trf_top_1500,synth_cells,37861
 trf_top_1500,timed_endpoints,51818
 trf_top_1500,wire_length_um,1.00063e+06
+trf_top_1500_eco3,bench_crossing_cycles,35
+trf_top_1500_eco3,bench_latency_cycles,72
+trf_top_1500_eco3,cell_area_um2,8781.64
+trf_top_1500_eco3,core_area_um2,31476
+trf_top_1500_eco3,die_area_um2,111644
+trf_top_1500_eco3,excepted_endpoints,98
+trf_top_1500_eco3,exceptions,4
+trf_top_1500_eco3,hold_slack_ns,0.008828
+trf_top_1500_eco3,period_ns,0.666
+trf_top_1500_eco3,power_mw,156.905
+trf_top_1500_eco3,setup_slack_ns,0.018946
+trf_top_1500_eco3,synth_cells,37815
+trf_top_1500_eco3,timed_endpoints,51818
+trf_top_1500_eco3,wire_length_um,1.00066e+06
 trf_top_eco1,bench_crossing_cycles,35
 trf_top_eco1,bench_latency_cycles,72
 trf_top_eco1,cell_area_um2,9141.41
@@ -83,6 +97,20 @@ trf_top_eco2,setup_slack_ns,0.017692
 trf_top_eco2,synth_cells,38130
 trf_top_eco2,timed_endpoints,51818
 trf_top_eco2,wire_length_um,1.00952e+06
+trf_top_eco3,bench_crossing_cycles,35
+trf_top_eco3,bench_latency_cycles,72
+trf_top_eco3,cell_area_um2,8859.68
+trf_top_eco3,core_area_um2,31476
+trf_top_eco3,die_area_um2,111644
+trf_top_eco3,excepted_endpoints,98
+trf_top_eco3,exceptions,4
+trf_top_eco3,hold_slack_ns,0.004016
+trf_top_eco3,period_ns,0.709
+trf_top_eco3,power_mw,153.715
+trf_top_eco3,setup_slack_ns,0.017692
+trf_top_eco3,synth_cells,38231
+trf_top_eco3,timed_endpoints,51818
+trf_top_eco3,wire_length_um,1.00959e+06
 trf_top_spare,bench_crossing_cycles,35
 trf_top_spare,bench_latency_cycles,72
 trf_top_spare,cell_area_um2,8859.68
