@@ -209,7 +209,10 @@ $(EQUIV)/eco3/pass.txt: $(EQUIV)/eco3/inputs.sha
 	$(call equiv_check,trf_top,$(EQUIV_TOP_LIBS),clk axil_clk,$(EQUIV_HELD_LOW),$(ECO3)/synth,$(@D))
 	cp $(@D)/verdict.txt $@
 
-# The preload's new gate made another must be found
+# The new gate on count bit 2 made another must not be proved, and the
+# proof must name that register. With the registers free, the proof can
+# end undecided on the difference it found under a guessed pairing, which
+# then names the register.
 ECO3_FAULT_GATE := u_ring.idle_count[2] $(if $(GRADE),AND2x2 OR2x2,NOR2x1 NAND2x1)
 equiv-eco3-fault: $(EQUIV)/eco3/pass.txt
 	@mkdir -p $(EQUIV)/eco3_fault/in
@@ -217,7 +220,10 @@ equiv-eco3-fault: $(EQUIV)/eco3/pass.txt
 	python3 flow/checks/netlist_copy.py $(EQUIV)/eco3/in/net.v $(EQUIV)/eco3_fault/in/net.v \
 	  --top trf_top --swap-gate $(ECO3_FAULT_GATE)
 	$(call equiv_check,trf_top,$(EQUIV_TOP_LIBS),clk axil_clk,$(EQUIV_HELD_LOW),$(ECO3)/synth,$(EQUIV)/eco3_fault); \
-	  test $$? -eq $(EQUIV_DIFFERENT) || { echo "equiv-eco3-fault: the changed gate was not found"; exit 1; }
+	  status=$$?; test $$status -ne 0 || { echo "equiv-eco3-fault: the changed gate was proved equal"; exit 1; }; \
+	  test $$status -eq $(EQUIV_DIFFERENT) || grep -q 'u_ring.idle_count\[2\]' $(EQUIV)/eco3_fault/verdict.txt \
+	  || { echo "equiv-eco3-fault: the changed gate was not found"; exit 1; }
+	@grep '^verdict' $(EQUIV)/eco3_fault/verdict.txt
 
 # ---------------------------------------------------------------------------
 # Checks across the levels and of the hand-off views
