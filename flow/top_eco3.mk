@@ -234,7 +234,8 @@ levels-eco3: $(ECO3)/eco/trf_top.def vt-share-eco3
 	  LEVELS_TOP_DB=$(ECO3)/eco/trf_top LEVELS_TOP_SDC=$(ECO3_SDC)
 
 views-check-eco3: views-eco3 timing-eco3
-	$(MAKE) --no-print-directory views-check VIEWS_TOP=$(ECO3) VIEWS=$(BUILD)/views$(GT)_eco3 TOP_SDC=$(ECO3_SDC)
+	$(MAKE) --no-print-directory views-check VIEWS_TOP=$(ECO3) VIEWS=$(BUILD)/views$(GT)_eco3 \
+	  VIEWS_OWN_SDC=$(ECO3_SDC)
 
 # The project's own checks of the changed top
 .PHONY: checks-eco3

@@ -60,8 +60,12 @@ define views_block
 	  VIEWS_SPEF=$(VIEWS_TOP)/abstract/trf_top_$(views_corner).spef VIEWS_SDC=$(1) $(2))
 endef
 
-$(VIEWS)/own/%/ports.txt: $(VIEWS_BLOCK_INPUTS) $(TOP_SDC) flow/common/report.tcl FORCE
-	$(call views_block,$(TOP_SDC),VIEWS_FLOW_READING=1)
+# The block's own SDC. A check of another top names that top's here, not in
+# TOP_SDC, which a sub-make would hand on to the builds of the levels below.
+VIEWS_OWN_SDC ?= $(TOP_SDC)
+
+$(VIEWS)/own/%/ports.txt: $(VIEWS_BLOCK_INPUTS) $(VIEWS_OWN_SDC) flow/common/report.tcl FORCE
+	$(call views_block,$(VIEWS_OWN_SDC),VIEWS_FLOW_READING=1)
 
 $(VIEWS)/block/%/ports.txt: $(VIEWS_BLOCK_INPUTS) FORCE
 	$(call views_block,$(VIEWS_TOP)/abstract/trf_top_$(views_mode).sdc)
