@@ -165,13 +165,15 @@ set_case_analysis $held [get_ports scan_en]
 # ---------------------------------------------------------------------------
 # The flow times an output whose budget counts from a register against that
 # register's late arrival for setup and early one for hold, with no clock
-# credit. The session of the block's own SDC gives its worst slack that way
+# credit, and gives the crossing into clk its hold allowance. The session of the block's own SDC gives its worst slack that way
 # too, for the comparison with the flow, after the port table above and
 # with the clock credit that the table left out.
 if {[info exists ::env(VIEWS_FLOW_READING)]} {
     set sta_crpr_enabled 1
     source flow/common/report.tcl
+    source flow/top/settings.tcl
     time_outputs_at_reference $out
+    raise_hold_uncertainty $out axil_clk clk $crossing_hold_allowance
     set block [open $out/block.txt a]
     puts $block [format "%-24s %s" flow_worst_setup_ps [ps [expr {[sta::worst_slack_cmd max] * 1e12}]]]
     puts $block [format "%-24s %s" flow_worst_hold_ps [ps [expr {[sta::worst_slack_cmd min] * 1e12}]]]
