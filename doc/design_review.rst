@@ -237,3 +237,36 @@ and ``runs/release_1_4.rst``.
          that only the layout holds, flops that no     after routing, before the whole run.          and the whole run of the
          chain holds, possibly unclocked flops.                                                      base
    ====  ============================================  ============================================  ==========================
+
+6 ECO 3 on both parts
+=====================
+
+The findings below came from the verification of release 1.4 and are
+closed by release 1.5. Runs are those of ``runs/top_eco3.rst`` and
+``runs/release_1_5.rst``.
+
+.. table:: Release 1.5 findings
+
+   ====  ============================================  ============================================  ==========================
+   ID    Finding                                       Fix                                           Covered by
+   ====  ============================================  ============================================  ==========================
+   T1    The ring's idle clear ignored an opening in   ECO 3 restarts the idle count at 0, so the    run ``ring_idle`` (fails
+         its last five cycles, which reached the ring  clear lands in ``O + 17,925`` and every       on the RTL without the
+         four cycles late, and so lost the crossing    opening up to ``O + 17,919`` restarts the     change); five planted
+         before it (specification 7.1 and 15.1).       count before the clear is decided. The form   faults; ``equiv`` of both
+                                                       that ANDed the opening into the clear put a   ECO 3 tops
+                                                       far register on the written bits' clear
+                                                       tree, -114 ps at SS.
+   T2    No bound on the skew between the ``clk`` and  Every path between the two clocks takes       ``slack`` of both ECO 3
+         ``axil_clk`` pins: a chip timing the block    20 ps more uncertainty in the parts'          tops; ``make
+         from its views checks nothing inside it, and  constraints. The integration notes (section   clock-skew-eco3`` and its
+         an early ``axil_clk`` drops every register    5) give the bound and the skew that each      fault run
+         write with no error.                          final layout tolerates.
+   T3    The route check passed any overflow or slack  A row holds its figure (``8 tracks.``), and   ``route_check_faults.py``;
+         under a listed row, as did flat timing, the   each check fails when the measured figure is  ``make
+         accumulator group, the clock report and the   worse than the row's, or when the row cannot  levels-figure-faults``
+         SLVT share.                                   be read.
+   T4    CI ran no coverage, and no mutants on the     CI runs sign-off's coverage and mutants on    ``make ci``
+         RTL that ships.                               the RTL of both parts
+                                                       (``ci-function-eco3``).
+   ====  ============================================  ============================================  ==========================

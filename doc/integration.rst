@@ -187,6 +187,46 @@ Of the 2.78 fF of ``clk`` at SS, 2.26 fF is the input of the tree's root
 buffer (``BUFx16f_ASAP7_75t_L``) and 0.52 fF the wire to it from the
 south-edge pin.
 
+The chip's clock block must deliver the rising edges of ``axil_clk`` and
+``clk`` at the two pins within 20 ps of each other, either way, at every
+corner. The block is signed off against that bound. The constraints of
+both parts that ship (``constraints/trf_top_eco3.sdc`` and
+``constraints/trf_top_1500_eco3.sdc``, and the SDC of their views) give
+every path between the two clocks 20 ps more setup and hold uncertainty
+than a path within a clock, so sign-off holds the bound on each final
+layout and on every layout made from those constraints. A chip that times
+the block from its timing views sees no register inside it (section 7.4),
+so no analysis at the chip checks these paths, and the bound is part of
+this contract.
+
+With ``axil_clk`` early, the hold of the paths from ``axil_clk`` to
+``clk`` and the setup of the paths from ``clk`` to ``axil_clk`` shrink.
+With it late, the other two shrink. The table gives the largest skew that
+each final layout tolerates, which is the bound plus the worst slack of
+the paths that the skew eats, read on the parasitics of its sign-off run
+at SS and FF (``make clock-skew-eco3``, runs ``eco3_signoff_1`` and
+``eco3_1500_signoff_1``).
+
+.. table:: Skew between the clock pins that the final layouts tolerate
+
+   ==============  ======  ======================  ======================
+   Part            Corner  ``axil_clk`` early      ``axil_clk`` late
+   ==============  ======  ======================  ======================
+   1.41 GHz        SS      89.4 ps                 47.0 ps
+   1.41 GHz        FF      24.0 ps                 66.3 ps
+   1.50 GHz grade  SS      47.0 ps                 61.8 ps
+   1.50 GHz grade  FF      32.8 ps                 70.0 ps
+   ==============  ======  ======================  ======================
+
+The least of each column binds: 24.0 ps early and 47.0 ps late on the
+1.41 GHz part, and 32.8 ps early and 61.8 ps late on the grade. Early, the
+hold of ``u_axil.request_data`` into ``u_req_stage_0`` at FF binds on
+both parts. Beyond it, ``phase_seen`` can take the new ``phase`` at the
+edge that launches it, so that no request pulse rises, every register
+write is dropped and every read returns the previous read's data, with
+the response still given and no error. Late, the hold of the paths from
+the core's reset into the slave's readies binds on both parts at SS.
+
 6 Resets
 ========
 
@@ -674,3 +714,60 @@ it into a chain. ECO 2 took 12 spares: eight OAI21 beside fire stage 0
 NAND2 at the response stage (group 41). 1,068 spare cells are left: 72
 flops, 142 BUFx4, 143 INV, 71 NAND2, 144 NOR2, 72 AOI21, 64
 OAI21, 72 AO221, 72 NAND3, 72 OR2, and the ties.
+
+16 Release 1.5: ECO 3 on both parts
+===================================
+
+Release 1.5 ships both parts with ECO 3, which mends the ring's idle
+time-out (specification sections 7.1 and 15). Each part's final layout is
+its release 1.4 layout with the change.
+
+.. table:: Parts of release 1.5
+
+   ==================  ==========  ===========================================  ==========================
+   Part                ``ID``      Layout                                       Build
+   ==================  ==========  ===========================================  ==========================
+   1.41 GHz            0x54524603  ECO 2's layout with four spare cells wired   ``make eco3 views-eco3``
+                                   in, in the metal layers alone
+   1.50 GHz grade      0x54524602  the grade top's layout with two AND2 gates   ``make GRADE=1500 eco3
+                                   added and routed                             views-eco3``
+   ==================  ==========  ===========================================  ==========================
+
+What stays the same: the die, ports, signal pins, pin order, supply pins,
+M8 and M9 straps, budgets, resets, scan ports and chains, and the tile.
+Sign-off's ``frozen`` check holds the 1.41 GHz part to ECO 2 with
+``base_layers`` (every cell, filler and tap in place) and the grade to its
+release 1.4 top with ``placement`` (no cell moved), and ``make
+supply-pins-eco3`` holds each part's supply pins and straps to the ECO 1
+top. The abstract LEF is the release's.
+
+What differs: the netlist, SPEF, GDS, timing views and SDC of each part.
+The views' SDC carries the bound on the skew between the clock pins
+(section 5). A chip that integrated release 1.4 takes each part with new
+timing views (SS, TT, FF), netlist, SPEF, GDS and SDC, and the same LEF.
+The 1.41 GHz part's change took two spare INV and two spare NOR2 in groups
+60 and 63, beside the ring's idle count in the south band; 1,064 spare
+cells are left for later changes.
+
+The sign-off figures of both parts are below (runs ``eco3_signoff_1`` and
+``eco3_1500_signoff_1``, on the layouts of runs ``top_eco3_1`` and
+``top_eco3_1500_1``). The power and drop rest on the SRAMs' typical-only
+view.
+
+.. table:: Sign-off figures of release 1.5
+
+   =========================  ==============================  ==============================
+   Figure                     1.41 GHz (``trf_top_eco3``)     1.50 GHz (``trf_top_1500_eco3``)
+   =========================  ==============================  ==============================
+   Verdict                    SIGNOFF PASS, 31 checks         SIGNOFF PASS, 31 checks
+   Worst setup, SS            +17.7 ps                        +18.9 ps
+   Worst hold, FF             +4.0 ps (clock crossing)        +8.8 ps
+   Static drop                1.80% (estimate)                1.87% (estimate)
+   Power, workload at TT      153.7 mW (estimate)             156.9 mW (estimate)
+   Global route overflow      11 tracks of the reserve        15 tracks of the reserve
+   =========================  ==============================  ==============================
+
+The 1.41 GHz part's worst hold is the crossing from ``axil_clk`` into
+``clk`` at FF, read with the 20 ps bound on the clock pins' skew (section
+5). Both global routes use tracks of their reserve at the SRAM columns'
+pin edges, as the release's did, and their detailed routes are clean.

@@ -184,3 +184,28 @@ below.
 A ``FIRE_MASK`` at 0x00 still holds ``fire_bits`` at 0 in every crossing,
 overflowed or not, and ``OVERFLOWS`` counts the overflowed crossings as in
 the earlier revisions.
+
+7 Revision ECO 3
+================
+
+ECO 3 is made on both parts that ship: the 1.41 GHz part (ECO 2 with
+ECO 3) and the 1.50 GHz grade (ECO 1 with ECO 3). It keeps every port of
+section 2, every register and each part's ``ID``. It changes only when the
+ring's idle time-out clears the slots (section 7.1 of the specification):
+in cycle ``O + 17,925`` after the last opening ``O``, and only if no
+crossing opened in cycles ``O + 1`` to ``O + 17,919``. Before ECO 3 the
+clear came in cycle ``O + 17,920``, and an opening in its last five cycles
+did not cancel it.
+
+Software cannot tell ECO 3 from the revision below it by ``ID``, as the
+table below shows. The time-out acts only after 512 crossing periods
+with no crossing, so a running orbit never reaches it.
+
+.. table:: Parts and revisions that ship
+
+   =======================  ==========  =======================================
+   Part                     ``ID``      Revisions
+   =======================  ==========  =======================================
+   1.41 GHz                 0x54524603  ECO 1, ECO 2 and ECO 3
+   1.50 GHz grade           0x54524602  ECO 1 and ECO 3
+   =======================  ==========  =======================================

@@ -115,6 +115,10 @@ not reached.
    tile_signoff_9        sign-off    0 (+29.1)   0           +2.0   --        0      3,380
    spare_signoff_1       sign-off    0 (+17.7)   0           +10.9  --        0      8,860
    eco2_signoff_1        sign-off    0 (+17.7)   0           +10.9  --        0      8,860
+   top_eco3_1            eco         0 (+1.2)    0           +3.7   11        0      8,860
+   top_eco3_1500_1       eco         0 (+17.7)   0           +10.2  15        0      8,782
+   eco3_signoff_1        sign-off    0 (+17.7)   0           +4.0   --        0      8,860
+   eco3_1500_signoff_1   sign-off    0 (+18.9)   0           +8.8   --        0      8,782
    ====================  ==========  ==========  ==========  =====  ========  =====  =========
 
 The figure in parentheses is the worst slack where it is positive. Run
@@ -255,3 +259,10 @@ Run ``release_1_4`` is the ``make signoff`` of release 1.4 in a clean
 clone of ``58e4c62``; its sign-off runs gave the same figures as those
 above, and ECO 2's was run again in the same clone after the machine's
 memory stopped it (``release_1_4.rst``).
+The runs ``top_eco3_1`` (the 1.41 GHz part, metal-only on ECO 2) and
+``top_eco3_1500_1`` (the grade, a functional patch) are ECO 3
+(``top_eco3.rst``); their hold is the flow's, with the 20 ps bound on the
+clock pins' skew, and their overflow that of ``make grt-eco3``.
+``eco3_signoff_1`` and ``eco3_1500_signoff_1`` are their whole sign-off
+runs in the development build, with ``--record``. Run ``release_1_5`` is
+the ``make signoff`` of release 1.5 (``release_1_5.rst``).
