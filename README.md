@@ -19,7 +19,18 @@ ports and registers are in `doc/interface.rst`, the floorplan in
 `doc/floorplan.rst`, and what chip integration needs in
 `doc/integration.rst`.
 
-Release 1.4 ships the 1.41 GHz part as ECO 2 made in the metal layers
+Release 1.5 ships both parts with ECO 3, which mends the ring's idle
+time-out (`eco/ring_idle.patch`, specification sections 7.1 and 15): an
+opening in the last five cycles before the clear no longer loses the
+crossing before it. The 1.41 GHz part is ECO 3 made in the metal layers
+alone on ECO 2 (`make eco3`), with four spare cells; the 1.50 GHz grade is
+ECO 3 made as a functional patch of two gates on its routed top (`make
+GRADE=1500 eco3`). Both are signed off against a bound of 20 ps on the
+skew between the `clk` and `axil_clk` pins, which their constraints carry
+(`doc/integration.rst` sections 5 and 16, run record
+`runs/top_eco3.rst`).
+
+Release 1.4 shipped the 1.41 GHz part as ECO 2 made in the metal layers
 alone on a new base with spare cells, beside the 1.50 GHz grade of
 release 1.3. The spare-cell base (`trf_top_spare`, `make VARIANT=spare
 TARGET`) is the top of release 1.2's function with 72 groups of 15 spare
@@ -55,6 +66,8 @@ its section 13.
 ![Routed spare-cell base, nets hidden](doc/images/trf_top_spare.png)
 ![Cells of the base's units and its global route's overflow](doc/images/trf_top_map_spare.png)
 ![ECO 2 on the spine: spares taken red, free spares green, changed nets blue](doc/images/trf_top_eco2_change.png)
+![ECO 3 on the 1.41 GHz part, south band: spares taken red, other spares green, changed nets blue](doc/images/trf_top_eco3_change.png)
+![ECO 3 on the grade, south band: the two new gates red](doc/images/trf_top_1500_eco3_patch.png)
 
 ![Routed trf_top of the 1.50 GHz grade, nets hidden](doc/images/trf_top_1500.png)
 ![Cells of the grade top's units and its global route's overflow](doc/images/trf_top_map_1500.png)
@@ -81,11 +94,75 @@ after them, drawn by `flow/eco2/change_map.py` (`make picture-eco2`), is
 the spine around fire stage 0 in ECO 2: the spares that the change took
 in red, the free spares in green and the 35 changed nets of the fired
 bits as blue lines from each driver to its loads (the mask copies run
-north to the register file). The last two pictures are the grade's
+north to the register file). The two after it are ECO 3 (`make
+picture-eco3`, `make GRADE=1500 picture-eco3`): on the 1.41 GHz part the
+south band around the ring's idle count, with the four spares that ECO 3
+took in red, the other spare cells (those that ECO 2 took among them) in
+green and the 9 changed nets in blue; on the grade a 20 um window there,
+with its two new gates in red. The last two pictures are the grade's
 routed top and its map (`make GRADE=1500 picture-top`), with the 12
 gcell edges over the global route's capacity at the SRAM columns' pin
 edges. The grade's tile is `doc/images/trf_tile_1500.png` and its mesh
 `doc/images/trf_top_mesh_1500.png`.
+
+## Release 1.5
+
+Release 1.5 ships both parts with ECO 3 (`runs/top_eco3.rst`). The
+ring's idle time-out lost the crossing before it when another crossing
+opened in the clear's last five cycles, because the opening reaches the
+ring four cycles late. `eco/ring_idle.patch` restarts the idle count at
+0 when the opening arrives, so the clear lands in cycle `O + 17,925` and
+every opening up to `O + 17,919` cancels it (specification sections 7.1
+and 15). The patch carries the model, 24 model tests, and a bench run
+`ring_idle` built from the failing input, with the second opening at each
+of `O + 17,914` to `O + 17,920` and reads on both sides of the clear; it
+fails on the RTL without the change (12 mismatches) and passes with it,
+and five planted faults of the change each fail it. `ring_idle` runs in
+the project's bench and in CI, and not in sign-off's bench, which holds
+twelve runs and repeats them for gate simulation and mutants.
+
+The 1.41 GHz part is ECO 3 made in the metal layers alone on ECO 2 (`make
+eco3`): two spare INV and two spare NOR2 make bits 0 and 2 of the idle
+count's D take `AND NOT crossing_open`, with every cell, filler and tap of
+ECO 2 in place and 9 nets rerouted on M1 to M6. The grade is ECO 3 made
+as a functional patch of two AND2 gates on its routed top (`make
+GRADE=1500 eco3`), with no cell moved. Both parts' constraints
+(`constraints/trf_top_eco3.sdc`, `constraints/trf_top_1500_eco3.sdc`)
+bound the skew between the `clk` and `axil_clk` pins at 20 ps either way,
+as clock uncertainty on every path between the two clocks, and section 5
+of `doc/integration.rst` gives that bound and the skew that each final
+layout tolerates: 24.0 ps with `axil_clk` early and 47.0 ps late on the
+1.41 GHz part, 32.8 ps and 61.8 ps on the grade.
+
+The whole sign-off runs in the development build (inputs of `93f1916`,
+runs `eco3_signoff_1` and `eco3_1500_signoff_1`, with the tiles' runs
+beside them) gave:
+
+    SIGNOFF PASS trf_tile: 27 passed
+    SIGNOFF PASS trf_tile_1500: 28 passed
+    SIGNOFF PASS trf_top_eco3: 31 passed
+    SIGNOFF PASS trf_top_1500_eco3: 31 passed
+
+Release 1.5 is declared at commit `24f1378`. Its `make signoff` ran in a
+clean clone of `9d58e1c` with an empty build folder (run `release_1_5`,
+`runs/release_1_5.rst`), which was moved on to `24f1378` while it built,
+through three commits that change only checks that had not run yet. It
+built every level to GDS and views and gave, each run with `--record`:
+
+    SIGNOFF PASS trf_tile: 27 passed
+    SIGNOFF PASS trf_top_eco3: 31 passed
+    SIGNOFF PASS trf_tile_1500: 28 passed
+    SIGNOFF PASS trf_top_1500_eco3: 31 passed
+
+The project's own checks then passed on all four levels (scan, route
+check, levels, equivalence and its fault run, views, the metal-only check
+and its fault run on the 1.41 GHz part, the bench with `ring_idle`, the
+clock-pin skew check and its fault run, supply pins), and `make signoff`
+ended with exit 0 after 154.7 minutes (02:38 to 05:13 UTC). Its build
+folder peaked at 16.96 GB, with 2.66 GB of planted copies beside it, and
+every recorded figure equals the development build's. `rtl/`, `tb/`,
+`eco/fire_mask.patch` and the limits files equal their locked copies
+(`signoff lock` passes).
 
 ## Release 1.4
 
@@ -285,7 +362,33 @@ after the freeze.
 ## Targets and results
 
 The targets are the specification's limits in `signoff/*.limits.toml` and
-the plan's floorplan figures. Each result names the run that made it
+the plan's floorplan figures. The first table gives the two parts that
+release 1.5 ships, from the whole sign-off runs `eco3_signoff_1` and
+`eco3_1500_signoff_1` and the project's checks in the development build
+(layouts of runs `top_eco3_1` and `top_eco3_1500_1`, inputs of `93f1916`,
+`runs/top_eco3.rst`); their tiles are release 1.4's, signed off again
+with the same recorded figures. The second table gives the earlier
+releases.
+
+| Target | Limit | 1.41 GHz part (ECO 3 on ECO 2) | 1.50 GHz part (ECO 3 on the grade) |
+| --- | --- | --- | --- |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| Tile, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (the released tile) | SIGNOFF PASS, 28 checks (the grade's tile) |
+| Top setup at SS / hold at FF | no negative slack | +17.7 ps / +4.0 ps (hold: the `axil_clk` to `clk` crossing with the 20 ps skew bound) | +18.9 ps / +8.8 ps |
+| Skew between the clock pins tolerated, least of SS and FF | at least the 20 ps bound | 24.0 ps `axil_clk` early, 47.0 ps late | 32.8 ps early, 61.8 ps late |
+| Top static IR drop | at most 2% | 1.80%, estimate | 1.87%, estimate |
+| Top power on the workload | (no limit) | 153.7 mW at TT, estimate | 156.9 mW at TT, estimate |
+| Top DRC (deck), router DRC, unrouted nets | 0 | 0, 0, 0 | 0, 0, 0 |
+| Top global-route overflow | 0 | 11 tracks of the reserve at the SRAM pin edges (open) | 15 tracks, as the grade top's (open) |
+| Change: cells added / removed / resized / moved, nets rerouted | 0 / 0 / 0 / 0 / 30 and 6 / 0 / 0 / 0 / 20 at most | 0 / 0 / 0 / 0 / 9, 4 spares taken | 2 / 0 / 0 / 0 / 5 |
+| Frozen start | no change | ECO 2 with `base_layers`; supply pins and straps equal to the ECO 1 top | the grade top with `placement`; supply pins and straps equal to the ECO 1 top |
+| Faults planted in the change | each caught | 8 of 8 in sign-off, 5 of 5 on `ring_idle` | 8 of 8 in sign-off, 5 of 5 on `ring_idle` |
+| Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% |
+| Throughput and latency | 35 and 96 cycles at most | 35, 72 | 35, 72 |
+| Project's checks (scan, route, levels, equivalence, views, bench with `ring_idle`, supply pins) | pass | pass (run `release_1_5`; `make bench-eco3-faults` 5 of 5) | pass (run `release_1_5`; `make GRADE=1500 bench-eco3-faults` 5 of 5) |
+
+ Each result names the run that made it
 (records in `runs/`) and the commit of its inputs. SS is the slow corner
 with 5% OCV, FF the fast one. The grade's limits are those of release
 1.2 at 666 ps (`signoff/*_1500.limits.toml`); its sign-off and check
@@ -329,6 +432,46 @@ same figures (`runs/signoff.csv` unchanged by it).
 | CI from a clean clone, empty HOME | passes, aim 30 minutes | passes in 18 minutes, alone on the machine | passes in 15 minutes (885 s) alone on the machine, the patch's part (`eco1-timed`) in 217 s | passes in 48 minutes (2,859 s), niced beside the release run on a loaded machine; not yet timed alone | passes in 74 minutes (4,415 s) from a clean clone of `b6134a9`, niced beside the release 1.4 run and two whole sign-offs; not timed alone | the same run | `.ci/run`; `.ci/run` | 64f8037; bb7e057; 6dbd292; b6134a9 |
 
 ## Closed and open
+
+Release 1.5 closed: the ring's idle time-out mended in both parts as ECO
+3, with its specification (sections 7.1 and 15), model, tests, bench run
+`ring_idle` and five planted faults; the 1.41 GHz part's change made in
+the metal layers alone on ECO 2, and the grade's as a functional patch of
+two gates, both found by query and proved equal to their patched RTL in
+two steps; the bound on the skew between the clock pins in both parts'
+constraints, held by sign-off, with the skew that each final layout
+tolerates in section 5 of the integration notes; the route check, flat
+timing, the accumulator group, the clock report and the SLVT share each
+holding a listed miss to the figure in its row, with fault runs; CI
+running coverage and mutants on the RTL of both parts that ship; the
+review rows T1 to T4 and the run record `runs/top_eco3.rst`.
+
+Open for release 1.5, listed in `signoff/pending` with their figures:
+ECO 3's global routes use 11 tracks of the reserve on the 1.41 GHz part
+and 15 on the grade, all at the SRAM columns' pin edges with no net of
+the change among them, and their detailed routes are clean. Sign-off's
+`frozen` check still leaves supply pins out (the `tool:` row, tried
+again with this release's runs), and `make supply-pins-eco3` stands in.
+`signoff run --release` was not run on the four configurations that ship
+in this session. CI with coverage and mutants on both parts (`.ci/run`
+from a clean clone of `8083778`, alone on the machine) had not finished
+when this was written, so its time is not yet on record.
+
+Known weaknesses of release 1.5: the 20 ps bound sits 4.0 ps inside the
+1.41 GHz part's early limit at FF (the hold of `u_axil.request_data` into
+`u_req_stage_0`); `ring_idle` stays out of sign-off's bench (twelve runs
+at most, each repeated for gate simulation and mutants), so sign-off's
+`faults` check holds four of ECO 3's five faults and the fifth, a clear
+one cycle late, is caught only by the project's `make bench-eco3-faults`;
+every crossing of `ring_idle` is one jet beat with a step of 1, and
+second openings at `O + 17,921` to `O + 17,924`, an accept waiting across
+the clear and a read delayed by a ring write in the clear's cycle are
+covered by the model tests alone; `ID` does not change with ECO 3, so
+software cannot tell a part with it from one without; ECO 3's
+equivalence fault ends undecided rather than different, on the register
+that the planted gate drives, and is taken as caught on that name; the
+change picture of the 1.41 GHz part shows the spares that ECO 2 took in
+green with the free ones.
 
 Closed: the specification, interface and review table (`doc/`); the
 reference model and its tests; the full RTL of both levels, frozen; the
@@ -499,30 +642,47 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's tests, holds the committed bench cases to their
 generator, runs the top-level testbench in the four-state simulator with
 the lane monitor, the tile testbench at every lane count and the reset
-check, sign-off's `lock`, `design`, `bench` and `mutants` checks, and,
-side by side with these, both levels' flows at full size through the
-repair of the routed top with the layout, route and scan checks and
-`signoff run --early`, the equivalence proofs of the last netlists, and
-the SLVT check, then the same for the 1.50 GHz grade's tile and top
-(route check, `signoff run --early`, equivalence, SLVT share and supply
-pins). A stage of either level (`route-tile`, `views-tile`,
-`place-top`, `route-top`, `eco-top`, `gds-top`, `views-top`) rebuilds
-from the committed files into `build/`. `make views` builds the top's
-hand-off views and `make views-check` reads them back. `make levels` runs
-flat timing, the accumulator group table and the clock report on the
-repaired top. `make picture-top` draws the pictures above. `make signoff` first
-checks the free disk of the build folder against its measured need and
-stops with a plain message if it is short; it then builds every level to
-GDS and views, one make at a time (the release's top and ECO 1 only to
-their repaired layouts, which the base's and the grade's frozen checks
-start from), runs the five whole sign-offs of release 1.4 (tile, spare
-base, ECO 2, grade tile, grade top), each with `--record`, with the base,
-ECO 2 and the grade tile side by side and at most two top runs at once,
-deletes each finished run's large scratch, runs the project's own checks
-on each level, and writes the run's length and peak disk to
-`build/signoff_disk.txt`. `make signoff-release-tops` signs off the
-release 1.1 top and ECO 1 with their checks, and `make signoff-release`
-runs `signoff run --release` on the five configurations of the build.
+check, sign-off's `lock`, `design` and `bench` checks on the release RTL
+and the tile, and on the RTL of both parts that ship (the ECO 3 copies)
+sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks,
+the simulator's bench with `ring_idle` and the runs of ECO 3's planted
+faults (`ci-function-eco3`). Side by side with these it builds every
+level's flow at full size through detailed routing (the tile, the release
+top and ECO 1, the spare base, ECO 2, the grade's tile and top, and ECO 3
+on both parts) with the layout, route and scan checks, `signoff run
+--early`, the equivalence proofs of the last netlists, the SLVT and
+supply-pin checks, and ECO 3's metal-only check (`ci-eco3`). A stage of
+either level (`route-tile`, `views-tile`, `place-top`, `route-top`,
+`eco-top`, `gds-top`, `views-top`) rebuilds from the committed files into
+`build/`. `make views` builds the top's hand-off views and `make
+views-check` reads them back. `make levels` runs flat timing, the
+accumulator group table and the clock report on the repaired top. `make
+picture-top` draws the pictures above. `make signoff` first checks the
+free disk of the build folder against its measured need and stops with a
+plain message if it is short; it then builds every level to GDS and
+views, one make at a time (the release's top, ECO 1, the spare base, ECO
+2 and the grade's top only to their final layouts, which ECO 3 and the
+frozen checks start from), runs the four whole sign-offs of release 1.5
+(tile, ECO 3 on ECO 2, grade tile, ECO 3 on the grade top), each with
+`--record`, with the two tops side by side, reads the skew between the
+clock pins that each top tolerates on its run's parasitics, deletes each
+finished run's large scratch, runs the project's own checks on each
+level, and writes the run's length and peak disk to
+`build/signoff_disk.txt`. `make signoff-bases` signs off the spare base,
+ECO 2 and the grade's top of release 1.4 with their checks, `make
+signoff-release-tops` the release 1.1 top and ECO 1, and `make
+signoff-release` runs `signoff run --release` on the four configurations
+that ship.
+
+ECO 3 builds with `make eco3` (the 1.41 GHz part, in
+`build/trf_top_eco3`) and `make GRADE=1500 eco3` (the grade, in
+`build/trf_top_1500_eco3`), each after its base, which its make builds
+first. Its targets, with or without `GRADE=1500`: `eco3-src` (both
+patched copies and their cases), `synth-eco3`, `eco3`, `timing-eco3`,
+`gds-eco3`, `views-eco3`, `grt-eco3`, `picture-eco3`, `clock-skew-eco3`
+(after a sign-off run) and its fault run, `checks-eco3`, `bench-eco3`,
+`bench-eco3-faults`, `function-eco3`, `early-eco3`, and on the 1.41 GHz
+part `metal-only-eco3` with its fault run and `layers-eco3`.
 
 The 1.50 GHz grade builds with `make GRADE=1500 TARGET`, where TARGET is
 any target above (`views-tile`, `eco-top`, `views-top`, `levels`,
@@ -532,10 +692,7 @@ any target above (`views-tile`, `eco-top`, `views-top`, `levels`,
 its pins from the release's floorplan and placement, which it builds
 first. `make GRADE=1500 supply-pins` holds its supply pins and the top's
 M8 and M9 straps to the released levels, and `supply-pins-fault` shows
-that check failing on a moved strap. `make signoff` now signs off five
-configurations: the tile, the release top, ECO 1, and the grade's tile
-and top, then runs the project's checks on the release, ECO 1 and the
-grade. CI builds the grade's tile and top through their routed repair and
+that check failing on a moved strap. CI builds the grade's tile and top through their routed repair and
 detailed route (`ci-1500`).
 
 The spare-cell base builds with `make VARIANT=spare TARGET` into
@@ -549,7 +706,7 @@ database, which its make builds first), `timing-eco2`, `gds-eco2`,
 touched), `picture-eco2`, `metal-only-eco2` and its fault run, and the
 checks `checks-eco2` and `bench-eco2`. CI builds the base and ECO 2
 through their detailed routes (`ci-spare`, `ci-eco2`) and runs ECO 2's
-model tests and bench.
+model tests.
 
 ECO 1 has targets of its own, which build in `build/trf_top_eco1`:
 `eco1-src` (the patched copy and its cases), `synth-eco1`, `patch-eco1`
@@ -559,7 +716,7 @@ ECO 1 has targets of its own, which build in `build/trf_top_eco1`:
 timing and clock report, equivalence, views read back) and
 `function-eco1`. CI builds the patch from the repaired release top
 through detailed routing and its equivalence proof (`eco1-timed`), and
-runs the patched copy's model tests and bench.
+runs the patched copy's model tests.
 
 ## Layout of the repository
 
