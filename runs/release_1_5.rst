@@ -68,5 +68,9 @@ skew that each top tolerates equals the development build's reading
 
 - ``signoff run --release`` on the four configurations that ship was not
   run in this session.
+- CI: ``.ci/run`` passed from a clean clone of ``8083778`` with an empty
+  HOME, alone on the machine, in 3,790 s (05:13 to 06:16 UTC), over the
+  30-minute aim and the hour, with coverage and mutants on both parts'
+  RTL.
 - The reserve overflow rows of ECO 3 on both parts (11 and 15 tracks).
 - The ``tool:`` row on supply pins in sign-off's ``frozen`` check.

@@ -386,6 +386,7 @@ releases.
 | Line and branch coverage | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% |
 | Mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% |
 | Throughput and latency | 35 and 96 cycles at most | 35, 72 | 35, 72 |
+| CI from a clean clone, empty HOME, alone | passes, aim 30 minutes | passes in 63 minutes (3,790 s, `8083778`), over the aim (open) | the same run |
 | Project's checks (scan, route, levels, equivalence, views, bench with `ring_idle`, supply pins) | pass | pass (run `release_1_5`; `make bench-eco3-faults` 5 of 5) | pass (run `release_1_5`; `make GRADE=1500 bench-eco3-faults` 5 of 5) |
 
  Each result names the run that made it
@@ -453,9 +454,13 @@ the change among them, and their detailed routes are clean. Sign-off's
 `frozen` check still leaves supply pins out (the `tool:` row, tried
 again with this release's runs), and `make supply-pins-eco3` stands in.
 `signoff run --release` was not run on the four configurations that ship
-in this session. CI with coverage and mutants on both parts (`.ci/run`
-from a clean clone of `8083778`, alone on the machine) had not finished
-when this was written, so its time is not yet on record.
+in this session. CI, with coverage and mutants on the RTL of both parts,
+passed from a clean clone of `8083778` with an empty HOME, alone on the
+machine, in 3,790 s (63 minutes, 05:13 to 06:16 UTC). That misses the
+aim of 30 minutes and the hour by 3 minutes: the function list now holds
+two coverage and mutant draws (about 14 minutes each under load) and the
+layout list builds and checks seven tops. Nothing was left out of CI to
+meet the aim; this stands as a miss.
 
 Known weaknesses of release 1.5: the 20 ps bound sits 4.0 ps inside the
 1.41 GHz part's early limit at FF (the hold of `u_axil.request_data` into
